@@ -1,0 +1,282 @@
+Icefish-GCE architecture
+========================
+
+Icefish-GCE is hardened as one flat block, ``icefish_gce``, in IHP SG13G2 at
+118 MHz. It holds about 32,000 cell instances and sixteen two-port SRAM banks
+(``RM_IHPSG13_2P_512x16_c2_bm_bist``, 402.61 x 219.77 um). The ports,
+registers and behaviour are in the interface specification; this note covers
+how the block is built.
+
+Pixel pipeline
+--------------
+
+One stall signal, ``pipe_enable``, advances every stage of the pixel pipe at
+once. It is 0 when the window in the check stage names a tile that is not
+RESIDENT, or when the output buffer's registered almost-full flag is set. The
+stages count rising edges of ``clk_core`` from the edge at which a coordinate
+is accepted (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+     - Unit
+   * - 0
+     - coordinate (line, sample, band, first, last)
+     - ``gce_grid_interp``
+   * - 1
+     - window origin, phases, up to four tile IDs (P1)
+     - ``gce_residency``
+   * - 2
+     - window descriptor after the residency check (P2 to P3)
+     - ``gce_residency``
+   * - 3
+     - per-bank address, next to each macro
+     - ``gce_bank_row``
+   * - 4
+     - macro read (``B_REN`` = ``pipe_enable``)
+     - macro
+   * - 5
+     - read data register, no logic after ``B_DOUT``
+     - ``gce_bank_row``
+   * - 6 to 8
+     - column rotate, horizontal 4-tap filter, row result
+     - ``gce_bank_row``
+   * - 9 to 10
+     - row rotate, vertical 4-tap filter
+     - ``gce_vfilter``
+   * - 11
+     - round, clamp, flags, output buffer entry
+     - ``gce_out``
+
+The output buffer is written at edge 11 and presents the pixel on
+``out_tvalid`` no later than edge 12, which meets the 12-cycle bound. The
+buffer raises its almost-full flag (registered) early enough that the pixels
+still in flight when the stall takes effect always fit.
+
+A stalled read is a no-operation: ``B_REN`` of all sixteen banks follows
+``pipe_enable``, so ``B_DOUT`` keeps the window that was read and the stall
+path ends at the clock-gate enables and the ``B_REN`` pins. Every pipeline
+register group sits behind a ``gce_icg`` clock gate whose enable is
+``pipe_enable``, one per stage and bank row.
+
+The coefficient width ``COEF_W`` is 10 (see the trial synthesis record in
+runs/).
+
+Internal interfaces
+-------------------
+
+These signals connect the units. All are in the ``clk_core`` domain unless
+stated.
+
+.. list-table:: Interpolator to tracker (edge 0)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``coord_valid``
+     - 1
+     - coordinate register holds a pixel
+   * - ``coord_line``
+     - 31
+     - clamped line, unsigned, 8 fractional bits
+   * - ``coord_sample``
+     - 22
+     - clamped sample, unsigned, 8 fractional bits
+   * - ``coord_band``
+     - 2
+     - band of the output tile
+   * - ``coord_first``, ``coord_last``
+     - 1
+     - pixel (0, 0) and pixel (31, 31) of the tile
+   * - ``pipe_enable``
+     - 1
+     - from the tracker: every stage advances
+
+.. list-table:: Node buffer to tracker (footprints)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``next_fp_valid``
+     - 1
+     - the next tile's nodes are complete
+   * - ``next_fp_band``
+     - 2
+     - its band
+   * - ``next_fp_line_min``, ``next_fp_line_max``
+     - 16
+     - line tile range of every window of that tile
+   * - ``next_fp_sample_min``, ``next_fp_sample_max``
+     - 9
+     - sample tile range
+   * - ``cur_fp_valid``, ``cur_fp_*``
+     - as above
+     - the same for the tile being walked
+
+A footprint is computed from the minimum and maximum of the clamped node
+coordinates, since bilinear interpolation stays inside the nodes' range. The
+line range is taken before the modulo-2^16 wrap is applied to the tile index.
+
+.. list-table:: Tracker to bank rows and vertical filter (edge 2 descriptor)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``desc_valid``
+     - 1
+     - descriptor holds a window
+   * - ``desc_line``, ``desc_sample``
+     - 5 each
+     - L0 mod 32 and S0 mod 32
+   * - ``desc_slot``
+     - 4 x 3
+     - slot of tile (a, b), index 2a + b, a = 1 for the second line tile,
+       b = 1 for the second sample tile
+   * - ``desc_px``, ``desc_py``
+     - 6 each
+     - filter phases
+   * - ``desc_band``, ``desc_first``, ``desc_last``
+     - 2, 1, 1
+     - carried to the output
+
+Bank (i, j) reads window line offset m = (i - L0) mod 4 and sample offset
+n = (j - S0) mod 4. With l = ``desc_line`` + m and s = ``desc_sample`` + n, the
+tile is a = l >= 32 and b = s >= 32, and the address is
+``{desc_slot[2a+b], l[4:2], s[4:2]}``.
+
+.. list-table:: Bank rows to vertical filter
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``row_value[i]``
+     - ``COEF_W`` + 15
+     - signed H for the window line held by row i, valid at edge 8
+   * - ``row_flags[i]``
+     - 4
+     - OR of the flags of window columns 1 and 2 in row i
+
+.. list-table:: Tile fill to bank rows (port A writes)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``fill_wr_valid``
+     - 1
+     - write one beat
+   * - ``fill_wr_row``
+     - 2
+     - bank row (tile line mod 4)
+   * - ``fill_wr_addr``
+     - 9
+     - ``{slot, line[4:2], beat mod 8}``
+   * - ``fill_wr_data``
+     - 64
+     - pixel k goes to bank j = k
+
+.. list-table:: Status events to the register file (one-cycle pulses)
+   :header-rows: 1
+
+   * - Signal
+     - Source
+   * - ``ev_fill_short``, ``ev_fill_long``, ``ev_fill_unexpected``
+     - ``gce_tile_fill``
+   * - ``ev_overdue``, ``ev_no_victim``
+     - ``gce_residency``
+   * - ``ev_store_cleared``
+     - ``gce_mbist``
+   * - ``ev_grid_error``
+     - ``gce_grid_in``
+   * - ``ev_tile_done``
+     - ``gce_out``
+
+Levels into the register file: ``slot_state`` (16 bits), ``core_busy``,
+``mbist_log`` (32 bits). Configuration out of the register file, in the core
+domain and changed only together: ``cfg_enable``, ``cfg_prefetch``,
+``cfg_img_samples`` (14), ``cfg_img_lines`` (24), ``cfg_overdue_limit`` (16),
+and ``cfg_update`` (one-cycle pulse when a new set has arrived). The
+interpolator latches the set at each tile start.
+
+.. list-table:: MBIST to the core
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``bist_drain``
+     - stop taking grid packets at a tile boundary and stop prefetch
+   * - ``core_idle``
+     - to MBIST: interpolator idle, pipe empty, no slot PENDING or BARRED, no
+       request waiting, no fill packet open
+   * - ``bist_hold``
+     - store handed to BIST: ``fill_tready`` = 0, functional ``MEN`` held 0
+   * - ``bist_clear``
+     - one-cycle pulse at the end of a run: every slot becomes FREE
+
+The TAP's start request crosses into the core as a toggle (``bist_start_toggle``,
+``tck`` domain) through a ``gce_sync``. The log crosses back as a held word
+qualified by its synchronized ``BUSY`` bit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``icefish_gce``
+     - top, port map, clock muxes, reset synchronizers
+   * - ``gce_grid_in``
+     - two node buffers, header, packet checks, footprints
+   * - ``gce_grid_interp``
+     - bilinear walk of each output tile, clamp, coordinate register
+   * - ``gce_residency``
+     - window IDs, slot table, check and stall, pins, LRU, victim, requests,
+       prefetch, overdue
+   * - ``gce_tile_fill``
+     - fill stream to port A, packet length and tag checks
+   * - ``gce_bank_row`` (x4)
+     - four banks, addresses, read registers, column rotate, horizontal filter,
+       BIST collar
+   * - ``gce_vfilter``
+     - row rotate, vertical filter, sideband delay
+   * - ``gce_out``
+     - round, clamp, flags, output buffer and stream
+   * - ``gce_coef``
+     - the constant coefficient table (a function package)
+   * - ``gce_apb_regs``
+     - APB registers, status and configuration crossings
+   * - ``gce_mbist``
+     - March C- controller and log
+   * - ``gce_tap``
+     - IEEE 1149.1 TAP
+   * - ``gce_sram_2p``
+     - wrapper of one bank, with the ``BIST_EN`` rule assertion
+   * - ``gce_icg``, ``gce_sync``, ``gce_reset_sync``, ``gce_clk_mux``
+     - clock gate, synchronizer, reset synchronizer and test clock mux
+       wrappers around kit cells
+
+Instance names that the constraints and the flow use: ``u_clk_mux_core``,
+``u_clk_mux_apb`` (each a ``sg13g2_mux2_2`` named ``u_mux``), ``u_row0`` to
+``u_row3`` with ``u_bank0`` to ``u_bank3`` each holding ``u_macro``,
+``u_mbist``, ``u_tap``, ``u_residency``, ``u_tile_fill``, ``u_grid_in``,
+``u_grid_interp``, ``u_vfilter``, ``u_out``, ``u_apb_regs``.
+
+Test structure
+--------------
+
+In test mode, ``u_clk_mux_core`` and ``u_clk_mux_apb`` select ``tck`` and the
+reset synchronizers pass their reset pin through. Every clock gate's test
+enable is ``scan_en``, so shift reaches every register. While ``test_mode`` is
+1 every ``MEN`` and ``BIST_MEN`` is held at 0, and in capture the read data
+registers take the bank's own address and data inputs through a bypass, so the
+logic in front of the macros is observed and no unknown value is captured.
+Scan flops and chains are added in the layout flow; the RTL carries
+``scan_en``, ``scan_in`` and ``scan_out`` (0 until the chains are stitched).
