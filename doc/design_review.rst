@@ -1,0 +1,139 @@
+Plan review
+===========
+
+The plan was reviewed against the requirements before design work started,
+and again by a second reading of the plan. Each finding below is a case that
+failed on the plan as written, with the fix that the specification now
+carries and the test or run that covers it. Severity is high where a pixel is
+wrong or the block hangs in ordinary use, medium where only a test mode or a
+budget is affected.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A miss stalls the pipe while the macro clock runs, so the macro reads
+       the held address again and ``B_DOUT`` changes. The next window is then
+       filtered from the wrong pixels.
+     - high
+     - ``B_REN`` of every bank follows ``pipe_enable``, so a stalled read is
+       a no-operation and ``B_DOUT`` holds.
+     - bench run ``stalls`` (random misses and ``out_tready`` back-pressure,
+       every pixel compared)
+   * - R2
+     - Tiles carry no band, so band 1 hits band 0's resident tile over the
+       same ground.
+     - high
+     - The grid header carries the band, and the tile ID, the request word
+       and ``out_tdest`` carry it too.
+     - bench run ``bands`` (both orders)
+   * - R3
+     - Prefetch evicts a slot that windows frozen in P3 to P5 still read.
+     - high
+     - One victim rule for demand and prefetch, with per-slot pins over
+       P1 to P5; prefetch victims also lie outside the current footprint.
+     - pipeline model in ``make model``; bench run ``rowchange``
+   * - R4
+     - A short packet leaves its slot PENDING forever, and a packet from
+       before a core reset is stored as a later tile.
+     - high
+     - Wrong-length packets free their slot (long ones after a BARRED
+       interval) and set a sticky bit; an overdue bit flags a lost tile; the
+       DMA is reset with ``rst_core_n``.
+     - message model in ``make model``; bench runs ``fillerr`` and ``resets``
+   * - R5
+     - MBIST starts while tiles are filled and read, against the datasheet's
+       ``BIST_EN`` rule, and a half-filled slot turns RESIDENT.
+     - high
+     - The start is a latched request served at a tile boundary after the
+       store is idle, with ``MEN`` low around each ``BIST_EN`` change
+       (assertion in ``gce_sram_2p``) and every slot FREE afterwards.
+     - bench run ``mbist_traffic``
+   * - R6
+     - In the test modes the port registers sit on ``tck`` trees about 2 ns
+       apart, outside the sign-off window.
+     - high
+     - ``tck`` is balanced as one clock across the test muxes, with the TAP
+       and APB branches padded to the core tree's insertion.
+     - sign-off timing (clocks, slack) in ``shift`` and ``capture``;
+       the clock script
+   * - R7
+     - The macros run freely in scan, breaking the ``BIST_EN`` rule, and
+       capture reads unknown ``B_DOUT``.
+     - medium
+     - Every ``MEN`` and ``BIST_MEN`` is 0 while ``test_mode`` is 1, and the
+       read registers take the bank's inputs through a bypass in capture.
+     - scan shift simulation on the final netlist; capture simulation with
+       no unknown captured
+   * - R8
+     - A planned macro clock advance breaks the 0.6 ns skew limit, and the
+       macro hold figures were too low.
+     - high
+     - Macro clock pins are balanced with the flops, and about one delay cell
+       is budgeted for each switching macro input (under 5% of cell area).
+     - the clock script (insertion and skew over flops and macro clock pins)
+       and the hold-buffer area script
+   * - R9
+     - The size ceiling of 64,000 cells with the 1.5x bar admits 96,000, and
+       insertion and skew carry no locked goal.
+     - medium
+     - No change. ``COEF_W`` is set at trial synthesis to come nearest
+       32,000 instances, and the project's clock script measures insertion
+       and skew over flops and macro clock pins.
+     - trial synthesis record in runs/; the clock script
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - BIST is started with a tile PENDING for a window in P2. The fill port
+       is blocked at the packet boundary, so the window never completes and
+       BIST never starts. With a PENDING prefetch instead, the stale packet
+       arrives after BIST has freed every slot and is stored as a later tile.
+     - high
+     - The drain keeps resolving misses and accepting fills until the pipe is
+       empty and no slot is PENDING or BARRED; only then is the fill port
+       blocked.
+     - message model (BIST start sequence); bench run ``mbist_traffic``
+   * - S2
+     - Unsigned grid nodes cannot describe a tile across the first sample or
+       line of the image, so pixels near the edge are off by up to a pixel or
+       clamp to the far edge.
+     - high
+     - Node words are two's complement with 8 fractional bits, interpolated
+       as signed values; only the resulting pixel coordinate is clamped.
+     - bench run ``edges`` (nodes at samples -4 and +4)
+   * - S3
+     - The clamp bounds only three sides, so a window past the last line of
+       the acquisition requests a tile that does not exist and the pipe hangs.
+     - high
+     - ``IMG_LINES`` joins the configuration, and the line coordinate is
+       clamped to ``IMG_LINES`` - 3, which also bounds the footprints.
+     - bench run ``edges`` (3,200 lines, a pixel at line 3198.5)
+   * - S4
+     - The surplus beat of a 257-beat packet, arriving after the tile was
+       requested again in the same slot, is taken as a one-beat packet and
+       frees the slot, so a later tile is stored under the wrong ID.
+     - high
+     - After a 256th beat without ``fill_tlast`` the slot is BARRED, and
+       beats with its tag are discarded until ``fill_tlast`` or another tag.
+       A BARRED slot is never a victim.
+     - message model (long packets); bench run ``fillerr``
