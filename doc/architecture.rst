@@ -223,6 +223,81 @@ The TAP's start request crosses into the core as a toggle (``bist_start_toggle``
 ``tck`` domain) through a ``gce_sync``. The log crosses back as a held word
 qualified by its synchronized ``BUSY`` bit.
 
+Tile fill
+---------
+
+``gce_tile_fill`` registers the fill port at the pins and applies the packet
+rules to that registered beat, so the tag check against ``slot_state`` has a
+whole cycle. ``fill_tready`` comes from a register that is 0 in reset, gated
+only by ``bist_hold``. The unit keeps one open packet: its tag, the number of
+beats taken and a mode, which is one of the following:
+
+- storing, when the tag was PENDING at the first beat
+- discarding, when it was not (``ev_fill_unexpected`` at the first beat)
+- barred, after 256 beats without ``fill_tlast`` (``ev_fill_long``)
+
+A beat with another tag first closes the open packet (short if it was
+storing, bar end if it was barred) and then opens its own. A packet of one
+beat with ``fill_tlast`` can close in that same beat, so two slots can be
+freed in one cycle. For that reason the slot events to the tracker are masks
+of one bit per slot rather than slot numbers.
+
+A discarded packet runs until ``fill_tlast`` or a tag change, whatever its
+length. Every event kind is one pulse a cycle, so two short packets closing
+in one beat give one ``ev_fill_short``, which sets the same status bit.
+
+.. list-table:: Tile fill to tracker (one-cycle masks, bit k for slot k)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``fill_slot_resident``
+     - 8
+     - the packet completed, slot becomes RESIDENT
+   * - ``fill_slot_free``
+     - 8
+     - short packet or end of a barred packet, slot becomes FREE
+   * - ``fill_slot_barred``
+     - 8
+     - 256 beats without ``fill_tlast``, slot becomes BARRED
+   * - ``fill_idle``
+     - 1
+     - level: no beat, write or completion in flight, and no storing or
+       barred packet open
+
+The tracker applies a mask at the next edge. A beat taken at edge f moves as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - f
+     - fill port register (beat, tag, last)
+   * - f + 1
+     - ``fill_wr_*``, ``fill_slot_free``, ``fill_slot_barred``
+   * - f + 2
+     - port A register in the bank row
+   * - f + 3
+     - macro write, and ``fill_slot_resident`` for a last beat
+   * - f + 4
+     - slot state RESIDENT in the tracker
+
+The completion thus reaches the slot table one edge after the macro has taken
+the last write, and the first read of the tile comes three edges later still.
+
+The tracker sees a close event one to three cycles after the beat that caused
+it. Until then the tile fill treats that slot as not PENDING, so a second
+packet with the same tag right behind the first is discarded as unexpected.
+A write is issued only for a PENDING slot, which an assertion in the unit
+checks against ``slot_state``.
+
+``fill_idle`` leaves out an open discarded packet, so a DMA that never closes
+a stray packet cannot hold off MBIST. The rest of such a packet is discarded
+after the run.
+
 Units
 -----
 
