@@ -298,6 +298,135 @@ checks against ``slot_state``.
 a stray packet cannot hold off MBIST. The rest of such a packet is discarded
 after the run.
 
+Grid input and walk
+-------------------
+
+``gce_grid_in`` keeps two node buffers and fills them in turn. Each is a pair
+of 25-entry shift registers in raster order, one for lines (32 bits) and one
+for samples (23 bits: sign, 14 integer and 8 fraction bits, saturated on
+arrival at minus 16384 and just under 16384 pixels). A line keeps all 32 bits
+because IMG_LINES can reach 2^24. Each shift register sits behind its own
+clock gate, which saves the enable multiplexer of some 2,750 flops. The
+grid port is registered at the pins, and the buffers, the node range and
+the band are written from that register one cycle later.
+
+The walker reads a buffer destructively at the head and at tap 5, so it sees
+node (r, c) and node (r + 1, c) together. Five reads set up a tile and fifteen
+more (rows 7, 15 and 23) feed its walk. After the twentieth read the buffer is
+free, so the next packet can enter while the last eight rows are walked.
+``grid_tready`` is registered and is 1 when:
+
+- ``cfg_enable`` is 1, and
+- a packet is in progress (an overlong one included), or the next buffer is
+  free and ``bist_drain`` is 0.
+
+A buffer thus counts as busy from its packet's first word until its walk
+has passed row 23, which holds grid packets back longer than the interface
+specification's wording (until the walk starts).
+
+``gce_grid_interp`` computes the bilinear sum exactly and incrementally. For
+pixel row y in cell row r, column value v[c] is the node column c
+interpolated down to row y, times 8, and g[c] = N[r + 1][c] - N[r][c] is its
+step to the next row. Along the row, s (the sum of the specification, times
+64) starts at 8 v[0] and steps by d = v[c + 1] - v[c]. The column steps and
+the loads of d happen at fixed points of x:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaving pixel x
+     - Action
+   * - 0, 8, 16, 24, 25
+     - v[c] += g[c] for c = 0 to 4; in rows 7, 15 and 23 g[c] is also reloaded
+       from the buffer
+   * - 7, 15, 23
+     - d = v[c + 2] - v[c + 1]
+   * - 31
+     - s = 8 v[0], d = v[1] - v[0] of the next row or tile
+
+In row 31 no step is needed, so the five column loads of the next tile take
+those slots once each column has been read for the last time (c = 0 from x =
+0, c = 1 from x = 8, c = 2 from x = 16, c = 3 and 4 from x = 24). When the
+next tile is complete by x = 24 of row 31, it starts on the following cycle
+without a gap. Otherwise the walker goes idle and sets up the tile in six
+cycles. Every register of the walker, the coordinate register, the read
+pointer of the buffers and the current footprint sit behind one clock gate
+each in the two units, enabled by ``pipe_enable``, so they all move with the
+pipe and the stall reaches only those gate enables and the enables of the
+node buffers' gates.
+
+The clamp bounds and the band are latched at tile start, and ``cur_fp_*`` is
+loaded in the same cycle from the same configuration. ``next_fp_*`` is
+registered from the waiting buffer's node range and the live configuration.
+While ``bist_drain`` is 1 no tile starts, a packet already in progress is
+taken to its end, and the walker reports idle once its last coordinate has
+been accepted.
+
+.. list-table:: Node buffer to interpolator
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``node_ready``
+     - 1
+     - the buffer at the read pointer holds a tile that has not started
+   * - ``node_band``
+     - 2
+     - band of that tile
+   * - ``node_head_line``, ``node_tap_line``
+     - 32
+     - line of node (r, c) and (r + 1, c)
+   * - ``node_head_sample``, ``node_tap_sample``
+     - 23
+     - sample of node (r, c) and (r + 1, c)
+   * - ``node_shift``
+     - 1
+     - read taken; counts only while ``pipe_enable`` is 1
+   * - ``tile_start``, ``tile_done``
+     - 1
+     - first pixel of a tile enters the walk, last pixel leaves it
+
+Register file
+-------------
+
+``gce_apb_regs`` holds the APB registers in the ``apb_clk`` domain and the
+core's copy of the configuration, the sticky bits, ``TILE_COUNT`` and a status
+snapshot in the ``clk_core`` domain. Every word crosses as a held register
+qualified by a toggle that passes a ``gce_sync``.
+
+- Configuration. The APB side sends its registers after every write, after an
+  APB reset, and whenever the core shows that its reset has discarded the set
+  (``core_fresh``, which is 1 from a core reset until the next set arrives).
+  The core loads all ``cfg_*`` in one cycle and pulses ``cfg_update``. Until
+  the first set arrives, ``cfg_enable`` is 0, so no grid packet is taken with
+  a configuration that the APB side never sent.
+- Status. A round runs all the time. The APB side sends the pending W1C bits,
+  the core applies them and takes a snapshot of every status register, and
+  the APB side loads the snapshot when the acknowledgement returns. A round
+  takes about three cycles of each clock. Reads of ``STATUS`` mask the bits
+  that are cleared but not yet confirmed.
+- W1C and events. A clear spares the bits whose events arrived in the round
+  that carried it or in the round before. The snapshot that the APB side
+  shows while the clear is written is two rounds older than the core's
+  application of it, so the clear removes exactly the events that this
+  snapshot already showed, and every later event stays set.
+
+``apb_prdata`` and ``apb_pslverr`` are registered at the end of the setup
+phase, so the 9 ns port budgets meet at flops. ``apb_pready`` is the APB reset
+synchronizer's output.
+
+Test access port
+----------------
+
+``gce_tap`` shares one 32-bit shift register among its data registers. The
+32-bit registers shift in at bit 31, and bypass and ``MBIST_START`` at bit 0.
+``tdo`` comes from a falling-edge flop. ``bist_start_toggle`` is cleared by
+the core reset through its own reset synchronizer in the ``tck`` domain, not
+by ``trst_n``, so that a TAP reset never looks like a start request to the
+core, while a core reset clears the toggle together with the core's copy of
+it.
+
 Units
 -----
 
