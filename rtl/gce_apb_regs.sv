@@ -127,8 +127,10 @@ module gce_apb_regs (
     end
   end
 
-  always_ff @(posedge apb_clk) begin
-    if (setup_phase) begin
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_prdata <= 32'd0;
+    end else if (setup_phase) begin
       if (apb_pwrite || !mapped) begin
         apb_prdata <= 32'd0;
       end else begin

@@ -304,6 +304,12 @@ module gce_grid_in (
     end
   end
 
+  // A buffer is written only while free and read only while full
+  a_write_free: assert property (@(posedge clk) disable iff (!rst_n)
+    (wr_line || wr_sample) |-> !buffer_full[wr_buffer]);
+  a_read_full: assert property (@(posedge clk) disable iff (!rst_n)
+    read_shift |-> buffer_full[read_buffer]);
+
   assign node_ready = buffer_full[read_buffer] && !read_started;
   assign node_band = band[read_buffer];
   assign node_head_line = head_line[read_buffer];
