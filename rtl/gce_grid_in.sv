@@ -261,6 +261,8 @@ module gce_grid_in (
     if (!rst_n) begin
       buffer_full <= 2'b00;
     end else begin
+      write_free: assert (!(wr_line || wr_sample) || !buffer_full[wr_buffer]);
+      read_full: assert (!read_shift || buffer_full[read_buffer]);
       for (int b = 0; b < 2; b++) begin
         if (wr_complete && wr_buffer == 1'(b)) begin
           buffer_full[b] <= 1'b1;
@@ -303,12 +305,6 @@ module gce_grid_in (
       end
     end
   end
-
-  // A buffer is written only while free and read only while full
-  a_write_free: assert property (@(posedge clk) disable iff (!rst_n)
-    (wr_line || wr_sample) |-> !buffer_full[wr_buffer]);
-  a_read_full: assert property (@(posedge clk) disable iff (!rst_n)
-    read_shift |-> buffer_full[read_buffer]);
 
   assign node_ready = buffer_full[read_buffer] && !read_started;
   assign node_band = band[read_buffer];
