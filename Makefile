@@ -1,0 +1,152 @@
+DESIGN := icefish_gce
+THREADS := 8
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACRO := RM_IHPSG13_2P_512x16_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(MACRO).lef
+LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(MACRO)_slow_1p08V_125C.lib
+RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+# Clock gates and probe cells only where the RTL places them, flops that the
+# scan swap knows, and no delay cells before hold repair.
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dlygate*
+
+# SOURCES
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_SDC := constraints/flow.sdc
+MODE_SDC := constraints/func.sdc
+
+# BUILD FOLDERS
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+EQUIV_DIR := build/equivalence
+HASH_DIR := build/hash
+
+export DESIGN THREADS TECH_LEF CELL_LEFS LIB_FILES RC_FILE DONT_USE_CELLS FLOW_SDC
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+.PHONY: all ci synth floorplan place report ci-flow picture floorplan-check floorplan-check-bad eqcheck clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place report picture floorplan-check eqcheck
+
+ci: ci-flow floorplan-check eqcheck
+
+# CONTENT STAMPS
+# A stage depends on the stamps of its inputs, and a stamp is rewritten only
+# when its file's content changes, so a new date alone redoes nothing.
+stamps = $(patsubst %,$(HASH_DIR)/%.sha256,$(1))
+
+$(HASH_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/synth.v
+
+$(SYNTH_DIR)/synth.v $(SYNTH_DIR)/cells.rpt &: $(call stamps,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) SYNTH_DIR=$(SYNTH_DIR) \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# FLOORPLAN
+FLOW_SCRIPTS := $(call stamps,flow/load.tcl flow/save.tcl flow/settings.tcl $(SDC_FILES))
+PLAN := $(FLOW_DIR)/floorplan_plan.tcl
+export FLOORPLAN_PLAN := $(PLAN)
+
+# Runs one layout stage: $(1) is the script in flow/, $(2) the saved stage, $(3) the stage it reads.
+define stage
+	@mkdir -p $(FLOW_DIR)/logs
+	STAGE_OUT=$(FLOW_DIR)/$(2) $(if $(3),STAGE_IN=$(FLOW_DIR)/$(3).odb,NETLIST=$(SYNTH_DIR)/synth.v) \
+	  $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 || (tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1)
+endef
+
+$(FLOW_DIR)/floorplan.json $(PLAN) &: $(call stamps,flow/floorplan.py flow/settings.tcl $(SYNTH_DIR)/cells.rpt $(SYNTH_DIR)/synth.v)
+	@mkdir -p $(FLOW_DIR)
+	python3 flow/floorplan.py --settings flow/settings.tcl --cells $(SYNTH_DIR)/cells.rpt --netlist $(SYNTH_DIR)/synth.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --json $(FLOW_DIR)/floorplan.json --tcl $(PLAN)
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_SCRIPTS) $(call stamps,flow/floorplan.tcl $(PLAN) $(SYNTH_DIR)/synth.v)
+	$(call stage,floorplan,2_1_floorplan)
+
+$(FLOW_DIR)/2_2_scan.odb: $(FLOW_SCRIPTS) $(call stamps,flow/scan.tcl $(FLOW_DIR)/2_1_floorplan.odb)
+	$(call stage,scan,2_2_scan,2_1_floorplan)
+
+$(FLOW_DIR)/2_3_macros.odb: $(FLOW_SCRIPTS) $(call stamps,flow/macros.tcl $(PLAN) $(FLOW_DIR)/2_2_scan.odb)
+	$(call stage,macros,2_3_macros,2_2_scan)
+
+$(FLOW_DIR)/2_4_pins.odb: $(FLOW_SCRIPTS) $(call stamps,flow/pins.tcl $(PLAN) $(FLOW_DIR)/2_3_macros.odb)
+	$(call stage,pins,2_4_pins,2_3_macros)
+
+$(FLOW_DIR)/2_5_grid.odb: $(FLOW_SCRIPTS) $(call stamps,flow/grid.tcl $(PLAN) $(FLOW_DIR)/2_4_pins.odb)
+	$(call stage,grid,2_5_grid,2_4_pins)
+
+floorplan: $(FLOW_DIR)/2_5_grid.odb
+
+# PLACEMENT
+$(FLOW_DIR)/3_1_global.odb $(FLOW_DIR)/3_1_global.v &: $(FLOW_SCRIPTS) $(call stamps,flow/global_place.tcl $(FLOW_DIR)/2_5_grid.odb)
+	$(call stage,global_place,3_1_global,2_5_grid)
+
+$(FLOW_DIR)/3_2_detailed.odb $(FLOW_DIR)/3_2_detailed.def &: $(FLOW_SCRIPTS) $(call stamps,flow/detailed_place.tcl $(FLOW_DIR)/3_1_global.odb)
+	$(call stage,detailed_place,3_2_detailed,3_1_global)
+
+place: $(FLOW_DIR)/3_2_detailed.odb
+
+# The placed design is timed in functional mode at the slow corner.
+$(FLOW_DIR)/reports/placed_timing.rpt: $(FLOW_SCRIPTS) $(call stamps,flow/report_placed.tcl $(FLOW_DIR)/3_2_detailed.odb)
+	@mkdir -p $(@D)
+	REPORT=$@ FLOW_SDC=$(MODE_SDC) STAGE_IN=$(FLOW_DIR)/3_2_detailed.odb \
+	  $(LAYOUT_RUN) flow/report_placed.tcl > $(FLOW_DIR)/logs/report_placed.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/report_placed.log; exit 1)
+	@sed -n '1,/^$$/p' $@
+
+report: $(FLOW_DIR)/reports/placed_timing.rpt
+
+# CI FLOW
+# Through global placement, then the constraints, macros and supplies are held to account.
+ci-flow: $(FLOW_DIR)/3_1_global.odb
+	STAGE_IN=$< $(LAYOUT_RUN) flow/check_global.tcl > $(FLOW_DIR)/logs/check_global.log 2>&1 || (grep -E "FAIL|Error" $(FLOW_DIR)/logs/check_global.log; exit 1)
+	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/logs/check_global.log
+
+# FLOORPLAN CHECK
+FLOORPLAN_CHECK = python3 checks/floorplan_check.py --settings flow/settings.tcl --plan $(FLOW_DIR)/floorplan.json --lef $(TECH_LEF) $(CELL_LEFS)
+
+floorplan-check: floorplan-check-bad $(FLOW_DIR)/3_2_detailed.odb
+	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/3_2_detailed.def --routing-script flow/global_place.tcl
+
+# The check must fail on a placed DEF with a pin moved to another edge and a bank flipped.
+floorplan-check-bad: $(FLOW_DIR)/3_2_detailed.odb
+	python3 tests/cases/floorplan/make_bad.py --def $(FLOW_DIR)/3_2_detailed.def -o $(FLOW_DIR)/bad.def
+	@if $(FLOORPLAN_CHECK) --def $(FLOW_DIR)/bad.def --routing-script flow/global_place.tcl > $(FLOW_DIR)/bad_check.log 2>&1; then \
+	  echo "floorplan check passed a bad DEF"; exit 1; fi
+	@grep -q "^FAIL pin side" $(FLOW_DIR)/bad_check.log && grep -q "^FAIL macro orientation" $(FLOW_DIR)/bad_check.log || \
+	  (echo "floorplan check missed a fault of the bad DEF"; cat $(FLOW_DIR)/bad_check.log; exit 1)
+	@echo "floorplan check fails the bad DEF as it should"
+
+# PICTURE
+# The placed DEF is drawn by OpenROAD, as the layout tool draws no pictures.
+doc/layout.png: $(call stamps,flow/picture.tcl $(FLOW_DIR)/3_2_detailed.def)
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_2_detailed.def IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/picture.log; exit 1)
+
+picture: doc/layout.png
+
+# EQUIVALENCE
+# The netlist after global placement against the RTL, with scan_en held at 0.
+EQUIV_SCRIPTS := tools/eqcheck.sh flow/strip_ports.py
+eqcheck: $(EQUIV_DIR)/proved
+
+$(EQUIV_DIR)/proved: $(call stamps,$(RTL_FILES) $(FLOW_DIR)/3_1_global.v $(EQUIV_SCRIPTS))
+	@rm -f $@
+	$(EQUIV_RUN) $(EQUIV_DIR) $(FLOW_DIR)/3_1_global.v $(SYNTH_DIR)/stages $(RTL_FILES)
+	@touch $@
+
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(HASH_DIR)

@@ -1,0 +1,36 @@
+# FLOORPLAN
+set core_utilization 0.53
+set core_aspect 1.5                  ;# width over height
+set core_margin_x 15.36              ;# die edge to core, 32 sites
+set core_margin_y 15.12              ;# die edge to core, four rows
+set north_margin 18.9                ;# above bank row 0, for the fill port logic
+set band_gap 26.46                   ;# between bank rows 1 and 2, whose edges carry no pins
+set south_strip_min 60.48
+
+# MACROS
+set macro_master RM_IHPSG13_2P_512x16_c2_bm_bist
+set macro_spacing 40.0               ;# between macros in a row
+set macro_halo_side 20.0             ;# fills the spacing, so no cells sit between macros
+set macro_halo_edge 10.0             ;# above and below a macro
+
+# PINS
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_corner_reach 60.0            ;# clk_core and rst_core_n from the southwest corner
+
+# POWER GRID
+set rail_width 0.44
+set strap_m5_width 1.8
+set strap_m5_pitch 37.8              ;# ten rows
+set strap_m5_offset_rows 0.5         ;# midway between two rails
+set strap_tm1_width 5.0
+set strap_tm1_pitch 60.0
+set strap_tm1_offset 15.0
+set supply_pin_length 10.0
+set supply_top_layer TopMetal1
+
+# ROUTING
+set signal_layers Metal1-Metal5
+
+# PLACEMENT
+set place_density 0.62
