@@ -135,8 +135,8 @@ line range is taken before the modulo-2^16 wrap is applied to the tile index.
      - L0 mod 32 and S0 mod 32
    * - ``desc_slot``
      - 4 x 3
-     - slot of tile (a, b), index 2a + b, a = 1 for the second line tile,
-       b = 1 for the second sample tile
+     - slot of tile (a, b) in bits 3k + 2 to 3k, k = 2a + b, a = 1 for the
+       second line tile, b = 1 for the second sample tile
    * - ``desc_px``, ``desc_py``
      - 6 each
      - filter phases
@@ -156,11 +156,37 @@ tile is a = l >= 32 and b = s >= 32, and the address is
      - Width
      - Meaning
    * - ``row_value[i]``
-     - ``COEF_W`` + 15
+     - ``COEF_W`` + 12
      - signed H for the window line held by row i, valid at edge 8
    * - ``row_flags[i]``
      - 4
      - OR of the flags of window columns 1 and 2 in row i
+
+.. list-table:: Vertical filter to output (edge 10)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``vf_valid``
+     - 1
+     - the stage holds a pixel
+   * - ``vf_value``
+     - 15
+     - signed V from bit 2F - 1 upward (F = ``COEF_W`` - 2)
+   * - ``vf_flags``, ``vf_band``, ``vf_first``, ``vf_last``
+     - 4, 2, 1, 1
+     - output flags and the descriptor's sideband
+
+.. list-table:: Output to tracker
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``out_almost_full``
+     - 1
+     - registered; the tracker holds ``pipe_enable`` at 0 while it is 1
 
 .. list-table:: Tile fill to bank rows (port A writes)
    :header-rows: 1
@@ -219,9 +245,58 @@ interpolator latches the set at each tile start.
    * - ``bist_clear``
      - one-cycle pulse at the end of a run: every slot becomes FREE
 
+``bist_hold`` also reaches the bank rows, where it holds the functional
+``MEN`` pins at 0.
+
+.. list-table:: MBIST to bank rows (collar commands, one register stage in each row)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``bist_en``
+     - 1
+     - ``A_BIST_EN`` and ``B_BIST_EN`` of every bank
+   * - ``bist_men``
+     - 1
+     - ``A_BIST_MEN`` and ``B_BIST_MEN``
+   * - ``bist_wen``, ``bist_ren_a``, ``bist_ren_b``
+     - 1 each
+     - write on port A, read on port A, read on port B
+   * - ``bist_addr``
+     - 9
+     - address of both BIST ports
+   * - ``bist_wdata``
+     - 1
+     - write data, copied to all sixteen bits
+   * - ``bist_sel_a``
+     - 1
+     - the read registers take ``A_DOUT`` in place of ``B_DOUT``
+   * - ``bist_check``, ``bist_expect``
+     - 1 each
+     - compare the read registers against all ``bist_expect``, two edges
+       after the read command
+
+.. list-table:: Bank rows to MBIST
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``bist_fail``
+     - 16
+     - bit 4i + j: bank (i, j) miscompared
+   * - ``bist_fail_bit``
+     - 64
+     - bits 4(4i + j) + 3 to 4(4i + j): lowest failing bit of bank (i, j)
+
 The TAP's start request crosses into the core as a toggle (``bist_start_toggle``,
 ``tck`` domain) through a ``gce_sync``. The log crosses back as a held word
-qualified by its synchronized ``BUSY`` bit.
+qualified by its synchronized ``BUSY`` bit: bits 22:3, 1 and 0 of
+``mbist_log`` change only in the last cycle of a run, while ``BUSY`` is still
+1, and hold until the end of the next run. A reader therefore shows 0x4
+whenever its own copy of ``BUSY`` is 1, as the interface specification asks
+of both ``MBIST_LOG`` registers.
 
 Tile fill
 ---------
@@ -297,6 +372,202 @@ checks against ``slot_state``.
 ``fill_idle`` leaves out an open discarded packet, so a DMA that never closes
 a stray packet cannot hold off MBIST. The rest of such a packet is discarded
 after the run.
+
+Bank rows
+---------
+
+A ``gce_bank_row`` holds the four banks of line phase i (parameter ``ROW``)
+and all the logic on their pins. Only ``row_value``, ``row_flags`` and the
+BIST fail flags leave it, so the 64 bits of read data stay in the channel
+beside the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - 3
+     - per bank: read address and valid bit; row: ``desc_px`` and S0 mod 4
+   * - 4
+     - macro read; row: the same sideband
+   * - 5
+     - per bank: read data; row: the same sideband
+   * - 6
+     - column rotate: centre sample, three differences, flags, taps
+   * - 7
+     - products
+   * - 8
+     - ``row_value``, ``row_flags``
+
+Bank (i, j) reads line L0 + ((i - L0) mod 4), whose low bits are i, so the
+address needs only the carry into the line's bits 5:2 (set when i < L0 mod 4)
+and the same for the sample. ``B_MEN`` is the valid bit of the address
+register, so an empty stage reads nothing, and ``B_REN`` is ``pipe_enable``.
+
+The read register has a three-way choice in front of it and nothing else:
+``B_DOUT``, ``A_DOUT`` during the port A element of BIST, and in test mode
+the capture value ``{A_DIN[15:10], A_DIN[9:0] ^ {B_REN, B_ADDR}}``. That
+observes the fill data and read address registers and ``pipe_enable``, the
+only macro input that comes from logic. The choice costs two gate levels,
+about 0.2 ns at the slow corner, after a clock-to-output of 6.4 ns.
+
+Each bank has one clock gate for its address and read registers, placed
+beside its macro. Its enable is ``pipe_enable`` or the collar's ``bist_en``,
+because BIST reads pass through the same registers while the pipe may be
+stalled by the output. The row's sideband (edges 3 to 5) has one gate and
+edges 6, 7 and 8 one each, so a row has eight gates.
+
+The port A register takes ``fill_wr_*`` every cycle. ``A_MEN`` is its valid
+bit (the row matches) and ``A_WEN`` is tied to 1. Both functional ``MEN`` are
+gated by ``bist_hold``, and ``gce_sram_2p`` gates every ``MEN`` and
+``BIST_MEN`` with ``test_mode``.
+
+The collar registers the MBIST commands once for all four banks, so the BIST
+address, data and enable nets are shared by the row's macros. At the return
+it compares each read register with ``bist_expect`` when ``bist_check`` is 1
+and registers one fail flag and the lowest failing bit per bank.
+
+Filter arithmetic
+-----------------
+
+The taps of the kernel keep their signs at every phase (c0 and c3 are never
+positive, c1 and c2 never negative) and sum to exactly 2^F. The package
+``gce_coef``, generated by ``scripts/gen_coef.py``, therefore holds only c1
+and the magnitudes of c0 and c3 for each phase and each ``COEF_W`` from 8 to
+12, and both filters fold tap 2 into the others:
+
+.. code-block:: text
+
+   H = 2^F P2 + c1 (P1 - P2) - |c0| (P0 - P2) - |c3| (P3 - P2)
+   V = 2^F H2 + c1 (H1 - H2) - |c0| (H0 - H2) - |c3| (H3 - H2)
+
+This saves one multiplier in each row and one in the vertical filter, about
+13% of their cells. The script checks the widths below against the extremes
+over every radiance and phase pair, and fails if one does not hold.
+Intermediate sums are taken modulo their register width and may wrap; only
+H and V must fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+   * - c1
+     - ``COEF_W`` - 1, unsigned
+   * - magnitude of c0 and c3
+     - ``COEF_W`` - 5, unsigned
+   * - H (``row_value``)
+     - ``COEF_W`` + 12, signed
+   * - V
+     - 2 ``COEF_W`` + 10, signed
+   * - ``vf_value``
+     - 15, signed (V without its lowest 2F - 1 bits)
+
+Vertical filter and output
+--------------------------
+
+``gce_vfilter`` delays valid, ``desc_py``, L0 mod 4, band, first and last
+through six stages under one clock gate, so that they meet the rows at edge
+8. At edge 9 it rotates the rows (window row m from bank row (L0 + m) mod 4),
+takes the centre row and three differences and looks up the taps. At edge 10
+it forms V and keeps it from bit 2F - 1 upward, since the lower bits cannot
+change the rounded pixel.
+
+``gce_out`` adds 1 to ``vf_value`` and drops its lowest bit, which is
+(V + 2^(2F-1)) >> 2F, clamps the result to 0 to 4095 and writes the pixel
+into a four-entry buffer at edge 11. An output register loads from the
+buffer at edge 12 and drives ``out_t*``, so a descriptor loaded at edge 2
+shows ``out_tvalid`` ten edges later when nothing stalls.
+
+The buffer is sized from the stall loop:
+
+- ``out_almost_full`` is registered and is set after the edge at which the
+  buffer count reaches 3.
+- The tracker uses it directly in ``pipe_enable``, so nothing is written at
+  the next edge and the count never exceeds 3. The fourth entry is spare for
+  one more register between the flag and ``pipe_enable``.
+- With ``out_tready`` held at 1 the count stays at 1, so the flag never
+  stalls a free stream, and one cycle without ``out_tready`` leaves it at 2.
+
+The entry at the write pointer takes the pixel in every cycle in which
+``vf_valid`` is 1 and the buffer is not full, while the pointer moves only
+with ``pipe_enable``. This keeps the late ``pipe_enable`` off the 80 buffer
+enables. ``ev_tile_done`` is registered one cycle after the transfer of a
+pixel with ``out_tlast``. An assertion checks that no pixel is written into a
+full buffer.
+
+Memory BIST
+-----------
+
+``gce_mbist`` runs the sequence of the interface specification as a state
+machine. The functional ``MEN`` pins follow ``bist_hold`` without a register,
+while ``BIST_EN`` and ``BIST_MEN`` pass the collar stage, so each state lasts
+long enough that every ``BIST_EN`` change has three quiet edges on either
+side at the pins. The datasheet asks for one, and the assertion in
+``gce_sram_2p`` checks one before and two after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Outputs
+     - Cycles
+   * - DRAIN
+     - ``bist_drain``, ``BUSY``
+     - until ``core_idle``
+   * - HOLD
+     - ``bist_hold``; the first-failure record is cleared
+     - 3
+   * - ENTER
+     - ``bist_en``
+     - 3
+   * - MARCH
+     - ``bist_men`` and the March commands
+     - 5,660
+   * - LEAVE
+     - ``bist_men`` falls
+     - 3
+   * - EXIT
+     - ``bist_en`` falls
+     - 3
+   * - FINISH
+     - ``bist_clear``, ``ev_store_cleared``, the log is written
+     - 1
+
+In elements 0, 5 and 6 each address takes one cycle. In elements 1 to 4 it
+takes two, a read on port B and then the write on port A at the same
+address, so the two ports are never active in one cycle and the assertion
+that they never share an address needs no exception. Every element ends with
+four idle steps, so its last reads are compared before the next element
+starts, which the switch to port A reads in element 6 needs. A run therefore
+takes 3 x (512 + 4) + 4 x (1024 + 4) + 13 = 5,673 cycles from the hold to the
+end, 48 us at 118 MHz and well under the 8,000 cycles of the specification.
+
+.. list-table:: A read through the collar
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - c
+     - command in ``gce_mbist``
+   * - c + 1
+     - collar command stage
+   * - c + 2
+     - macro read
+   * - c + 3
+     - read register; ``bist_check`` and ``bist_expect`` in the collar
+   * - c + 4
+     - fail flag and lowest failing bit per bank
+   * - c + 5
+     - first-failure record, with address and element delayed to match
+
+The lowest macro number wins among banks that fail at the same edge, and only
+the first failure of a run is kept. Element 0 only writes, so a logged
+element is 1 to 6.
+
+The start toggle passes a ``gce_sync``, and a change of its synchronized
+level is a request. The TAP clears the toggle with the core reset, so both
+ends start from 0. A change while ``BUSY`` is 1 is taken up without effect.
 
 Grid input and walk
 -------------------
