@@ -48,17 +48,28 @@ $(HASH_DIR)/%.sha256: % FORCE
 	@sha256sum $< | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The file lists and kit views that a stage reads are stamped the same way.
+$(HASH_DIR)/synthesis.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RTL_FILES) | $(LIB_FILES) | $(TECH_LEF) $(CELL_LEFS) | $(DONT_USE_CELLS) | $(FLOW_SDC)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HASH_DIR)/layout.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "$(LIB_FILES) | $(TECH_LEF) $(CELL_LEFS) | $(RC_FILE) | $(DONT_USE_CELLS) | $(FLOW_SDC)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.v
 
-$(SYNTH_DIR)/synth.v $(SYNTH_DIR)/cells.rpt &: $(call stamps,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+$(SYNTH_DIR)/synth.v $(SYNTH_DIR)/cells.rpt &: $(HASH_DIR)/synthesis.settings $(call stamps,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) SYNTH_DIR=$(SYNTH_DIR) \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # FLOORPLAN
-FLOW_SCRIPTS := $(call stamps,flow/load.tcl flow/save.tcl flow/settings.tcl $(SDC_FILES))
+FLOW_SCRIPTS := $(HASH_DIR)/layout.settings $(call stamps,flow/load.tcl flow/save.tcl flow/settings.tcl $(SDC_FILES))
 PLAN := $(FLOW_DIR)/floorplan_plan.tcl
 export FLOORPLAN_PLAN := $(PLAN)
 
@@ -110,10 +121,17 @@ $(FLOW_DIR)/reports/placed_timing.rpt: $(FLOW_SCRIPTS) $(call stamps,flow/report
 report: $(FLOW_DIR)/reports/placed_timing.rpt
 
 # CI FLOW
-# Through global placement, then the constraints, macros and supplies are held to account.
+# Through global placement, then the constraints of the flow and of every
+# sign-off mode, the macros and the supplies are held to account.
+CHECK_MODES := flow func mbist shift capture
+
 ci-flow: $(FLOW_DIR)/3_1_global.odb
-	STAGE_IN=$< $(LAYOUT_RUN) flow/check_global.tcl > $(FLOW_DIR)/logs/check_global.log 2>&1 || (grep -E "FAIL|Error" $(FLOW_DIR)/logs/check_global.log; exit 1)
-	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/logs/check_global.log
+	@for mode in $(CHECK_MODES); do \
+	  log=$(FLOW_DIR)/logs/check_global_$$mode.log; \
+	  FLOW_SDC=constraints/$$mode.sdc STAGE_IN=$< $(LAYOUT_RUN) flow/check_global.tcl > $$log 2>&1 \
+	    || { echo "$$mode:"; grep -E "^FAIL|Error" $$log; exit 1; }; \
+	  echo "$$mode: `grep -E '^PASS' $$log`"; \
+	done
 
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = python3 checks/floorplan_check.py --settings flow/settings.tcl --plan $(FLOW_DIR)/floorplan.json --lef $(TECH_LEF) $(CELL_LEFS)
@@ -143,7 +161,7 @@ picture: doc/layout.png
 EQUIV_SCRIPTS := tools/eqcheck.sh flow/strip_ports.py
 eqcheck: $(EQUIV_DIR)/proved
 
-$(EQUIV_DIR)/proved: $(call stamps,$(RTL_FILES) $(FLOW_DIR)/3_1_global.v $(EQUIV_SCRIPTS))
+$(EQUIV_DIR)/proved: $(HASH_DIR)/synthesis.settings $(call stamps,$(RTL_FILES) $(FLOW_DIR)/3_1_global.v $(EQUIV_SCRIPTS))
 	@rm -f $@
 	$(EQUIV_RUN) $(EQUIV_DIR) $(FLOW_DIR)/3_1_global.v $(SYNTH_DIR)/stages $(RTL_FILES)
 	@touch $@

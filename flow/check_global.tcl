@@ -74,4 +74,4 @@ foreach fault $faults {
 if {[llength $faults]} {
   error "[llength $faults] faults after global placement"
 }
-puts "PASS constraints, [llength $macros] macros and supplies after global placement"
+puts "PASS [file tail $::env(FLOW_SDC)], [llength $macros] macros and supplies after global placement"
