@@ -3,23 +3,27 @@ source [file join [file dirname [info script]] load.tcl]
 estimate_parasitics -placement
 
 # SLACK BY CLOCK
+# Setup slack of every endpoint of each clock's group, and its worst hold slack.
 set report [open $::env(REPORT) w]
-puts $report [format "%-10s %10s %10s %10s %10s" clock setup_wns setup_tns hold_wns endpoints]
+puts $report [format "%-10s %12s %12s %12s %10s" clock worst_setup setup_tns worst_hold endpoints]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set setup [find_timing_paths -path_group $name -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
   set hold [find_timing_paths -path_group $name -path_delay min -group_path_count 1]
-  set wns 0.0
+  set worst ""
   set tns 0.0
   foreach path $setup {
     set slack [get_property $path slack]
-    set wns [expr {min($wns, $slack)}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
     if {$slack < 0} {
       set tns [expr {$tns + $slack}]
     }
   }
-  set hold_wns [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : 0.0}]
-  puts $report [format "%-10s %10.3f %10.3f %10.3f %10d" $name $wns $tns $hold_wns [llength $setup]]
+  set worst_hold [expr {[llength $hold] ? [format %.3f [get_property [lindex $hold 0] slack]] : "none"}]
+  set worst [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
+  puts $report [format "%-10s %12s %12.3f %12s %10d" $name $worst $tns $worst_hold [llength $setup]]
 }
 puts $report ""
 close $report
