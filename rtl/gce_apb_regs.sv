@@ -392,7 +392,7 @@ module gce_apb_regs (
       snap_sticky <= sticky_next;
       snap_live <= {mbist_log[2], core_busy};
       snap_slots <= slot_state;
-      snap_log <= mbist_log;
+      snap_log <= mbist_log[2] ? 32'h0000_0004 : mbist_log;
       snap_tiles <= tile_count;
     end
   end

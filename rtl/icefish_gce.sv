@@ -1,5 +1,7 @@
 // Icefish-GCE geometric correction engine, top level.
-module icefish_gce (
+module icefish_gce #(
+  parameter int COEF_W = 10          // coefficient width, 8 to 12
+) (
   input  logic        clk_core,
   input  logic        rst_core_n,
 
@@ -54,7 +56,6 @@ module icefish_gce (
   output logic [7:0]  scan_out
 );
 
-  localparam int COEF_W = 10;
   localparam int ROW_W = gce_coef::row_width(COEF_W);
 
   // Chains are stitched in layout, which drives these.
