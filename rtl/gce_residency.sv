@@ -371,24 +371,25 @@ module gce_residency (
 
   // FOOTPRINT MEMBERSHIP
   // One slot a cycle is checked against both footprints, so the flags are
-  // at most eight cycles old. They steer only the prefetch victim, while the
-  // pins alone keep windows safe.
-  logic [7:0]       cycle_count;
+  // at most nine cycles old. They steer only the prefetch victim, while the
+  // pins alone keep windows safe. The same slot tag also serves the prefetch
+  // sweep below, which adds a ninth step to decide.
+  logic [3:0]       scan_phase;
   logic [2:0]       scan_slot;
   logic [26:0]      scan_tag;
   logic [SLOTS-1:0] in_current;
   logic [SLOTS-1:0] in_next;
 
-  assign scan_slot = cycle_count[2:0];
+  assign scan_slot = scan_phase[2:0];
   assign scan_tag = slot_tag[scan_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycle_count <= '0;
+      scan_phase <= '0;
       in_current <= '0;
       in_next <= '0;
     end else begin
-      cycle_count <= cycle_count + 8'd1;
+      scan_phase <= scan_phase[3] ? 4'd0 : scan_phase + 4'd1;
       in_current[scan_slot] <= in_footprint(scan_tag, cur_fp_valid, cur_fp_band, cur_fp_line_min,
                                             cur_fp_line_max, cur_fp_sample_min, cur_fp_sample_max);
       in_next[scan_slot] <= in_footprint(scan_tag, next_fp_valid, next_fp_band, next_fp_line_min,
@@ -470,10 +471,10 @@ module gce_residency (
   assign stuck = demand_need && slot_resident == '1 && evictable == '0;
 
   // PREFETCH
-  // The next tile's footprint is walked one tile per sweep of eight cycles,
-  // in which the tile is compared with one slot tag a cycle. A tile found
-  // absent in a sweep without any issue may be requested during the next
-  // sweep, until any issue clears it.
+  // The next tile's footprint is walked one tile per sweep of nine cycles.
+  // The tile is compared with one slot tag a cycle and the result is taken
+  // in the ninth. A tile found absent in a sweep without any issue may be
+  // requested during the next sweep, until any issue clears it.
   logic        prefetch_active;
   logic        sweep_end;
   logic [2:0]  scan_line_offset;
@@ -490,18 +491,24 @@ module gce_residency (
   logic        prefetch_issue;
 
   assign prefetch_active = cfg_prefetch && !bist_drain;
-  assign sweep_end = scan_slot == 3'd7;
+  assign sweep_end = scan_phase[3];
   assign scan_hit = scan_tag == scan_tile && (slot_pending[scan_slot] || slot_resident[scan_slot]);
-  assign scan_absent = !(scan_found || scan_hit);
+  assign scan_absent = !scan_found;
   assign scan_clean = !(scan_dirty || issue);
 
+  // Both possible next tiles are formed ahead of the sweep result, which
+  // then only selects one, to keep the tag compare off the adders.
   logic [15:0] line_span;
   logic [8:0]  sample_span;
   logic        sample_last;
   logic        line_last;
   logic        scan_advance;
-  logic [2:0]  line_offset_next;
-  logic [2:0]  sample_offset_next;
+  logic [2:0]  line_offset_step;
+  logic [2:0]  sample_offset_step;
+  logic [26:0] tile_stay;
+  logic [26:0] tile_step;
+  logic        valid_stay;
+  logic        valid_step;
 
   assign line_span = next_fp_line_max - next_fp_line_min;
   assign sample_span = next_fp_sample_max - next_fp_sample_min;
@@ -510,17 +517,25 @@ module gce_residency (
   assign scan_advance = !scan_valid || !scan_absent;
 
   always_comb begin
-    line_offset_next = scan_line_offset;
-    sample_offset_next = scan_sample_offset;
-    if (scan_advance) begin
-      if (sample_last) begin
-        sample_offset_next = 3'd0;
-        line_offset_next = line_last ? 3'd0 : scan_line_offset + 3'd1;
-      end else begin
-        sample_offset_next = scan_sample_offset + 3'd1;
-      end
+    if (sample_last) begin
+      sample_offset_step = 3'd0;
+      line_offset_step = line_last ? 3'd0 : scan_line_offset + 3'd1;
+    end else begin
+      sample_offset_step = scan_sample_offset + 3'd1;
+      line_offset_step = scan_line_offset;
     end
   end
+
+  assign tile_stay = tile_id(next_fp_band, next_fp_line_min + 16'(scan_line_offset),
+                             next_fp_sample_min + 9'(scan_sample_offset));
+  assign tile_step = tile_id(next_fp_band, next_fp_line_min + 16'(line_offset_step),
+                             next_fp_sample_min + 9'(sample_offset_step));
+  assign valid_stay = next_fp_valid
+                   && {13'd0, scan_line_offset} <= line_span
+                   && {6'd0, scan_sample_offset} <= sample_span;
+  assign valid_step = next_fp_valid
+                   && {13'd0, line_offset_step} <= line_span
+                   && {6'd0, sample_offset_step} <= sample_span;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -532,11 +547,11 @@ module gce_residency (
       prefetch_ready <= 1'b0;
     end else begin
       if (sweep_end) begin
-        scan_line_offset <= line_offset_next;
-        scan_sample_offset <= sample_offset_next;
-        scan_valid <= next_fp_valid
-                   && {13'd0, line_offset_next} <= line_span
-                   && {6'd0, sample_offset_next} <= sample_span;
+        if (scan_advance) begin
+          scan_line_offset <= line_offset_step;
+          scan_sample_offset <= sample_offset_step;
+        end
+        scan_valid <= scan_advance ? valid_step : valid_stay;
         scan_found <= 1'b0;
         scan_dirty <= 1'b0;
       end else begin
@@ -553,8 +568,7 @@ module gce_residency (
 
   always_ff @(posedge clk) begin
     if (sweep_end) begin
-      scan_tile <= tile_id(next_fp_band, next_fp_line_min + 16'(line_offset_next),
-                           next_fp_sample_min + 9'(sample_offset_next));
+      scan_tile <= scan_advance ? tile_step : tile_stay;
       prefetch_tile <= scan_tile;
     end
   end
@@ -633,6 +647,8 @@ module gce_residency (
   // Each slot counts 256-cycle ticks while PENDING, one slot a cycle in the
   // first eight cycles of every 256, so a slot reports between limit - 1
   // and limit ticks after its request.
+  logic [7:0]             cycle_count;
+  logic [2:0]             tick_slot;
   logic [SLOTS-1:0][15:0] wait_count;
   logic [SLOTS-1:0]       overdue_seen;
   logic                   tick;
@@ -640,16 +656,17 @@ module gce_residency (
   logic                   count_step;
   logic                   overdue;
 
+  assign tick_slot = cycle_count[2:0];
   assign tick = cycle_count[7:3] == 5'd0;
-  assign count_next = wait_count[scan_slot] + 16'd1;
-  assign count_step = tick && slot_pending[scan_slot] && !overdue_seen[scan_slot];
+  assign count_next = wait_count[tick_slot] + 16'd1;
+  assign count_step = tick && slot_pending[tick_slot] && !overdue_seen[tick_slot];
   assign overdue = count_step && cfg_overdue_limit != 16'd0 && count_next >= cfg_overdue_limit;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (issue_slot[s]) begin
         wait_count[s] <= '0;
-      end else if (count_step && scan_slot == 3'(s)) begin
+      end else if (count_step && tick_slot == 3'(s)) begin
         wait_count[s] <= count_next;
       end
     end
@@ -657,12 +674,14 @@ module gce_residency (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cycle_count <= '0;
       overdue_seen <= '0;
       ev_overdue <= 1'b0;
       ev_no_victim <= 1'b0;
       stuck_q <= 1'b0;
     end else begin
-      overdue_seen <= (overdue_seen & ~issue_slot) | (overdue ? 8'd1 << scan_slot : 8'd0);
+      cycle_count <= cycle_count + 8'd1;
+      overdue_seen <= (overdue_seen & ~issue_slot) | (overdue ? 8'd1 << tick_slot : 8'd0);
       ev_overdue <= overdue;
       ev_no_victim <= stuck && !stuck_q;
       stuck_q <= stuck;
