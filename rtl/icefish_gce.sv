@@ -609,4 +609,24 @@ module icefish_gce #(
     .bist_start_toggle (bist_start_toggle)
   );
 
+  // ASSERTIONS
+
+  // An accepted coordinate shows on the output port twelve edges later when
+  // the pipe does not stall.
+  latency_bound: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    !($past(coord_valid && pipe_enable, 12)
+      && $past(pipe_enable, 11)
+      && $past(pipe_enable, 10)
+      && $past(pipe_enable, 9)
+      && $past(pipe_enable, 8)
+      && $past(pipe_enable, 7)
+      && $past(pipe_enable, 6)
+      && $past(pipe_enable, 5)
+      && $past(pipe_enable, 4)
+      && $past(pipe_enable, 3)
+      && $past(pipe_enable, 2))
+    || out_tvalid
+  );
+
 endmodule
