@@ -547,7 +547,10 @@ module gce_residency (
       prefetch_ready <= 1'b0;
     end else begin
       if (sweep_end) begin
-        if (scan_advance) begin
+        if (!next_fp_valid) begin
+          scan_line_offset <= '0;
+          scan_sample_offset <= '0;
+        end else if (scan_advance) begin
           scan_line_offset <= line_offset_step;
           scan_sample_offset <= sample_offset_step;
         end
@@ -635,10 +638,17 @@ module gce_residency (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (issue_slot[s]) begin
-        slot_tag[s] <= issue_tile;
+  // Tags are reset although a FREE slot's tag is never used, because the
+  // window match vectors are taken from every tag and a four-state
+  // simulation would otherwise carry unknown matches into the miss logic.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_tag <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (issue_slot[s]) begin
+          slot_tag[s] <= issue_tile;
+        end
       end
     end
   end
