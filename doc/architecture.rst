@@ -298,6 +298,195 @@ qualified by its synchronized ``BUSY`` bit: bits 22:3, 1 and 0 of
 whenever its own copy of ``BUSY`` is 1, as the interface specification asks
 of both ``MBIST_LOG`` registers.
 
+Residency tracker
+-----------------
+
+``gce_residency`` turns each coordinate into a 4x4 window, checks the
+window's tiles against the eight slots, drives ``pipe_enable``, loads the
+descriptor and issues the tile requests. Its registers by edge are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+     - Clock gate enable
+   * - 1
+     - P1 window: L0 and S0 mod 32, phases, band, first, last, line tiles
+       T0 and T1, sample tiles U0 and U1
+     - ``pipe_enable``
+   * - 1
+     - window match vectors, 4 x 8 bits
+     - ``pipe_enable``, or the edge after an issue
+   * - 2
+     - descriptor, and the slot vector of the window in it
+     - ``pipe_enable``
+   * - 3, 4, 5
+     - slot vectors of the window at the bank address and the macro read,
+       and a valid bit for the read data register
+     - ``pipe_enable``
+
+The window's tiles are k = 2a + b, with line tile T0 = L0 div 32 and
+T1 = (L0 + 3) div 32, and the same for the samples. T1 and U1 equal T0 and
+U0 when the window stays inside one tile, so a window always carries four
+tile IDs and a repeated ID costs nothing in the check.
+
+Slot table
+~~~~~~~~~~
+
+Each slot holds a 27-bit tag and one bit each for PENDING, RESIDENT and
+BARRED. FREE is the slot with none of them set. ``slot_state`` is decoded
+from these bits. Tags are reset to 0 although a FREE slot's tag is never
+used, because the match vectors are formed from every tag and a four-state
+simulation would otherwise carry unknown values into the miss logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event (at the edge)
+     - From
+     - To
+   * - issue of a request into the slot
+     - FREE or RESIDENT
+     - PENDING, with the new tag
+   * - ``fill_slot_resident``
+     - PENDING
+     - RESIDENT
+   * - ``fill_slot_barred``
+     - PENDING
+     - BARRED
+   * - ``fill_slot_free``
+     - PENDING or BARRED
+     - FREE
+   * - ``bist_clear``, core reset
+     - any
+     - FREE
+
+Check and stall
+~~~~~~~~~~~~~~~
+
+At edge 1 the four window tiles of the coordinate register are compared with
+the eight tags. The compare is split into band, line tile and sample tile,
+so each slot needs two 16-bit and two 9-bit comparators rather than four of
+27 bits. The results are registered as ``window_match[k][s]``, so the stall
+is an AND-OR of flops:
+
+.. code-block:: text
+
+   pipe_enable = !out_almost_full
+              && (!window_valid || AND over k of (OR over s of window_match[k][s] && resident[s]))
+
+In a synthesis of the unit alone at the slow corner (ideal clock, estimated
+wires), ``pipe_enable`` leaves the unit about 2.0 ns after the clock, which leaves the rest of the cycle for
+the wire to the bank rows and the setup of the clock gates and ``B_REN``.
+The descriptor's four slot numbers are the encoded ``window_match[k] &
+resident`` vectors, one bit set in each when the window passes.
+
+A tag written at edge e is not yet in the match vectors loaded at that edge.
+The edge after every issue therefore compares the issued slot's column again
+against the new tag, for the window held in P1, and the match gate is
+enabled for it. In the cycle between, the stale column can only make the
+window wait one more cycle, because the issued slot is PENDING, and no
+second request can be issued, because the request register is still full.
+
+Pins and recency
+~~~~~~~~~~~~~~~~
+
+A slot is pinned while a window between the descriptor and the read data
+register reads it. We keep one slot vector per stage (edges 2, 3 and 4)
+instead of a count per slot. The vectors move under the same clock gate as
+the pipe, so they are exact through stalls, and a count would still need the
+leaving window's slots to know what to lower. The pin count of a slot is the
+number of stages whose vector has its bit set. The window in P1 also
+protects every slot whose tag it names.
+
+Recency is kept as one bit per slot pair (28 bits), set when the lower
+numbered slot was used less recently. A window's slots become the most
+recent one edge after it enters the descriptor, taken from the descriptor's
+slot vector, which pins them meanwhile. A slot that turns RESIDENT also
+becomes the most recent.
+
+Victim choice and requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two victims are chosen every cycle from the table and registered: the lowest
+FREE slot if there is one, otherwise the least recently used RESIDENT slot
+that is neither pinned nor named by the window in P1. The prefetch victim
+also excludes slots whose tiles lie in the current or the next footprint.
+At the issuing edge the registered victim is checked again (still FREE, or
+still RESIDENT and not named by the window in P1), because the window in P1
+may have changed since. The choice is thus made from a table one edge old,
+which is enough for the rules above, since a slot only becomes pinned
+through the window in P1.
+
+A window tile that no slot holds, PENDING or RESIDENT, is a demand miss, and
+the lowest such tile is requested. A tile that is PENDING is waited for. The
+request register is loaded only while ``req_valid`` is 0, so
+``req_ready`` clears ``req_valid`` and nothing else, and two requests are at
+least two cycles apart. A demand miss always goes first, and prefetch waits
+while any window tile is absent. While ``bist_drain`` is 1, prefetch stops and
+demand misses are still served, so the pipe drains.
+
+``ev_no_victim`` is raised once when a tile is absent while all eight slots
+are RESIDENT and pinned. Only a core reset clears this, because the pins
+belong to the windows stalled ahead of the missing one. It needs the windows
+in P1 to P4 to name more than eight tiles between them. Neighbouring windows
+share their tiles unless the grid shrinks the image by a large factor, which
+the interface specification does not rule out.
+
+Prefetch
+~~~~~~~~
+
+While ``cfg_prefetch`` is 1, ``next_fp_valid`` is 1 and ``bist_drain`` is
+0, the tracker walks the next tile's footprint, one tile per sweep of nine
+cycles. In cycles 0 to 7 the tile is compared with one slot's tag, and cycle
+8 takes the result:
+
+- found, or outside the footprint: step to the next tile of the footprint
+- absent, with no issue during the sweep: the tile may be requested during
+  the next sweep, until any issue clears it
+- absent after an issue in the sweep: sweep the same tile again
+
+The position is kept as a 3-bit line and sample offset from the footprint's
+minimum, so the first 8 x 8 tiles of a footprint are covered, more than eight
+slots can hold. The walk restarts at offset 0 while ``next_fp_valid`` is 0.
+
+The same slot tag also feeds the footprint flags of the prefetch victim: one
+slot a cycle is checked against the current and the next footprint, line
+ranges with the wrap at 2^16. The flags are at most nine cycles old, and they
+steer only the prefetch victim, because the pins alone keep windows safe.
+
+Overdue, idle and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each PENDING slot counts ticks of 256 cycles in a 16-bit counter. The
+counters share one incrementer and compare, which visits slot k in cycle k
+of every 256, so ``ev_overdue`` is raised between (limit - 1) x 256 and
+limit x 256 cycles after the issue, plus one edge for the event register.
+It is raised once per PENDING period, and a limit of 0 disables it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Meaning
+   * - ``idle``
+     - no window in P1 to the read data register, no slot PENDING or BARRED,
+       no request waiting
+   * - ``core_busy``
+     - a coordinate or window in P0 to the read data register, or a slot
+       PENDING
+   * - ``slot_state``
+     - two bits per slot: 0 FREE, 1 PENDING, 2 RESIDENT, 3 BARRED
+
+``idle`` waits until the last window has left the read data register,
+because BIST reads pass through that register.
+
+The unit asserts that a window passing the check names RESIDENT slots with
+its own tags, that a pinned slot is RESIDENT, that a victim is FREE or an
+unpinned RESIDENT slot, that a request never names a tile held in another
+slot, and that completion and bar events come only for PENDING slots.
+
 Tile fill
 ---------
 
