@@ -89,17 +89,19 @@ module gce_sram_2p (
   assign a_access = bist_en ? a_bist_men_pin && (a_bist_wen || a_bist_ren) : a_men_pin && a_wen;
   assign b_access = bist_en ? b_bist_men_pin && b_bist_ren : b_men_pin && b_ren;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      // The BIST_EN rule is checked one edge late, so that the edges on both
-      // sides of a change are seen, with one to spare on the far side.
-      bist_en_change_quiet: assert ($past(bist_en) == $past(bist_en, 2) || !(any_men || $past(any_men) || $past(any_men, 2)));
+  // The BIST_EN rule is checked one edge late, so that the edges on both
+  // sides of a change are seen, with one to spare on the far side.
+  bist_en_change_quiet: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(bist_en) == $past(bist_en, 2) || !(any_men || $past(any_men) || $past(any_men, 2))
+  );
 
-      // The macro has no collision handling. Fills never meet reads because a
-      // slot is written only while PENDING and read only while RESIDENT, and
-      // the March sequence drives one port at a time.
-      ports_apart: assert (!(a_access && b_access && (bist_en ? a_bist_addr == b_bist_addr : a_addr == b_addr)));
-    end
-  end
+  // The macro has no collision handling. Fills never meet reads because a
+  // slot is written only while PENDING and read only while RESIDENT, and
+  // the March sequence drives one port at a time.
+  ports_apart: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(a_access && b_access && (bist_en ? a_bist_addr == b_bist_addr : a_addr == b_addr))
+  );
 
 endmodule
