@@ -664,13 +664,17 @@ module gce_residency (
   logic                   tick;
   logic [15:0]            count_next;
   logic                   count_step;
+  logic [15:0]            limit_before;
   logic                   overdue;
 
   assign tick_slot = cycle_count[2:0];
   assign tick = cycle_count[7:3] == 5'd0;
   assign count_next = wait_count[tick_slot] + 16'd1;
   assign count_step = tick && slot_pending[tick_slot] && !overdue_seen[tick_slot];
-  assign overdue = count_step && cfg_overdue_limit != 16'd0 && count_next >= cfg_overdue_limit;
+  // The compare takes limit - 1 from the configuration, which keeps the
+  // incrementer off the path into the event.
+  assign limit_before = cfg_overdue_limit - 16'd1;
+  assign overdue = count_step && cfg_overdue_limit != 16'd0 && wait_count[tick_slot] >= limit_before;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
