@@ -377,8 +377,9 @@ is an AND-OR of flops:
               && (!window_valid || AND over k of (OR over s of window_match[k][s] && resident[s]))
 
 In a synthesis of the unit alone at the slow corner (ideal clock, estimated
-wires), ``pipe_enable`` leaves the unit about 2.0 ns after the clock, which leaves the rest of the cycle for
-the wire to the bank rows and the setup of the clock gates and ``B_REN``.
+wires), ``pipe_enable`` leaves the unit about 2 ns after the clock, which
+leaves the rest of the cycle for the wire to the bank rows and the setup of
+the clock gates and ``B_REN``.
 The descriptor's four slot numbers are the encoded ``window_match[k] &
 resident`` vectors, one bit set in each when the window passes.
 
