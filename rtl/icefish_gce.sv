@@ -612,10 +612,12 @@ module icefish_gce #(
   // ASSERTIONS
 
   // An accepted coordinate shows on the output port twelve edges later when
-  // the pipe does not stall.
+  // the pipe does not stall. The look-back starts once the reset has been
+  // released for twelve edges, so no unknown from before it is sampled.
   latency_bound: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
-    !($past(coord_valid && pipe_enable, 12)
+    !($past(core_rst_n, 12) === 1'b1
+      && $past(coord_valid && pipe_enable, 12)
       && $past(pipe_enable, 11)
       && $past(pipe_enable, 10)
       && $past(pipe_enable, 9)
