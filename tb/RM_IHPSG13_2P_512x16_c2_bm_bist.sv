@@ -38,11 +38,9 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
   logic [15:0] memory [512];
 
   // FAULT HOOK
-  // One bit of the macro under u_row<ROW> and u_bank<BANK> reads as a constant (gce_tb_pkg::fault_spec).
-  bit   fault_armed;
-  int   fault_addr;
-  int   fault_bit;
-  logic fault_value;
+  // The macro finds its bank row and bank in its instance path, and applies the faults listed for them.
+  int macro_row = -1;
+  int macro_bank = -1;
 
   function automatic int index_after(string path, string key);
     for (int i = 0; i + key.len() < path.len(); i++) begin
@@ -53,29 +51,20 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
   endfunction
 
   initial begin
-    string spec;
     string path;
-    int row, bank, addr, bit_index, value;
-    fault_armed = 1'b0;
-    fault_addr = 0;
-    fault_bit = 0;
-    fault_value = 1'b0;
     path = $sformatf("%m");
-    spec = gce_tb_pkg::fault_spec();
-    if ($sscanf(spec, "%d,%d,%d,%d,%d", row, bank, addr, bit_index, value) == 5
-        && index_after(path, "u_row") == row && index_after(path, "u_bank") == bank) begin
-      fault_armed = 1'b1;
-      fault_addr = addr;
-      fault_bit = bit_index;
-      fault_value = value[0];
-      $display("sram fault: %s address %0d bit %0d stuck at %0d", path, addr, bit_index, value);
-    end
+    macro_row = index_after(path, "u_row");
+    macro_bank = index_after(path, "u_bank");
   end
 
-  function automatic logic [15:0] stored(input logic [8:0] addr);
+  function automatic logic [15:0] stored(input logic [8:0] addr, input bit port_a);
     logic [15:0] word;
     word = memory[addr];
-    if (fault_armed && addr == 9'(fault_addr)) word[fault_bit] = fault_value;
+    foreach (gce_tb_pkg::macro_faults[i]) begin
+      if (gce_tb_pkg::macro_faults[i].row == macro_row && gce_tb_pkg::macro_faults[i].bank == macro_bank
+          && gce_tb_pkg::macro_faults[i].addr == int'(addr) && (port_a || !gce_tb_pkg::macro_faults[i].port_a_only))
+        word[gce_tb_pkg::macro_faults[i].bit_index] = gce_tb_pkg::macro_faults[i].value;
+    end
     return word;
   endfunction
 
@@ -133,9 +122,9 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
         if (b_write && b_addr == a_addr) memory[a_addr] <= 'x;
         else memory[a_addr] <= (memory[a_addr] & ~a_bm) | (a_din & a_bm);
       end
-      if (a_read && a_write) A_DOUT <= (stored(a_addr) & ~a_bm) | (a_din & a_bm);
+      if (a_read && a_write) A_DOUT <= (stored(a_addr, 1'b1) & ~a_bm) | (a_din & a_bm);
       else if (a_read && b_write && b_addr == a_addr) A_DOUT <= 'x;
-      else if (a_read) A_DOUT <= stored(a_addr);
+      else if (a_read) A_DOUT <= stored(a_addr, 1'b1);
     end
   endtask
 
@@ -146,9 +135,9 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     end else begin
       if (b_write && !(a_write && a_addr == b_addr))
         memory[b_addr] <= (memory[b_addr] & ~b_bm) | (b_din & b_bm);
-      if (b_read && b_write) B_DOUT <= (stored(b_addr) & ~b_bm) | (b_din & b_bm);
+      if (b_read && b_write) B_DOUT <= (stored(b_addr, 1'b0) & ~b_bm) | (b_din & b_bm);
       else if (b_read && a_write && a_addr == b_addr) B_DOUT <= 'x;
-      else if (b_read) B_DOUT <= stored(b_addr);
+      else if (b_read) B_DOUT <= stored(b_addr, 1'b0);
     end
   endtask
 

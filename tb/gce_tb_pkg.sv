@@ -47,16 +47,18 @@ package gce_tb_pkg;
   localparam logic [31:0] IDCODE_VALUE = 32'h11CEF1E3;
   localparam logic [31:0] ID_VALUE = 32'h47434531;
 
-  // Macro fault of the mbist_fault run: row, bank, address, bit, stuck value. +fault=none runs it clean.
-  localparam string DEFAULT_FAULT = "2,1,300,5,1";
+  // MACRO FAULTS
+  // The macro model reads this list at every read, so a run can change its faults between MBIST runs.
+  typedef struct {
+    int row;
+    int bank;
+    int addr;
+    int bit_index;
+    bit value;
+    bit port_a_only;     // seen only by port A reads (element 6)
+  } macro_fault_t;
 
-  function automatic string fault_spec();
-    string spec;
-    string test;
-    if ($value$plusargs("fault=%s", spec)) return spec;
-    if ($value$plusargs("test=%s", test) && test == "mbist_fault") return DEFAULT_FAULT;
-    return "";
-  endfunction
+  macro_fault_t macro_faults[$];
 
   // Test image; the reference model computes the same hash.
   function automatic logic [15:0] source_pixel(input logic [1:0] band, input logic [31:0] line,

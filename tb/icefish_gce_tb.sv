@@ -442,6 +442,9 @@ module icefish_gce_tb;
     if (expect_q.size() > 0 && cycle - progress_cycle > STALL_LIMIT) begin
       fail($sformatf("no output pixel for %0d cycles with %0d tiles due (tile %0d at pixel %0d)", STALL_LIMIT,
                      expect_q.size(), expect_q[0].tile, pixel_index));
+      $display("last pixel at cycle %0d; req_valid %b, %0d requests queued at the DMA", progress_cycle, req_valid,
+               dma_q.size());
+      for (int k = 0; k < 8; k++) $display("  slot %0d %-8s %s", k, slot_name(slot_state[k]), tile_text(slot_id[k]));
       finish_run();
     end
   end
@@ -477,6 +480,7 @@ module icefish_gce_tb;
   dma_request_t dma_q[$];
   int           dma_order = 0;          // 0 newest first, 1 random, 2 oldest first, 3 newest first after a hold
   int           dma_extra_latency = 0;
+  int           dma_delay = 0;
   int           req_ready_percent = 100;
   packet_kind_t next_kind = PACKET_GOOD;
   int           next_length = 0;
@@ -505,7 +509,7 @@ module icefish_gce_tb;
         requests_seen++;
         entry.tag = req_data[29:27];
         entry.id = req_data[26:0];
-        entry.due = 64'(cycle + DMA_LATENCY);
+        entry.due = 64'(cycle + DMA_LATENCY + dma_delay);
         if (dma_extra_latency > 0) entry.due += 64'(random32(RNG_DMA) % (dma_extra_latency + 1));
         if (drop_next_request) begin
           drop_next_request = 1'b0;
@@ -667,6 +671,13 @@ module icefish_gce_tb;
       SLOT_RESIDENT: return "RESIDENT";
       default: return "BARRED";
     endcase
+  endfunction
+
+  function automatic int slots_in(logic [1:0] state);
+    int count;
+    count = 0;
+    for (int k = 0; k < 8; k++) if (slot_state[k] == state) count++;
+    return count;
   endfunction
 
   function automatic logic [15:0] slot_word();
@@ -1305,16 +1316,16 @@ module icefish_gce_tb;
     check_idle_registers("after both band orders");
   endtask
 
+  // Each group of six tiles is two output tile rows of three; the rotation grows from group to group.
   task automatic run_rowchange();
-    int order[] = '{0, 1, 2, 3, 4, 5, 2, 6, 7, 0};
     load_case("rowchange");
     ready_percent = 50;
     dma_order = 3;
-    foreach (order[i]) play(order[i]);
+    for (int tile = 0; tile < tile_total; tile++) play(tile);
     wait_idle();
     check_status("after output row changes with younger requests served first");
     dma_order = 1;
-    foreach (order[i]) play(order[i]);
+    for (int tile = 0; tile < tile_total; tile++) play(tile);
     wait_idle();
     ready_percent = 100;
     check_status("after output row changes");
@@ -1462,13 +1473,19 @@ module icefish_gce_tb;
     mbist_start(1'b1);
     play(0);
     wait_pixel(0, 64);
+    // The DMA holds its answers back, so the prefetch is still PENDING when the pipe has emptied.
     early_before = early_requests;
+    dma_delay = 2500;
     play(2);
     for (int i = 0; i < 3000 && early_requests == early_before; i++) @(posedge clk_core);
     if (early_requests == early_before) fail("req_valid: no prefetch while tile 0 was output");
     mbist_start_now();
+    dma_delay = 0;
     if (dma_q.size() == 0 && !fill_tvalid) fail("scenario: no prefetch outstanding when MBIST was started");
     play(3);
+    while (expect_q.size() > 0 && expect_q[0].tile == 0) @(posedge clk_core);
+    if (slots_in(SLOT_PENDING) == 0 || dma_q.size() == 0)
+      fail("scenario: no prefetch outstanding when tile 0 left the pipe");
     while (!bist_hold && bist_runs < 2) @(posedge clk_core);
     mbist_start();
     tap_read_log(value);
@@ -1627,31 +1644,58 @@ module icefish_gce_tb;
     check_idle_registers("after traffic");
   endtask
 
-  task automatic run_mbist_fault();
-    string       spec;
-    int          row, bank, addr, bit_index, stuck;
-    logic [31:0] expected;
-    logic [31:0] value;
-    spec = fault_spec();
-    if ($sscanf(spec, "%d,%d,%d,%d,%d", row, bank, addr, bit_index, stuck) != 5) begin
-      $display("no macro fault injected (+fault=%s)", spec);
-      row = 0;
-      bank = 0;
-      addr = 0;
-      bit_index = 0;
-      stuck = 1;
-    end
+  function automatic logic [31:0] fail_log(int macro, int addr, int bit_index, int element);
+    return {9'd0, 3'(element), 4'(bit_index), 9'(addr), 4'(macro), 1'b0, 1'b1, 1'b1};
+  endfunction
 
-    // March C- reads the first wrong bit in element 1 (r0) for a stuck 1 and element 2 (r1) for a stuck 0
-    expected = {9'd0, stuck != 0 ? 3'd1 : 3'd2, 4'(bit_index), 9'(addr), 4'(4 * row + bank), 1'b0, 1'b1, 1'b1};
+  function automatic void add_fault(int row, int bank, int addr, int bit_index, bit value, bit port_a_only = 1'b0);
+    macro_fault_t fault;
+    fault.row = row;
+    fault.bank = bank;
+    fault.addr = addr;
+    fault.bit_index = bit_index;
+    fault.value = value;
+    fault.port_a_only = port_a_only;
+    if (!$test$plusargs("fault=none")) macro_faults.push_back(fault);
+  endfunction
+
+  task automatic mbist_fault_case(string what, logic [31:0] expected);
+    logic [31:0] value;
+    int          runs;
+    runs = bist_runs + 1;
     mbist_start();
-    wait_bist_runs(1);
+    wait_bist_runs(runs);
     tap_read_log(value);
     if (value !== expected)
-      fail($sformatf("tdo: MBIST_LOG 0x%08x, expected 0x%08x (macro %0d address %0d bit %0d element %0d)", value,
-                     expected, 4 * row + bank, addr, bit_index, expected[22:20]));
-    reg_expect(REG_MBIST_LOG, expected, "MBIST_LOG after a run with a stuck bit");
-    check_status("after a run with a stuck bit");
+      fail($sformatf("tdo: MBIST_LOG 0x%08x %s, expected 0x%08x (macro %0d address %0d bit %0d element %0d)", value,
+                     what, expected, expected[6:3], expected[15:7], expected[19:16], expected[22:20]));
+    reg_expect(REG_MBIST_LOG, expected, {"MBIST_LOG ", what});
+    check_status(what);
+    macro_faults.delete();
+  endtask
+
+  // +fault=none leaves the macros whole, which every case below must then report as a miss.
+  task automatic run_mbist_fault();
+    // March C- meets a stuck 1 at the first read of element 1 (r0), a stuck 0 in element 2 (r1)
+    add_fault(2, 1, 300, 5, 1'b1);
+    mbist_fault_case("after a run with one stuck-at-1 bit", fail_log(9, 300, 5, 1));
+    add_fault(1, 0, 7, 12, 1'b0);
+    mbist_fault_case("after a run with one stuck-at-0 bit", fail_log(4, 7, 12, 2));
+
+    // two macros fail at the same read: the lower macro number, with its own lowest bit
+    add_fault(3, 2, 100, 2, 1'b1);
+    add_fault(1, 2, 100, 11, 1'b1);
+    add_fault(1, 2, 100, 9, 1'b1);
+    mbist_fault_case("after a run with two macros failing at one read", fail_log(6, 100, 9, 1));
+
+    // element 1 at address 450 comes before element 2 at address 40
+    add_fault(0, 3, 40, 0, 1'b0);
+    add_fault(2, 2, 450, 7, 1'b1);
+    mbist_fault_case("after a run with failures in two elements", fail_log(10, 450, 7, 1));
+
+    // only the port A read of element 6 sees this bit
+    add_fault(3, 3, 511, 15, 1'b1, 1'b1);
+    mbist_fault_case("after a run with a fault on the port A read path", fail_log(15, 511, 15, 6));
   endtask
 
   task automatic run_edges();
@@ -1665,6 +1709,12 @@ module icefish_gce_tb;
     wait_idle();
     check_status("after the edge tiles");
     check_idle_registers("after the edge tiles");
+
+    // Node (0, 1) lies 39 cells further along the line, so the first pixels of tile 9 step 40 samples each and
+    // four windows in a row touch ten source tiles.
+    play(9);
+    wait_idle();
+    check_status("after a stretched grid cell");
   endtask
 
   task automatic run_apb();

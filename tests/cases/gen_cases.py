@@ -16,7 +16,7 @@ DEFAULT_SAMPLES = 12000
 DEFAULT_LINES = 0x7FFFFF
 NO_TWIN = 0xFFFFFFFF
 MAX_TILES = 32
-WORKLOAD_POSITIONS = 3
+WORKLOAD_POSITIONS = 7
 
 
 def coef_w_from_architecture():
@@ -130,13 +130,13 @@ def bands():
 
 def rowchange():
     case = Case("rowchange")
-    for row in range(2):
-        for column in range(3):
-            line0, sample0 = row_origin(150.7, 72.2, 2.0, row, column)
-            case.add(0, rotated(line0, sample0, 2.0))
+    for group, degrees in enumerate((2.0, 12.0, 20.0, 28.0)):
+        line0, sample0 = 150.7 + 200 * group, 172.2 + 37 * group
+        for row in range(2):
+            for column in range(3):
+                case.add(0, rotated(*row_origin(line0, sample0, degrees, row, column), degrees))
     for column in range(2):
-        line0, sample0 = row_origin(150.7, 72.2, 2.0, 1, column)
-        case.add(1, rotated(line0, sample0, 2.0))
+        case.add(1, rotated(*row_origin(150.7, 172.2, 2.0, 1, column), 2.0))
     return case
 
 
@@ -183,6 +183,10 @@ def edges():
     case.add(0, rotated(-100.0, -100.0, 0.0, 0.5), *small)
     case.add(2, rotated(0.5, 0.5, 30.0, 0.2), 4, 4)
     case.add(1, rotated(2 ** 21 - 16.25, 700.4, 2.0), 1000, DEFAULT_LINES)
+    stretched = model.affine_nodes(1023.5, 2000.25)
+    line, sample = stretched[0][1]
+    stretched[0][1] = (line, sample + 256 * 8 * 39)
+    case.add(0, stretched)
     return case
 
 
