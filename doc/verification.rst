@@ -1,0 +1,397 @@
+Verification
+============
+
+The top-level testbench ``icefish_gce_tb`` holds one ``icefish_gce`` as
+``dut`` and reaches it only through its ports. It was written from the
+interface specification. The architecture note was read only for sizes and
+for the internal names that the assertions use. Every output pixel is
+compared with a bit-accurate reference model, and the fetch DMA, the grid
+source, the APB master and the TAP host are models inside the testbench.
+
+Testbench
+---------
+
+The testbench consists of these parts:
+
+- ``tb/icefish_gce_tb.sv``, the top: clocks at 8.5 ns (``+period_ns``),
+  20 ns and 50 ns with unrelated phases, the drivers, the monitors and the
+  twelve runs.
+- ``tb/gce_tb_pkg.sv``: register offsets, the test image and the list of
+  macro faults that the macro model reads.
+- ``tb/RM_IHPSG13_2P_512x16_c2_bm_bist.sv``, a model of the kit macro with
+  the same pins. The sign-off configuration names it as the macro's model,
+  so it is not in the bench's file list.
+- ``tb/gce_tb_cells.sv``, behavioural models of the two kit cells that the
+  RTL instantiates. Only the local build uses it, because sign-off makes its
+  own cell models from Liberty.
+- ``model/gce_model.py``, the reference model, and
+  ``tests/cases/gen_cases.py``, which writes the case data from it.
+
+The test image is a hash of band, line modulo 2^21 and sample. The fill
+packets of the DMA model and the reference model compute the same values,
+so no tile data is stored. About one pixel in 32 carries quality flags.
+
+Each case folder ``tests/cases/NAME/`` holds three generated files, read
+with ``$readmemh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents, per output tile
+   * - ``grid.hex``
+     - the 51 words of the grid packet
+   * - ``tiles.hex``
+     - eight words: band, ``IMG_SAMPLES``, ``IMG_LINES``, line tile range
+       and sample tile range of every window (line range before the wrap),
+       and the index of a twin tile or ``ffffffff``
+   * - ``expect.hex``
+     - 1024 words ``{band, out_tdata}`` in raster order
+
+A twin is the same grid under another image size. The monitor accepts a
+tile that matches either twin completely, which is how a configuration
+change at a tile boundary is checked: one consistent set per tile, never a
+mix. The generator takes ``COEF_W`` from the architecture note (10) and
+writes a comment line into every file saying that it is generated.
+
+Models and checks
+~~~~~~~~~~~~~~~~~
+
+- Output monitor: every transferred pixel against ``expect.hex``, with
+  ``out_tdest``, ``out_tuser`` on pixel (0, 0) and ``out_tlast`` on pixel
+  (31, 31). A pixel with no tile due fails.
+- Fetch DMA model: a request is answered 128 cycles after it is taken, then
+  one beat per cycle. Among the requests that are due it serves the newest
+  (default), a random one, or, in order 3, holds a lone request for up to
+  600 cycles so that a younger one goes first. It can cut, lengthen, drop,
+  duplicate or invent packets, and it drops its queue at a core reset.
+- Slot model: follows FREE, PENDING, RESIDENT and BARRED for each slot from
+  the request words and the fill beats seen at the ports, by the fill packet
+  outcome table. It predicts ``FILL_SHORT``, ``FILL_LONG``,
+  ``FILL_UNEXPECTED``, ``STORE_CLEARED`` and the window in which
+  ``OVERDUE`` may and must be set, and it is compared with ``SLOT_STATE``.
+- Request checks: bits 31:30 are 0, the slot is neither PENDING nor BARRED,
+  the tile is not already PENDING or RESIDENT in any slot, the tile lies in
+  the footprint of an output tile in flight, no request while MBIST holds
+  the store, and a forbidden line tile in the edge run.
+- Port rules: valid and data held until ready on the request and output
+  ports; ``grid_tready``, ``fill_tready``, ``req_valid`` and ``out_tvalid``
+  0 while the core domain is in reset and never unknown outside it;
+  ``apb_pready`` 0 in APB reset and no wait states after it;
+  ``scan_out`` 0; ``tdo`` 0 outside Shift-IR and Shift-DR and changing only
+  on a falling edge of ``tck``.
+- MBIST hold: ``fill_tready`` falling out of reset is taken as the store
+  being handed to BIST. It must follow a start request, find no slot
+  PENDING or BARRED and no storing packet open, last under 8,000 cycles, and
+  free every slot.
+- Rates and latency: ``FIGURE sustained_mpixel_s`` must reach 67.2 and
+  ``FIGURE resident_mpixel_s`` 117. With every tile resident the pixels must
+  follow each other in consecutive cycles, and ``FIGURE first_pixel_cycles``
+  (last grid word to first pixel) must not exceed 21.
+- Watchdogs: a run fails after 20,000 core cycles without a pixel while one
+  is due (it then prints the slot model), and after 4 ms of simulated time.
+
+Assertions
+~~~~~~~~~~
+
+The macro model checks at its pins, independently of the RTL:
+
+- ``bist_en_rule_a`` and ``bist_en_rule_b``: no port enabled at the edge
+  before, at or after a change of ``BIST_EN`` (the datasheet rule). A broken
+  rule also makes the data unknown.
+- ``ports_apart``: port A and port B never access one address in the same
+  cycle, in functional and BIST mode.
+
+The RTL carries its own assertions, which are evaluated in the same runs:
+
+- ``bist_en_change_quiet`` and ``ports_apart`` in ``gce_sram_2p``
+- ``write_free`` and ``read_full`` in ``gce_grid_in``
+- ``write_targets_pending`` in ``gce_tile_fill``
+- ``window_reads_its_tile``, ``pinned_slot_resident``, ``victim_not_pinned``,
+  ``request_not_held`` and ``fill_event_pending`` in ``gce_residency``
+- ``buffer_overflow`` in ``gce_out``
+- ``latency_bound`` in ``icefish_gce``, the 12-cycle bound from an accepted
+  coordinate to its pixel, which the testbench cannot see at the ports
+
+Running
+-------
+
+``make bench`` (``tb/bench.mk``) builds the testbench in Verilator with
+``--binary --timing`` under ``build/tb`` and runs every entry of
+``design.json``'s plusargs, with ``+period_ns=8.5`` last, as sign-off does.
+It prints a table and fails if any run fails. ``make cases-check`` runs the
+model's self-test and regenerates every case in memory, failing on a stale
+or missing file. Sign-off runs the same twelve runs with
+``signoff run signoff/icefish_gce.toml --only design,bench``.
+
+Runs
+----
+
+The results are from ``make bench`` on the design at commit ``116c2f1``
+(Verilator 5.046). CPU time is Verilator's own figure for the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 14 10 10
+
+   * - Run
+     - What it does
+     - Covers
+     - Result
+     - CPU s
+   * - ``workload``
+     - 28 output tiles at unit scale and 1.5 degrees, seven along a row in
+       each of four bands, band after band, with the DMA model at its
+       128-cycle latency. The rate is taken from the first pixel of tile 1
+       to the last pixel of tile 27. The activity is the one that sign-off
+       uses for power.
+     - throughput
+     - pass, 117.01 Mpixel/s
+     - 0.45
+   * - ``resident``
+     - Two tiles are loaded, then eight more passes over them must issue no
+       request, give one pixel per cycle across tile boundaries, and start
+       within the latency bound.
+     - throughput, latency
+     - pass, 117.65 Mpixel/s, 21 cycles
+     - 0.18
+   * - ``stalls``
+     - Eight tiles in four bands, rotated by -4 to 20 degrees at scales 0.9
+       to 1.2, played eleven times with ``out_tready`` at 60%,
+       ``req_ready`` at 50%, gaps in the grid stream and the DMA answering
+       in random order with up to 200 extra cycles.
+     - R1
+     - pass
+     - 0.39
+   * - ``bands``
+     - Two positions in all four bands over the same ground, first
+       band-interleaved, then band-sequential.
+     - R2
+     - pass
+     - 0.33
+   * - ``rowchange``
+     - Four groups of two output tile rows of three tiles, rotated by 2, 12,
+       20 and 28 degrees, and two tiles of another band. Each row change
+       stalls the first tile of the new row while the last windows of the
+       old row sit in the pipe. The first pass uses DMA order 3, so the
+       prefetch of the next tile is answered before the demand miss, and the
+       second pass answers in random order.
+     - R3
+     - pass
+     - 1.80
+   * - ``fillerr``
+     - A packet closed by ``fill_tlast`` at beat 100, one cut by another tag
+       at beat 37, 257 beats with the surplus beat 600 cycles late
+       (``SLOT_STATE`` must read BARRED in the gap), 257 beats back to back,
+       256 beats without ``fill_tlast`` followed by another tag, a packet for
+       a RESIDENT slot, the same tag twice, a short and a long grid packet,
+       and a lost request: ``OVERDUE`` with a limit of 12, ``BUSY``, the slot
+       PENDING, then recovery by a core reset.
+     - R4, S4
+     - pass
+     - 0.41
+   * - ``mbist_traffic``
+     - An MBIST start issued at the first demand request (the TAP waits in
+       Pause-DR and goes to Update-DR when the request appears), then one
+       issued while a prefetch is outstanding, with the DMA holding its
+       answers 2,500 cycles so that the prefetch is still PENDING when the
+       pipe has emptied. A second start during the run is ignored, the log
+       reads 0x4 while busy, and traffic resumes on the cleared store.
+     - R5, S1
+     - pass
+     - 0.41
+   * - ``resets``
+     - ``trst_n`` alone after an MBIST start in mid-traffic (the run goes
+       on, the log is kept, the first scan after release reads
+       ``IDCODE``); ``apb_rst_n`` alone during a tile (pixels and
+       ``TILE_COUNT`` unaffected, the first access after release reads the
+       reset ``IMG_SAMPLES``); ``rst_core_n`` alone with requests
+       outstanding, a grid word waiting at the port and a stale packet
+       offered across the release (discarded as unexpected).
+     - resets, R4
+     - pass
+     - 0.26
+   * - ``mbist_pass``
+     - ``IDCODE`` from Test-Logic-Reset and by instruction, a 1-bit bypass
+       for ``EXTEST``, ``SAMPLE/PRELOAD``, ``BYPASS`` and two unused
+       opcodes, a clean run with the busy log and ``MBIST_BUSY`` during it,
+       a second start ignored, and traffic after the run.
+     - TAP, MBIST
+     - pass
+     - 0.18
+   * - ``mbist_fault``
+     - Five runs with faults from the bench's fault list: one stuck-at-1
+       bit (macro 9, address 300, bit 5, element 1), one stuck-at-0 bit
+       (element 2), two macros failing at the same read (the lower macro
+       with its own lowest bit), failures in two elements (the first in
+       time), and a bit seen only by the port A reads of element 6.
+     - MBIST log
+     - pass
+     - 0.45
+   * - ``edges``
+     - A 1000 x 3200 image: nodes at samples -4 and +4 (pixel 6 of the cell
+       reads sample +2), the top edge, the top-left corner, the last lines
+       (line 3198.5 clamps to 3197, and no request may name line tile 100),
+       a half-scale tile from outside the image, a 4 x 4 image, and the line
+       tile wrap at 2^16. Last, a grid cell stretched to 40 samples per
+       pixel.
+     - S2, S3
+     - FAIL (last tile, see misses)
+     - 0.44
+   * - ``apb``
+     - Reset values, ``apb_pslverr`` on unmapped addresses and read-only
+       registers, field widths and the lower bound of 4, ``apb_paddr[1:0]``
+       ignored, ``CTRL.ENABLE`` and ``CTRL.PREFETCH``, ``GRID_ERROR`` as a
+       W1C bit, ``BUSY``, and image-size writes that meet tile boundaries.
+     - registers
+     - pass
+     - 0.17
+
+All runs together take 5.5 s of CPU time.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a detail open, the testbench takes the
+reading below.
+
+- ``fill_tready`` comes from a register, so it can rise no earlier than the
+  first edge at which the released core registers load. The testbench
+  requires it from the second edge after the core domain leaves reset.
+- ``OVERDUE`` is counted in units of 256 cycles. The testbench accepts it
+  from (limit - 1) x 256 cycles after the request and requires it by
+  (limit + 1) x 256 + 16. The tracker reports between limit - 1 and limit
+  units after the request, which can be before the slot has waited longer
+  than the limit. The specification should say whether one unit of
+  tolerance is allowed.
+- The specification bounds the pipe at 12 cycles from an accepted
+  coordinate, which is internal. At the ports the testbench bounds the time
+  from the last grid word to the first pixel of a tile that starts from an
+  idle walker at 21 cycles: the 12 of the pipe and nine for the grid port
+  register, the node buffer write and the walker's set-up. Those nine are
+  taken from the design as measured, so this check guards against a longer
+  path but does not prove the specification's bound. The RTL's own
+  assertion does.
+- A grid packet with words after word 50 sets ``GRID_ERROR``, and its tile
+  (words 0 to 50) is still expected at the output.
+- MBIST may take the store while a discarded packet is open, because such a
+  packet holds no slot.
+
+Seen to fail
+------------
+
+Each check below was seen to fail on a copy of the RTL in ``build/tb`` with
+one edit, which was never committed, or with a changed plusarg. Where an RTL
+assertion fires first, the run was repeated with ``+verilator+noassert`` to
+show that the testbench's own checks catch the fault too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Edit
+     - Run
+     - First failure
+   * - ``gce_bank_row``: ``b_ren`` of bank 0 tied to 1
+     - ``stalls``
+     - ``out_tdata: tile 0 pixel (0,17) expected band 0 0x0cba got band 0
+       0x0ca1``
+   * - ``gce_residency``: tag compare ignores the band
+     - ``bands``
+     - RTL ``window_reads_its_tile``; without assertions ``out_tdata: tile 0
+       pixel (0,26)``
+   * - ``gce_residency``: victims exclude only the P1 window's slots, not the
+       pinned ones
+     - ``rowchange``
+     - RTL ``victim_not_pinned``; without assertions ``out_tdata: tile 5
+       pixel (31,30)``, a last window of a row read after its slot was
+       refilled
+   * - ``gce_tile_fill``: beat 256 without ``fill_tlast`` never bars the slot
+     - ``fillerr``
+     - ``SLOT_STATE slot 6 is PENDING in the gap of a 257-beat packet,
+       expected BARRED``
+   * - ``gce_mbist``: DRAIN ends at once
+     - ``mbist_traffic``
+     - ``fill_tready: MBIST took the store with slot 0 PENDING``
+   * - ``gce_residency``: idle ignores PENDING slots
+     - ``mbist_traffic``
+     - ``fill_tready: MBIST took the store with slot 5 PENDING``
+   * - ``gce_grid_interp``: sample clamp compares unsigned
+     - ``edges``
+     - ``req_data: request for (band 0, line tile 15, sample tile 31)
+       outside the footprint of every output tile in flight``
+   * - ``gce_grid_interp``: line bound ``IMG_LINES`` - 2
+     - ``edges``
+     - ``out_tdata: tile 3 pixel (27,0)``, and requests for line tile 100
+   * - ``gce_mbist``: ``bist_men`` held through LEAVE
+     - ``mbist_pass``
+     - macro model ``bist_en_rule_a``, ahead of the RTL's own check
+   * - ``gce_mbist``: two-operation elements write at every step
+     - ``mbist_pass``
+     - macro model ``ports_apart``
+   * - ``gce_out``: almost-full at a count of 1
+     - ``resident``
+     - ``out_tvalid: tile 0 pixel (0,1) came 2 cycles after the previous
+       one``
+   * - ``gce_tile_fill``: ready register resets to 1
+     - ``resets``
+     - ``fill_tready: 1 while the core domain is in reset``
+   * - ``gce_tap``: ``IDCODE`` bit 0 cleared
+     - ``mbist_pass``
+     - ``tdo: IDCODE selected by Test-Logic-Reset read 0x11cef1e2``
+   * - ``gce_apb_regs``: no error on unmapped addresses
+     - ``apb``
+     - ``apb_pslverr: 0 on a read of an unmapped address (0x024)``
+   * - ``gce_residency``: prefetch off
+     - ``workload``
+     - ``out_tvalid: sustained rate 63.72 Mpixel/s is below 67.2``
+   * - no edit, ``+fault=none``
+     - ``mbist_fault``
+     - ``tdo: MBIST_LOG 0x00000001 after a run with one stuck-at-1 bit,
+       expected 0x0015964b``
+   * - no edit, latency bound lowered to 20 in a copy of the testbench
+     - ``resident``
+     - ``out_tvalid: first pixel 21 cycles after the last grid word``
+
+``make cases-check`` was seen to fail on an edited ``expect.hex`` and with
+``--coef-w 9``.
+
+Not tested
+----------
+
+- Scan: ``test_mode`` and ``scan_en`` stay 0 in every run, so shift and
+  capture are not simulated by this testbench.
+- ``TILE_COUNT`` wrapping at 2^16, and the largest ``IMG_SAMPLES`` and
+  ``IMG_LINES``.
+- A ``STATUS`` clear that meets a new event in the same crossing window.
+  The testbench clears only bits whose events are over.
+- ``grid_tready`` while both node buffers hold waiting tiles is not checked
+  as a rule, only through the grid words that are accepted.
+- ``NO_VICTIM`` is not predicted, and is only printed when seen.
+- ``COEF_W`` other than 10. The model covers 8 to 12.
+- Other clock periods than the nominal ones, and phase relations other
+  than the fixed offsets of the three clocks.
+
+Misses
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Failure
+   * - ``edges``
+     - Tile 9 of the case has node (0, 1) moved 39 cells along the line, so
+       its first pixels step 40 samples each and four windows in a row
+       touch ten source tiles. The engine stops before pixel 0 of that tile,
+       with all eight slots RESIDENT and no request outstanding. In
+       ``gce_residency``, at 128,000 ns (about cycle 15,060 of the run), the
+       windows of pixels 0 to 2 in P2 to P4 pin all eight slots
+       (``pin_desc`` 10001101, ``pin_address`` 01100000, ``pin_read``
+       00010010), the window of pixel 3 in P1 misses line tiles 31 and 32 of
+       sample tile 66, ``stuck`` rises, ``ev_no_victim`` pulses and
+       ``pipe_enable`` stays 0 for good. The specification sets no limit on
+       the node spacing and gives ``NO_VICTIM`` no outcome. Either the
+       specification must bound the grid and state the outcome (then this
+       case checks that outcome), or the tracker must resolve the case.
