@@ -229,6 +229,15 @@ Node (r, c) gives the source position of output pixel (8r, 8c) of the tile.
 Nodes may lie outside the image, so that tiles across the image edge
 interpolate correctly.
 
+Neighbouring nodes of a tile must lie at most 56 source pixels apart in line
+and in sample, so that neighbouring output pixels are at most 7 source pixels
+apart. The windows of any five consecutive pixels of the walk, across a row
+or tile boundary too, then touch at most eight source tiles, and a miss always
+finds a victim once the tiles in flight have arrived. A grid outside this
+range may still resample correctly, but it can also pin all eight slots with
+the pipe stopped. The engine then sets ``NO_VICTIM`` and stalls until a core
+reset, which is the only recovery.
+
 A packet that breaks the length rule sets ``GRID_ERROR``. A word with
 ``grid_tlast`` before word 50 ends the packet, and the packet is dropped
 without output. Words after word 50 are discarded until a word with
@@ -324,8 +333,9 @@ only while it is pending.
        with another tag; the slot then returns to FREE
    * - tag of a slot that is not PENDING
      - whole packet consumed and discarded, ``FILL_UNEXPECTED`` set
-   * - a PENDING slot waits longer than ``OVERDUE_LIMIT``
-     - ``OVERDUE`` set; the slot stays PENDING, and recovery is a core reset
+   * - a slot stays PENDING for ``OVERDUE_LIMIT`` units of 256 cycles
+     - ``OVERDUE`` set, at the earliest one unit before the limit; the slot
+       stays PENDING, and recovery is a core reset
 
 A slot freed by an error is requested again by the next miss on its tile, into
 whichever slot the victim rule then picks. ``fill_tready`` is 1 whenever the
@@ -562,7 +572,9 @@ The log keeps the first failure only. A failure found in the same cycle in
 several macros logs the lowest macro number. A run takes under 8,000
 ``clk_core`` cycles after step 2. A start request that arrives during a run
 is ignored. A miss that waits for a tile that never arrives holds step 2
-until a core reset, and ``OVERDUE`` shows it.
+until a core reset, and ``OVERDUE`` shows it. A BARRED slot also holds step 2 until
+its packet ends with ``fill_tlast`` or a beat with another tag, and
+``OVERDUE`` does not count that time.
 
 Resets of one domain
 --------------------
