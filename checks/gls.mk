@@ -1,0 +1,97 @@
+# NETLISTS
+# The layout netlist is written from a stage's database unless GLS_NETLIST
+# names one, such as the final netlist of the routed flow.
+GLS_DIR := build/gls
+GLS_LAYOUT_DIR ?= $(FLOW_DIR)
+GLS_STAGE ?= 3_3_stitch
+GLS_NETLIST ?= $(GLS_DIR)/layout/$(GLS_STAGE).v
+GLS_CHAIN_MAP ?= $(GLS_LAYOUT_DIR)/scan_chains.csv
+GLS_TIMEOUT := 900
+
+CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+GLS_MODELS := $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v tb/gce_tb_pkg.sv tb/$(MACRO).sv
+
+.PHONY: gls gls-scan-shift gls-scan-shift-bad gls-capture-x gls-capture-x-bad
+
+gls: gls-scan-shift gls-capture-x
+
+# Netlist work is light, so two threads are enough.
+$(GLS_DIR)/%: private THREADS = 2
+
+# SIMULATION
+# The simulator's own command and options stand in tools/tools.mk.
+gls_sim = $(if $(NETLIST_SIM),$(call NETLIST_SIM,$(1),$(2)),$(error NETLIST_SIM is not set in tools/tools.mk))
+
+# $(1) file list, $(2) top, $(3) plusargs, $(4) log. The exit code and the
+# wall time go beside the log, and verdict.py judges both.
+define simulate
+	@mkdir -p $(dir $(4))
+	@echo "simulate $(2) $(strip $(3)) > $(4)"
+	@start=$$(date +%s); timeout $(GLS_TIMEOUT) $(call gls_sim,$(1),$(2)) $(3) > $(4) 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - start ))" > $(4).rc
+endef
+
+# $(1) file list, $(2) files and plusargs to list after the models. The list
+# is replaced only when its content changes, so that a run that depends on it
+# is redone only then.
+define write_list
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(GLS_MODELS) $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+VERDICT := python3 checks/gls/verdict.py
+
+# LAYOUT NETLIST
+$(GLS_DIR)/layout/%.v: $(GLS_LAYOUT_DIR)/%.odb checks/gls/write_netlist.tcl
+	@mkdir -p $(@D)
+	GLS_DB=$< GLS_NETLIST_OUT=$@ $(LAYOUT_RUN) checks/gls/write_netlist.tcl > $(@D)/$*.log 2>&1 \
+	  || (tail -20 $(@D)/$*.log; exit 1)
+
+# SCAN SHIFT
+# Every chain of the map shifts its own pattern through in test mode, and
+# each bit must leave scan_out after the chain's latency, lockup latches
+# included. The bad input is a map in which chain 3 is one flop short.
+SCAN_DIR := $(GLS_DIR)/scan
+
+$(SCAN_DIR)/latency.args: $(GLS_CHAIN_MAP) checks/gls/scan_latency.py
+	@mkdir -p $(@D)
+	python3 checks/gls/scan_latency.py --map $< -o $@
+
+$(SCAN_DIR)/bad_map.csv: $(GLS_CHAIN_MAP) checks/gls/make_bad.py
+	@mkdir -p $(@D)
+	python3 checks/gls/make_bad.py --map $< --short-chain 3 -o $@
+
+$(SCAN_DIR)/bad_latency.args: $(SCAN_DIR)/bad_map.csv checks/gls/scan_latency.py
+	python3 checks/gls/scan_latency.py --map $< -o $@ > /dev/null
+
+gls-scan-shift: gls-scan-shift-bad $(GLS_NETLIST) $(SCAN_DIR)/latency.args
+	$(call write_list,$(SCAN_DIR)/shift.f,$(GLS_NETLIST) checks/gls/scan_tb.sv $(strip $(file <$(SCAN_DIR)/latency.args)))
+	$(call simulate,$(SCAN_DIR)/shift.f,gls_scan_tb,+mode=shift,$(SCAN_DIR)/shift.log)
+	@grep "^chain" $(SCAN_DIR)/shift.log || true
+	@$(VERDICT) $(SCAN_DIR)/shift.log --pass-line "GLS PASS"
+
+gls-scan-shift-bad: $(GLS_NETLIST) $(SCAN_DIR)/bad_latency.args
+	$(call write_list,$(SCAN_DIR)/bad_shift.f,$(GLS_NETLIST) checks/gls/scan_tb.sv $(strip $(file <$(SCAN_DIR)/bad_latency.args)))
+	$(call simulate,$(SCAN_DIR)/bad_shift.f,gls_scan_tb,+mode=shift,$(SCAN_DIR)/bad_shift.log)
+	@$(VERDICT) $(SCAN_DIR)/bad_shift.log --pass-line "GLS PASS" --expect-fail "^GLS FAIL .*chain 3: bit"
+
+# CAPTURE
+# The chains are loaded by shift, take one capture edge with scan_en at 0
+# and are unloaded, and no captured bit may be unknown. The macro outputs
+# are unknown throughout, so the read data bypass is what keeps them out.
+# The bad input cuts test_mode off everything but the test clock muxes.
+gls-capture-x: gls-capture-x-bad $(GLS_NETLIST) $(SCAN_DIR)/latency.args
+	$(call write_list,$(SCAN_DIR)/capture.f,$(GLS_NETLIST) checks/gls/scan_tb.sv $(strip $(file <$(SCAN_DIR)/latency.args)))
+	$(call simulate,$(SCAN_DIR)/capture.f,gls_scan_tb,+mode=capture,$(SCAN_DIR)/capture.log)
+	@grep "^capture:" $(SCAN_DIR)/capture.log || true
+	@$(VERDICT) $(SCAN_DIR)/capture.log --pass-line "GLS PASS"
+
+$(SCAN_DIR)/no_bypass.v: $(GLS_NETLIST) checks/gls/make_bad.py checks/gls/netlist.py
+	@mkdir -p $(@D)
+	python3 checks/gls/make_bad.py --netlist $< --no-test-bypass -o $@
+
+gls-capture-x-bad: $(SCAN_DIR)/no_bypass.v $(SCAN_DIR)/latency.args
+	$(call write_list,$(SCAN_DIR)/bad_capture.f,$< checks/gls/scan_tb.sv $(strip $(file <$(SCAN_DIR)/latency.args)))
+	$(call simulate,$(SCAN_DIR)/bad_capture.f,gls_scan_tb,+mode=capture,$(SCAN_DIR)/bad_capture.log)
+	@$(VERDICT) $(SCAN_DIR)/bad_capture.log --pass-line "GLS PASS" --expect-fail "^GLS FAIL .*captured x"
