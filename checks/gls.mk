@@ -6,14 +6,18 @@ GLS_LAYOUT_DIR ?= $(FLOW_DIR)
 GLS_STAGE ?= 3_3_stitch
 GLS_NETLIST ?= $(GLS_DIR)/layout/$(GLS_STAGE).v
 GLS_CHAIN_MAP ?= $(GLS_LAYOUT_DIR)/scan_chains.csv
+GLS_SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
 GLS_TIMEOUT := 900
 
 CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 GLS_MODELS := $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v tb/gce_tb_pkg.sv tb/$(MACRO).sv
+GLS_BENCH := tb/icefish_gce_tb.sv
+GLS_PERIOD := +period_ns=8.5
 
-.PHONY: gls gls-scan-shift gls-scan-shift-bad gls-capture-x gls-capture-x-bad
+.PHONY: gls gls-scan-shift gls-scan-shift-bad gls-capture-x gls-capture-x-bad gls-mbist gls-mbist-bad \
+        gls-reset-x gls-reset-x-bad
 
-gls: gls-scan-shift gls-capture-x
+gls: gls-scan-shift gls-capture-x gls-mbist gls-reset-x
 
 # Netlist work is light, so two threads are enough.
 $(GLS_DIR)/%: private THREADS = 2
@@ -95,3 +99,58 @@ gls-capture-x-bad: $(SCAN_DIR)/no_bypass.v $(SCAN_DIR)/latency.args
 	$(call write_list,$(SCAN_DIR)/bad_capture.f,$< checks/gls/scan_tb.sv $(strip $(file <$(SCAN_DIR)/latency.args)))
 	$(call simulate,$(SCAN_DIR)/bad_capture.f,gls_scan_tb,+mode=capture,$(SCAN_DIR)/bad_capture.log)
 	@$(VERDICT) $(SCAN_DIR)/bad_capture.log --pass-line "GLS PASS" --expect-fail "^GLS FAIL .*captured x"
+
+# MBIST AND RESET
+# Both run on the synthesized and on the layout netlist. The bench drives
+# test_mode, scan_en and scan_in at 0. The reset check starts from an
+# unknown state and applies the resets alone in the bench's order and again
+# in reverse, all together, and with the core released before the TAP.
+RESET_ORDERS := tap,apb,core,core,apb,tap all core,apb,tap
+
+define netlist_runs
+gls-mbist-$(1): $(2)
+	$$(call write_list,$(GLS_DIR)/$(1)/bench.f,$(2) $(GLS_BENCH))
+	$$(call simulate,$(GLS_DIR)/$(1)/bench.f,icefish_gce_tb,+test=mbist_fault $(GLS_PERIOD),$(GLS_DIR)/$(1)/mbist_fault.log)
+	$$(call simulate,$(GLS_DIR)/$(1)/bench.f,icefish_gce_tb,+test=mbist_pass $(GLS_PERIOD),$(GLS_DIR)/$(1)/mbist_pass.log)
+	@grep -h "MBIST run" $(GLS_DIR)/$(1)/mbist_fault.log || true
+	@$(VERDICT) $(GLS_DIR)/$(1)/mbist_fault.log --pass-line "BENCH PASS"; \
+	  fault=$$$$?; $(VERDICT) $(GLS_DIR)/$(1)/mbist_pass.log --pass-line "BENCH PASS" && exit $$$$fault
+
+gls-reset-x-$(1): $(2)
+	$$(call write_list,$(GLS_DIR)/$(1)/reset.f,$(2) checks/gls/reset_tb.sv)
+	$$(foreach order,$$(RESET_ORDERS),$$(call simulate,$(GLS_DIR)/$(1)/reset.f,gls_reset_tb,+order=$$(order),$(GLS_DIR)/$(1)/reset_$$(subst $$(comma),_,$$(order)).log)$$(newline))
+	@failed=0; for order in $(subst $(comma),_,$(RESET_ORDERS)); do \
+	  $(VERDICT) $(GLS_DIR)/$(1)/reset_$$$$order.log --pass-line "GLS PASS" || failed=1; \
+	done; exit $$$$failed
+
+.PHONY: gls-mbist-$(1) gls-reset-x-$(1)
+endef
+
+comma := ,
+define newline
+
+
+endef
+
+$(eval $(call netlist_runs,synth,$(GLS_SYNTH_NETLIST)))
+$(eval $(call netlist_runs,layout,$(GLS_NETLIST)))
+
+gls-mbist: gls-mbist-bad gls-mbist-synth gls-mbist-layout
+
+gls-reset-x: gls-reset-x-bad gls-reset-x-synth gls-reset-x-layout
+
+# With +fault=none the macros are whole, so every logged failure is missing.
+gls-mbist-bad: $(GLS_SYNTH_NETLIST)
+	$(call write_list,$(GLS_DIR)/synth/bench.f,$< $(GLS_BENCH))
+	$(call simulate,$(GLS_DIR)/synth/bench.f,icefish_gce_tb,+test=mbist_fault +fault=none $(GLS_PERIOD),$(GLS_DIR)/synth/bad_mbist_fault.log)
+	@$(VERDICT) $(GLS_DIR)/synth/bad_mbist_fault.log --pass-line "BENCH PASS" --expect-fail "^BENCH FAIL .*MBIST_LOG"
+
+# The register behind out_tvalid loses its reset.
+$(GLS_DIR)/synth/lost_reset.v: $(GLS_SYNTH_NETLIST) checks/gls/make_bad.py checks/gls/netlist.py
+	@mkdir -p $(@D)
+	python3 checks/gls/make_bad.py --netlist $< --lost-reset out_tvalid -o $@
+
+gls-reset-x-bad: $(GLS_DIR)/synth/lost_reset.v
+	$(call write_list,$(GLS_DIR)/synth/bad_reset.f,$< checks/gls/reset_tb.sv)
+	$(call simulate,$(GLS_DIR)/synth/bad_reset.f,gls_reset_tb,+order=tap$(comma)apb$(comma)core,$(GLS_DIR)/synth/bad_reset.log)
+	@$(VERDICT) $(GLS_DIR)/synth/bad_reset.log --pass-line "GLS PASS" --expect-fail "^GLS FAIL .*out_tvalid is unknown"

@@ -29,7 +29,7 @@ def main():
     failures = [line for line in lines if FAIL_LINE.match(line)]
     finished = re.compile(args.pass_line)
     passed = code == 0 and any(finished.fullmatch(line) for line in lines) and not failures
-    name = log.name.removesuffix(".log")
+    name = f"{log.parent.name}/{log.name.removesuffix('.log')}"
 
     if code in NOT_RUN:
         sys.exit(f"FAIL {name}: the simulation {NOT_RUN[code]} ({seconds} s), see {args.log}")
