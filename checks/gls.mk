@@ -5,6 +5,8 @@ GLS_DIR := build/gls
 GLS_LAYOUT_DIR ?= $(FLOW_DIR)
 GLS_STAGE ?= 3_3_stitch
 GLS_NETLIST ?= $(GLS_DIR)/layout/$(GLS_STAGE).v
+GLS_DEF ?= $(GLS_LAYOUT_DIR)/$(GLS_STAGE).def
+GLS_SPEF ?=
 GLS_CHAIN_MAP ?= $(GLS_LAYOUT_DIR)/scan_chains.csv
 GLS_SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
 GLS_TIMEOUT := 900
@@ -15,9 +17,9 @@ GLS_BENCH := tb/icefish_gce_tb.sv
 GLS_PERIOD := +period_ns=8.5
 
 .PHONY: gls gls-scan-shift gls-scan-shift-bad gls-capture-x gls-capture-x-bad gls-mbist gls-mbist-bad \
-        gls-reset-x gls-reset-x-bad
+        gls-reset-x gls-reset-x-bad gls-power gls-power-bad
 
-gls: gls-scan-shift gls-capture-x gls-mbist gls-reset-x
+gls: gls-scan-shift gls-capture-x gls-mbist gls-reset-x gls-power
 
 # Netlist work is light, so two threads are enough.
 $(GLS_DIR)/%: private THREADS = 2
@@ -25,6 +27,7 @@ $(GLS_DIR)/%: private THREADS = 2
 # SIMULATION
 # The simulator's own command and options stand in tools/tools.mk.
 gls_sim = $(if $(NETLIST_SIM),$(call NETLIST_SIM,$(1),$(2)),$(error NETLIST_SIM is not set in tools/tools.mk))
+gls_activity = $(if $(SIM_ACTIVITY),$(call SIM_ACTIVITY,$(1),$(2),$(3)),$(error SIM_ACTIVITY is not set in tools/tools.mk))
 
 # $(1) file list, $(2) top, $(3) plusargs, $(4) log. The exit code and the
 # wall time go beside the log, and verdict.py judges both.
@@ -154,3 +157,58 @@ gls-reset-x-bad: $(GLS_DIR)/synth/lost_reset.v
 	$(call write_list,$(GLS_DIR)/synth/bad_reset.f,$< checks/gls/reset_tb.sv)
 	$(call simulate,$(GLS_DIR)/synth/bad_reset.f,gls_reset_tb,+order=tap$(comma)apb$(comma)core,$(GLS_DIR)/synth/bad_reset.log)
 	@$(VERDICT) $(GLS_DIR)/synth/bad_reset.log --pass-line "GLS PASS" --expect-fail "^GLS FAIL .*out_tvalid is unknown"
+
+# POWER
+# The workload from the end of its first output tile to the end of its
+# last, and the clean MBIST run of mbist_pass while it holds the store. The
+# first simulation finds the window, the second records activity in it, and
+# each net's activity is then given to the pins on it. Power is reported on
+# the layout at the typical corner with the functional constraints.
+POWER_DIR := $(GLS_DIR)/power
+POWER_RUNS := workload mbist_pass
+POWER_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(MACRO)_typ_1p20V_25C.lib
+POWER_SDC := constraints/func.sdc
+POWER_SCOPE := gls_power_tb.bench.dut
+window_kind_workload := tiles
+window_kind_mbist_pass := store
+
+$(POWER_DIR)/power.f: $(GLS_NETLIST) FORCE
+	$(call write_list,$@,$(GLS_NETLIST) $(GLS_BENCH) checks/gls/power_tb.sv)
+
+$(POWER_DIR)/%.window: $(POWER_DIR)/power.f $(GLS_NETLIST) $(GLS_MODELS) $(GLS_BENCH) checks/gls/power_tb.sv checks/gls/power_window.py
+	$(call simulate,$<,gls_power_tb,+test=$* $(GLS_PERIOD),$(POWER_DIR)/$*.window.log)
+	@$(VERDICT) $(POWER_DIR)/$*.window.log --pass-line "BENCH PASS"
+	python3 checks/gls/power_window.py --log $(POWER_DIR)/$*.window.log --kind $(window_kind_$*) -o $@
+
+$(POWER_DIR)/%.nets.saif: $(POWER_DIR)/%.window
+	$(call simulate,$(POWER_DIR)/power.f,gls_power_tb,+test=$* $(GLS_PERIOD) +stop_ns=$(word 2,$(file <$<)) \
+	  $(call gls_activity,$@,$(POWER_SCOPE),$(word 3,$(file <$<))),$(POWER_DIR)/$*.activity.log)
+	@$(VERDICT) $(POWER_DIR)/$*.activity.log --pass-line "GLS WINDOW stop [0-9.]+"
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/%.nets.saif $(POWER_DIR)/%.window checks/gls/saif_pins.py checks/gls/netlist.py
+	python3 checks/gls/saif_pins.py --saif $< --netlist $(GLS_NETLIST) --scope $(POWER_SCOPE) \
+	  --window $(POWER_DIR)/$*.window -o $@
+
+$(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.saif $(GLS_DEF) checks/gls/power.tcl
+	POWER_DEF=$(GLS_DEF) POWER_SPEF=$(GLS_SPEF) POWER_SAIF=$< POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+	  POWER_LIB_FILES="$(POWER_LIB_FILES)" POWER_SDC=$(POWER_SDC) MACRO=$(MACRO) \
+	  $(LAYOUT_RUN) checks/gls/power.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
+
+gls-power: gls-power-bad $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.rpt)
+	python3 checks/gls/power_compare.py $(foreach run,$(POWER_RUNS),--run $(run) $(POWER_DIR)/$(run).power.rpt $(POWER_DIR)/$(run).window)
+	@grep "^supply" $(POWER_DIR)/workload.power.rpt
+
+# The bad input is the simulator's activity before it reaches the pins.
+$(POWER_DIR)/bad.power.rpt: $(POWER_DIR)/mbist_pass.nets.saif $(GLS_DEF) checks/gls/power.tcl
+	POWER_DEF=$(GLS_DEF) POWER_SPEF=$(GLS_SPEF) POWER_SAIF=$< POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+	  POWER_LIB_FILES="$(POWER_LIB_FILES)" POWER_SDC=$(POWER_SDC) MACRO=$(MACRO) \
+	  $(LAYOUT_RUN) checks/gls/power.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
+
+gls-power-bad: $(POWER_DIR)/bad.power.rpt $(POWER_DIR)/workload.power.rpt
+	@if python3 checks/gls/power_compare.py --run bad $< $(POWER_DIR)/mbist_pass.window \
+	  --run workload $(POWER_DIR)/workload.power.rpt $(POWER_DIR)/workload.window > $(POWER_DIR)/bad_compare.log 2>&1; then \
+	  echo "power comparison passed a report without pin activity"; exit 1; fi
+	@grep -q "^FAIL bad: only" $(POWER_DIR)/bad_compare.log || (cat $(POWER_DIR)/bad_compare.log; exit 1)
+	@echo "power comparison fails the report without pin activity as it should"
+
+.PRECIOUS: $(POWER_DIR)/%.window $(POWER_DIR)/%.nets.saif $(POWER_DIR)/%.saif $(POWER_DIR)/%.power.rpt
