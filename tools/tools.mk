@@ -12,6 +12,12 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 SIM_TOOL := poppy
 SIM_RUN = $(SIM_TOOL) sim
 
+# NETLIST SIMULATION
+# Kit cells run without their specify blocks: $(1) is the file list, $(2) the top.
+NETLIST_SIM = $(SIM_RUN) -nospecify --threads 2 --top $(2) -f $(1)
+# Activity of scope $(2) as SAIF in $(1), from $(3) ticks (1 ps) on.
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
+
 # EQUIVALENCE
 EQUIV_TOOL := eqcheck
 EQUIV_RUN = tools/eqcheck.sh
