@@ -37,8 +37,8 @@ second rising edge of its clock after the reset pin rises. While
 ``test_mode`` is 1 the synchronizers are bypassed and ``tck`` clocks every
 register.
 
-At power-on all three resets must be asserted together, and ``trst_n`` must
-not rise before ``rst_core_n`` has risen. The TAP has no power-on reset of its
+At power-on all three resets must be asserted together, and they may then be
+released in any order. The TAP has no power-on reset of its
 own, and a TAP that leaves power-on in an unknown state with ``tck`` running
 can issue a start request that the core takes up as an MBIST run. After
 power-on each reset may be applied alone, as described under resets of one
