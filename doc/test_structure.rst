@@ -272,10 +272,10 @@ model also reports accesses to an unknown address on both ports.
 In silicon this is a possible spurious MBIST run after power-on, when the
 core leaves reset while the TAP is still in a random state. It ends after
 one run, clears the store and sets ``STORE_CLEARED`` and ``DONE``. The
-interface specification states no order of the resets at power-on. The miss
-stays in the check until the specification either asks for ``trst_n`` (or
-five ``tck`` edges with ``tms`` at 1) before ``rst_core_n`` is released, or
-the design ignores start requests until the TAP has been reset.
+interface specification (Clocks and resets) now asks for all three resets
+together at power-on, which this sequence breaks. The design was not changed,
+so the sequence stays in the check as a listed miss and ``gls-reset-x`` fails
+on it.
 
 Power
 -----
