@@ -42,9 +42,10 @@ with ``$readmemh``:
    * - ``grid.hex``
      - the 51 words of the grid packet
    * - ``tiles.hex``
-     - eight words: band, ``IMG_SAMPLES``, ``IMG_LINES``, line tile range
+     - nine words: band, ``IMG_SAMPLES``, ``IMG_LINES``, line tile range
        and sample tile range of every window (line range before the wrap),
-       and the index of a twin tile or ``ffffffff``
+       the index of a twin tile or ``ffffffff``, and 1 for a grid whose
+       neighbouring nodes lie more than 56 source pixels apart
    * - ``expect.hex``
      - 1024 words ``{band, out_tdata}`` in raster order
 
@@ -53,6 +54,12 @@ tile that matches either twin completely, which is how a configuration
 change at a tile boundary is checked: one consistent set per tile, never a
 mix. The generator takes ``COEF_W`` from the architecture note (10) and
 writes a comment line into every file saying that it is generated.
+
+The model also gives the largest line or sample distance between
+neighbouring nodes of a grid, and the most source tiles that the windows of
+five consecutive pixels touch. The generator marks every tile beyond the
+guaranteed spacing and fails if the limit tile of the edge case stops
+reaching eight source tiles in five windows.
 
 Models and checks
 ~~~~~~~~~~~~~~~~~
@@ -88,6 +95,13 @@ Models and checks
   ``FIGURE resident_mpixel_s`` 117. With every tile resident the pixels must
   follow each other in consecutive cycles, and ``FIGURE first_pixel_cycles``
   (last grid word to first pixel) must not exceed 21.
+- Node spacing: ``NO_VICTIM`` must stay 0 for every grid within the
+  guaranteed spacing. A tile beyond it must either give its pixels correctly
+  with ``NO_VICTIM`` at 0, or stop. A stop is taken when no pixel, request or
+  fill beat has passed for 2,000 cycles with nothing left at the DMA. It
+  must then show ``NO_VICTIM`` and ``BUSY``, ``SLOT_STATE`` must read all
+  eight slots RESIDENT, and the ports must stay quiet for 2,000 more cycles.
+  The testbench then resets the core domain and goes on.
 - Watchdogs: a run fails after 20,000 core cycles without a pixel while one
   is due (it then prints the slot model), and after 4 ms of simulated time.
 
@@ -233,10 +247,11 @@ The results are from ``make bench`` on the design at commit ``116c2f1``
        reads sample +2), the top edge, the top-left corner, the last lines
        (line 3198.5 clamps to 3197, and no request may name line tile 100),
        a half-scale tile from outside the image, a 4 x 4 image, and the line
-       tile wrap at 2^16. Last, a grid cell stretched to 40 samples per
-       pixel.
+       tile wrap at 2^16. Then a grid cell stretched to 40 samples per
+       pixel, beyond the guaranteed spacing, and last a tile with its nodes
+       56 pixels apart behind a tile of band 1 (see below).
      - S2, S3
-     - FAIL (last tile, see misses)
+     - pass, tile 9 stops with ``NO_VICTIM``
      - 0.44
    * - ``apb``
      - Reset values, ``apb_pslverr`` on unmapped addresses and read-only
@@ -367,31 +382,42 @@ Not tested
   The testbench clears only bits whose events are over.
 - ``grid_tready`` while both node buffers hold waiting tiles is not checked
   as a rule, only through the grid words that are accepted.
-- ``NO_VICTIM`` is not predicted, and is only printed when seen.
 - ``COEF_W`` other than 10. The model covers 8 to 12.
 - Other clock periods than the nominal ones, and phase relations other
   than the fixed offsets of the three clocks.
 
-Misses
-------
+Stretched grid
+--------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
+The ``edges`` run first failed on its tile 9, whose node (0, 1) is moved 39
+cells along the line. Its first pixels step 40 samples each, and four
+windows in a row touch ten source tiles. The engine stopped before pixel 0
+of that tile with all eight slots RESIDENT and no request outstanding. In
+``gce_residency``, at 128,000 ns (about cycle 15,060 of the run), the
+windows of pixels 0 to 2 in P2 to P4 pinned all eight slots (``pin_desc``
+10001101, ``pin_address`` 01100000, ``pin_read`` 00010010), the window of
+pixel 3 in P1 missed line tiles 31 and 32 of sample tile 66, ``stuck`` rose,
+``ev_no_victim`` pulsed and ``pipe_enable`` stayed 0 for good. At that time
+the specification set no limit on the node spacing and gave ``NO_VICTIM`` no
+outcome.
 
-   * - Run
-     - Failure
-   * - ``edges``
-     - Tile 9 of the case has node (0, 1) moved 39 cells along the line, so
-       its first pixels step 40 samples each and four windows in a row
-       touch ten source tiles. The engine stops before pixel 0 of that tile,
-       with all eight slots RESIDENT and no request outstanding. In
-       ``gce_residency``, at 128,000 ns (about cycle 15,060 of the run), the
-       windows of pixels 0 to 2 in P2 to P4 pin all eight slots
-       (``pin_desc`` 10001101, ``pin_address`` 01100000, ``pin_read``
-       00010010), the window of pixel 3 in P1 misses line tiles 31 and 32 of
-       sample tile 66, ``stuck`` rises, ``ev_no_victim`` pulses and
-       ``pipe_enable`` stays 0 for good. The specification sets no limit on
-       the node spacing and gives ``NO_VICTIM`` no outcome. Either the
-       specification must bound the grid and state the outcome (then this
-       case checks that outcome), or the tracker must resolve the case.
+The interface specification now guarantees grids whose neighbouring nodes
+lie at most 56 source pixels apart. Beyond that the engine may resample
+correctly, or it may set ``NO_VICTIM`` and stall until a core reset. The
+model and the generator mark tile 9 as beyond the guaranteed spacing, and
+the testbench checks that outcome for it, as described under the node
+spacing check. The RTL takes the second branch, with the same stop as
+before, and the run goes on after the core reset.
+
+Two tiles were added after it to check the limit itself:
+
+- tile 10, band 1 at unit scale, whose last windows sit on a tile corner,
+- tile 11, band 0, whose node rows are 56 lines apart and whose node
+  columns step 36 lines back and 8 samples on.
+
+The first two windows of tile 11 sit on a corner too, so the five windows
+across the band change touch eight source tiles. Inside tile 11 the same
+holds at both ends of three row wraps, nine groups of five windows in all.
+Tile 11 must resample correctly with ``NO_VICTIM`` at 0, and it does. With
+the last slot taken out of the eviction choice, ``edges`` stalls at the end
+of tile 10.

@@ -7,6 +7,7 @@ from fractions import Fraction
 
 TILE = 32
 GRID_WORDS = 51
+GUARANTEED_SPACING = 56 * 256       # neighbouring nodes, in line and in sample
 FILL_BEATS = 256
 LINE_TILE_MOD = 1 << 16
 MASK32 = 0xFFFFFFFF
@@ -83,6 +84,22 @@ def interpolate(nodes, y, x):
     return tuple(result)
 
 
+def node_spacing(nodes):
+    """Largest line or sample distance between neighbouring nodes of the lattice, times 256."""
+    spacing = 0
+    for r in range(5):
+        for c in range(5):
+            for r2, c2 in ((r, c + 1), (r + 1, c)):
+                if r2 < 5 and c2 < 5:
+                    for k in range(2):
+                        spacing = max(spacing, abs(nodes[r][c][k] - nodes[r2][c2][k]))
+    return spacing
+
+
+def spacing_guaranteed(nodes):
+    return node_spacing(nodes) <= GUARANTEED_SPACING
+
+
 def clamp_position(line, sample, img_samples, img_lines):
     line = min(max(line, 256), 256 * (img_lines - 3))
     sample = min(max(sample, 256), 256 * (img_samples - 3))
@@ -155,6 +172,27 @@ def tile_sources(band, nodes, img_samples, img_lines):
             origin_line, origin_sample, _, _ = window(line, sample)
             ids |= window_tiles(band, origin_line, origin_sample)
     return ids
+
+
+def walk_tiles(band, nodes, img_samples, img_lines):
+    """Source tiles of each window, in walk order."""
+    walk = []
+    for row in tile_positions(nodes, img_samples, img_lines):
+        for line, sample in row:
+            origin_line, origin_sample, _, _ = window(line, sample)
+            walk.append(window_tiles(band, origin_line, origin_sample))
+    return walk
+
+
+def busiest_group(walk, length=5):
+    """Most source tiles that the windows of any `length` consecutive pixels touch, and where the first such group
+    starts."""
+    best, start = 0, 0
+    for first in range(len(walk) - length + 1):
+        count = len(set().union(*walk[first:first + length]))
+        if count > best:
+            best, start = count, first
+    return best, start
 
 
 def footprint(nodes, img_samples, img_lines):
@@ -240,6 +278,19 @@ def selftest():
     floor_nodes[0][0] = (-1, 0)
     check("floor of a negative sum", interpolate(floor_nodes, 0, 1), (-1, 0))
     check("window straddling four tiles", window_tiles(1, 30, 62), {tile_id(1, t, u) for t in (0, 1) for u in (1, 2)})
+
+    # Node spacing
+    unit = affine_nodes(1000.5, 2000.25)
+    check("unit grid spacing", node_spacing(unit), 8 * 256)
+    stretched = [row[:] for row in unit]
+    stretched[0][1] = (stretched[0][1][0], stretched[0][1][1] + 256 * 50)
+    check("one node moved 50 samples", node_spacing(stretched), 58 * 256)
+    check("58 pixels is outside the guaranteed range", spacing_guaranteed(stretched), False)
+    check("56 pixels is inside", spacing_guaranteed(affine_nodes(10.0, 10.0, sample_step=(7.0, 0.0))), True)
+    unit_walk = walk_tiles(0, unit, 12000, 0x7FFFFF)
+    check("five unit-scale windows at most four tiles", busiest_group(unit_walk)[0] <= 4, True)
+    corner = walk_tiles(1, affine_nodes(31.0, 31.0), 12000, 0x7FFFFF)[0]
+    check("a window on a tile corner", len(corner), 4)
 
     # Request word
     check("request word", request_word(5, 2, 0x1234, 0x1AB), 0x2C2469AB)

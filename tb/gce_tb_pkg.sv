@@ -5,7 +5,7 @@ package gce_tb_pkg;
   localparam int TILE_PIXELS = 1024;
   localparam int GRID_WORDS = 51;
   localparam int FILL_BEATS = 256;
-  localparam int TILE_WORDS = 8;          // words of one tiles.hex entry
+  localparam int TILE_WORDS = 9;          // words of one tiles.hex entry
   localparam int MAX_TILES = 32;
 
   // slot states as SLOT_STATE shows them

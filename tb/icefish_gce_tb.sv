@@ -230,6 +230,11 @@ module icefish_gce_tb;
     return int'(tile_mem[tile * TILE_WORDS + 2]);
   endfunction
 
+  // Nodes of the tile lie further apart than the guaranteed spacing
+  function automatic bit tile_beyond_spacing(int tile);
+    return tile_mem[tile * TILE_WORDS + 8][0];
+  endfunction
+
   // Footprint of every window of the tile (and of its twin): line tiles before the wrap, sample tiles.
   function automatic bit in_footprint(int tile, logic [26:0] id);
     logic [31:0] line_min, line_max, sample_min, sample_max;
@@ -663,6 +668,7 @@ module icefish_gce_tb;
   int          early_requests = 0;
   int          requests_into_faulty_tag = 0;
   int          forbidden_line_tile = -1;
+  longint      port_activity_cycle = 0;     // last request or fill beat
 
   function automatic string slot_name(logic [1:0] state);
     case (state)
@@ -802,8 +808,14 @@ module icefish_gce_tb;
 
   always @(posedge clk_core) begin
     if (rst_core_n && !core_in_reset) begin
-      if (req_valid === 1'b1 && req_ready) check_request(req_data);
-      if (fill_tvalid && fill_tready === 1'b1) observe_beat(fill_tid, fill_tlast);
+      if (req_valid === 1'b1 && req_ready) begin
+        check_request(req_data);
+        port_activity_cycle = cycle;
+      end
+      if (fill_tvalid && fill_tready === 1'b1) begin
+        observe_beat(fill_tid, fill_tlast);
+        port_activity_cycle = cycle;
+      end
 
       // MBIST hold, seen as fill_tready low out of reset
       if (fill_ready_last && fill_tready !== 1'b1) begin
@@ -1192,10 +1204,10 @@ module icefish_gce_tb;
                            tiles_done & 16'hFFFF));
         end
         default: begin
-          // STATUS sticky bits against the slot model; NO_VICTIM has no rule to check it against
+          // STATUS sticky bits against the slot model
           settle();
           reg_read(REG_STATUS, value);
-          mask = 7'b101_0111;
+          mask = 7'b111_0111;
           if ((value[6:0] & mask) !== (sticky_expected & mask))
             fail($sformatf("apb_prdata: STATUS %s sticky bits 0x%02x, expected 0x%02x", check_where,
                            value[6:0] & mask, sticky_expected & mask));
@@ -1204,7 +1216,6 @@ module icefish_gce_tb;
             fail($sformatf("apb_prdata: STATUS %s has OVERDUE too early", check_where));
           if (value[31:10] != 0 || value[7])
             fail($sformatf("apb_prdata: STATUS %s reserved bits in 0x%08x", check_where, value));
-          if (value[ST_NO_VICTIM]) $display("%s: STATUS %s has NO_VICTIM", now(), check_where);
           if (check_operation == CHECK_STATUS && value[6:0] != 0) begin
             reg_write(REG_STATUS, {25'd0, value[6:0]});
             sticky_expected = '0;
@@ -1712,9 +1723,56 @@ module icefish_gce_tb;
 
     // Node (0, 1) lies 39 cells further along the line, so the first pixels of tile 9 step 40 samples each and
     // four windows in a row touch ten source tiles.
-    play(9);
+    play_beyond_spacing(9);
+
+    // the limit tile after a tile of another band
+    play(10);
+    play(11);
     wait_idle();
-    check_status("after a stretched grid cell");
+    check_status("after a tile at the node spacing limit");
+    check_idle_registers("after a tile at the node spacing limit");
+  endtask
+
+  // Beyond the guaranteed node spacing the tile either resamples correctly or stops the pipe with NO_VICTIM set
+  // and all eight slots RESIDENT. A stop is taken once the ports have been quiet for STOP_CYCLES with nothing
+  // left at the DMA, and is then held until a core reset.
+  localparam int STOP_CYCLES = 2000;
+
+  function automatic bit ports_quiet(int cycles);
+    return expect_q.size() > 0 && dma_q.size() == 0 && !fill_tvalid && req_valid !== 1'b1
+           && cycle - progress_cycle > cycles && cycle - port_activity_cycle > cycles;
+  endfunction
+
+  task automatic play_beyond_spacing(int tile);
+    logic [31:0] value;
+    int          stop_pixel;
+    if (!tile_beyond_spacing(tile)) fail($sformatf("scenario: tile %0d lies within the guaranteed node spacing", tile));
+    play(tile);
+    while ((grid_q.size() > 0 || grid_busy || expect_q.size() > 0) && !ports_quiet(STOP_CYCLES))
+      @(posedge clk_core);
+    if (expect_q.size() == 0) begin
+      $display("%s: tile %0d beyond the node spacing limit resampled correctly", now(), tile);
+      check_status("after a tile beyond the node spacing limit");
+      return;
+    end
+
+    stop_pixel = pixel_index;
+    $display("%s: tile %0d stopped at pixel %0d", now(), tile, stop_pixel);
+    reg_read(REG_STATUS, value);
+    if (!value[ST_NO_VICTIM] || !value[ST_BUSY])
+      fail($sformatf("apb_prdata: STATUS 0x%08x with the pipe stopped on tile %0d, expected NO_VICTIM and BUSY",
+                     value, tile));
+    reg_expect(REG_SLOT_STATE, 32'hAAAA, "SLOT_STATE with the pipe stopped");
+    if (slot_word() != 16'hAAAA) fail("scenario: the slot model does not show eight RESIDENT slots at the stop");
+    sticky_expected[ST_NO_VICTIM] = 1'b1;
+    core_cycles(STOP_CYCLES);
+    if (pixel_index != stop_pixel || !ports_quiet(2 * STOP_CYCLES))
+      fail($sformatf("out_tvalid: tile %0d went on after NO_VICTIM", tile));
+    check_status("with the pipe stopped by NO_VICTIM");
+
+    core_reset_pulse(6);
+    core_cycles(8);
+    check_status("after the core reset that ends the stop");
   endtask
 
   task automatic run_apb();

@@ -70,8 +70,9 @@ class Case:
             line_max = max(r[1] for r in ranges)
             sample_min = min(r[2] for r in ranges)
             sample_max = max(r[3] for r in ranges)
+            beyond = 0 if model.spacing_guaranteed(tile["nodes"]) else 1
             words = [tile["band"], tile["samples"], tile["lines"], line_min, line_max, sample_min, sample_max,
-                     tile["twin"]]
+                     tile["twin"], beyond]
             tile_lines.append(f"// tile {index}\n")
             tile_lines += [f"{w & 0xFFFFFFFF:08x}\n" for w in words]
             packet = model.grid_packet(tile["band"], index, tile["nodes"])
@@ -187,6 +188,19 @@ def edges():
     line, sample = stretched[0][1]
     stretched[0][1] = (line, sample + 256 * 8 * 39)
     case.add(0, stretched)
+
+    # Nodes 56 pixels apart down the columns, behind a tile of another band. The first windows of the limit
+    # tile and the last ones of the tile before it sit on tile corners, and so do both ends of three row wraps.
+    lead_in = model.affine_nodes(1024.5, 1024.5)
+    limit = model.affine_nodes(1055.25, 1055.25, line_step=(-4.5, -7.0), sample_step=(1.0, 0.0))
+    case.add(1, lead_in)
+    case.add(0, limit)
+    if model.node_spacing(limit) != model.GUARANTEED_SPACING:
+        raise SystemExit("edges: the limit tile is not at the guaranteed node spacing")
+    walk = model.walk_tiles(0, limit, DEFAULT_SAMPLES, DEFAULT_LINES)
+    boundary = model.walk_tiles(1, lead_in, DEFAULT_SAMPLES, DEFAULT_LINES)[-4:] + walk[:4]
+    if model.busiest_group(walk)[0] != 8 or model.busiest_group(boundary)[0] != 8:
+        raise SystemExit("edges: the limit tile no longer touches eight source tiles in five windows")
     return case
 
 
