@@ -13,7 +13,7 @@ from scan_map import LOCKUP, Netlist, Untraceable, gated_by, output_gate, read_l
 CHAINS = 8
 LENGTH_SPREAD = 0.01
 SCAN_FLOP = "sg13g2_sdfrbp_1"
-OUTPUT_GATE = "sg13g2_and2_1"
+OUTPUT_GATE = re.compile(r"^sg13g2_and2_\d+$")
 LOCKUP_RESET = "sg13g2_tiehi"
 SYNC_FIRST_STAGE = re.compile(r"sync_q\\?\[0\\?\]")
 
@@ -32,6 +32,9 @@ def check_chain(chain, rows, faults):
     for row in flops:
         if row["cell"] != SCAN_FLOP:
             faults.append(f"chain {chain} bit {row['bit']} is a {row['cell']}")
+    for row in rows:
+        if row["inverted"]:
+            faults.append(f"chain {chain} inverts its data ahead of {row['instance']}")
     if SYNC_FIRST_STAGE.search(flops[-1]["instance"]):
         faults.append(f"chain {chain} ends on the synchronizer stage {flops[-1]['instance']}")
 
@@ -94,7 +97,7 @@ def main():
     # STRUCTURE
     for chain, rows in enumerate(chains):
         check_chain(chain, rows, faults)
-        if netlist.master[gates[chain]] != OUTPUT_GATE or not gated_by(netlist, gates[chain], "scan_en"):
+        if not OUTPUT_GATE.match(netlist.master[gates[chain]]) or not gated_by(netlist, gates[chain], "scan_en"):
             faults.append(f"scan_out[{chain}] is not the chain's last bit gated with scan_en")
 
     for fault in faults:

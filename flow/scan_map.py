@@ -8,8 +8,8 @@ import sys
 from pathlib import Path
 
 # CELLS
-# Scan paths may pass buffers and delay cells that repair adds; clock paths
-# may also pass inverters and the clock gates.
+# Scan and clock paths may pass the buffers, inverters and delay cells that
+# repair adds, and clock paths the clock gates too.
 PASS_CELLS = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTERS = re.compile(r"^sg13g2_inv_\d+$")
 CLOCK_GATE = "sg13g2_slgcp_1"
@@ -17,7 +17,7 @@ LOCKUP = "sg13g2_dllrq_1"
 CLOCK_MUX = re.compile(r"u_clk_mux_(\w+)\W+u_mux$")
 TEST_CLOCK = "tck"
 
-FIELDS = ["chain", "bit", "instance", "cell", "tree", "edge", "reset_driver"]
+FIELDS = ["chain", "bit", "instance", "cell", "tree", "edge", "inverted", "reset_driver"]
 
 
 class Untraceable(Exception):
@@ -123,19 +123,19 @@ class Netlist:
 
 
 def next_stage(netlist, net, gate):
-    """The scan cell or gate that a scan net reaches, through buffers."""
+    """The scan cell or gate that a scan net reaches, and whether the way there inverts."""
     found = []
-    pending = [net]
+    pending = [(net, 0)]
     while pending:
-        current = pending.pop()
+        current, inverted = pending.pop()
         for inst, pin in netlist.loads(current):
             master = netlist.master[inst]
             if pin == "SCD" or (master == LOCKUP and pin == "D") or inst == gate:
-                found.append(inst)
-            elif PASS_CELLS.match(master):
-                pending.append(netlist.output_net(inst))
+                found.append((inst, inverted))
+            elif PASS_CELLS.match(master) or INVERTERS.match(master):
+                pending.append((netlist.output_net(inst), inverted ^ bool(INVERTERS.match(master))))
     if len(found) != 1:
-        raise Untraceable(f"scan net {net} reaches {len(found)} scan cells: {', '.join(found) or 'none'}")
+        raise Untraceable(f"scan net {net} reaches {len(found)} scan cells: {', '.join(inst for inst, _ in found) or 'none'}")
     return found[0]
 
 
@@ -144,7 +144,7 @@ def output_gate(netlist, port):
     net = netlist.port_net.get(port)
     while net in netlist.driver:
         inst, _ = netlist.driver[net]
-        if not PASS_CELLS.match(netlist.master[inst]):
+        if not (PASS_CELLS.match(netlist.master[inst]) or INVERTERS.match(netlist.master[inst])):
             return inst
         net = netlist.net_of[(inst, "A")]
     raise Untraceable(f"{port} has no driving gate")
@@ -158,7 +158,7 @@ def trace(netlist, chain):
     gate = output_gate(netlist, f"scan_out[{chain}]")
     bit = 0
     while True:
-        inst = next_stage(netlist, net, gate)
+        inst, inverted = next_stage(netlist, net, gate)
         master = netlist.master[inst]
         if inst == gate:
             break
@@ -166,12 +166,12 @@ def trace(netlist, chain):
             tree, edge = netlist.clock_root(netlist.net_of[(inst, "GATE_N")])
             reset = netlist.driver.get(netlist.net_of.get((inst, "RESET_B")), ("", ""))[0]
             rows.append({"chain": chain, "bit": "", "instance": inst, "cell": master, "tree": tree, "edge": edge,
-                         "reset_driver": netlist.master.get(reset, "")})
+                         "inverted": int(inverted), "reset_driver": netlist.master.get(reset, "")})
             net = netlist.net_of[(inst, "Q")]
         else:
             tree, edge = netlist.clock_root(netlist.net_of[(inst, "CLK")])
             rows.append({"chain": chain, "bit": bit, "instance": inst, "cell": master, "tree": tree, "edge": edge,
-                         "reset_driver": ""})
+                         "inverted": int(inverted), "reset_driver": ""})
             net = netlist.net_of.get((inst, "Q"))
             if net is None:
                 raise Untraceable(f"{inst} ends chain {chain} without an output")
@@ -182,15 +182,20 @@ def trace(netlist, chain):
 
 
 def gated_by(netlist, gate, port):
-    """Whether an input of the gate reaches the port through buffers."""
+    """Whether an input of the gate takes the port's value through buffers and inverter pairs."""
     for pin, direction in netlist.directions[netlist.master[gate]].items():
         net = netlist.net_of.get((gate, pin))
+        inverted = False
         while direction == "INPUT" and net is not None:
-            if (("PIN", port)) in netlist.nets.get(net, []):
-                return True
-            inst = netlist.driver.get(net, ("", ""))[0]
-            if not PASS_CELLS.match(netlist.master.get(inst, "")):
+            if ("PIN", port) in netlist.nets.get(net, []):
+                if not inverted:
+                    return True
                 break
+            inst = netlist.driver.get(net, ("", ""))[0]
+            master = netlist.master.get(inst, "")
+            if not (PASS_CELLS.match(master) or INVERTERS.match(master)):
+                break
+            inverted ^= bool(INVERTERS.match(master))
             net = netlist.net_of.get((inst, "A"))
     return False
 

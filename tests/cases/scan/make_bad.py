@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "flow"))
-from scan_map import LOCKUP, Netlist, read_lef_directions, trace  # noqa: E402
+from scan_map import LOCKUP, Netlist, output_gate, read_lef_directions, trace  # noqa: E402
 
 CUT = 100  # bits taken off the end of chain 0
 
@@ -46,13 +46,15 @@ def main():
     text = move_pin(text, (latch, "D"), netlist.net_of[(latch, "D")], latched)
 
     # CHAIN 0 CUT SHORT
+    # The gate of scan_out[0] takes the bit that lies CUT bits before the
+    # end, and the rest of the chain closes on itself.
     bits = [row for row in trace(netlist, 0) if row["bit"] != ""]
-    last, early, after = (bits[index]["instance"] for index in (-1, -1 - CUT, -CUT))
-    tail = netlist.net_of[(last, "Q")]
+    after = bits[-CUT]["instance"]
+    gate = output_gate(netlist, "scan_out[0]")
+    gate_net = netlist.net_of[(gate, "A")]
     cut = netlist.net_of[(after, "SCD")]
-    gate = next(load for load in netlist.loads(tail) if load[1] == "A" and netlist.master[load[0]] == "sg13g2_and2_1")
-    text = move_pin(text, gate, tail, cut)
-    text = move_pin(text, (after, "SCD"), cut, tail)
+    text = move_pin(text, (gate, "A"), gate_net, cut)
+    text = move_pin(text, (after, "SCD"), cut, gate_net)
 
     Path(args.output).write_text(text)
 

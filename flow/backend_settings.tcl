@@ -1,0 +1,21 @@
+# CLOCK TREE
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_span 400.0           ;# longest trunk wire between two buffers
+set clock_trunk_layers Metal3-Metal5
+set clock_hub_offset 20.0            ;# hub west of the array, beside the row gap
+set clock_cluster_size 8             ;# the library's fanout limit
+set clock_max_skew 0.15
+
+# TIMING REPAIR
+set setup_margin 0.0
+set hold_margin 0.1                  ;# the banks' inputs
+
+# GLOBAL ROUTE
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. Metal1 and Metal2 carry the cells' pins and rails.
+set routing_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 10                ;# percent below the antenna ratios
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

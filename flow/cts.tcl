@@ -1,0 +1,293 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] backend_settings.tcl]
+read_constraints
+
+set block [ord::get_db_block]
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Clock nets below a net, through buffers, inverters and clock gates, and
+# the clock pins of registers, latches and macros that they reach.
+proc clock_network {net} {
+  set nets [list $net]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master] || ($master eq "sg13g2_slgcp_1" && $pin eq "CLK")} {
+      lassign [clock_network [output_net $inst]] below leaves
+      lappend nets {*}$below
+      lappend sinks {*}$leaves
+    } elseif {$pin in {CLK GATE_N A_CLK B_CLK A_BIST_CLK B_BIST_CLK}} {
+      lappend sinks "[$inst getName]/$pin"
+    }
+  }
+  list $nets $sinks
+}
+
+proc mean_latency {sinks} {
+  set total 0.0
+  foreach name $sinks {
+    set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  expr {$total / [llength $sinks]}
+}
+
+proc find_mux {tree} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "u_clk_mux_${tree}\\W+u_mux$" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "cts: no test clock mux for the $tree tree"
+}
+
+# Puts buffers in front of the given pins until the mean latency at the
+# probe pins has grown by the gap. A buffer that overshoots by more than it
+# gains is taken out again. Returns the buffers kept.
+proc pad_latency {pins probes gap name} {
+  set added {}
+  set start [mean_latency $probes]
+  set left $gap
+  while {$left > 0.02} {
+    if {[llength $added] > 40} {
+      error "cts: $name still $left ns short after [llength $added] cells"
+    }
+    set cell [expr {$left > 0.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name ${name}_[llength $added] \
+      -net_name ${name}_[llength $added]]
+    estimate_parasitics -placement
+    set after [expr {$gap - [mean_latency $probes] + $start}]
+    if {abs($after) >= abs($left)} {
+      remove_buffers [list [get_name $buffer]]
+      estimate_parasitics -placement
+      break
+    }
+    set pins [list "[get_name $buffer]/A"]
+    lappend added $buffer
+    set left $after
+  }
+  return $added
+}
+
+# MACRO ARRAY
+# The bank rows and the channels between them are found from the banks.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend banks [$inst getBBox]
+  }
+}
+set array_west [tcl::mathfunc::min {*}[lmap box $banks { $box xMin }]]
+set array_east [tcl::mathfunc::max {*}[lmap box $banks { $box xMax }]]
+set row_bottoms [lsort -integer -unique [lmap box $banks { $box yMin }]]
+set row_tops [lsort -integer -unique [lmap box $banks { $box yMax }]]
+set band_middle [expr {([lindex $row_tops 1] + [lindex $row_bottoms 2]) / 2}]
+
+# CORE TRUNK
+# clk_core enters at the southwest corner. A trunk of large buffers runs from
+# the test clock mux up the west edge and east at the height of the gap
+# between rows 1 and 2. Its hub stands at the array's west edge, because the
+# banks and their halos leave no row inside the array.
+set root_net [[[find_mux core] findITerm X] getNet]
+lassign [[find_mux core] getLocation] mux_x mux_y
+set hub_x [expr {$array_west - [ord::microns_to_dbu $clock_hub_offset]}]
+set trunk_length [expr {abs($band_middle - $mux_y) + abs($hub_x - $mux_x)}]
+set segments [expr {int(ceil($trunk_length / double([ord::microns_to_dbu $clock_trunk_span])))}]
+set trunk_nets [list $root_net]
+set trunk_cells {}
+set net $root_net
+for {set step 0} {$step <= $segments} {incr step} {
+  set along [expr {$step * $trunk_length / $segments}]
+  set rise [expr {$band_middle - $mux_y}]
+  if {$along <= $rise} {
+    set at [list $mux_x [expr {$mux_y + $along}]]
+  } else {
+    set at [list [expr {$mux_x + ($along - $rise)}] $band_middle]
+  }
+  set location [lmap value $at { ord::dbu_to_microns $value }]
+  set name [expr {$step == $segments ? "clock_hub" : "clock_trunk_$step"}]
+  set buffer [insert_buffer -buffer_cell $clock_trunk_cell -net [$net getName] -location $location \
+    -buffer_name $name -net_name $name]
+  set inst [$block findInst [get_name $buffer]]
+  lappend trunk_cells $inst
+  set net [output_net $inst]
+  lappend trunk_nets $net
+}
+set hub_net $net
+
+# TAPS
+# Each sink goes to the tap of its region: channel N, channel S, the west
+# strip or the east strip. A tap buffer stands at the middle of its sinks.
+set regions {west east north south}
+foreach region $regions {
+  set members($region) {}
+}
+foreach iterm [$hub_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [centre $iterm] x y
+  if {$x < $array_west} {
+    set region west
+  } elseif {$x > $array_east} {
+    set region east
+  } elseif {$y > $band_middle} {
+    set region north
+  } else {
+    set region south
+  }
+  lappend members($region) $iterm
+}
+set taps {}
+foreach region $regions {
+  if {![llength $members($region)]} {
+    continue
+  }
+  set xs [lmap iterm $members($region) { lindex [centre $iterm] 0 }]
+  set ys [lmap iterm $members($region) { lindex [centre $iterm] 1 }]
+  set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+  set pins [lmap iterm $members($region) { concat "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  set buffer [insert_buffer -buffer_cell $clock_trunk_cell -load_pins $pins -location $location \
+    -buffer_name clock_tap_$region -net_name clock_tap_$region]
+  set inst [$block findInst [get_name $buffer]]
+  lappend trunk_cells $inst
+  lappend taps $region $inst
+  puts "cts: tap $region at $location with [llength $pins] sinks"
+}
+
+# TRUNK RULE
+# The trunk and the branches to the taps take double width and spacing, and
+# keep to the upper layers. The tree builder may not rebuild them.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+foreach inst $trunk_cells {
+  $inst setPlacementStatus PLACED
+}
+set_dont_touch [lmap inst $trunk_cells { $inst getName }]
+set_dont_touch [lmap net $trunk_nets { $net getName }]
+
+# TREES
+# The tree builder keeps the trunk and balances everything below the taps,
+# gated branches and the banks' clock pins included, with at most eight
+# sinks a buffer to keep the fanout limit. Listing the tap nets for it
+# instead leaves the gated branches unbalanced.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -apply_ndr none
+estimate_parasitics -placement
+
+# TAP BALANCE
+# The taps differ in wire and in the depth of their trees, so the earlier
+# taps are padded at their input to the mean latency of the latest.
+set latest 0.0
+dict for {region inst} $taps {
+  set tap_sinks($region) [lindex [clock_network [output_net $inst]] 1]
+  set latency($region) [mean_latency $tap_sinks($region)]
+  set latest [expr {max($latest, $latency($region))}]
+}
+unset_dont_touch [lmap inst $trunk_cells { $inst getName }]
+unset_dont_touch [lmap net $trunk_nets { $net getName }]
+dict for {region inst} $taps {
+  set added [pad_latency [list "[$inst getName]/A"] $tap_sinks($region) [expr {$latest - $latency($region)}] \
+    clock_pad_$region]
+  puts [format "cts: tap %s from %.3f to %.3f ns with %d cells" $region $latency($region) \
+    [mean_latency $tap_sinks($region)] [llength $added]]
+  foreach buffer $added {
+    set inst [$block findInst [get_name $buffer]]
+    lappend trunk_cells $inst
+    lappend trunk_nets [output_net $inst]
+  }
+}
+set_dont_touch [lmap inst $trunk_cells { $inst getName }]
+set_dont_touch [lmap net $trunk_nets { $net getName }]
+
+# TEST CLOCK BALANCE
+# In the test modes tck reaches every register, through the muxes of the core
+# and APB trees. The TAP tree and the mux input of the APB tree are padded
+# so that tck arrives at all three together with the core tree.
+proc test_latency {tree} {
+  set mux [find_mux $tree]
+  set sinks [lindex [clock_network [[$mux findITerm X] getNet]] 1]
+  set test_input [get_property [get_pins "[$mux getName]/A1"] arrival_max_rise]
+  set mux_delay [expr {[get_property [get_pins "[$mux getName]/X"] arrival_max_rise] - \
+    [get_property [get_pins "[$mux getName]/A0"] arrival_max_rise]}]
+  list [expr {$test_input + $mux_delay + [mean_latency $sinks] - \
+    [get_property [get_pins "[$mux getName]/X"] arrival_max_rise]}] $sinks
+}
+lassign [test_latency core] core_latency
+lassign [test_latency apb] apb_latency apb_sinks
+set test_root [[$block findBTerm tck] getNet]
+set mux_pins [lmap tree {core apb} { concat "[[find_mux $tree] getName]/A1" }]
+set tap_pins {}
+foreach iterm [$test_root getITerms] {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$name ni $mux_pins} {
+    lappend tap_pins $name
+  }
+}
+set rising [dict create]
+foreach pin [all_registers -rise_clock [get_clocks tck] -clock_pins -edge_triggered] {
+  dict set rising [get_full_name $pin] 1
+}
+set tap_rising {}
+foreach name [lindex [clock_network $test_root] 1] {
+  if {[dict exists $rising [string map {\\ {}} $name]]} {
+    lappend tap_rising $name
+  }
+}
+set tap_latency [mean_latency $tap_rising]
+set apb_input [list "[[find_mux apb] getName]/A1"]
+set test_pads [pad_latency $apb_input $apb_input [expr {$core_latency - $apb_latency}] clock_pad_test_apb]
+lappend test_pads {*}[pad_latency $tap_pins $tap_rising [expr {$core_latency - $tap_latency}] clock_pad_test_tap]
+if {[llength $test_pads]} {
+  set_dont_touch [lmap buffer $test_pads { get_name $buffer }]
+}
+lassign [test_latency apb] apb_after
+puts [format "cts: tck reaches the core tree at %.3f ns, the APB tree at %.3f (was %.3f), the TAP at %.3f (was %.3f)" \
+  $core_latency $apb_after $apb_latency [mean_latency $tap_rising] $tap_latency]
+
+# TIMING REPAIR
+# The port budgets follow the tree, so the constraints are read again with
+# the tree built. Hold is repaired with a margin, since the banks' inputs
+# need about 0.1 ns more hold at sign-off than the estimates show.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_corners 4_1_cts_tree
+repair_timing -setup -setup_margin $setup_margin
+set before [instance_names]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [new_instances $before]
+set list [open $::env(STAGE_OUT).hold_cells w]
+puts $list [join $hold_cells "\n"]
+close $list
+puts "cts: [llength $hold_cells] hold cells"
+
+# LEGAL PLACEMENT
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_corners 4_1_cts
+
+source [file join [file dirname [info script]] save.tcl]

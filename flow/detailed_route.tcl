@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] backend_settings.tcl]
+
+# DETAILED ROUTE
+set folder [file join [file dirname $::env(STAGE_OUT)] reports]
+file mkdir $folder
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+lassign [split $signal_layers -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc [file join $folder 5_2_drt_drc.rpt] \
+  -verbose 1
+check_antennas -report_file [file join $folder 5_2_drt_antennas.rpt]
+
+# The database is saved before extraction, which drops the router's patches.
+source [file join [file dirname [info script]] save.tcl]
+
+# ROUTED TIMING
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+report_corners 5_2_drt
