@@ -1,0 +1,1 @@
+/^rule "core reset"$/,/^==>$/s/^  Stranded()$/  false/

@@ -1,0 +1,3 @@
+/^rule "core reset"$/,/^end;$/{
+/ResetDma();/d
+}

@@ -1,0 +1,2 @@
+s/^        slot\[tag\]\.state := BARRED;$/        FreeSlot(tag);/
+s/^        packet_mode := BARRING;$/        ClosePacket();/

@@ -1,0 +1,1 @@
+s/^  BOUND: 3;/  BOUND: 4;/

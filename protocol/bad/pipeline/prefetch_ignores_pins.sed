@@ -1,0 +1,1 @@
+s/^  return !Named(s) & !Reading(s);$/  return !Named(s) \& (prefetch | !Reading(s));/
