@@ -4,7 +4,8 @@ set skew_limit 0.6
 
 # DESIGN
 # One corner a session, so that no latency mixes the corners. The routed
-# design is extracted afresh, and the constraints are the functional mode's.
+# design takes the final stage's parasitics and the functional mode's
+# constraints.
 set corner $::env(CORNER)
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -14,7 +15,7 @@ foreach lib $::env(CORNER_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(STAGE_IN)
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]

@@ -61,7 +61,7 @@ export RCX_RULES
 $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_1_grt.def $(FLOW_DIR)/5_1_grt.hold_cells &: $(LATE_SCRIPTS) $(call stamps,flow/global_route.tcl $(FLOW_DIR)/4_1_cts.odb)
 	$(call stage,global_route,5_1_grt,4_1_cts)
 
-$(FLOW_DIR)/5_2_drt.odb $(FLOW_DIR)/5_2_drt.def &: $(LATE_SCRIPTS) $(call stamps,flow/detailed_route.tcl $(FLOW_DIR)/5_1_grt.odb)
+$(FLOW_DIR)/5_2_drt.odb $(FLOW_DIR)/5_2_drt.def $(FLOW_DIR)/5_2_drt.spef &: $(LATE_SCRIPTS) $(call stamps,flow/detailed_route.tcl $(FLOW_DIR)/5_1_grt.odb)
 	$(call stage,detailed_route,5_2_drt,5_1_grt)
 
 grt: $(FLOW_DIR)/5_1_grt.odb
@@ -92,7 +92,7 @@ final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 # Insertion delay and skew of clk_core over flops and bank clock pins, at
 # each corner alone. The check must first fail on a design whose bank (0, 0)
 # is clocked 2 ns late.
-CLOCK_CHECK = RCX_RULES=$(RCX_RULES) MODE_SDC=$(MODE_SDC) $(LAYOUT_RUN) checks/clock_tree.tcl
+CLOCK_CHECK = SPEF=$(FLOW_DIR)/6_final.spef MODE_SDC=$(MODE_SDC) $(LAYOUT_RUN) checks/clock_tree.tcl
 
 clock-check: clock-check-bad $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(FLOW_DIR)/logs

@@ -15,7 +15,9 @@ check_antennas -report_file [file join $folder 5_2_drt_antennas.rpt]
 source [file join [file dirname [info script]] save.tcl]
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(STAGE_OUT).spef
+read_spef $::env(STAGE_OUT).spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
