@@ -339,7 +339,8 @@ only while it is pending.
        discarded until a beat with ``fill_tlast`` (discarded too) or a beat
        with another tag; the slot then returns to FREE
    * - tag of a slot that is not PENDING
-     - whole packet consumed and discarded, ``FILL_UNEXPECTED`` set
+     - beats consumed and discarded up to a beat with ``fill_tlast`` or a
+       beat with another tag, whatever the length, ``FILL_UNEXPECTED`` set
    * - a slot stays PENDING for ``OVERDUE_LIMIT`` units of 256 cycles
      - ``OVERDUE`` set, at the earliest one unit before the limit; the slot
        stays PENDING, and recovery is a core reset
@@ -626,7 +627,8 @@ Ordering where requests meet
      - the demand request is issued first; the prefetch waits
    * - prefetch victim
      - FREE first, then the least recently used RESIDENT slot that no window in
-       the pipe reads and that lies outside the current tile's footprint;
+       the pipe reads and that lies outside the footprints of the current
+       and the next output tile;
        never a PENDING or BARRED slot
    * - MBIST start during traffic
      - handled at a tile boundary after every outstanding fill, as above
