@@ -109,14 +109,13 @@ set band_middle [expr {([lindex $row_tops 1] + [lindex $row_bottoms 2]) / 2}]
 set root_net [[[find_mux core] findITerm X] getNet]
 lassign [[find_mux core] getLocation] mux_x mux_y
 set hub_x [expr {$array_west - [ord::microns_to_dbu $clock_hub_offset]}]
-set trunk_length [expr {abs($band_middle - $mux_y) + abs($hub_x - $mux_x)}]
+set rise [expr {$band_middle - $mux_y}]
+set trunk_length [expr {$rise + abs($hub_x - $mux_x)}]
 set segments [expr {int(ceil($trunk_length / double([ord::microns_to_dbu $clock_trunk_span])))}]
-set trunk_nets [list $root_net]
+set trunk_nets {}
 set trunk_cells {}
-set net $root_net
 for {set step 0} {$step <= $segments} {incr step} {
   set along [expr {$step * $trunk_length / $segments}]
-  set rise [expr {$band_middle - $mux_y}]
   if {$along <= $rise} {
     set at [list $mux_x [expr {$mux_y + $along}]]
   } else {
@@ -124,14 +123,17 @@ for {set step 0} {$step <= $segments} {incr step} {
   }
   set location [lmap value $at { ord::dbu_to_microns $value }]
   set name [expr {$step == $segments ? "clock_hub" : "clock_trunk_$step"}]
-  set buffer [insert_buffer -buffer_cell $clock_trunk_cell -net [$net getName] -location $location \
+
+  # The new buffer takes over the net's driver and leaves the sinks on the
+  # root net, so each one lands between the last and the sinks.
+  set buffer [insert_buffer -buffer_cell $clock_trunk_cell -net [$root_net getName] -location $location \
     -buffer_name $name -net_name $name]
   set inst [$block findInst [get_name $buffer]]
   lappend trunk_cells $inst
-  set net [output_net $inst]
-  lappend trunk_nets $net
+  lappend trunk_nets [[$inst findITerm A] getNet]
 }
-set hub_net $net
+set hub_net $root_net
+lappend trunk_nets $hub_net
 
 # TAPS
 # Each sink goes to the tap of its region: channel N, channel S, the west
