@@ -16,7 +16,11 @@ mkdir -p "$work/in"
 # REFERENCE
 # The scan outputs are tied in the RTL and driven by the chains in the
 # layout, so both sides are compared without them.
-gatesyn ref --top "$DESIGN" --threads "$THREADS" $(printf -- '--lib %s ' $LIB_FILES) \
+parameters=()
+for setting in ${SYNTH_PARAMETERS:-}; do
+  parameters+=(-G "$setting")
+done
+gatesyn ref --top "$DESIGN" --threads "$THREADS" $(printf -- '--lib %s ' $LIB_FILES) "${parameters[@]}" \
   --remove-port scan_out --findings "$work/in/ref.found" -o "$work/in/ref.v" "$@"
 python3 flow/strip_ports.py --ports scan_out -o "$work/in/net.v" "$netlist"
 cp -r "$stages" "$work/in/stages"

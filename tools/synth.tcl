@@ -17,7 +17,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $::env(DESIGN) {*}$::env(RTL_FILES)
+set parameters {}
+foreach setting $::env(SYNTH_PARAMETERS) {
+  lappend parameters -parameter $setting
+}
+read_rtl -top $::env(DESIGN) {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
 # SYNTHESIS
