@@ -68,6 +68,3 @@ set_input_delay {*}$test -max 20.0 [get_ports {tms tdi test_mode scan_in*}]
 set_input_delay {*}$test -min 0.0 [get_ports {tms tdi test_mode scan_in*}]
 set_output_delay {*}$test -max 20.0 [get_ports {tdo scan_out*}]
 set_output_delay {*}$test -min 0.0 [get_ports {tdo scan_out*}]
-# scan_in reaches only the scan data pins, which are unused while scan_en is
-# 0, but whose checks the library gives no enable condition.
-set_false_path -from [get_ports scan_in*]
