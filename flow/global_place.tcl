@@ -8,6 +8,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # chains replace it after placement.
 set_dont_touch scan_data_low
 global_placement -timing_driven -routability_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin $setup_margin_placed
 unset_dont_touch scan_data_low
 
 # SCAN DATA TIES

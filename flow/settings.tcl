@@ -34,3 +34,4 @@ set signal_layers Metal1-Metal5
 
 # PLACEMENT
 set place_density 0.62
+set setup_margin_placed 0.1          ;# ns kept in hand for the clock tree and routes
