@@ -18,6 +18,7 @@ DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg1
 
 # SOURCES
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SYNTH_PARAMETERS ?=
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/flow.sdc
 MODE_SDC := constraints/func.sdc
@@ -25,13 +26,15 @@ MODE_SDC := constraints/func.sdc
 # BUILD FOLDERS
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
-EQUIV_DIR := build/equivalence
-HASH_DIR := build/hash
+EQUIV_DIR := $(FLOW_DIR)/equivalence
+TRIAL_DIR := build/trials
+HASH_DIR := $(FLOW_DIR)/hash
 
-export DESIGN THREADS TECH_LEF CELL_LEFS LIB_FILES RC_FILE DONT_USE_CELLS FLOW_SDC
+export DESIGN THREADS TECH_LEF CELL_LEFS LIB_FILES RC_FILE DONT_USE_CELLS FLOW_SDC SYNTH_PARAMETERS
 export SIGNOFF_SDC_DIR := /opt/signoff
 
-.PHONY: all ci synth floorplan place report ci-flow picture floorplan-check floorplan-check-bad eqcheck clean-flow FORCE
+.PHONY: all ci synth coef-trials floorplan place report ci-flow early picture floorplan-check floorplan-check-bad eqcheck \
+        clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place report picture floorplan-check eqcheck
@@ -51,7 +54,7 @@ $(HASH_DIR)/%.sha256: % FORCE
 # The file lists and kit views that a stage reads are stamped the same way.
 $(HASH_DIR)/synthesis.settings: FORCE
 	@mkdir -p $(@D)
-	@echo "$(RTL_FILES) | $(LIB_FILES) | $(TECH_LEF) $(CELL_LEFS) | $(DONT_USE_CELLS) | $(FLOW_SDC)" > $@.new
+	@echo "$(RTL_FILES) | $(SYNTH_PARAMETERS) | $(LIB_FILES) | $(TECH_LEF) $(CELL_LEFS) | $(DONT_USE_CELLS) | $(FLOW_SDC)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HASH_DIR)/layout.settings: FORCE
@@ -67,6 +70,24 @@ $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/cells.rpt &: $(HASH_DIR)/synthesis.settings $(
 	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) SYNTH_DIR=$(SYNTH_DIR) \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# COEFFICIENT WIDTH TRIALS
+# Synthesis of the same RTL at each allowed COEF_W, outside the flow's own folders.
+COEF_WIDTHS := 8 9 10 11 12
+
+coef-trials: $(foreach width,$(COEF_WIDTHS),$(TRIAL_DIR)/coef_w$(width)/results.rpt)
+	@printf '%-7s %8s %10s %15s %16s\n' COEF_W cells registers cell_area_um2 with_banks_um2
+	@for width in $(COEF_WIDTHS); do \
+	  dir=$(TRIAL_DIR)/coef_w$$width; \
+	  banks=`awk '$$3 == "$(MACRO)" { print $$2 }' $$dir/cells.rpt`; \
+	  awk -v width=$$width -v banks=$$banks '/^cells/ { cells = $$2 } /^registers/ { registers = $$2 } /^area/ { area = $$2 } \
+	    END { printf "%-7s %8d %10d %15.0f %16.0f\n", width, cells, registers, area - banks, area }' $$dir/results.rpt; \
+	done
+
+$(TRIAL_DIR)/coef_w%/results.rpt: $(HASH_DIR)/synthesis.settings $(call stamps,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) SYNTH_DIR=$(@D) SYNTH_PARAMETERS=COEF_W=$* \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 # FLOORPLAN
 FLOW_SCRIPTS := $(HASH_DIR)/layout.settings $(call stamps,flow/load.tcl flow/save.tcl flow/settings.tcl $(SDC_FILES))
@@ -116,7 +137,7 @@ $(FLOW_DIR)/reports/placed_timing.rpt: $(FLOW_SCRIPTS) $(call stamps,flow/report
 	@mkdir -p $(@D)
 	REPORT=$@ FLOW_SDC=$(MODE_SDC) STAGE_IN=$(FLOW_DIR)/3_2_detailed.odb \
 	  $(LAYOUT_RUN) flow/report_placed.tcl > $(FLOW_DIR)/logs/report_placed.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/report_placed.log; exit 1)
-	@sed -n '1,/^$$/p' $@
+	@sed -n -e '1,/^cells/p' -e '/^Global routing/,$$p' $@
 
 report: $(FLOW_DIR)/reports/placed_timing.rpt
 
@@ -132,6 +153,18 @@ ci-flow: $(FLOW_DIR)/3_1_global.odb
 	    || { echo "$$mode:"; grep -E "^FAIL|Error" $$log; exit 1; }; \
 	  echo "$$mode: `grep -E '^PASS' $$log`"; \
 	done
+	@$(MAKE) --no-print-directory early
+
+# EARLY SIGN-OFF
+# Constraints of every mode on the placed design. Only a PARTIAL verdict whose
+# failed items all stand in signoff/pending passes.
+EARLY_DIR := build/signoff-early
+
+early: $(FLOW_DIR)/3_2_detailed.def
+	@rm -f $(EARLY_DIR)/report.json
+	-signoff run signoff/$(DESIGN).toml --early $< --out $(EARLY_DIR) > $(FLOW_DIR)/logs/signoff_early.log 2>&1
+	@grep -E "^(PASS|FAIL|N/A) |^SIGNOFF" $(FLOW_DIR)/logs/signoff_early.log
+	python3 checks/early_verdict.py --report $(EARLY_DIR)/report.json --pending signoff/pending
 
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = python3 checks/floorplan_check.py --settings flow/settings.tcl --plan $(FLOW_DIR)/floorplan.json --lef $(TECH_LEF) $(CELL_LEFS)
@@ -167,4 +200,4 @@ $(EQUIV_DIR)/proved: $(HASH_DIR)/synthesis.settings $(call stamps,$(RTL_FILES) $
 	@touch $@
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(HASH_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
