@@ -1,3 +1,9 @@
-run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc_count,cell_area_um2,cells
-clock_tree_structure,2026-12-20,afa280c,6_final,0.697,0.000,0.045,0,0,815313,42248
-first_routed_design,2026-12-20,c785499,6_final,0.262,0.000,0.051,0,0,831993,43757
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,record
+standin_1,2026-12-20,dab5b55,3_2 detailed,0.655,0.000,-0.455,0,,799207,42029,first_placement.rst
+real_1,2026-12-20,fd21c8b,3_2 detailed,0.604,0.000,-0.455,,,813561,43031,first_placement.rst
+coef_w8,2026-12-20,116c2f1,synthesis,,,,,,580252,28444,coef_trials.rst
+coef_w9,2026-12-20,116c2f1,synthesis,,,,,,600418,30421,coef_trials.rst
+coef_w10,2026-12-20,116c2f1,synthesis,,,,,,609480,31163,coef_trials.rst
+coef_w11,2026-12-20,116c2f1,synthesis,,,,,,627704,33007,coef_trials.rst
+coef_w12,2026-12-20,116c2f1,synthesis,,,,,,639613,34058,coef_trials.rst
+real_2,2026-12-20,3de8d02,3_2 detailed,0.597,0.000,-0.455,0,,828473,45053,first_placement.rst
