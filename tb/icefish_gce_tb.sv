@@ -7,6 +7,7 @@ module icefish_gce_tb;
   localparam int CONFIG_WAIT_NS = 8 * 20 + 8 * 9 + 40;
   localparam int STALL_LIMIT = 20000;       // core cycles without a pixel while one is due
   localparam int BIST_CYCLE_LIMIT = 8000;
+  localparam int OVERDUE_REPORT = 40;       // event register and the status crossing (8 APB and 8 core cycles)
 
   // CLOCKS
   real  core_period;
@@ -488,10 +489,13 @@ module icefish_gce_tb;
   int           dma_delay = 0;
   int           req_ready_percent = 100;
   packet_kind_t next_kind = PACKET_GOOD;
+  packet_kind_t target_kind = PACKET_GOOD;  // for the packet of target_id alone
+  logic [26:0]  target_id = '0;
   int           next_length = 0;
   bit           drop_next_request = 1'b0;
   bit           send_unexpected = 1'b0;
   logic [2:0]   unexpected_tag = '0;
+  int           unexpected_beats = FILL_BEATS;
   int           requests_seen = 0;
   int           packets_sent = 0;
   int           dropped_requests = 0;
@@ -601,7 +605,7 @@ module icefish_gce_tb;
       epoch = core_epoch;
       if (rst_core_n && send_unexpected) begin
         send_unexpected = 1'b0;
-        plan_segment(unexpected_tag, other_tile({2'd3, 16'h0777, 9'h077}), FILL_BEATS, 1'b1);
+        plan_segment(unexpected_tag, other_tile({2'd3, 16'h0777, 9'h077}), unexpected_beats, 1'b1);
       end else if (!core_in_reset) begin
         pick = pick_request();
         if (pick >= 0) begin
@@ -609,6 +613,10 @@ module icefish_gce_tb;
           dma_q.delete(pick);
           kind = next_kind;
           next_kind = PACKET_GOOD;
+          if (request.id == target_id && target_kind != PACKET_GOOD) begin
+            kind = target_kind;
+            target_kind = PACKET_GOOD;
+          end
           packets_sent++;
           if (kind != PACKET_GOOD) begin
             faulty_tag = request.tag;
@@ -668,6 +676,10 @@ module icefish_gce_tb;
   int          early_requests = 0;
   int          requests_into_faulty_tag = 0;
   int          forbidden_line_tile = -1;
+  longint      drain_check_from = 0;
+  bit          stray_requested = 1'b0;      // a tag requested while a discarded packet on it was open
+  longint      request_start = 0;          // first cycle of the word on req_data; the issue was one edge earlier
+  bit          request_waiting = 1'b0;
   longint      port_activity_cycle = 0;     // last request or fill beat
 
   function automatic string slot_name(logic [1:0] state);
@@ -759,6 +771,19 @@ module icefish_gce_tb;
     return 1'b0;
   endfunction
 
+  // Footprint of the tile being walked. Near the end of a tile the walker may already be on the next one.
+  function automatic bit in_walk_footprint(logic [26:0] id);
+    if (expect_q.size() == 0) return 1'b0;
+    if (in_footprint(int'(expect_q[0].tile), id)) return 1'b1;
+    return expect_q.size() > 1 && pixel_index >= TILE_PIXELS - 32 && in_footprint(int'(expect_q[1].tile), id);
+  endfunction
+
+  // The walker runs at most about 20 pixels ahead of the output port, so from pixel 32 to pixel 991 it is on the
+  // tile at the head of the output queue, and its footprint flags in the tracker are up to date.
+  function automatic bit walk_settled();
+    return expect_q.size() > 0 && pixel_index >= 32 && pixel_index < TILE_PIXELS - 32;
+  endfunction
+
   function automatic void check_request(logic [31:0] word);
     logic [2:0]  tag;
     logic [26:0] id;
@@ -779,21 +804,31 @@ module icefish_gce_tb;
     if (bist_hold) fail($sformatf("req_data: request for %s while MBIST holds the store", tile_text(id)));
     if (forbidden_line_tile >= 0 && int'(id[24:9]) == forbidden_line_tile)
       fail($sformatf("req_data: request for %s, a line tile past the last image line", tile_text(id)));
-    if (prefetch_off_check && expect_q.size() > 0) begin
-      bit allowed;
-      allowed = in_footprint(int'(expect_q[0].tile), id);
-      if (expect_q.size() > 1 && pixel_index >= TILE_PIXELS - 32)
-        allowed = allowed || in_footprint(int'(expect_q[1].tile), id);
-      if (!allowed)
-        fail($sformatf("req_data: request for %s outside the tile being walked while PREFETCH is 0", tile_text(id)));
+    if (prefetch_off_check && expect_q.size() > 0 && !in_walk_footprint(id))
+      fail($sformatf("req_data: request for %s outside the tile being walked while PREFETCH is 0", tile_text(id)));
+    if (bist_start_pending && cycle >= drain_check_from && expect_q.size() > 0 && !in_walk_footprint(id))
+      fail($sformatf("req_data: prefetch of %s after the MBIST start request reached the core", tile_text(id)));
+
+    // A request outside the walked tile is a prefetch, whose victim must lie outside the footprints of that tile
+    // and of the next. The tracker's footprint flags may be nine cycles old, so the next tile counts from 24
+    // cycles after its last grid word.
+    if (slot_state[tag] == SLOT_RESIDENT && walk_settled() && !in_footprint(int'(expect_q[0].tile), id)) begin
+      if (in_footprint(int'(expect_q[0].tile), slot_id[tag]))
+        fail($sformatf("req_data: prefetch of %s evicts %s from slot %0d, inside the footprint of tile %0d being walked",
+                       tile_text(id), tile_text(slot_id[tag]), tag, expect_q[0].tile));
+      else if (expect_q.size() > 1 && cycle > longint'(expect_q[1].accept_cycle) + 24
+               && in_footprint(int'(expect_q[1].tile), slot_id[tag]))
+        fail($sformatf("req_data: prefetch of %s evicts %s from slot %0d, inside the footprint of the next tile %0d",
+                       tile_text(id), tile_text(slot_id[tag]), tag, expect_q[1].tile));
     end
     if (expect_q.size() > 0 && pixel_index > 0 && pixel_index < TILE_PIXELS - 32
         && !in_footprint(int'(expect_q[0].tile), id))
       early_requests++;
+    if (packet_open && packet_mode == 2 && packet_tag == tag) stray_requested = 1'b1;
     if (tag == faulty_tag) requests_into_faulty_tag++;
     slot_state[tag] = SLOT_PENDING;
     slot_id[tag] = id;
-    pending_since[tag] = cycle;
+    pending_since[tag] = request_start - 1;
   endfunction
 
   always @(negedge rst_core_n) begin
@@ -808,6 +843,8 @@ module icefish_gce_tb;
 
   always @(posedge clk_core) begin
     if (rst_core_n && !core_in_reset) begin
+      if (req_valid === 1'b1 && !request_waiting) request_start = cycle;
+      request_waiting = req_valid === 1'b1 && !req_ready;
       if (req_valid === 1'b1 && req_ready) begin
         check_request(req_data);
         port_activity_cycle = cycle;
@@ -846,7 +883,7 @@ module icefish_gce_tb;
       // OVERDUE window
       for (int k = 0; k < 8; k++) begin
         if (slot_state[k] == SLOT_PENDING && overdue_limit != 0) begin
-          if (cycle - pending_since[k] > longint'(overdue_limit + 1) * 256 + 16) overdue_required = 1'b1;
+          if (cycle - pending_since[k] > longint'(overdue_limit) * 256 + OVERDUE_REPORT) overdue_required = 1'b1;
           if (cycle - pending_since[k] >= longint'(overdue_limit - 1) * 256) overdue_possible = 1'b1;
         end
       end
@@ -979,7 +1016,7 @@ module icefish_gce_tb;
           for (int i = 0; i < 6; i++) tap_step(i < 5, 1'b0, bit_out);
         end
         TAP_DO_STEP: begin
-          tap_step(tap_data_in[0], 1'b0, bit_out);
+          tap_step(tap_data_in[0], tap_data_in[1], bit_out);
           tap_data_out[0] = bit_out;
         end
         TAP_DO_UPDATE: begin
@@ -1028,8 +1065,12 @@ module icefish_gce_tb;
     tap_do(park ? TAP_DO_PARK : TAP_DO_DR, data_in, length, data_out);
   endtask
 
+  // The start request reaches the core a few cycles after Update-DR, which lies one TCK period before this call.
   function automatic void note_bist_start();
-    if (!bist_hold) bist_start_pending = 1'b1;
+    if (!bist_hold) begin
+      bist_start_pending = 1'b1;
+      drain_check_from = cycle + 8;
+    end
   endfunction
 
   task automatic mbist_start(bit park = 1'b0);
@@ -1043,6 +1084,19 @@ module icefish_gce_tb;
     logic [63:0] unused;
     tap_do(TAP_DO_UPDATE, '0, 0, unused);
     note_bist_start();
+  endtask
+
+  // One TCK edge with the given TMS and TDI, returning TDO as sampled at that edge
+  task automatic tap_clock(logic tms_value, logic tdi_value, output logic tdo_value);
+    logic [63:0] data;
+    tap_do(TAP_DO_STEP, {62'd0, tdi_value, tms_value}, 0, data);
+    tdo_value = data[0];
+  endtask
+
+  // Shift from Shift-IR or Shift-DR, leaving for Exit1 on the last bit
+  task automatic tap_shift(logic [63:0] data_in, int length, output logic [63:0] data_out);
+    data_out = '0;
+    for (int i = 0; i < length; i++) tap_clock(i == length - 1, data_in[i], data_out[i]);
   endtask
 
   task automatic tap_read_log(output logic [31:0] value);
@@ -1298,6 +1352,18 @@ module icefish_gce_tb;
     check_idle_registers("after the resident passes");
   endtask
 
+  // TILE_COUNT during traffic is never ahead of the tiles seen at the port, and its snapshot is at most 8 APB
+  // and 8 core cycles old when the read samples it.
+  task automatic check_tile_count();
+    int          low;
+    logic [31:0] value;
+    low = tiles_done;
+    core_cycles(32);
+    reg_read(REG_TILE_COUNT, value);
+    if (value > 32'(tiles_done) || value < 32'(low))
+      fail($sformatf("apb_prdata: TILE_COUNT %0d during traffic, expected %0d to %0d", value, low, tiles_done));
+  endtask
+
   task automatic run_stalls();
     int order[] = '{0, 1, 2, 3, 4, 5, 6, 7, 2, 5, 0};
     load_case("stalls");
@@ -1307,7 +1373,10 @@ module icefish_gce_tb;
     req_ready_percent = 50;
     grid_gap_percent = 10;
     foreach (order[i]) play(order[i]);
-    wait_idle();
+    while (grid_q.size() > 0 || grid_busy || expect_q.size() > 0) begin
+      check_tile_count();
+      core_cycles(997);
+    end
     ready_percent = 100;
     req_ready_percent = 100;
     check_status("after random stalls");
@@ -1380,6 +1449,31 @@ module icefish_gce_tb;
     expect_event(ST_FILL_LONG, "a 257-beat packet");
     check_status("after a 257-beat packet with a late surplus beat");
 
+    // A prefetch packet of 257 beats with the surplus beat 3000 cycles late, and an MBIST start as the prefetch
+    // is requested. The drain keeps the walker off tile 6 and stops prefetching, so nothing asks for its tile
+    // again. The store must wait for the surplus beat, and OVERDUE must not count the gap although it is longer
+    // than the limit. Tile 0 is played twice and is resident on its second pass, so no demand waits either.
+    target_id = {tile_band(6), tile_mem[6 * TILE_WORDS + 3][15:0], tile_mem[6 * TILE_WORDS + 5][8:0]};
+    target_kind = PACKET_LONG;
+    next_length = 3000;
+    play(0);
+    wait_idle();
+    ready_percent = 50;
+    mbist_start(1'b1);
+    play(0);
+    wait_pixel(0, 64);
+    play(6);
+    while (!target_requested()) @(posedge clk_core);
+    mbist_start_now();
+    while (!dma_in_gap) @(posedge clk_core);
+    if (faulty_id != target_id || expect_q.size() < 2 || bist_hold)
+      fail("scenario: no BARRED prefetch for tile 6 while tile 0 is output and MBIST drains");
+    wait_bist_runs(1);
+    ready_percent = 100;
+    wait_idle();
+    expect_event(ST_FILL_LONG, "a 257-beat prefetch packet");
+    check_status("after a BARRED prefetch across an MBIST start");
+
     // 257 beats back to back: the tile is requested again and may take the same slot
     next_kind = PACKET_LONG;
     next_length = 0;
@@ -1420,22 +1514,70 @@ module icefish_gce_tb;
     wait_idle();
     check_status("after packets for slots that were not PENDING");
 
-    // grid packets of the wrong length
+    // grid packets of the wrong length; the tail of the last one is as long as a whole packet
     send_bad(0, 20, 0);
     send_bad(1, 0, 3);
+    send_bad(3, 0, GRID_WORDS + 9);
     sticky_expected[ST_GRID_ERROR] = 1'b1;
     play(2);
     wait_idle();
-    check_status("after a short and a long grid packet");
+    check_status("after a short and two long grid packets");
 
-    // a lost packet stays PENDING: OVERDUE, then recovery by a core reset
-    drop_next_request = 1'b1;
+    // a lost packet at two limits: OVERDUE inside its window, then recovery by a core reset
+    lost_packet(0);
+    check_status("after the core reset");
+    reg_expect(REG_OVERDUE_LIMIT, 12, "OVERDUE_LIMIT after a core reset");
+
+    // A stray packet of 300 beats on tag 0, the first FREE slot, which tile 1 requests while the packet runs.
+    // The packet is discarded up to its fill_tlast, and the request is answered after it.
+    unexpected_tag = 3'd0;
+    unexpected_beats = 300;
+    stray_requested = 1'b0;
+    send_unexpected = 1'b1;
+    while (!fill_tvalid) @(posedge clk_core);
+    play(1);
+    wait_idle();
+    unexpected_beats = FILL_BEATS;
+    if (!stray_requested) fail("scenario: tag 0 was not requested while the stray packet ran");
+    expect_event(ST_FILL_UNEXPECTED, "a stray packet of 300 beats");
+    check_status("after a 300-beat stray packet whose tag was requested while it ran");
+    reg_write(REG_OVERDUE_LIMIT, 3);
+    overdue_limit = 3;
+    settle();
+    lost_packet(3);
     play(0);
-    while (dropped_requests == 0) @(posedge clk_core);
-    core_cycles((overdue_limit + 2) * 256);
-    if (!overdue_required) fail("scenario: the lost request did not stay PENDING past OVERDUE_LIMIT");
+    play(1);
+    wait_idle();
+    check_status("after recovery");
+    check_idle_registers("after recovery");
+  endtask
+
+  // OVERDUE may be set from (limit - 1) units after the request and must be set by the limit. STATUS is read
+  // just before the first bound and once the second has had time to cross.
+  function automatic bit target_requested();
+    for (int k = 0; k < 8; k++) if (slot_state[k] == SLOT_PENDING && slot_id[k] == target_id) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic lost_packet(int tile);
+    logic [31:0] value;
+    longint      issued;
+    drop_next_request = 1'b1;
+    play(tile);
+    while (dropped_requests == 0 || drop_next_request) @(posedge clk_core);
+    issued = pending_since[faulty_tag];
+    while (cycle < issued + longint'(overdue_limit - 1) * 256 - 24) @(posedge clk_core);
     reg_read(REG_STATUS, value);
+    if (value[ST_OVERDUE])
+      fail($sformatf("apb_prdata: STATUS has OVERDUE %0d cycles after the request, limit %0d units", cycle - issued,
+                     overdue_limit));
+    while (cycle < issued + longint'(overdue_limit) * 256 + OVERDUE_REPORT) @(posedge clk_core);
+    reg_read(REG_STATUS, value);
+    if (!value[ST_OVERDUE])
+      fail($sformatf("apb_prdata: STATUS lacks OVERDUE %0d cycles after the request, limit %0d units", cycle - issued,
+                     overdue_limit));
     if (!value[ST_BUSY]) fail("apb_prdata: STATUS.BUSY is 0 with a slot PENDING");
+    if (!overdue_required) fail("scenario: the lost request did not stay PENDING past OVERDUE_LIMIT");
     check_status("with a lost packet", 1'b0);
     reg_read(REG_SLOT_STATE, value);
     if (value[2*faulty_tag+:2] !== SLOT_PENDING)
@@ -1443,13 +1585,7 @@ module icefish_gce_tb;
                      slot_name(value[2*faulty_tag+:2])));
     core_reset_pulse(6);
     core_cycles(8);
-    check_status("after the core reset");
-    reg_expect(REG_OVERDUE_LIMIT, 12, "OVERDUE_LIMIT after a core reset");
-    play(0);
-    play(1);
-    wait_idle();
-    check_status("after recovery");
-    check_idle_registers("after recovery");
+    dropped_requests = 0;
   endtask
 
   task automatic core_reset_pulse(int low_cycles);
@@ -1609,6 +1745,80 @@ module icefish_gce_tb;
     check_idle_registers("after rst_core_n");
   endtask
 
+  // Scans through the pause states, and scans that leave Capture without a shift
+  task automatic tap_paths();
+    logic        unused;
+    logic [63:0] data;
+    logic [63:0] low;
+    logic [63:0] high;
+
+    // BYPASS with two edges in Pause-IR before Update-IR
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_shift({60'd0, IR_BYPASS}, 4, data);
+    if (data[3:0] !== 4'b0001) fail($sformatf("tdo: Capture-IR shifted out %b, expected 0001", data[3:0]));
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_ir = IR_BYPASS;
+    tap_scan_dr(64'h1B5, 9, data);
+    if (data[8:0] !== 9'h16A) fail($sformatf("tdo: BYPASS loaded through Pause-IR shifted 0x%03x", data[8:0]));
+
+    // SAMPLE/PRELOAD shifted in two halves with Pause-IR and Exit2-IR between them
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_shift({62'd0, IR_SAMPLE[1:0]}, 2, low);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_shift({62'd0, IR_SAMPLE[3:2]}, 2, high);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    if ({high[1:0], low[1:0]} !== 4'b0001)
+      fail($sformatf("tdo: Capture-IR shifted out %b across Pause-IR, expected 0001", {high[1:0], low[1:0]}));
+    tap_ir = IR_SAMPLE;
+    tap_scan_dr(64'h1B5, 9, data);
+    if (data[8:0] !== 9'h16A) fail($sformatf("tdo: SAMPLE/PRELOAD loaded in two halves shifted 0x%03x", data[8:0]));
+
+    // Capture-IR straight to Exit1-IR and Update-IR loads the captured 0001, which is IDCODE
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_ir = IR_IDCODE;
+    tap_expect_id("after an IR scan without a shift");
+
+    // IDCODE read in two halves with Pause-DR and Exit2-DR between them
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_shift(64'd0, 16, low);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_shift(64'd0, 16, high);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    if ({high[15:0], low[15:0]} !== IDCODE_VALUE)
+      fail($sformatf("tdo: IDCODE read across Pause-DR as 0x%08x", {high[15:0], low[15:0]}));
+
+    // Capture-DR straight to Exit1-DR and Update-DR
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_expect_id("after a DR scan without a shift");
+  endtask
+
   task automatic run_mbist_pass();
     logic [63:0] data;
     logic [31:0] value;
@@ -1625,6 +1835,7 @@ module icefish_gce_tb;
         fail($sformatf("tdo: instruction 0x%0h shifted 0x1b5 out as 0x%03x, expected a 1-bit bypass (0x16a)",
                        bypass_codes[i], data[8:0]));
     end
+    tap_paths();
     tap_read_log(value);
     if (value !== 32'd0) fail($sformatf("tdo: MBIST_LOG 0x%08x before any run", value));
     reg_expect(REG_MBIST_LOG, 32'd0, "MBIST_LOG before any run");

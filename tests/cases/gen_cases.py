@@ -149,6 +149,8 @@ def fillerr():
     for column in range(2):
         line0, sample0 = row_origin(260.2, 500.6, 1.0, 0, column)
         case.add(3, rotated(line0, sample0, 1.0))
+    # every window inside source tile (2, 9, 16), so the tile needs one request
+    case.add(2, rotated(32 * 9 + 8.3, 32 * 16 + 8.6, 0.0, 0.5))
     return case
 
 
