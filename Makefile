@@ -172,12 +172,13 @@ FLOORPLAN_CHECK = python3 checks/floorplan_check.py --settings flow/settings.tcl
 floorplan-check: floorplan-check-bad $(FLOW_DIR)/3_2_detailed.odb
 	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/3_2_detailed.def --routing-script flow/global_place.tcl
 
-# The check must fail on a placed DEF with a pin moved to another edge and a bank flipped.
+# The check must fail on a placed DEF with a pin moved to another edge, a bank flipped and a scan flop made plain.
 floorplan-check-bad: $(FLOW_DIR)/3_2_detailed.odb
 	python3 tests/cases/floorplan/make_bad.py --def $(FLOW_DIR)/3_2_detailed.def -o $(FLOW_DIR)/bad.def
 	@if $(FLOORPLAN_CHECK) --def $(FLOW_DIR)/bad.def --routing-script flow/global_place.tcl > $(FLOW_DIR)/bad_check.log 2>&1; then \
 	  echo "floorplan check passed a bad DEF"; exit 1; fi
-	@grep -q "^FAIL pin side" $(FLOW_DIR)/bad_check.log && grep -q "^FAIL macro orientation" $(FLOW_DIR)/bad_check.log || \
+	@grep -q "^FAIL pin side" $(FLOW_DIR)/bad_check.log && grep -q "^FAIL macro orientation" $(FLOW_DIR)/bad_check.log \
+	  && grep -q "^FAIL scan flops" $(FLOW_DIR)/bad_check.log || \
 	  (echo "floorplan check missed a fault of the bad DEF"; cat $(FLOW_DIR)/bad_check.log; exit 1)
 	@echo "floorplan check fails the bad DEF as it should"
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Makes a bad placed DEF from a good one: a fill pin moved to the west edge and bank (0, 0) flipped."""
+"""Makes a bad placed DEF from a good one: a fill pin moved to the west edge, bank (0, 0) flipped and a scan flop made plain."""
 
 import argparse
 import re
@@ -22,8 +22,12 @@ def main():
     bank = re.compile(r"(- u_row0\W+u_bank0\W+u_macro \S+ .*?\+ FIXED \( -?\d+ -?\d+ \) )N\b")
     text, banks = bank.subn(r"\1FS", text, count=1)
 
-    if pins != 1 or banks != 1:
-        sys.exit(f"make_bad: found {pins} fill_tvalid pin and {banks} bank (0, 0) to spoil")
+    # PLAIN FLIP-FLOP
+    flop = re.compile(r"^(\s+- \S+ )sg13g2_sdfrbp_1 ", re.M)
+    text, flops = flop.subn(r"\1sg13g2_dfrbp_1 ", text, count=1)
+
+    if pins != 1 or banks != 1 or flops != 1:
+        sys.exit(f"make_bad: found {pins} fill_tvalid pin, {banks} bank (0, 0) and {flops} scan flop to spoil")
     Path(args.output).write_text(text)
 
 
