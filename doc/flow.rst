@@ -272,7 +272,7 @@ Checks
 ------
 
 CI runs ``make ci-flow``, ``make floorplan-check`` and ``make eqcheck``.
-From a clean build folder they take about 3 minutes on 8 threads, half of it
+From a clean build folder they take about 2 minutes on 8 threads, half of it
 in the early sign-off run, when the equivalence proof closes. A proof that
 stays open runs to its budget (``EQUIV_BUDGET_S``, 30 minutes) or gives up
 earlier:
