@@ -28,9 +28,6 @@ SUPPLY_TOP = "TopMetal1"
 TAP_SITES = [(0.5, 0.5), (0.25, 0.25), (0.75, 0.25), (0.25, 0.75), (0.75, 0.75)]
 SUPPLY_NETS = ("VDD", "VSS")
 SCAN_FLOP = "sg13g2_sdfrbp_1"
-SCAN_CHAINS = 8
-CHAIN_SPREAD = 0.01                  # longest chain over shortest, less one
-LOCKUP_LATCH = "sg13g2_dllrq_1"
 
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -136,7 +133,7 @@ def read_def(path):
 
 
 def trace_scan(design):
-    """Scan flops, scan enable reach and chains of the netlist in the DEF."""
+    """Scan flops and the reach of scan_en in the netlist of the DEF."""
     masters = {item["name"]: item["master"] for item in design["components"]}
     net_of = {}
     for net, connections in design["nets"].items():
@@ -165,27 +162,7 @@ def trace_scan(design):
                if master == SCAN_FLOP or re.match(r"sg13g2_s?lgcp", master)]
     unreached = [name for name, pin in enables if (name, pin) not in reached]
 
-    # Chains, followed from each scan_in port through scan data pins
-    tied = sum(1 for name in flops if masters[name] == SCAN_FLOP and
-               any(masters.get(inst, "").startswith("sg13g2_tielo")
-                   for inst, pin in design["nets"].get(net_of.get((name, "SCD")), [])))
-    chains = []
-    for index in range(SCAN_CHAINS):
-        length, net, seen = 0, net_of.get(("PIN", f"scan_in[{index}]")), set()
-        while net and net not in seen:
-            seen.add(net)
-            following = [(inst, pin) for inst, pin in design["nets"].get(net, [])
-                         if (pin == "SCD" and masters.get(inst) == SCAN_FLOP)
-                         or (pin == "D" and masters.get(inst) == LOCKUP_LATCH)
-                         or (pin == "A" and masters.get(inst, "").startswith("sg13g2_buf_"))]
-            if len(following) != 1:
-                break
-            inst, pin = following[0]
-            length += pin == "SCD"
-            net = net_of.get((inst, "X" if pin == "A" else "Q"))
-        chains.append(length)
-    return {"flops": len(flops), "plain": plain, "unreached": unreached, "enables": len(enables),
-            "tied": tied, "chains": chains}
+    return {"flops": len(flops), "plain": plain, "unreached": unreached, "enables": len(enables)}
 
 
 def main():
@@ -320,15 +297,6 @@ def main():
           f"scan_en reaches {scan['enables'] - len(scan['unreached'])} of {scan['enables']} test enables "
           "of scan flops and clock gates through buffers and inverter pairs"
           + (f"; not {', '.join(scan['unreached'][:4])}" if scan["unreached"] else ""))
-    chained = sum(scan["chains"])
-    if scan["tied"] == scan["flops"] - len(scan["plain"]) and not chained:
-        print(f"N/A scan chains: not stitched, all {scan['tied']} scan data pins are tied low")
-    else:
-        spread = max(scan["chains"]) / min(scan["chains"]) - 1 if min(scan["chains"]) else float("inf")
-        judge("scan chains", chained == scan["flops"] and spread <= CHAIN_SPREAD,
-              f"{SCAN_CHAINS} chains of {', '.join(map(str, scan['chains']))} flops from scan_in, "
-              f"{chained} of {scan['flops']} flops, lengths {100 * spread:.2f}% apart against "
-              f"{100 * CHAIN_SPREAD:.0f}%")
 
     # SUPPLY TAPS
     pitch = float(settings["strap_tm1_pitch"])

@@ -292,11 +292,10 @@ earlier:
   floorplan and scan targets: outline and starting utilization, bank halos
   and blockages, bank orientation, pin edges and layers, routing and supply
   layers, the supply tap sites, every flip-flop a scan flop and every test
-  enable reached from ``scan_en``. Once chains are stitched it follows them
-  from ``scan_in`` and holds their lengths within 1% of each other; until
-  then it prints that item as not applicable. It first sees the check fail
-  on a DEF with a fill pin on the west edge, bank (0, 0) flipped and one
-  scan flop made plain.
+  enable reached from ``scan_en``. The chains are judged on the final DEF by
+  ``checks/scan_check.py``. It first sees the check fail on a DEF with a
+  fill pin on the west edge, bank (0, 0) flipped and one scan flop made
+  plain.
 - ``eqcheck`` proves the netlist after global placement equal to the RTL,
   with ``scan_en`` at 0 and ``scan_out`` off both sides. Only exit 0 passes.
 

@@ -54,6 +54,3 @@ into ``sg13g2_dfrbp_1``, which fails ``scan flops``:
 .. code-block:: text
 
    FAIL scan flops: 7306 of 7307 flip-flops are sg13g2_sdfrbp_1; not u_apb_regs.apb_prdata[0]$_DFFE_PN0P_
-
-The chain item has not yet seen a stitched design, so its tracing of chains
-through buffers and lockup latches is untried.
