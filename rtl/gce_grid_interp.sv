@@ -105,6 +105,17 @@ module gce_grid_interp (
   assign d_load = row_start || (walking && x[2:0] == 3'd7);
   assign d_column = row_start ? 3'd0 : {1'b0, x[4:3]} + 3'd1;
 
+  // Reads stay inside the five columns, because an index of 5 to 7 reads as
+  // 4. The load at the last pixel of a tile would name column 5, and its d is
+  // never used.
+  logic [2:0] column_read;
+  logic [2:0] d_next_column;
+  logic [2:0] d_right;
+
+  assign column_read = {column[2], column[1:0] & {2{!column[2]}}};
+  assign d_next_column = d_column + 3'd1;
+  assign d_right = {d_next_column[2], d_next_column[1:0] & {2{!d_next_column[2]}}};
+
   // CONTROL
   always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,8 +156,8 @@ module gce_grid_interp (
       v_line_next = {node_head_line, 3'b000};
       v_sample_next = {node_head_sample, 3'b000};
     end else begin
-      v_line_next = v_line[column] + 35'(g_line[column]);
-      v_sample_next = v_sample[column] + 26'(g_sample[column]);
+      v_line_next = v_line[column_read] + 35'(g_line[column_read]);
+      v_sample_next = v_sample[column_read] + 26'(g_sample[column_read]);
     end
     g_line_next = 33'(signed'(node_tap_line)) - 33'(signed'(node_head_line));
     g_sample_next = 24'(signed'(node_tap_sample)) - 24'(signed'(node_head_sample));
@@ -168,8 +179,8 @@ module gce_grid_interp (
   // ROW SUMS
   always_ff @(posedge walk_clk) begin
     if (d_load) begin
-      d_line <= 36'(v_line[d_column + 3'd1]) - 36'(v_line[d_column]);
-      d_sample <= 27'(v_sample[d_column + 3'd1]) - 27'(v_sample[d_column]);
+      d_line <= 36'(v_line[d_right]) - 36'(v_line[d_column]);
+      d_sample <= 27'(v_sample[d_right]) - 27'(v_sample[d_column]);
     end
     if (row_start) begin
       s_line <= {v_line[0], 3'b000};
