@@ -39,7 +39,7 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 
 all: place report picture floorplan-check eqcheck
 
-ci: ci-flow floorplan-check eqcheck
+ci: cases-check bench model signoff-function ci-flow floorplan-check eqcheck
 
 # CONTENT STAMPS
 # A stage depends on the stamps of its inputs, and a stamp is rewritten only
@@ -202,3 +202,25 @@ $(EQUIV_DIR)/proved: $(HASH_DIR)/synthesis.settings $(call stamps,$(RTL_FILES) $
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# UNITS OF THE PROJECT
+include tb/bench.mk
+include protocol/model.mk
+include flow/backend.mk
+include checks/gls.mk
+
+# SIGN-OFF
+# The function group needs only the sources. The whole run reads the final
+# layout after the project's own checks of it, with the netlist simulations
+# on the final netlist and its chain map.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+FINAL_GLS := GLS_STAGE=6_final GLS_SPEF=$(FLOW_DIR)/6_final.spef GLS_CHAIN_MAP=$(FLOW_DIR)/scan_chains.csv
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-function
+
+signoff: final scan-check clock-check hold-check
+	$(MAKE) --no-print-directory gls $(FINAL_GLS)
+	signoff run $(SIGNOFF_CONFIG)
+
+.PHONY: signoff-function signoff
