@@ -1093,6 +1093,12 @@ module icefish_gce_tb;
     tdo_value = data[0];
   endtask
 
+  // TMS bits from bit 0 up, one TCK edge each, with TDI at 0
+  task automatic tap_tms(logic [15:0] pattern, int count);
+    logic unused;
+    for (int i = 0; i < count; i++) tap_clock(pattern[i], 1'b0, unused);
+  endtask
+
   // Shift from Shift-IR or Shift-DR, leaving for Exit1 on the last bit
   task automatic tap_shift(logic [63:0] data_in, int length, output logic [63:0] data_out);
     data_out = '0;
@@ -1552,13 +1558,13 @@ module icefish_gce_tb;
     check_idle_registers("after recovery");
   endtask
 
-  // OVERDUE may be set from (limit - 1) units after the request and must be set by the limit. STATUS is read
-  // just before the first bound and once the second has had time to cross.
   function automatic bit target_requested();
     for (int k = 0; k < 8; k++) if (slot_state[k] == SLOT_PENDING && slot_id[k] == target_id) return 1'b1;
     return 1'b0;
   endfunction
 
+  // OVERDUE may be set from (limit - 1) units after the request and must be set by the limit. STATUS is read
+  // just before the first bound and once the second has had time to cross.
   task automatic lost_packet(int tile);
     logic [31:0] value;
     longint      issued;
@@ -1747,39 +1753,25 @@ module icefish_gce_tb;
 
   // Scans through the pause states, and scans that leave Capture without a shift
   task automatic tap_paths();
-    logic        unused;
     logic [63:0] data;
     logic [63:0] low;
     logic [63:0] high;
 
     // BYPASS with two edges in Pause-IR before Update-IR
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
+    tap_tms(4'b0011, 4);                                  // Select-DR, Select-IR, Capture-IR, Shift-IR
     tap_shift({60'd0, IR_BYPASS}, 4, data);
     if (data[3:0] !== 4'b0001) fail($sformatf("tdo: Capture-IR shifted out %b, expected 0001", data[3:0]));
-    tap_clock(1'b0, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
+    tap_tms(5'b01100, 5);                                 // Pause-IR twice, Exit2-IR, Update-IR, Run-Test/Idle
     tap_ir = IR_BYPASS;
     tap_scan_dr(64'h1B5, 9, data);
     if (data[8:0] !== 9'h16A) fail($sformatf("tdo: BYPASS loaded through Pause-IR shifted 0x%03x", data[8:0]));
 
     // SAMPLE/PRELOAD shifted in two halves with Pause-IR and Exit2-IR between them
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
+    tap_tms(4'b0011, 4);
     tap_shift({62'd0, IR_SAMPLE[1:0]}, 2, low);
-    tap_clock(1'b0, 1'b0, unused);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
+    tap_tms(3'b010, 3);                                   // Pause-IR, Exit2-IR, Shift-IR
     tap_shift({62'd0, IR_SAMPLE[3:2]}, 2, high);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
+    tap_tms(2'b01, 2);                                    // Update-IR, Run-Test/Idle
     if ({high[1:0], low[1:0]} !== 4'b0001)
       fail($sformatf("tdo: Capture-IR shifted out %b across Pause-IR, expected 0001", {high[1:0], low[1:0]}));
     tap_ir = IR_SAMPLE;
@@ -1787,35 +1779,21 @@ module icefish_gce_tb;
     if (data[8:0] !== 9'h16A) fail($sformatf("tdo: SAMPLE/PRELOAD loaded in two halves shifted 0x%03x", data[8:0]));
 
     // Capture-IR straight to Exit1-IR and Update-IR loads the captured 0001, which is IDCODE
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
+    tap_tms(6'b011011, 6);                                // to Capture-IR, Exit1-IR, Update-IR, Run-Test/Idle
     tap_ir = IR_IDCODE;
     tap_expect_id("after an IR scan without a shift");
 
     // IDCODE read in two halves with Pause-DR and Exit2-DR between them
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
+    tap_tms(3'b001, 3);                                   // Select-DR, Capture-DR, Shift-DR
     tap_shift(64'd0, 16, low);
-    tap_clock(1'b0, 1'b0, unused);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
+    tap_tms(3'b010, 3);                                   // Pause-DR, Exit2-DR, Shift-DR
     tap_shift(64'd0, 16, high);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
+    tap_tms(2'b01, 2);                                    // Update-DR, Run-Test/Idle
     if ({high[15:0], low[15:0]} !== IDCODE_VALUE)
       fail($sformatf("tdo: IDCODE read across Pause-DR as 0x%08x", {high[15:0], low[15:0]}));
 
     // Capture-DR straight to Exit1-DR and Update-DR
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b1, 1'b0, unused);
-    tap_clock(1'b0, 1'b0, unused);
+    tap_tms(5'b01101, 5);                                 // to Capture-DR, Exit1-DR, Update-DR, Run-Test/Idle
     tap_expect_id("after a DR scan without a shift");
   endtask
 
