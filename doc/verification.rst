@@ -71,16 +71,31 @@ Models and checks
   one beat per cycle. Among the requests that are due it serves the newest
   (default), a random one, or, in order 3, holds a lone request for up to
   600 cycles so that a younger one goes first. It can cut, lengthen, drop,
-  duplicate or invent packets, and it drops its queue at a core reset.
+  duplicate or invent packets (an invented one may be longer than 256
+  beats), it can aim a fault at the packet of one tile, and it drops its
+  queue at a core reset.
 - Slot model: follows FREE, PENDING, RESIDENT and BARRED for each slot from
   the request words and the fill beats seen at the ports, by the fill packet
   outcome table. It predicts ``FILL_SHORT``, ``FILL_LONG``,
-  ``FILL_UNEXPECTED``, ``STORE_CLEARED`` and the window in which
-  ``OVERDUE`` may and must be set, and it is compared with ``SLOT_STATE``.
+  ``FILL_UNEXPECTED``, ``STORE_CLEARED`` and ``NO_VICTIM``, and it is
+  compared with ``SLOT_STATE``. A slot counts as PENDING from the edge
+  before its request word first appears on ``req_data``, and BARRED time
+  is not counted. ``OVERDUE`` may be set from (limit - 1) x 256 cycles of
+  PENDING time and must be set after limit x 256 + 40 cycles, which allows
+  for the event register and the status crossing.
 - Request checks: bits 31:30 are 0, the slot is neither PENDING nor BARRED,
   the tile is not already PENDING or RESIDENT in any slot, the tile lies in
   the footprint of an output tile in flight, no request while MBIST holds
   the store, and a forbidden line tile in the edge run.
+- Prefetch checks: a request outside the footprint of the tile being walked
+  is taken as a prefetch. None may come from 8 cycles after an MBIST start
+  until the store is handed over. A prefetch into a RESIDENT slot must not
+  evict a tile inside the footprint of the tile being walked or of the next
+  tile. The walker runs at most about 20 pixels ahead of the output port, so
+  the tile being walked is the one at the output, and the eviction check
+  runs only from its pixel 32 to pixel 991. The next tile counts from 24
+  cycles after its last grid word, because the tracker's footprint flags
+  may be nine cycles old.
 - Port rules: valid and data held until ready on the request and output
   ports; ``grid_tready``, ``fill_tready``, ``req_valid`` and ``out_tvalid``
   0 while the core domain is in reset and never unknown outside it;
@@ -91,6 +106,9 @@ Models and checks
   being handed to BIST. It must follow a start request, find no slot
   PENDING or BARRED and no storing packet open, last under 8,000 cycles, and
   free every slot.
+- ``TILE_COUNT`` during traffic: a read must lie between the tiles
+  completed at the port 32 cycles before the read is issued and those
+  completed when it returns.
 - Rates and latency: ``FIGURE sustained_mpixel_s`` must reach 67.2 and
   ``FIGURE resident_mpixel_s`` 117. With every tile resident the pixels must
   follow each other in consecutive cycles, and ``FIGURE first_pixel_cycles``
@@ -136,13 +154,16 @@ Running
 It prints a table and fails if any run fails. ``make cases-check`` runs the
 model's self-test and regenerates every case in memory, failing on a stale
 or missing file. Sign-off runs the same twelve runs with
-``signoff run signoff/icefish_gce.toml --only design,bench``.
+``signoff run signoff/icefish_gce.toml --only design,bench``, and adds the
+mutant and coverage checks with ``--only design,bench,mutants,coverage``,
+which takes about six minutes on four cores.
 
 Runs
 ----
 
-The results are from ``make bench`` on the design at commit ``116c2f1``
-(Verilator 5.046). CPU time is Verilator's own figure for the run.
+The results are from ``make bench`` on the RTL of commit ``8910bac``
+(Verilator 5.046). CPU time is Verilator's own figure for the run, and it
+varies by about a third with the load on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -161,28 +182,29 @@ The results are from ``make bench`` on the design at commit ``116c2f1``
        uses for power.
      - throughput
      - pass, 117.01 Mpixel/s
-     - 0.45
+     - 0.29
    * - ``resident``
      - Two tiles are loaded, then eight more passes over them must issue no
        request, give one pixel per cycle across tile boundaries, and start
        within the latency bound.
      - throughput, latency
      - pass, 117.65 Mpixel/s, 21 cycles
-     - 0.18
+     - 0.16
    * - ``stalls``
      - Eight tiles in four bands, rotated by -4 to 20 degrees at scales 0.9
        to 1.2, played eleven times with ``out_tready`` at 60%,
        ``req_ready`` at 50%, gaps in the grid stream and the DMA answering
-       in random order with up to 200 extra cycles.
+       in random order with up to 200 extra cycles. ``TILE_COUNT`` is read
+       about every 1,000 cycles during the traffic.
      - R1
      - pass
-     - 0.39
+     - 0.43
    * - ``bands``
      - Two positions in all four bands over the same ground, first
        band-interleaved, then band-sequential.
      - R2
      - pass
-     - 0.33
+     - 0.22
    * - ``rowchange``
      - Four groups of two output tile rows of three tiles, rotated by 2, 12,
        20 and 28 degrees, and two tiles of another band. Each row change
@@ -192,18 +214,25 @@ The results are from ``make bench`` on the design at commit ``116c2f1``
        second pass answers in random order.
      - R3
      - pass
-     - 1.80
+     - 1.48
    * - ``fillerr``
      - A packet closed by ``fill_tlast`` at beat 100, one cut by another tag
        at beat 37, 257 beats with the surplus beat 600 cycles late
-       (``SLOT_STATE`` must read BARRED in the gap), 257 beats back to back,
-       256 beats without ``fill_tlast`` followed by another tag, a packet for
-       a RESIDENT slot, the same tag twice, a short and a long grid packet,
-       and a lost request: ``OVERDUE`` with a limit of 12, ``BUSY``, the slot
-       PENDING, then recovery by a core reset.
+       (``SLOT_STATE`` must read BARRED in the gap), a prefetch of 257 beats
+       with the surplus beat 3,000 cycles late and an MBIST start as it is
+       requested (the store waits for the surplus beat, and ``OVERDUE``
+       stays 0 although the gap is longer than the limit), 257 beats back to
+       back, 256 beats without ``fill_tlast`` followed by another tag, a
+       packet for a RESIDENT slot, the same tag twice, a short grid packet,
+       a long one, and one with 60 words after word 50. Then a lost request
+       at limits of 12 and 3: ``STATUS`` is read 24 cycles before the
+       earliest ``OVERDUE`` and 40 cycles after the latest, with ``BUSY``
+       set and the slot PENDING, and each time a core reset recovers.
+       Between the two, a stray packet of 300 beats on a FREE tag that is
+       requested while the packet runs.
      - R4, S4
      - pass
-     - 0.41
+     - 0.66
    * - ``mbist_traffic``
      - An MBIST start issued at the first demand request (the TAP waits in
        Pause-DR and goes to Update-DR when the request appears), then one
@@ -213,7 +242,7 @@ The results are from ``make bench`` on the design at commit ``116c2f1``
        reads 0x4 while busy, and traffic resumes on the cleared store.
      - R5, S1
      - pass
-     - 0.41
+     - 0.45
    * - ``resets``
      - ``trst_n`` alone after an MBIST start in mid-traffic (the run goes
        on, the log is kept, the first scan after release reads
@@ -224,15 +253,17 @@ The results are from ``make bench`` on the design at commit ``116c2f1``
        offered across the release (discarded as unexpected).
      - resets, R4
      - pass
-     - 0.26
+     - 0.29
    * - ``mbist_pass``
      - ``IDCODE`` from Test-Logic-Reset and by instruction, a 1-bit bypass
        for ``EXTEST``, ``SAMPLE/PRELOAD``, ``BYPASS`` and two unused
-       opcodes, a clean run with the busy log and ``MBIST_BUSY`` during it,
-       a second start ignored, and traffic after the run.
+       opcodes, IR and DR scans split by Pause-IR and Pause-DR, IR and DR
+       scans that leave Capture without a shift, a clean run with the busy
+       log and ``MBIST_BUSY`` during it, a second start ignored, and traffic
+       after the run.
      - TAP, MBIST
      - pass
-     - 0.18
+     - 0.23
    * - ``mbist_fault``
      - Five runs with faults from the bench's fault list: one stuck-at-1
        bit (macro 9, address 300, bit 5, element 1), one stuck-at-0 bit
@@ -241,7 +272,7 @@ The results are from ``make bench`` on the design at commit ``116c2f1``
        time), and a bit seen only by the port A reads of element 6.
      - MBIST log
      - pass
-     - 0.45
+     - 0.61
    * - ``edges``
      - A 1000 x 3200 image: nodes at samples -4 and +4 (pixel 6 of the cell
        reads sample +2), the top edge, the top-left corner, the last lines
@@ -252,7 +283,7 @@ The results are from ``make bench`` on the design at commit ``116c2f1``
        56 pixels apart behind a tile of band 1 (see below).
      - S2, S3
      - pass, tile 9 stops with ``NO_VICTIM``
-     - 0.44
+     - 1.03
    * - ``apb``
      - Reset values, ``apb_pslverr`` on unmapped addresses and read-only
        registers, field widths and the lower bound of 4, ``apb_paddr[1:0]``
@@ -260,9 +291,8 @@ The results are from ``make bench`` on the design at commit ``116c2f1``
        W1C bit, ``BUSY``, and image-size writes that meet tile boundaries.
      - registers
      - pass
-     - 0.17
-
-All runs together take 5.5 s of CPU time.
+     - 0.21
+All runs together take 6.1 s of CPU time.
 
 Readings of the specification
 -----------------------------
@@ -273,12 +303,13 @@ reading below.
 - ``fill_tready`` comes from a register, so it can rise no earlier than the
   first edge at which the released core registers load. The testbench
   requires it from the second edge after the core domain leaves reset.
-- ``OVERDUE`` is counted in units of 256 cycles. The testbench accepts it
-  from (limit - 1) x 256 cycles after the request and requires it by
-  (limit + 1) x 256 + 16. The tracker reports between limit - 1 and limit
-  units after the request, which can be before the slot has waited longer
-  than the limit. The specification should say whether one unit of
-  tolerance is allowed.
+- ``OVERDUE`` may come one unit early, as the specification now states,
+  and the testbench gives it no unit of slack at the late end. The 40
+  cycles beyond the limit are the event register and the status crossing
+  (8 APB and 8 core cycles).
+- A request outside the footprint of the tile being walked is taken as a
+  prefetch. A prefetch whose tile also lies in the walked tile's footprint
+  is taken as a demand, so its victim is not checked.
 - The specification bounds the pipe at 12 cycles from an accepted
   coordinate, which is internal. At the ports the testbench bounds the time
   from the last grid word to the first pixel of a tile that starts from an
@@ -295,8 +326,8 @@ reading below.
 Seen to fail
 ------------
 
-Each check below was seen to fail on a copy of the RTL in ``build/tb`` with
-one edit, which was never committed, or with a changed plusarg. Where an RTL
+Each check below was seen to fail on a copy of the RTL in the build folder
+with one edit, which was never committed, or with a changed plusarg. Where an RTL
 assertion fires first, the run was repeated with ``+verilator+noassert`` to
 show that the testbench's own checks catch the fault too.
 
@@ -360,6 +391,80 @@ show that the testbench's own checks catch the fault too.
    * - ``gce_residency``: prefetch off
      - ``workload``
      - ``out_tvalid: sustained rate 63.72 Mpixel/s is below 67.2``
+   * - ``gce_residency``: ``ev_no_victim`` tied to 0
+     - ``edges``
+     - ``apb_prdata: STATUS 0x00000100 with the pipe stopped on tile 9,
+       expected NO_VICTIM and BUSY``
+   * - ``gce_residency``: slot 7 never evictable
+     - ``edges``
+     - ``no output pixel for 20000 cycles with 2 tiles due (tile 10 at pixel
+       1015)``, at the band change before the limit tile. ``workload``,
+       ``stalls``, ``bands``, ``rowchange``, ``fillerr``, ``mbist_traffic``,
+       ``resets`` and ``apb`` pass with this edit.
+   * - ``gce_residency``: bit 2 of the overdue count inverted at the
+       incrementer
+     - ``fillerr``
+     - ``apb_prdata: STATUS has OVERDUE 2798 cycles after the request, limit
+       12 units``
+   * - ``gce_residency``: overdue count compared with the limit, not the
+       limit - 1
+     - ``fillerr``
+     - ``apb_prdata: STATUS lacks OVERDUE 3118 cycles after the request,
+       limit 12 units``
+   * - ``gce_residency``: overdue count runs while a slot is BARRED
+     - ``fillerr``
+     - ``apb_prdata: STATUS after a BARRED prefetch across an MBIST start has
+       OVERDUE too early``
+   * - ``gce_residency`` and ``gce_tile_fill``: idle ignores BARRED slots and
+       barred packets
+     - ``fillerr``
+     - ``fill_tready: MBIST took the store with slot 5 BARRED``
+   * - ``gce_tile_fill``: beat 256 without ``fill_tlast`` frees the slot
+     - ``fillerr``
+     - ``apb_prdata: SLOT_STATE slot 6 is FREE in the gap of a 257-beat
+       packet, expected BARRED``
+   * - ``gce_tile_fill``: a discarded packet ends at 256 beats
+     - ``fillerr``
+     - ``req_data: request for (band 0, line tile 8, sample tile 16) into
+       slot 1, which is already PENDING in slot 0``
+   * - ``icefish_gce``: fill port closed from the MBIST start request
+     - ``mbist_traffic``
+     - ``fill_tready: MBIST took the store with slot 0 PENDING``
+   * - ``gce_grid_in``: no discard after word 50 of a long packet
+     - ``fillerr``
+     - ``req_data: request for (band 3, line tile 0, sample tile 0) outside
+       the footprint of every output tile in flight``
+   * - ``gce_residency``: prefetch goes on during the MBIST drain
+     - ``mbist_traffic``
+     - ``req_data: prefetch of (band 0, line tile 19, sample tile 30) after
+       the MBIST start request reached the core``
+   * - ``gce_grid_in``: sample minimum of the footprint from the last node
+     - ``stalls``
+     - ``req_data: prefetch of (band 3, line tile 1, sample tile 2) evicts
+       (band 2, line tile 19, sample tile 37) from slot 3, inside the
+       footprint of tile 3 being walked``
+   * - ``gce_grid_in``: current footprint's sample maximum loaded at every
+       edge but the tile start
+     - ``workload``
+     - ``req_data: prefetch of (band 1, line tile 4, sample tile 2) evicts
+       (band 0, line tile 4, sample tile 8) from slot 6, inside the
+       footprint of tile 6 being walked``
+   * - ``gce_residency``: prefetch victims may lie in the next footprint
+     - ``stalls``
+     - ``req_data: prefetch of (band 2, line tile 19, sample tile 37) evicts
+       (band 2, line tile 21, sample tile 38) from slot 3, inside the
+       footprint of the next tile 3``
+   * - ``gce_residency``: the P1 window's tiles left out of the pins
+     - ``rowchange``
+     - ``no output pixel for 20000 cycles with 3 tiles due (tile 15 at pixel
+       951)``
+   * - ``gce_apb_regs``: ``TILE_COUNT`` snapshot taken only while idle
+     - ``stalls``
+     - ``apb_prdata: TILE_COUNT 0 during traffic, expected 1 to 1``
+   * - ``gce_tap``: Exit2-IR goes to Pause-IR on ``tms`` 0
+     - ``mbist_pass``
+     - ``fill_tready: low out of reset with no MBIST start pending``, after
+       the split IR scan has left the TAP out of step with the testbench
    * - no edit, ``+fault=none``
      - ``mbist_fault``
      - ``tdo: MBIST_LOG 0x00000001 after a run with one stuck-at-1 bit,
@@ -370,6 +475,176 @@ show that the testbench's own checks catch the fault too.
 
 ``make cases-check`` was seen to fail on an edited ``expect.hex`` and with
 ``--coef-w 9``.
+
+Mutants and coverage
+--------------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and a run that fails or hangs catches one. We ran
+``signoff run signoff/icefish_gce.toml --only bench,mutants,coverage`` on
+the testbench before and after the checks of the previous sections. The
+last run, with ``design`` added and on the RTL of commit ``8910bac``, passed
+all four groups with the figures of the "after" column, and its twelve runs
+took 5.3 s of CPU time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Before
+     - After
+   * - mutants caught, all modules
+     - 26 of 30
+     - 27 of 30
+     - 30 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 13 of 20
+     - 17 of 20
+   * - lines covered
+     - 90%
+     - 99.8% (1028 of 1030)
+     - 100% (1030 of 1030)
+   * - branches covered
+     - 90%
+     - 97.5% (429 of 440)
+     - 99.8% (439 of 440)
+
+The "before" run is the first one after the edge run passed again. Each
+survivor was repeated by hand on a copy of the RTL with the same change, and
+answered by a check at the ports where one exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Survivor
+     - Answer
+   * - ``gce_residency.sv:672``, bit 2 of ``wait_count[tick_slot]``
+       inverted in the overdue count
+     - Caught. The count reaches the limit two units early at a limit of
+       12, and ``fillerr`` now reads ``STATUS`` just before the earliest
+       time.
+   * - ``gce_residency.sv:676``, bit 0 of the constant in
+       ``cfg_overdue_limit - 16'd1`` inverted
+     - Caught. ``OVERDUE`` comes one unit late, after the read 40 cycles
+       past the limit.
+   * - ``gce_grid_in.sv:87``, ``long_end`` stuck at 0 where
+       ``rx_discard_next`` is set
+     - Caught. The tail of a long packet is framed as new packets, and a
+       tail of 60 words holds a whole one, whose requests lie outside every
+       tile in flight.
+   * - ``gce_residency.sv:493``, ``bist_drain`` stuck at 0 in
+       ``prefetch_active``
+     - Caught by the prefetch check after an MBIST start in
+       ``mbist_traffic``.
+   * - ``gce_grid_in.sv:246``, ``word_sample < sample_min[wr_buffer]``
+       stuck at 1
+     - Caught. The footprint then starts at the last node's sample, and a
+       prefetch evicts a tile that the walked tile still needs.
+   * - ``gce_grid_in.sv:399``, ``tile_start`` inverted for
+       ``cur_fp_sample_max``
+     - Caught the same way, with the next tile's sample range standing for
+       the current one.
+   * - ``gce_grid_in.sv:143``, ``rx_word < 6'd3`` stuck at 1 (drawn in the
+       rerun, all modules)
+     - Caught the same way, with every footprint taken from the last node.
+   * - ``gce_apb_regs.sv:390``, ``status_round`` inverted for
+       ``snap_tiles``
+     - Not reachable at the ports. The snapshot register then follows the
+       count in every cycle but the round, so the APB domain takes a value
+       a few cycles newer than the round's. Both are within the 8 APB plus
+       8 core cycles that the specification allows, and the simulators model
+       no metastability, so no read can tell them apart. The ``TILE_COUNT``
+       bounds in ``stalls`` pass with this change.
+   * - ``gce_grid_in.sv:126``, ``wr_header`` never reset
+     - Not reachable at the ports. ``grid_tready`` is 0 in reset, so the
+       first clock edge in reset clears the flag, and the only register it
+       enables, the band of a node buffer, is written again by the header of
+       every packet before it is read.
+   * - ``gce_apb_regs.sv:227``, ``cfg_send`` stuck at 1 for
+       ``hold_overdue``
+     - Not reachable at the ports. The hold register then follows
+       ``OVERDUE_LIMIT`` in every APB cycle, so a value written while a
+       hand-over is in flight reaches the core one hand-over early. The
+       write marks the set for sending, so the next hand-over carries the
+       same value, and the specification bounds only the latest time at
+       which a value takes effect.
+
+Coverage over all twelve runs is now 100% of lines and 99.8% of branches.
+The one branch left is ``test_mode ? capture_value`` in ``gce_bank_row``
+(line 157), the scan capture of a bank's read data. ``test_mode`` is an
+input, so it needs no exclusion. It is left to the scan simulation,
+because this testbench keeps ``test_mode`` at 0. No code was found that no
+input can reach, so no ``[[coverage.exclude]]`` entry is proposed.
+
+Protocol models
+---------------
+
+Each broken variant of the slot protocol models (see the protocol note) is
+matched below to the testbench run whose scenario produces it at the ports,
+and to the check that fails there. Where the variant breaks a rule of the
+design, the same fault was put into a copy of the RTL, as listed under
+"Seen to fail".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Variant
+     - Run
+     - Check that fails
+   * - ``bist_blocks_fill``
+     - ``mbist_traffic``
+     - MBIST hold check. With the fill port closed from the start request
+       in the RTL (at once rather than at the packet boundary), the first
+       start fails with ``MBIST took the store with slot 0 PENDING``.
+   * - ``bist_ignores_pending``
+     - ``mbist_traffic``
+     - MBIST hold check, ``MBIST took the store with slot 5 PENDING``.
+   * - ``surplus_frees``
+     - ``fillerr``
+     - ``SLOT_STATE`` must read BARRED in the gap before a late surplus
+       beat. With beat 256 freeing the slot in the RTL, the slot reads FREE
+       there.
+   * - ``discard_ends_at_length``
+     - ``fillerr``
+     - The 300-beat stray packet on a tag that is requested while it runs.
+       With discarding ended at 256 beats in the RTL, the tile is requested
+       again while its slot is PENDING.
+   * - ``no_core_reset``
+     - ``fillerr``
+     - The lost request: ``OVERDUE`` in its window, the slot PENDING, and
+       recovery by a core reset.
+   * - ``barred_never_reset``
+     - ``fillerr``
+     - The BARRED prefetch across an MBIST start: the store waits for the
+       surplus beat 3,000 cycles later, and ``OVERDUE`` stays 0. A packet
+       that never ends, and the core reset that would recover it, are not
+       run.
+   * - ``reset_keeps_dma``
+     - ``resets``
+     - The DMA model drops its queue at a core reset, as the specification
+       asks of the DMA. The run checks that a stale packet offered across
+       the release is discarded as unexpected.
+   * - ``prefetch_ignores_pins``
+     - ``rowchange``
+     - ``victim_not_pinned``, and without assertions a wrong pixel of a
+       last window of a row.
+   * - ``check_stage_unprotected``
+     - ``rowchange``, ``edges``
+     - With the P1 window's tiles left out of the pins in the RTL,
+       ``rowchange`` stops (no pixel for 20,000 cycles) and ``edges`` fails
+       ``victim_not_pinned``.
+   * - ``over_bound``
+     - ``edges``
+     - Tile 9, beyond the node spacing, stops with ``NO_VICTIM`` set, which
+       the node spacing check now takes as the settled outcome.
+
+The prefetch victim row of the specification now names the current and the
+next tile's footprints, as the protocol note proposed, and the prefetch
+check covers both.
 
 Not tested
 ----------
@@ -383,6 +658,8 @@ Not tested
 - ``grid_tready`` while both node buffers hold waiting tiles is not checked
   as a rule, only through the grid words that are accepted.
 - ``COEF_W`` other than 10. The model covers 8 to 12.
+- A BARRED slot whose packet never ends, and its recovery by a core reset.
+- A new ``OVERDUE_LIMIT`` that meets a configuration hand-over in flight.
 - Other clock periods than the nominal ones, and phase relations other
   than the fixed offsets of the three clocks.
 
