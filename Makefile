@@ -39,7 +39,7 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 
 all: place report picture floorplan-check eqcheck
 
-ci: cases-check bench model signoff-function ci-flow floorplan-check eqcheck
+ci: cases-check bench bench-4state model signoff-function ci-flow floorplan-check eqcheck
 
 # CONTENT STAMPS
 # A stage depends on the stamps of its inputs, and a stamp is rewritten only

@@ -161,6 +161,14 @@ which takes about six minutes on four cores.
 Runs
 ----
 
+``make bench`` builds the runs in Verilator, as the sign-off does, and
+``make bench-4state`` runs the same twelve in the four-state simulator from
+unknown registers. At ``d4243e8`` all twelve pass in both, in 15 s of wall
+time for the four-state set. A copy of the RTL whose output stage rounds down
+instead of to nearest fails 11 of the 12 four-state runs (``mbist_pass`` has
+no pixels to compare).
+
+
 The results are from ``make bench`` on the RTL of commit ``8910bac``
 (Verilator 5.046). CPU time is Verilator's own figure for the run, and it
 varies by about a third with the load on the machine.

@@ -49,3 +49,31 @@ bench: $(BENCH_PROGRAM)
 cases-check:
 	python3 model/gce_model.py --selftest
 	python3 tests/cases/gen_cases.py --check
+
+# FOUR-STATE RUNS
+# The same runs in the simulator, from unknown registers, with the kit cell
+# models and the macro model named here. A run passes on exit 0 with BENCH
+# PASS as its last bench line.
+BENCH_4STATE_DIR ?= build/tb/four_state
+
+bench-4state: tb/bench.mk design.json
+	@mkdir -p $(BENCH_4STATE_DIR)
+	@python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(BENCH_4STATE_DIR)/runs.txt
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g; s/^test=//'); \
+	  log=$(BENCH_4STATE_DIR)/run.$$name.log; \
+	  $(SIM_RUN) $(BENCH_SOURCES) --top icefish_gce_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  last=$$(grep -v '^[a-z]*: warning\|^FIGURE \|^[[:space:]]*$$' $$log | grep -v ': warning: ' | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-16s %-6s %s\n' $$name $$result "$$(sed -n 's/^FIGURE //p' $$log | tr '\n' ' ')"; \
+	done < $(BENCH_4STATE_DIR)/runs.txt; \
+	if [ $$failed -ne 0 ]; then echo "$$failed four-state runs failed, logs in $(BENCH_4STATE_DIR)"; exit 1; fi
+
+.PHONY: bench-4state
