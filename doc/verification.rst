@@ -165,8 +165,8 @@ Runs
 ``make bench-4state`` runs the same twelve in the four-state simulator from
 unknown registers. At ``d4243e8`` all twelve pass in both, in 15 s of wall
 time for the four-state set. A copy of the RTL whose output stage rounds down
-instead of to nearest fails 11 of the 12 four-state runs (``mbist_pass`` has
-no pixels to compare).
+instead of to nearest fails 11 of the 12 four-state runs. Only ``mbist_fault``, which compares
+no pixels, passes.
 
 
 The results are from ``make bench`` on the RTL of commit ``8910bac``
