@@ -99,6 +99,9 @@ Routing
   stand in the design.
 - The GDS merge found a layout for every cell except the bank's empty
   bit-cell frames, which the kit's own file leaves empty.
+- The kit's KLayout rule deck, with its main rules and without the extra and
+  density rules, found no violation in the GDS. It ran in four parts and
+  took 35 minutes.
 
 Checks
 ------
@@ -195,7 +198,8 @@ threads, wrote a byte-identical DEF. Eight threads were not tried.
 What was not checked
 --------------------
 
-- Sign-off was not run on this layout.
+- Sign-off was not run on this layout, nor LVS, nor the deck's extra and
+  density rules.
 - One extraction with nominal rules serves both corners here, where
   sign-off extracts with the maximum rules at the slow corner and the
   minimum at the fast one.
