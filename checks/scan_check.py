@@ -29,6 +29,8 @@ def check_chain(chain, rows, faults):
         return
     if rows[0]["bit"] == "" or rows[-1]["bit"] == "":
         faults.append(f"chain {chain} starts or ends on a lockup latch")
+    if (flops[0]["tree"], flops[0]["edge"]) != ("tap", "rise"):
+        faults.append(f"chain {chain} begins on the {flops[0]['tree']} tree, not at a rising-edge TAP register")
     for row in flops:
         if row["cell"] != SCAN_FLOP:
             faults.append(f"chain {chain} bit {row['bit']} is a {row['cell']}")

@@ -78,24 +78,49 @@ foreach inst [$block getInsts] {
 }
 set flop_count [llength $flops]
 
+# CHAIN HEADS
+# Every chain begins at a rising-edge TAP register, so that scan_in reaches
+# a register of its own clock in every mode. Synchronizer stages are left
+# out of the heads.
+set heads {}
+foreach cell [lsort -integer -index 1 $flops] {
+  lassign $cell inst x y tree edge
+  if {$tree eq "tap" && $edge eq "rise" && ![regexp {sync_q\W*\d\W*\$} [$inst getName]]} {
+    lappend heads $cell
+  }
+}
+if {[llength $heads] < $chain_count} {
+  error "stitch: [llength $heads] TAP registers can head the chains, $chain_count are needed"
+}
+set heads [lrange $heads 0 [expr {$chain_count - 1}]]
+set others {}
+foreach cell $flops {
+  if {$cell ni $heads} {
+    lappend others $cell
+  }
+}
+
 # CHAIN MEMBERS
-# The flops are cut into vertical stripes of equal count, one chain each, so
-# that every chain starts and ends near the scan pins on the south edge.
-set by_x [lsort -integer -index 1 $flops]
+# The other flops are cut into vertical stripes of equal count, one chain
+# each, so that every chain starts and ends near the scan pins on the south
+# edge.
+set by_x [lsort -integer -index 1 $others]
 set members {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set first [expr {$chain * [llength $others] / $chain_count}]
+  set last [expr {($chain + 1) * [llength $others] / $chain_count - 1}]
   lappend members [lrange $by_x $first $last]
 }
 
 # CHAIN ORDER
-# Inside a chain the flops go by clock tree, TAP first with its falling-edge
-# register ahead, so a chain changes tree at most three times. Each tree's
-# flops run up the west half of the stripe and down the east half, in bands
-# of two rows that alternate in direction.
+# After its head a chain runs through the TAP tree, with the falling-edge
+# register first, then the core tree and last the APB tree. It so changes
+# tree at most three times, and only between the TAP and the core or the
+# core and the APB trees, the crossings that the constraints bound. Each
+# tree's flops run up the west half of the stripe and down the east half, in
+# bands of two rows that alternate in direction.
 set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set tree_order {{tap fall} {tap rise} {apb rise} {core rise}}
+set tree_order {{tap fall} {tap rise} {core rise} {apb rise}}
 
 proc serpentine {cells band upward} {
   set rows {}
@@ -117,8 +142,8 @@ proc serpentine {cells band upward} {
 }
 
 set chains {}
-foreach cells $members {
-  set order {}
+foreach cells $members head $heads {
+  set order [list $head]
   foreach key $tree_order {
     set group [lsearch -all -inline -index 3 [lsearch -all -inline -index 4 $cells [lindex $key 1]] [lindex $key 0]]
     if {![llength $group]} {
@@ -129,7 +154,7 @@ foreach cells $members {
     lappend order {*}[serpentine [lrange $group 0 [expr {$half - 1}]] $band 1]
     lappend order {*}[serpentine [lrange $group $half end] $band 0]
   }
-  if {[llength $order] != [llength $cells]} {
+  if {[llength $order] != [llength $cells] + 1} {
     error "stitch: a flop of a chain is on no known clock tree"
   }
 
