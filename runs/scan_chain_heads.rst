@@ -76,7 +76,7 @@ Results by stage
      - 0.100
    * - 5_1_grt
      - 0.713
-     - 0.216
+     - 0.215
      - 0.065
    * - 5_2_drt
      - 0.442
