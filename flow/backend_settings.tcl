@@ -4,7 +4,6 @@ set clock_trunk_span 400.0           ;# longest trunk wire between two buffers
 set clock_trunk_layers Metal3-Metal5
 set clock_hub_offset 20.0            ;# hub west of the array, beside the row gap
 set clock_cluster_size 8             ;# the library's fanout limit
-set clock_max_skew 0.15
 
 # TIMING REPAIR
 set setup_margin 0.0
