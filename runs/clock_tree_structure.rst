@@ -72,6 +72,42 @@ of hold slack at the fast one, with no router violation, and 4,222 hold
 cells took 3.9% of the cell area. That run still had the trunk's rule on
 the hub's net alone.
 
+Skew bound
+----------
+
+The skew bound is an option of one layout tool alone, so we ran the full
+design (at ``141bd74``) again without it, the trunk and taps held as before.
+The tree builder still put the banks among the flops, and the routed design
+came out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, extracted
+     - Bound 0.15 ns
+     - No bound
+   * - insertion, slow (ns)
+     - 2.116
+     - 2.197
+   * - skew, slow (ns)
+     - 0.237
+     - 0.188
+   * - skew, fast (ns)
+     - 0.114
+     - 0.097
+   * - setup WNS, slow (ns)
+     - 0.442
+     - 0.340
+   * - hold WNS, fast (ns)
+     - 0.029
+     - 0.018
+   * - hold-buffer area
+     - 3.9%
+     - 3.9%
+
+Both meet the limits, so the stage builds the tree without the bound from
+``dfa48c4`` on.
+
 What was not checked
 --------------------
 
