@@ -35,7 +35,8 @@ The three clocks are mutually asynchronous. Each reset is released through a
 two-stage synchronizer in its own domain, so a domain leaves reset on the
 second rising edge of its clock after the reset pin rises. While
 ``test_mode`` is 1 the synchronizers are bypassed and ``tck`` clocks every
-register.
+register. The reset pins then reach the registers directly, so a tester must
+change them only while ``tck`` is held low.
 
 At power-on all three resets must be asserted together, and they may then be
 released in any order. The TAP has no power-on reset of its

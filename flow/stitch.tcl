@@ -168,6 +168,41 @@ foreach cells $members head $heads {
   lappend chains $order
 }
 
+# SYNCHRONIZER PAIRS
+# A synchronizer's first stage must feed its second stage and nothing else,
+# so it moves to the place right before that stage, in whatever chain the
+# second stage lies.
+set partner_of {}
+foreach order $chains {
+  foreach cell $order {
+    set name [[lindex $cell 0] getName]
+    if {[regsub {(sync_q\W*)0(\W*\$)} $name "\\11\\2" partner]} {
+      dict set partner_of $partner $cell
+    }
+  }
+}
+set moved 0
+set paired {}
+foreach order $chains {
+  set kept {}
+  foreach cell $order {
+    set name [[lindex $cell 0] getName]
+    if {[dict exists $partner_of $name]} {
+      lappend kept [dict get $partner_of $name]
+      incr moved
+    }
+    if {[lsearch -exact [dict values $partner_of] $cell] < 0} {
+      lappend kept $cell
+    }
+  }
+  lappend paired $kept
+}
+if {$moved != [dict size $partner_of]} {
+  error "stitch: [expr {[dict size $partner_of] - $moved}] synchronizer first stages have no second stage in a chain"
+}
+set chains $paired
+puts "stitch: $moved synchronizer first stages put right before their second stage"
+
 # STITCHING
 # A lockup latch clocked by the sending flop's clock net sits between two
 # flops on different trees, and after a falling-edge flop that a rising-edge
@@ -175,6 +210,7 @@ foreach cells $members head $heads {
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set and_master [$db findMaster sg13g2_and2_1]
+set buffer_master [$db findMaster sg13g2_buf_2]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set freed_ties {}
 set lockups 0
@@ -209,7 +245,14 @@ proc output_net {flop name} {
 
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # SCAN INPUT
+  # Each scan_in meets a buffer beside the chain's head, because the ports
+  # were still unread when placement buffered the others.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  [$buffer findITerm X] connect $net
+  place_beside $buffer [lindex [lindex $chains $chain] 0 0]
   set previous ""
   set position 0
   foreach cell [lindex $chains $chain] {
