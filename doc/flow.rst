@@ -46,12 +46,47 @@ behind each step are listed in ``tools/README.rst``.
    * - report
      - ``report_placed.tcl``
      - placed timing in functional mode, cell count, global routing overflow
+   * - 3_3 stitch
+     - ``stitch.tcl``
+     - scan chains, lockup latches, scan port cells, ``scan_en`` tree
+   * - 4_1 cts
+     - ``cts.tcl``
+     - clock trunk and taps, clock trees, tap and ``tck`` balance, setup and
+       hold repair
+   * - 5_1 grt
+     - ``global_route.tcl``
+     - global routes, setup and hold repair, antenna diodes
+   * - 5_2 drt
+     - ``detailed_route.tcl``
+     - detailed routes, extraction, routed timing
+   * - 6_1 fill
+     - ``fill.tcl``
+     - filler cells
+   * - 6_final
+     - ``final.tcl``
+     - extraction, final timing, netlists
+   * - GDS
+     - ``gds_merge.py``
+     - GDS from the final DEF and the kit's layouts
 
 ``make`` rebuilds every stage from the committed files. A stage is redone
 only when the content of one of its inputs changes: each input has a
 SHA-256 stamp under ``build/flow/hash``, and the stamp is rewritten only when
 the sum changes. The file lists and kit views that synthesis and layout read
 are stamped the same way.
+
+The stages from 3_3 on are the rules of ``flow/backend.mk``, and ``make
+final`` builds them through the GDS. From the clock tree on, every stage
+reads the slow and the fast libraries of the cells and the bank into one
+session (``corners.tcl``), so that setup is repaired at the slow corner and
+hold at the fast one in the same run. ``timing.tcl`` reads the constraints
+and writes the slack report of each stage, and ``backend_settings.tcl``
+holds the settings of these stages.
+
+The figures in the sections on these stages come from a full build of the
+committed scripts at ``89f89c7``, made with ``make final scan-check
+clock-check hold-check FLOW_DIR=build/flow_b``, unless a run record is
+named. They are read from its logs and reports.
 
 Synthesis
 ---------
@@ -230,6 +265,257 @@ corner with ideal clocks (``constraints/func.sdc``: 5% derates on cells and
 nets, 0.25 ns setup uncertainty) and routes it globally for its overflow.
 Global routing of the placed design takes a few seconds.
 
+Scan stitching
+--------------
+
+The stitch stage joins the 7,307 scan flops into eight chains. Each flop is
+first traced from its clock pin back through buffers, inverters and clock
+gates to the root of its tree, which is the core or the APB test clock mux,
+or the ``tck`` port for the TAP. An odd number of inverters on the way makes
+it a falling-edge flop. The chains are then built as follows:
+
+- The heads are the eight westmost rising-edge TAP registers that are not
+  synchronizer stages. ``scan_in`` then reaches a register of its own clock
+  in every mode (see Scan).
+- The other 7,299 flops are sorted by x and cut into eight vertical stripes
+  of equal count, one for each chain. The heads are set aside before the cut,
+  so the chains hold 7,307 = 3 x 914 + 5 x 913 flops and differ by one flop
+  (0.11% against the 1% target).
+- After its head a chain runs through the TAP tree, falling-edge register
+  first, then the core tree and last the APB tree. Each tree's flops run up
+  the west half of the stripe and back down the east half, in bands of two
+  rows that alternate in direction. A chain therefore changes tree only from
+  TAP to core and from core to APB, the two crossings that the functional
+  constraints already bound.
+- A synchronizer's first stage must feed its second stage and nothing else.
+  It is moved to the place right before its second stage, in whatever chain
+  that lies. The build moved 11 first stages.
+- An ``sg13g2_dllrq_1`` lockup latch goes between two flops on different
+  trees, and between a falling-edge flop and the rising-edge flop after it.
+  Its ``GATE_N`` takes the sending flop's clock net and its ``RESET_B`` a
+  tie-high cell of its own, and it is placed at the sender. The build has
+  11: eight from the TAP into the core tree, two from the core into the APB
+  tree and one after ``tdo``.
+- Each ``scan_in[k]`` drives an ``sg13g2_buf_2`` placed beside the head.
+  Placement buffered every other input port, but ``scan_in`` drove nothing
+  at that time.
+- Each ``scan_out[k]`` is the chain's last bit gated with ``scan_en`` in an
+  ``sg13g2_and2_1`` placed at the last flop, so the port stays at 0 outside
+  shift. The output buffer that placement gave the port is kept behind the
+  gate.
+- Ties whose loads are all stitched are removed with their nets (7,307 in
+  the build).
+
+The eight gates add loads to ``scan_en`` at its port, so the design is
+repaired again for slew, capacitance and fanout. The ``scan_en`` tree of the
+build then held 1,421 buffers with at most eight loads on a net. The stage
+ends with legal placement, mirroring to shorten wires, and
+``check_placement``.
+
+Clock tree
+----------
+
+``clk_core`` enters at the southwest corner and must reach 7,011 flops and
+the 64 clock pins of the banks within 3.0 ns of insertion delay and 0.6 ns of
+skew, with the banks balanced with the flops (design review item R8). The
+clock tree stage builds a trunk and taps of its own, holds them, and leaves
+the tree below them to the tree builder. The trials behind this structure are
+in ``runs/clock_tree_structure.rst``.
+
+The trunk starts at the core test clock mux (``u_clk_mux_core``, at
+x = 29.28 um, y = 15.12 um), runs up the west edge to the middle of the gap
+between bank rows 1 and 2 (y = 856.4 um), and then east to a hub 20 um west of
+the array (x = 583.8 um):
+
+- rise = 856.4 - 15.1 = 841.3 um
+- run = 583.8 - 29.3 = 554.6 um
+- length = 841.3 + 554.6 = 1,395.9 um, which a span of at most 400 um
+  between two buffers cuts into four segments of 349 um
+
+The trunk therefore holds four ``sg13g2_buf_16`` and the hub, another
+``sg13g2_buf_16``. The hub stands at the array's west edge rather than in its
+middle, because the banks and their halos leave no row inside the array.
+
+Every load of the hub's net goes to the tap of its region (west strip,
+channel N, channel S or east strip). A tap is an ``sg13g2_buf_16`` at the
+mean position of its loads. In the build the west tap took 1,028 loads, the
+north tap 698 and the south tap 272. No clock load lay in the east strip, so
+it has no tap.
+
+The trunk, the hub's net and the branches to the taps have a rule of double
+width and double spacing. Inserting a buffer after a driver leaves the sinks on the original net, so
+the rule is set on each buffer's input net. Eight nets carry it in the build.
+
+The tree builder then works from the clock source with the trunk and taps
+held, at most eight sinks on a buffer (the library's fanout limit). It
+balances the gated branches and the banks' clock pins with the flops under
+every tap, without a skew bound, since that option exists in one layout tool
+only. In the build it put 1,221 buffers on ``clk_core`` (7,077 sinks, 11 to 14
+levels), 38 on ``apb_clk`` (244 sinks) and 34 on ``tck`` (63 sinks).
+
+Two balancing steps follow. Both measure the mean latency at the slow corner
+on placement estimates, with the 5% derates:
+
+- The taps differ in wire and in the depth of their trees, so each earlier
+  tap is padded at its input up to the latest tap. In the build the west tap
+  was latest at 2.276 ns, and one ``sg13g2_buf_2`` each brought the north
+  tap from 2.154 to 2.296 ns and the south tap from 2.161 to 2.293 ns.
+- In the test modes ``tck`` reaches every register, the core and APB trees
+  through their muxes (design review item R6). The TAP tree's inputs and the
+  APB mux's ``tck`` input are padded to the core tree's latency, 2.536 ns in
+  the build. The TAP went from 2.449 to 2.600 ns and the APB tree from 2.455
+  to 2.709 ns, one ``sg13g2_buf_2`` each.
+
+Note that the APB pad overshoots. The stage is meant to take out a pad that
+leaves a larger gap than it closes, but this one stayed in, so ``tck``
+reaches the APB registers 0.17 ns after the core registers instead of 0.08 ns
+before them.
+The three trees still lie within 0.18 ns of each other, well inside the
+1.0 ns window that sign-off's shift mode allows.
+
+The clock check of the routed design was last run on the layout at
+``dfa48c4``, whose tree was built by the same script
+(``runs/clock_tree_structure.rst``). It did not run on the layout of
+``89f89c7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Bank clock pins (ns)
+     - Margin to 3.0 / 0.6 ns
+   * - slow
+     - 2.197
+     - 0.188
+     - 2.037 to 2.100
+     - 0.80 / 0.41
+   * - fast
+     - 0.961
+     - 0.097
+     - 0.890 to 0.914
+     - 2.04 / 0.50
+
+Timing repair
+-------------
+
+After the tree is built, the constraints are read again, because the port
+budgets count from the mean clock arrival at the registers. Setup is then
+repaired without a margin and hold with 0.1 ns in hand, because the banks' inputs need about 0.1 ns more hold at
+sign-off than the estimates show. Global route repairs slew, load, fanout,
+setup and hold again on the global routes. No repair runs after detailed
+routing. The constraints carry 0.25 ns of setup and 0.05 ns of hold
+uncertainty and the 5% derates, so every slack below is beyond them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS slow (ns)
+     - Hold WNS fast (ns)
+     - Hold cells added
+   * - 4_1 cts, tree only
+     - -0.567
+     - -0.543
+     - -0.269
+     -
+   * - 4_1 cts
+     - 0.372
+     - 0.224
+     - 0.100
+     - 3,993
+   * - 5_1 grt, before repair
+     - 0.723
+     - 0.020
+     - -0.010
+     -
+   * - 5_1 grt
+     - 0.700
+     - 0.256
+     - 0.100
+     - 166
+   * - 5_2 drt
+     - 0.393
+     - 0.185
+     - 0.051
+     -
+   * - 6_final
+     - 0.393
+     - 0.185
+     - 0.051
+     -
+
+Setup at the fast corner never fell below 1.995 ns, and TNS was 0 in every
+repaired stage.
+
+- The worst setup misses of the bare tree start at ``scan_en``, which the
+  flow times against ``clk_core``, and end at the test enables of clock
+  gates. A gate sits high in the tree and takes the clock early (1.46 ns
+  against a mean of 2.28 ns at the slow corner).
+- The worst hold misses of the bare tree end at the banks' inputs. These
+  need 0.27 to 0.34 ns of hold at the fast corner against 0.15 ns from a
+  flop's clock to its output (``runs/first_routed_design.rst``).
+- Routing and extraction used 0.049 ns of the 0.1 ns hold margin at the fast
+  corner. The routed setup slack of 0.393 ns is 4.6% of the 8.5 ns period.
+
+The hold repairs added 4,159 cells (3,476 ``sg13g2_buf_1``, 620
+``sg13g2_buf_2``, 63 ``sg13g2_buf_4``), 31,767 um2 of 830,081 um2 of logic
+cell area, or 3.8% against the 10% limit and the 5% that design review item
+R8 budgets for the banks' inputs.
+
+Routing
+-------
+
+Signals are routed on Metal1 to Metal5 and clock nets on Metal3 to Metal5.
+TopMetal1 and TopMetal2 carry the power grid alone. Global routing leaves a
+share of each layer's tracks to the detailed router: 65% on Metal1 and
+Metal2, which carry the cells' pins and rails, 50% on Metal3 and 15% on
+Metal4 and Metal5.
+
+In the build, global routing took 45,939 nets over 3.50 m, and its most
+crowded area reached 90% of what the detailed router can fill. After the last
+incremental route eight gcell edges stood one track over the adjusted
+capacity, each with free tracks.
+
+Antennas are repaired on the global routes, where diodes
+(``sg13g2_antennanp``) are put beside the gates whose wires come within 10%
+of the ratios. The displaced cells are legalized and routed again. In the
+build this put 21 diodes on 28 nets, and five nets still broke a ratio on
+their global routes. The detailed router checks its own wires and mended 143
+nets, with jumpers through a higher layer and eight more diodes. The antenna
+check after detailed routing found no violation, and the design holds 29
+diodes.
+
+Detailed routing ended with no violation. Its first pass left 17,018
+violations, most of them Metal2 shorts, which the first repair pass cleared. The routes are
+2.58 m long (Metal1 84 mm, Metal2 624 mm, Metal3 973 mm, Metal4 485 mm,
+Metal5 415 mm) with 329,597 vias. The routed design is extracted with the
+kit's nominal rules, and the timer reads the SPEF back.
+
+Fill and final views
+--------------------
+
+The fill stage places plain filler cells alone (``sg13g2_fill_8`` to
+``sg13g2_fill_1``), 123,404 in the build. The kit's decap cells break the
+Metal1 spacing rule next to routed wires, so none are used.
+
+The final stage extracts the filled design again with coupling capacitances
+for ``6_final.spef``, reads that back and reports the final timing, which
+equals the routed stage's. It then writes ``6_final.v`` without fillers and
+``6_final.powered.v`` with supply pins. The netlist with supply pins comes
+last, because writing it relinks the design and drops the parasitics.
+
+The GDS is streamed by KLayout from the final DEF, the technology and cell
+LEF files and the kit's GDS of the cells and the bank
+(``flow/gds_merge.py``). Every path is made absolute, because KLayout would
+otherwise look for the LEF files beside the DEF and drop the vias. The merge
+fails on a cell that finds no layout, unless the kit's own file leaves it
+empty, as it does some of the bank's bit-cell frames. The build wrote
+``icefish_gce`` with 248 cells. KLayout warned that it has no layer for the
+DEF's blockages and left them out.
+
 Constraints
 -----------
 
@@ -268,6 +554,13 @@ clock gates on the core clock, so its budget is taken against that clock,
 and the placer builds its tree like any other net's. Sign-off's own modes
 hold ``scan_en`` and ``test_mode`` by case analysis.
 
+From the clock tree on, the stages also read ``flow/scan_paths.sdc``, which
+false-paths the ``scan_out`` ports in the flow alone. The flow leaves
+``scan_en`` free, so that the chains get hold repair on their own clocks, and
+the chains' last bits then reach ``scan_out`` from the core and APB trees as
+paths between clocks. Those paths exist only in shift, which sign-off's shift
+mode times against ``tck`` alone.
+
 Checks
 ------
 
@@ -299,5 +592,82 @@ earlier:
 - ``eqcheck`` proves the netlist after global placement equal to the RTL,
   with ``scan_en`` at 0 and ``scan_out`` off both sides. Only exit 0 passes.
 
-Not checked yet: scan chains (none are stitched), clock tree, hold, routing,
-the fast corner.
+The routed design has three checks of its own. ``make signoff`` runs them
+after ``make final``, ahead of the netlist simulations and the sign-off
+command. Each first runs on a spoiled input and stops unless the check fails
+there:
+
+- ``scan-check`` traces the chains from the final DEF with
+  ``flow/scan_map.py``, which also writes the chain map ``scan_chains.csv``,
+  so it follows any buffer that repair put on a scan path. It fails unless
+  every scan flop lies on exactly one of eight chains within 1% in length,
+  every chain begins at a rising-edge TAP register and does not end on a
+  synchronizer's first stage, a lockup latch clocked by its sender stands at
+  each change of tree or from a falling to a rising edge and nowhere else, no
+  data is inverted, and each ``scan_out`` is the chain's last bit gated with
+  ``scan_en``. The spoiled DEF has a lockup latch bypassed and chain 0 cut
+  short.
+- ``clock-check`` (``checks/clock_tree.tcl``) times ``clk_core`` on the final
+  database and SPEF at each corner alone, under the functional constraints
+  and without derates. It takes every rising-edge register and the banks'
+  clock pins, leaves the clock gates out, and fails on an insertion delay
+  over 3.0 ns or a skew over 0.6 ns. The spoiled design clocks bank (0, 0)
+  2 ns late.
+- ``hold-check`` (``checks/hold_area.py``) adds up the area of the cells that
+  the two hold repairs list and holds it against 10% of the logic cell area
+  of the final DEF, fillers, decaps and diodes left out. The spoiled list
+  names every cell of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Layout
+     - Result
+     - On the spoiled input
+   * - ``scan-check``
+     - ``89f89c7``
+     - pass, 8 chains of 913 or 914 flops, 11 lockup latches, every
+       ``scan_out`` gated with ``scan_en``
+     - fails: 100 flops on no chain, lengths 813 to 914, chain 0 from TAP to
+       core through no lockup latch
+   * - ``clock-check``
+     - ``dfa48c4``
+     - pass (see Clock tree)
+     - fails: slow insertion 3.741 ns, skew 1.733 ns
+   * - ``hold-check``
+     - ``89f89c7``
+     - pass, 4,159 cells, 3.8%
+     - fails at ``dfa48c4``: 100%
+
+The build at ``89f89c7`` ran the spoiled scan check and wrote the chain map,
+but the verdicts went to its console, and its clock and hold check logs are
+those of the earlier layout at ``dfa48c4``. We therefore ran
+``checks/scan_check.py`` and ``checks/hold_area.py`` again on its final DEF
+and hold lists for the two rows of ``89f89c7``. The clock check was not run
+again.
+
+Not checked
+-----------
+
+- Sign-off on the routed layout, LVS, and the kit's rule deck on this GDS.
+  The deck's main rules found no violation in the GDS of the first routed
+  run (``runs/first_routed_design.rst``).
+- The clock check on the layout of ``89f89c7``.
+- Extraction with the kit's maximum and minimum rules. The flow extracts
+  once with the nominal rules for both corners, while sign-off extracts each
+  corner with its own rules. The 0.051 ns of routed hold slack at the fast
+  corner has to cover the difference.
+- Hold in shift and capture across the lockup latches and between the trees.
+  The flow repairs hold in functional mode only, and sign-off's shift and
+  capture modes time the rest.
+- Netlist simulation of the current chains. The runs in the test structure
+  note were made on an earlier stitch with another chain order.
+
+Two faults of the scripts are known and not yet mended:
+
+- The APB pad of the ``tck`` balance stays in although it overshoots (see
+  Clock tree).
+- The hold lists leave out the hold buffers that setup repair puts in by
+  itself (38 at the clock tree stage, 33 at global route), so the hold-buffer
+  area is low by at most 71 cells, about 0.1% of cell area.
