@@ -343,8 +343,9 @@ north tap 698 and the south tap 272. No clock load lay in the east strip, so
 it has no tap.
 
 The trunk, the hub's net and the branches to the taps have a rule of double
-width and double spacing. Inserting a buffer after a driver leaves the sinks on the original net, so
-the rule is set on each buffer's input net. Eight nets carry it in the build.
+width and double spacing. Inserting a buffer after a driver leaves the sinks
+on the original net, so the rule is set on each buffer's input net. Eight nets
+carry it in the build.
 
 The tree builder then works from the clock source with the trunk and taps
 held, at most eight sinks on a buffer (the library's fanout limit). It
@@ -402,11 +403,12 @@ Timing repair
 
 After the tree is built, the constraints are read again, because the port
 budgets count from the mean clock arrival at the registers. Setup is then
-repaired without a margin and hold with 0.1 ns in hand, because the banks' inputs need about 0.1 ns more hold at
-sign-off than the estimates show. Global route repairs slew, load, fanout,
-setup and hold again on the global routes. No repair runs after detailed
-routing. The constraints carry 0.25 ns of setup and 0.05 ns of hold
-uncertainty and the 5% derates, so every slack below is beyond them.
+repaired without a margin and hold with 0.1 ns in hand, because the banks'
+inputs need about 0.1 ns more hold at sign-off than the estimates show. Global
+route repairs slew, load, fanout, setup and hold again on the global routes.
+No repair runs after detailed routing. The constraints carry 0.25 ns of setup
+and 0.05 ns of hold uncertainty and the 5% derates, so every slack below is
+beyond them.
 
 .. list-table::
    :header-rows: 1
@@ -489,10 +491,10 @@ check after detailed routing found no violation, and the design holds 29
 diodes.
 
 Detailed routing ended with no violation. Its first pass left 17,018
-violations, most of them Metal2 shorts, which the first repair pass cleared. The routes are
-2.58 m long (Metal1 84 mm, Metal2 624 mm, Metal3 973 mm, Metal4 485 mm,
-Metal5 415 mm) with 329,597 vias. The routed design is extracted with the
-kit's nominal rules, and the timer reads the SPEF back.
+violations, most of them Metal2 shorts, which the first repair pass cleared.
+The routes are 2.58 m long (Metal1 84 mm, Metal2 624 mm, Metal3 973 mm, Metal4
+485 mm, Metal5 415 mm) with 329,597 vias. The routed design is extracted with
+the kit's nominal rules, and the timer reads the SPEF back.
 
 Fill and final views
 --------------------
