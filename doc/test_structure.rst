@@ -13,16 +13,33 @@ Scan chains
 -----------
 
 The layout flow replaces every flip-flop by ``sg13g2_sdfrbp_1`` after the
-floorplan. After placement it cuts the flops into eight vertical
-stripes of equal count, one chain each, so that every chain starts and ends
-near the scan pins on the south edge. Inside a chain the flops are ordered by
-clock tree: the TAP's falling-edge flop, the TAP, the APB domain and then the
-core. A lockup latch (``sg13g2_dllrq_1``) sits between two flops on different
-trees and after the falling-edge flop. Each ``scan_out[k]`` is the last bit
-of chain k gated with ``scan_en``, so it is 0 outside shift.
+floorplan and stitches eight chains after detailed placement. Every chain
+begins at a rising-edge TAP register, so that ``scan_in`` reaches a register
+of its own clock in every mode. The heads are the eight westmost rising-edge
+TAP registers that are not synchronizer stages. The other flops are cut by
+position into eight vertical stripes of equal count, one chain each, and
+follow the head by clock tree: the TAP tree with the falling-edge ``tdo``
+flop first, then the core tree and last the APB tree. A chain therefore
+changes tree only from TAP to core and from core to APB, the crossings that
+the functional constraints bound.
 
-The chain map of the stitched placement holds 7,307 flops and 7 lockup
-latches:
+- A lockup latch (``sg13g2_dllrq_1``) sits between two flops on different
+  trees and after the falling-edge flop. Its ``GATE_N`` is the clock net of
+  the flop in front of it, and its ``RESET_B`` is tied high.
+- The first stage of a synchronizer is placed in the chain right before its
+  second stage, so that it feeds that stage and nothing else. This holds for
+  all 11 synchronizers of the block, whichever chain the pair lands in.
+- Each ``scan_in[k]`` drives an ``sg13g2_buf_2`` placed beside the head of
+  chain k.
+- Each ``scan_out[k]`` is the last bit of chain k gated with ``scan_en``, so
+  it is 0 outside shift.
+
+The heads sit with the TAP in the west strip, so the first link of each
+chain runs from there to its stripe, about 1.8 mm for chain 7.
+
+The chain map that ``flow/scan_map.py`` traced from the final DEF of a full
+build at ``89f89c7`` (``build/flow_b/scan_chains.csv``) holds 7,307 flops and
+11 lockup latches:
 
 .. list-table::
    :header-rows: 1
@@ -34,32 +51,39 @@ latches:
      - Latency (tck cycles)
    * - 0
      - 913
-     - 1
-     - APB 129, core 784
+     - 2
+     - TAP 1, core 791, APB 121
      - 913
    * - 1
      - 913
      - 2
-     - TAP 3, APB 103, core 807
+     - TAP 1, core 789, APB 123
      - 913
    * - 2
      - 914
-     - 3
-     - TAP falling edge 1 (``tdo``), TAP 12, APB 12, core 889
+     - 1
+     - TAP 1, core 913
      - 914
    * - 3
      - 913
-     - 1
-     - TAP 36, core 877
+     - 2
+     - TAP 1, TAP falling edge 1 (``tdo``), TAP 13, core 898
      - 913
-   * - 4 to 7
-     - 913, 914, 913, 914
-     - 0
-     - core
+   * - 4
+     - 913
+     - 1
+     - TAP 31, core 882
+     - 913
+   * - 5 to 7
+     - 914, 913, 914
+     - 1 each
+     - TAP 1, then core
      - same as flops
 
 The longest and shortest chains differ by one flop, 0.1%, against the 1%
-that the requirements allow.
+that the requirements allow. The latencies are those that
+``checks/gls/scan_latency.py`` gives for this map. No netlist has been
+simulated with it yet (see Results).
 
 Test clocking
 -------------
@@ -183,6 +207,14 @@ We ran ``make gls`` with two threads on two netlists:
 
 The whole target took 110 s.
 
+That stitch came from an earlier version of ``flow/stitch.tcl`` with an older
+chain order. Inside a chain the trees ran TAP, APB, core, and a chain began
+on the first of them that its stripe held, so one chain began on the APB
+tree, four on the core tree and one at the falling-edge ``tdo`` flop. Its map
+held 7 lockup latches. The layout runs have not been repeated on the current
+chains, so their results below are marked *older order*. The runs on the
+synthesized netlist do not depend on the chains.
+
 .. list-table::
    :header-rows: 1
 
@@ -191,11 +223,11 @@ The whole target took 110 s.
      - Result
      - Wall time
    * - ``gls-scan-shift``
-     - layout
+     - layout, older order
      - pass, every chain 0 wrong of 914 or 915 bits checked
      - 2 s
    * - ``gls-capture-x``
-     - layout
+     - layout, older order
      - pass, 0 unknown bits, 3,593 bits changed by the capture
      - 2 s
    * - ``gls-mbist``
@@ -203,7 +235,7 @@ The whole target took 110 s.
      - pass (``mbist_fault``, five runs of 5,673 cycles; ``mbist_pass``)
      - 5 s, 3 s
    * - ``gls-mbist``
-     - layout
+     - layout, older order
      - pass
      - 5 s, 3 s
    * - ``gls-reset-x``
@@ -211,11 +243,11 @@ The whole target took 110 s.
      - pass in two orders, FAIL in the order core, APB, TAP
      - 2 s, 1 s, 2 s
    * - ``gls-reset-x``
-     - layout
+     - layout, older order
      - the same as synthesized
      - 3 s, 2 s, 2 s
    * - ``gls-power``
-     - layout
+     - layout, older order
      - workload 73.0 mW, ``mbist_pass`` 54.9 mW
      - 41 s and 4 s of activity
 
@@ -229,11 +261,11 @@ repeats before every run:
      - Bad input
      - First failure
    * - ``gls-scan-shift-bad``
-     - chain map with chain 3 one flop short
+     - chain map with chain 3 one flop short (older order)
      - ``chain 3: bit 0 left as x, sent 0``
    * - ``gls-capture-x-bad``
      - layout netlist with ``test_mode`` tied to 0 at every load but the
-       two clock muxes
+       two clock muxes (older order)
      - ``chain 4: stage 7 from scan_out captured x`` (46 unknown bits)
    * - ``gls-mbist-bad``
      - ``mbist_fault`` with ``+fault=none``
@@ -245,6 +277,7 @@ repeats before every run:
      - ``out_tvalid is unknown``
    * - ``gls-power-bad``
      - power report from the activity of nets before it is given to pins
+       (older order)
      - ``only 2.5% of the pins have activity``
 
 Reset order
@@ -280,13 +313,13 @@ on it.
 Power
 -----
 
-Both runs come from the testbench on the layout netlist, with ``clk_core``
-at 8.5 ns. Each window is found by a first simulation and recorded by a
-second, which writes the activity of every net. ``checks/gls/saif_pins.py``
-gives each net's activity to every cell pin on it, since the simulator lists
-nets only, and ``report_power`` then reads it with the placed DEF at the
-typical corner (``typ_1p20V_25C`` for the cells and the macro), the
-functional constraints and parasitics estimated from placement.
+Both runs come from the testbench on the layout netlist of the older order,
+with ``clk_core`` at 8.5 ns. Each window is found by a first simulation and
+recorded by a second, which writes the activity of every net.
+``checks/gls/saif_pins.py`` gives each net's activity to every cell pin on it,
+since the simulator lists nets only, and ``report_power`` then reads it with
+the placed DEF at the typical corner (``typ_1p20V_25C`` for the cells and the
+macro), the functional constraints and parasitics estimated from placement.
 
 - Workload: from the last pixel of the first output tile to the last pixel
   of the last one, 27 tiles at 117 Mpixel/s (18,323 to 254,606 ns).
@@ -326,7 +359,8 @@ macros drew as much in BIST as in the workload (29.3 mW), BIST would reach
 The supplies are fed at five tap sites per rail: the core centre and the
 four points a quarter of the core from its edges, as ``flow/floorplan.py``
 computes them. The grid script puts a pin of each rail on its nearest
-TopMetal1 strap at each site, which the power report lists:
+TopMetal1 strap at each site, which the power report lists. The pins below
+are those of the layout that the power runs used:
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +387,14 @@ TopMetal1 strap at each site, which the power report lists:
 Not checked
 -----------
 
-- The final routed netlist, which does not exist yet. The targets take it
-  with ``GLS_STAGE=6_final`` (and ``GLS_SPEF`` for extracted parasitics),
-  with the chain map traced from the final DEF.
+- The current chain order. Every layout result above was measured on the
+  older order, so shift and capture through the current chains, with their
+  11 lockup latches and the moved synchronizer stages, have not been
+  simulated.
+- The final routed netlist. The build at ``89f89c7`` wrote one, but no
+  simulation has run on it. The targets take it with ``GLS_STAGE=6_final``
+  (and ``GLS_SPEF`` for extracted parasitics), with the chain map traced
+  from the final DEF.
 - Timing of any kind: the netlist runs without delays, so hold on the
   chains, the lockup latches against clock skew and the clock gates in
   capture are left to sign-off's shift and capture modes.
