@@ -649,20 +649,39 @@ those of the earlier layout at ``dfa48c4``. We therefore ran
 and hold lists for the two rows of ``89f89c7``. The clock check was not run
 again.
 
+Sign-off run
+------------
+
+A sign-off run of the slack, electrical, structure and crossings groups
+alone passed on the final DEF of this build. Its extraction takes each
+corner's own rules, where the flow extracts once with the nominal rules, and
+it times the test modes, which the flow does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS slow (ns)
+     - Hold WNS fast (ns)
+   * - functional
+     - 0.319
+     - 0.033
+   * - shift, capture
+     - 2.851
+     - 0.002
+
+The worst shift hold runs from ``u_tap.bist_start_toggle`` to the first
+stage of the MBIST start synchronizer. In functional mode it is a crossing
+without a hold check, so the flow's hold repair never sees it, and 2 ps are
+left.
+
 Not checked
 -----------
 
-- Sign-off on the routed layout, LVS, and the kit's rule deck on this GDS.
-  The deck's main rules found no violation in the GDS of the first routed
-  run (``runs/first_routed_design.rst``).
+- The other sign-off groups, LVS and the kit's rule deck on this GDS. The
+  deck's main rules found no violation in the GDS of the first routed run
+  (``runs/first_routed_design.rst``).
 - The clock check on the layout of ``89f89c7``.
-- Extraction with the kit's maximum and minimum rules. The flow extracts
-  once with the nominal rules for both corners, while sign-off extracts each
-  corner with its own rules. The 0.051 ns of routed hold slack at the fast
-  corner has to cover the difference.
-- Hold in shift and capture across the lockup latches and between the trees.
-  The flow repairs hold in functional mode only, and sign-off's shift and
-  capture modes time the rest.
 - Netlist simulation of the current chains. The runs in the test structure
   note were made on an earlier stitch with another chain order.
 
