@@ -214,6 +214,7 @@ include checks/gls.mk
 # layout after the project's own checks of it, with the netlist simulations
 # on the final netlist and its chain map.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_ARGS ?=
 FINAL_GLS := GLS_STAGE=6_final GLS_SPEF=$(FLOW_DIR)/6_final.spef GLS_CHAIN_MAP=$(FLOW_DIR)/scan_chains.csv
 
 signoff-function:
@@ -221,6 +222,6 @@ signoff-function:
 
 signoff: final scan-check clock-check hold-check
 	$(MAKE) --no-print-directory gls $(FINAL_GLS)
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 .PHONY: signoff-function signoff
