@@ -107,8 +107,11 @@ gls-capture-x-bad: $(SCAN_DIR)/no_bypass.v $(SCAN_DIR)/latency.args
 # Both run on the synthesized and on the layout netlist. The bench drives
 # test_mode, scan_en and scan_in at 0. The reset check starts from an
 # unknown state and applies the resets alone in the bench's order and again
-# in reverse, all together, and with the core released before the TAP.
-RESET_ORDERS := tap,apb,core,core,apb,tap all core,apb,tap
+# in reverse, and all together. The core reset first, with the TAP never
+# reset, breaks the power-on rule and is a listed miss: its run must still
+# show the unknown ready outputs, so that a change of behaviour is seen.
+RESET_ORDERS := tap,apb,core,core,apb,tap all
+LISTED_RESET_ORDER := core,apb,tap
 
 define netlist_runs
 gls-mbist-$(1): $(2)
@@ -122,9 +125,13 @@ gls-mbist-$(1): $(2)
 gls-reset-x-$(1): $(2)
 	$$(call write_list,$(GLS_DIR)/$(1)/reset.f,$(2) checks/gls/reset_tb.sv)
 	$$(foreach order,$$(RESET_ORDERS),$$(call simulate,$(GLS_DIR)/$(1)/reset.f,gls_reset_tb,+order=$$(order),$(GLS_DIR)/$(1)/reset_$$(subst $$(comma),_,$$(order)).log)$$(newline))
+	$$(call simulate,$(GLS_DIR)/$(1)/reset.f,gls_reset_tb,+order=$$(LISTED_RESET_ORDER),$(GLS_DIR)/$(1)/reset_listed.log)
 	@failed=0; for order in $(subst $(comma),_,$(RESET_ORDERS)); do \
 	  $(VERDICT) $(GLS_DIR)/$(1)/reset_$$$$order.log --pass-line "GLS PASS" || failed=1; \
-	done; exit $$$$failed
+	done; \
+	$(VERDICT) $(GLS_DIR)/$(1)/reset_listed.log --pass-line "GLS PASS" --expect-fail "^GLS FAIL .*_tready is unknown" \
+	  && echo "listed miss: the core reset before any TAP reset leaves grid_tready and fill_tready unknown" || failed=1; \
+	exit $$$$failed
 
 .PHONY: gls-mbist-$(1) gls-reset-x-$(1)
 endef

@@ -307,8 +307,9 @@ core leaves reset while the TAP is still in a random state. It ends after
 one run, clears the store and sets ``STORE_CLEARED`` and ``DONE``. The
 interface specification (Clocks and resets) now asks for all three resets
 together at power-on, which this sequence breaks. The design was not changed,
-so the sequence stays in the check as a listed miss and ``gls-reset-x`` fails
-on it.
+so the sequence stays in the check as a listed miss. ``gls-reset-x`` runs it
+apart from the other orders and fails if it no longer shows the unknown ready
+outputs, so that any change of this behaviour is seen.
 
 Power
 -----
