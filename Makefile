@@ -183,9 +183,9 @@ floorplan-check-bad: $(FLOW_DIR)/3_2_detailed.odb
 	@echo "floorplan check fails the bad DEF as it should"
 
 # PICTURE
-# The placed DEF is drawn by OpenROAD, as the layout tool draws no pictures.
-doc/layout.png: $(call stamps,flow/picture.tcl $(FLOW_DIR)/3_2_detailed.def)
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_2_detailed.def IMAGE=$@ \
+# The routed DEF is drawn by OpenROAD, as the layout tool draws no pictures.
+doc/layout.png: $(call stamps,flow/picture.tcl $(FLOW_DIR)/6_final.def)
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/6_final.def IMAGE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/picture.log; exit 1)
 
 picture: doc/layout.png
