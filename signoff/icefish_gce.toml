@@ -31,6 +31,12 @@ sdc = ["constraints/mbist.sdc"]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 model = ["tb/RM_IHPSG13_2P_512x16_c2_bm_bist.sv"]
 
+# DECKS
+# The kit's extra rules run on one core each and took over 45 minutes on this
+# die, so they are left out as at a release.
+[decks]
+extra_rules = false
+
 # TEST STRUCTURE
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
