@@ -11,3 +11,5 @@ routed_standin,2026-12-20,afa280c,6_final,0.697,0.000,0.045,0,0,815313,42248,clo
 routed_real_1,2026-12-20,c785499,6_final,0.262,0.000,0.051,0,0,831993,43757,first_routed_design.rst
 routed_real_2,2026-12-20,141bd74,6_final,0.442,0.000,0.029,0,0,828488,43363,scan_chain_heads.rst
 routed_real_3,2026-12-20,dfa48c4,6_final,0.340,0.000,0.018,0,0,831772,43462,clock_tree_structure.rst
+signoff_first_full,2026-12-20,f254db8,sign-off (stopped in DRC),-15.998,-85.130,-0.052,0,0 of main decks,,,signoff_first_full.rst
+signoff_timing_b,2026-12-20,89f89c7,sign-off slack electrical structure crossings,0.319,0.000,0.002,0,,,,signoff_first_full.rst
