@@ -37,9 +37,10 @@ the functional constraints bound.
 The heads sit with the TAP in the west strip, so the first link of each
 chain runs from there to its stripe, about 1.8 mm for chain 7.
 
-The chain map that ``flow/scan_map.py`` traced from the final DEF of a full
-build at ``89f89c7`` (``build/flow_b/scan_chains.csv``) holds 7,307 flops and
-11 lockup latches:
+The chain map that ``flow/scan_map.py`` traced from the final DEF in
+``make signoff`` at ``187d1dd`` (``build/flow/scan_chains.csv``) holds 7,307
+flops and 11 lockup latches, the same map as that of the build at
+``89f89c7``:
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +83,8 @@ build at ``89f89c7`` (``build/flow_b/scan_chains.csv``) holds 7,307 flops and
 
 The longest and shortest chains differ by one flop, 0.1%, against the 1%
 that the requirements allow. The latencies are those that
-``checks/gls/scan_latency.py`` gives for this map. No netlist has been
-simulated with it yet (see Results).
+``checks/gls/scan_latency.py`` gives for this map, and the final netlist
+shifts with exactly these latencies (see Results).
 
 Test clocking
 -------------
@@ -158,8 +159,9 @@ these targets cover only what it does not measure.
      - synthesized, layout
      - The outputs below, while each reset is applied and after it, with
        the resets applied alone in the order TAP, APB, core and again in
-       reverse, all together, and in the order core, APB, TAP. Data
-       inputs stay unknown, and every valid, select and ready input is 0.
+       reverse, and all together. The order core, APB, TAP runs apart
+       as a listed miss (see Reset order). Data inputs stay unknown, and
+       every valid, select and ready input is 0.
    * - ``gls-power``
      - layout
      - Power of the sustained workload against all-macro BIST (see Power).
@@ -196,24 +198,18 @@ an access, and are not judged.
 Results
 -------
 
-We ran ``make gls`` with two threads on two netlists:
+``make signoff`` at ``187d1dd`` runs the checks after the flow as
+``make gls GLS_STAGE=6_final GLS_SPEF=build/flow/6_final.spef
+GLS_CHAIN_MAP=build/flow/scan_chains.csv``, on two netlists:
 
-- synthesized: ``build/synth/synth.v`` (31,163 cells),
-- layout: the stitched placement, made in ``build/gls/dev`` by
-  ``flow/stitch.tcl`` from ``build/flow/3_2_detailed.odb`` because the flow
-  had not run its stitch stage yet, and written out with
-  ``checks/gls/write_netlist.tcl`` (37,703 instances). The chain map was
-  traced from its DEF by ``flow/scan_map.py``.
+- synthesized: ``build/synth/synth.v`` (31,121 cells),
+- layout: ``build/gls/layout/6_final.v``, written by
+  ``checks/gls/write_netlist.tcl`` from the routed database
+  ``build/flow/6_final.odb`` (166,556 instances, 43,152 of them other than
+  fill cells), with the chain map above.
 
-The whole target took 110 s.
-
-That stitch came from an earlier version of ``flow/stitch.tcl`` with an older
-chain order. Inside a chain the trees ran TAP, APB, core, and a chain began
-on the first of them that its stripe held, so one chain began on the APB
-tree, four on the core tree and one at the falling-edge ``tdo`` flop. Its map
-held 7 lockup latches. The layout runs have not been repeated on the current
-chains, so their results below are marked *older order*. The runs on the
-synthesized netlist do not depend on the chains.
+The first runs of these checks were made on a stitched placement with an
+earlier chain order. Every result below is from the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -223,36 +219,98 @@ synthesized netlist do not depend on the chains.
      - Result
      - Wall time
    * - ``gls-scan-shift``
-     - layout, older order
+     - layout
      - pass, every chain 0 wrong of 914 or 915 bits checked
      - 2 s
    * - ``gls-capture-x``
-     - layout, older order
-     - pass, 0 unknown bits, 3,593 bits changed by the capture
-     - 2 s
+     - layout
+     - pass, 0 unknown bits, 3,589 bits changed by the capture
+     - 1 s
    * - ``gls-mbist``
      - synthesized
-     - pass (``mbist_fault``, five runs of 5,673 cycles; ``mbist_pass``)
-     - 5 s, 3 s
+     - pass (``mbist_fault`` with five runs of 5,673 cycles, and
+       ``mbist_pass``)
+     - 4 s, 2 s
    * - ``gls-mbist``
-     - layout, older order
-     - pass
+     - layout
+     - pass, as synthesized
      - 5 s, 3 s
    * - ``gls-reset-x``
      - synthesized
-     - pass in two orders, FAIL in the order core, APB, TAP
-     - 2 s, 1 s, 2 s
+     - pass in the order TAP, APB, core and back and with all resets
+       together, FAIL as required in the listed order core, APB, TAP
+     - 2 s, 1 s, 1 s
    * - ``gls-reset-x``
-     - layout, older order
+     - layout
      - the same as synthesized
-     - 3 s, 2 s, 2 s
+     - 3 s, 1 s, 2 s
    * - ``gls-power``
-     - layout, older order
-     - workload 73.0 mW, ``mbist_pass`` 54.9 mW
-     - 41 s and 4 s of activity
+     - layout
+     - workload 81.9 mW, ``mbist_pass`` 63.3 mW
+     - 47 s and 8 s of activity
 
-Each check was seen to fail once on a bad input, which its ``-bad`` target
-repeats before every run:
+The scan runs give by chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Latency (tck cycles)
+     - Shift bits checked
+     - Shift bits wrong
+     - Capture unknown bits
+     - Bits changed by capture
+   * - 0
+     - 913
+     - 915
+     - 0
+     - 0
+     - 413
+   * - 1
+     - 913
+     - 915
+     - 0
+     - 0
+     - 436
+   * - 2
+     - 914
+     - 914
+     - 0
+     - 0
+     - 471
+   * - 3
+     - 913
+     - 915
+     - 0
+     - 0
+     - 458
+   * - 4
+     - 913
+     - 915
+     - 0
+     - 0
+     - 461
+   * - 5
+     - 914
+     - 914
+     - 0
+     - 0
+     - 436
+   * - 6
+     - 913
+     - 915
+     - 0
+     - 0
+     - 459
+   * - 7
+     - 914
+     - 914
+     - 0
+     - 0
+     - 455
+
+Each check was seen to fail on a bad input, which its ``-bad`` target
+repeats before every run. In the run at ``187d1dd`` they failed as follows:
 
 .. list-table::
    :header-rows: 1
@@ -261,37 +319,41 @@ repeats before every run:
      - Bad input
      - First failure
    * - ``gls-scan-shift-bad``
-     - chain map with chain 3 one flop short (older order)
-     - ``chain 3: bit 0 left as x, sent 0``
+     - chain map with chain 3 one flop short
+       (``u_residency.slot_tag[140]`` left out)
+     - ``chain 3: bit 0 left as x, sent 0`` (496 of 916 bits wrong)
    * - ``gls-capture-x-bad``
-     - layout netlist with ``test_mode`` tied to 0 at every load but the
-       two clock muxes (older order)
-     - ``chain 4: stage 7 from scan_out captured x`` (46 unknown bits)
+     - final netlist with ``test_mode`` tied to 0 at its 283 loads other
+       than the two clock muxes
+     - ``chain 4: stage 0 from scan_out captured x`` (42 unknown bits)
    * - ``gls-mbist-bad``
      - ``mbist_fault`` with ``+fault=none``
      - ``tdo: MBIST_LOG 0x00000001 after a run with one stuck-at-1 bit,
        expected 0x0015964b``
    * - ``gls-reset-x-bad``
-     - synthesized netlist in which the register behind ``out_tvalid`` has
-       no reset
+     - synthesized netlist in which the register behind ``out_tvalid``
+       (``u_out.out_valid_q``) has no reset
      - ``out_tvalid is unknown``
    * - ``gls-power-bad``
      - power report from the activity of nets before it is given to pins
-       (older order)
-     - ``only 2.5% of the pins have activity``
+     - ``only 2.4% of the pins have activity``
 
 Reset order
 ~~~~~~~~~~~
 
 The reset check fails when the core is released before the TAP has been
-reset:
+reset. Both netlists give the same log:
 
 .. code-block:: text
 
+   300.0 ns: core reset
+   3333.2 ns: apb reset
+   6423.1 ns: tap reset
    GLS FAIL 6614.7 ns: grid_tready is unknown
-   GLS FAIL 6631.7 ns: fill_tready is unknown
+   GLS FAIL 6614.7 ns: fill_tready is unknown
    fill_tready     356 samples, 353 unknown
    grid_tready     356 samples, 353 unknown
+   GLS FAIL: 6 errors
 
 The TAP's state is unknown until ``trst_n`` is applied. Holding ``tms`` at 1
 brings a real TAP to Test-Logic-Reset within five edges, but the four-state
@@ -300,7 +362,9 @@ netlist cannot resolve it. An unknown state can pass Update-DR with
 toggle is cleared only by the core reset (architecture note, Test access
 port), so the MBIST controller stays unknown through the later APB and TAP
 resets and holds ``grid_tready`` and ``fill_tready`` unknown. The macro
-model also reports accesses to an unknown address on both ports.
+model also reports a change of ``A_BIST_EN`` and ``B_BIST_EN`` with the port
+enabled in each of the 16 macros, and 16,880 accesses of both ports to an
+unknown address.
 
 In silicon this is a possible spurious MBIST run after power-on, when the
 core leaves reset while the TAP is still in a random state. It ends after
@@ -314,18 +378,18 @@ outputs, so that any change of this behaviour is seen.
 Power
 -----
 
-Both runs come from the testbench on the layout netlist of the older order,
-with ``clk_core`` at 8.5 ns. Each window is found by a first simulation and
-recorded by a second, which writes the activity of every net.
-``checks/gls/saif_pins.py`` gives each net's activity to every cell pin on it,
-since the simulator lists nets only, and ``report_power`` then reads it with
-the placed DEF at the typical corner (``typ_1p20V_25C`` for the cells and the
-macro), the functional constraints and parasitics estimated from placement.
+Both runs come from the testbench on the final netlist, with ``clk_core`` at
+8.5 ns. Each window is found by a first simulation and recorded by a second,
+which writes the activity of every net. ``checks/gls/saif_pins.py`` gives
+each net's activity to every cell pin on it, since the simulator lists nets
+only, and ``report_power`` then reads it with the final DEF at the typical
+corner (``typ_1p20V_25C`` for the cells and the macro), the functional
+constraints and the extracted parasitics in ``build/flow/6_final.spef``.
 
 - Workload: from the last pixel of the first output tile to the last pixel
   of the last one, 27 tiles at 117 Mpixel/s (18,323 to 254,606 ns).
 - All-macro BIST: the clean run of ``mbist_pass`` while it holds the store,
-  5,673 cycles (13,818 to 62,039 ns).
+  5,673 cycles (22,769 to 70,989 ns).
 
 .. list-table::
    :header-rows: 1
@@ -338,30 +402,32 @@ macro), the functional constraints and parasitics estimated from placement.
      - Total (mW)
    * - workload
      - 236.28
-     - 64.8
-     - 8.2
+     - 69.9
+     - 11.9
      - 43.7
-     - 73.0
+     - 81.9
    * - ``mbist_pass``
      - 48.22
-     - 52.1
-     - 2.9
+     - 56.8
+     - 6.4
      - 40.1
-     - 54.9
+     - 63.3
 
-The workload is the worse run, by a factor of 1.33, so sign-off's power
-workload stays the workload run. Every pin of the design had activity in
-both runs. Note that 21,698 of the 46,955 nets are unknown for more than
-half of the BIST window, because the filter pipe has not been loaded since
-the reset; unknown time counts as no switching. Even if the logic around the
-macros drew as much in BIST as in the workload (29.3 mW), BIST would reach
-69.4 mW and remain the lesser run.
+The workload is the worse run, by a factor of 1.29, so sign-off's power
+workload stays the workload run. Every pin had activity in both runs
+(157,836 annotated, none left out). The clock tree is part of the final
+netlist and takes 10.8 mW in each run. Note that 22,616 of the 52,366 nets
+in the activity file of the BIST window are unknown for more than half of
+it, because the filter pipe has not been loaded since the reset. Unknown
+time counts as no switching. Even if the logic around the macros drew as
+much in BIST as in the workload (38.2 mW), BIST would reach 78.3 mW and
+remain the lesser run.
 
 The supplies are fed at five tap sites per rail: the core centre and the
 four points a quarter of the core from its edges, as ``flow/floorplan.py``
 computes them. The grid script puts a pin of each rail on its nearest
 TopMetal1 strap at each site, which the power report lists. The pins below
-are those of the layout that the power runs used:
+are those of the final layout:
 
 .. list-table::
    :header-rows: 1
@@ -370,38 +436,31 @@ are those of the layout that the power runs used:
      - VDD (um)
      - VSS (um)
    * - centre
-     - 1260.36, 835.38
-     - 1230.36, 835.38
+     - 1260.36, 837.27
+     - 1230.36, 837.27
    * - south west
-     - 660.36, 425.25
-     - 630.36, 425.25
+     - 660.36, 426.19
+     - 630.36, 426.19
    * - south east
-     - 1860.36, 425.25
-     - 1890.36, 425.25
+     - 1860.36, 426.19
+     - 1890.36, 426.19
    * - north west
-     - 660.36, 1245.51
-     - 630.36, 1245.51
+     - 660.36, 1248.34
+     - 630.36, 1248.34
    * - north east
-     - 1860.36, 1245.51
-     - 1890.36, 1245.51
+     - 1860.36, 1248.34
+     - 1890.36, 1248.34
 
 Not checked
 -----------
 
-- The current chain order. Every layout result above was measured on the
-  older order, so shift and capture through the current chains, with their
-  11 lockup latches and the moved synchronizer stages, have not been
-  simulated.
-- The final routed netlist. The build at ``89f89c7`` wrote one, but no
-  simulation has run on it. The targets take it with ``GLS_STAGE=6_final``
-  (and ``GLS_SPEF`` for extracted parasitics), with the chain map traced
-  from the final DEF.
-- Timing of any kind: the netlist runs without delays, so hold on the
+- Timing of any kind. The netlist runs without delays, so hold on the
   chains, the lockup latches against clock skew and the clock gates in
-  capture are left to sign-off's shift and capture modes.
+  capture are left to sign-off's shift and capture modes. The extracted
+  parasitics are read by the power report only.
 - The values that the capture takes, which need test patterns. The capture
   check finds unknown values only, and a zero-delay capture across clock
   trees may differ from silicon.
-- Power with the clock tree, glitches and extracted parasitics, and the
+- Power from glitches, which a netlist without delays does not show, and the
   activity that the unknown nets of the BIST window would add.
 - The kit's own macro model. The testbench's model stands in for it.
