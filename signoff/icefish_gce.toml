@@ -96,9 +96,10 @@ to = ["u_tap.dr_shift"]
 reason = "the MBIST log changes only while BUSY is 1 and the TAP captures it only while its synchronized copy of BUSY is 0; a capture that meets the rise of BUSY takes either the old log or the busy word"
 
 # POWER
-# The sustained workload draws more than an all-macro BIST run (73.0 against
-# 54.9 mW in the netlist power comparison), so it sets the power figure. The
-# feed points are the five supply tap sites of each rail on TopMetal1.
+# The sustained workload draws more than an all-macro BIST run (81.9 against
+# 63.3 mW from make gls-power on the routed layout), so it sets the power
+# figure. The feed points are the five supply tap sites of each rail on
+# TopMetal1.
 [power]
 workload = "test=workload"
 sources.VDD = [["TopMetal1", 1260.36, 835.38], ["TopMetal1", 660.36, 425.25], ["TopMetal1", 1860.36, 425.25], ["TopMetal1", 660.36, 1245.51], ["TopMetal1", 1860.36, 1245.51]]
