@@ -10,40 +10,70 @@ block carries its own production test: full scan in eight chains, March C-
 memory BIST on all sixteen banks, and an IEEE 1149.1 TAP. It is hardened as
 one flat block, `icefish_gce`, in IHP SG13G2 at 118 MHz.
 
-<img src="doc/layout.png" alt="Placed layout: four rows of four banks on the east, logic in the west strip and the two channels" width="480">
+<img src="doc/layout.png" alt="Routed layout: four rows of four banks with the logic in the west strip and the two channels" width="480">
 
 ## Targets and results
 
+Figures marked *sign-off* come from the whole sign-off run at `187d1dd`
+(runs/signoff_pass.rst, recorded in runs/signoff.csv).
+
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Sustained resampling | at least 67.2 Mpixel/s | 117.01 Mpixel/s | bench run `workload`, `make bench` at `8910bac` |
-| Resampling with all tiles resident | at least 117 Mpixel/s | 117.65 Mpixel/s | bench run `resident`, `make bench` at `8910bac` |
-| Latency, coordinate to output pixel | 12 cycles | 12 cycles, assertion `latency_bound` holds on every bench run | `make bench` at `8910bac` |
-| Cell count | about 32,000 (limit 64,000) | 31,121 instances with the banks, `COEF_W` = 10 | `make synth` at `8910bac` |
-| Placed setup slack, `func`, slow corner | no worse than -0.43 ns | +0.597 ns | runs/first_placement.rst |
-| Routed setup and hold slack | 0 or better | +0.262 ns setup, +0.051 ns hold (flow's own timer) | runs/first_routed_design.rst |
+| Sign-off, all four modes | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed | sign-off |
+| Sustained resampling | at least 67.2 Mpixel/s | 117.01 Mpixel/s | sign-off, bench run `workload` |
+| Resampling with all tiles resident | at least 117 Mpixel/s | 117.65 Mpixel/s | sign-off, bench run `resident` |
+| Latency, coordinate to output pixel | 12 cycles | 12 cycles, assertion `latency_bound` on every bench run | `make bench` |
+| Clock `clk_core` | 8.5 ns | setup +0.319 ns, hold +0.002 ns (worst of every mode and corner) | sign-off |
+| Cells | about 32,000 (limit 64,000) | 31,105 from synthesis, 29,738 logic cells routed, `COEF_W` = 10 | sign-off; runs/coef_trials.rst |
+| Placed setup slack, `func`, slow corner | no worse than -0.43 ns | +0.73 ns | `make report` at `a4e6932` |
+| `clk_core` insertion delay and skew | 3.0 ns and 0.6 ns | 2.20 and 0.17 ns slow, 0.95 and 0.08 ns fast | `make clock-check` in `make signoff` |
+| Hold-buffer area | under 10% of cell area | 3.8% | `make hold-check` in `make signoff` |
+| IR drop | 1.6% | 0.48% | sign-off |
+| Power, sustained workload | worse of workload and all-macro BIST | 86.0 mW (workload 81.9 against BIST 63.3 mW in the project's comparison) | sign-off; `make gls-power` |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off |
+| Line and branch coverage | 90% | 100%, 99.8% | sign-off |
 | MBIST run length | under 8,000 cycles | 5,673 cycles | architecture note, Memory BIST |
+| Die | | 2,496.96 x 1,674.54 um, core 2,466.24 x 1,644.30 um | sign-off |
 
 ## Status
 
-At `8910bac` the full-size RTL passes its twelve bench runs, is placed on the
-designed floorplan within the timing bound, and has been routed to a GDS. The
-whole sign-off run on the routed layout has not been made yet, so nothing is
-signed off.
+The design is signed off at `187d1dd`: the whole sign-off run passed on the
+layout that `make signoff` rebuilt from that commit, in `func`, `shift`,
+`capture` and `mbist`, at the slow, typical and fast corners.
+
+The RTL is frozen at `8910bac`. A later RTL change needs a reason from a
+report, a review or a failing test.
+
+Open and weak points:
+
+- The worst hold slack is 2 ps, in `shift` and `capture` at the fast corner,
+  because the flow repairs hold in `func` only.
+- The kit's extra DRC rules and the density rules were left out of the
+  sign-off run, as at a release for a block of this size.
+- A grid whose neighbouring nodes lie more than 56 source pixels apart can pin
+  every slot, and the engine then stops with `NO_VICTIM` until a core reset.
+  The interface specification states this limit.
+- A TAP that was never reset can start one MBIST run after power-on, so the
+  specification asks for all three resets together at power-on. The netlist
+  reset check keeps that order as a listed miss.
+- Three control mutants survive, each with its reason in the verification
+  note.
 
 ## Using the repository
 
 `make ci` is the test command, and `.ci/run` calls it from a clean clone. It
-checks the generated test cases, runs the twelve testbench runs, checks the
-two protocol models, runs the function group of the sign-off (lock, design,
-bench, mutants, coverage), builds the layout through placement with its
-constraint, macro and supply checks and the early sign-off, checks the
-floorplan and scan targets, and proves the placed netlist equal to the RTL.
+checks the generated test cases, runs the twelve testbench runs in Verilator
+and in the four-state simulator, checks the two protocol models, runs the
+function group of the sign-off (lock, design, bench, mutants, coverage),
+builds the layout through placement with its constraint, macro and supply
+checks and the early sign-off, checks the floorplan and scan targets, and
+proves the placed netlist equal to the RTL. It took 6 minutes on this
+machine.
 
 `make signoff` builds the layout to GDS from the committed files, runs the
-project's own layout checks and netlist simulations, and then the whole
-sign-off. `make model-bad`, `make coef-trials` and `make gls` run on their
-own.
+project's scan, clock-tree and hold-area checks and the netlist simulations
+on the final netlist, and then the whole sign-off. `make model-bad`,
+`make coef-trials` and `make gls` run on their own.
 
 The project needs:
 
