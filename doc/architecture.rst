@@ -55,6 +55,9 @@ The output buffer is written at edge 11 and presents the pixel on
 buffer raises its almost-full flag (registered) early enough that the pixels
 still in flight when the stall takes effect always fit.
 
+The assertion ``latency_bound`` in the top checks the bound on every bench
+run. A copy of it that claims eleven edges fails five of the twelve runs.
+
 A stalled read is a no-operation: ``B_REN`` of all sixteen banks follows
 ``pipe_enable``, so ``B_DOUT`` keeps the window that was read and the stall
 path ends at the clock-gate enables and the ``B_REN`` pins. Every pipeline
