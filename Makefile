@@ -33,13 +33,13 @@ HASH_DIR := $(FLOW_DIR)/hash
 export DESIGN THREADS TECH_LEF CELL_LEFS LIB_FILES RC_FILE DONT_USE_CELLS FLOW_SDC SYNTH_PARAMETERS
 export SIGNOFF_SDC_DIR := /opt/signoff
 
-.PHONY: all ci synth coef-trials floorplan place report ci-flow early picture floorplan-check floorplan-check-bad eqcheck \
+.PHONY: all ci synth coef-trials floorplan place report ci-flow early picture floorplan-check floorplan-check-bad equivalence \
         clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place report picture floorplan-check eqcheck
+all: place report picture floorplan-check equivalence
 
-ci: cases-check bench bench-4state model signoff-function ci-flow floorplan-check eqcheck
+ci: cases-check bench bench-4state model signoff-function ci-flow floorplan-check equivalence
 
 # CONTENT STAMPS
 # A stage depends on the stamps of its inputs, and a stamp is rewritten only
@@ -192,8 +192,8 @@ picture: doc/layout.png
 
 # EQUIVALENCE
 # The netlist after global placement against the RTL, with scan_en held at 0.
-EQUIV_SCRIPTS := tools/eqcheck.sh flow/strip_ports.py
-eqcheck: $(EQUIV_DIR)/proved
+EQUIV_SCRIPTS := $(EQUIV_RUN) flow/strip_ports.py
+equivalence: $(EQUIV_DIR)/proved
 
 $(EQUIV_DIR)/proved: $(HASH_DIR)/synthesis.settings $(call stamps,$(RTL_FILES) $(FLOW_DIR)/3_1_global.v $(EQUIV_SCRIPTS))
 	@rm -f $@

@@ -566,7 +566,7 @@ mode times against ``tck`` alone.
 Checks
 ------
 
-CI runs ``make ci-flow``, ``make floorplan-check`` and ``make eqcheck``.
+CI runs ``make ci-flow``, ``make floorplan-check`` and ``make equivalence``.
 From a clean build folder they take about 2 minutes on 8 threads, half of it
 in the early sign-off run, when the equivalence proof closes. A proof that
 stays open runs to its budget (``EQUIV_BUDGET_S``, 30 minutes) or gives up
@@ -591,7 +591,7 @@ earlier:
   ``checks/scan_check.py``. It first sees the check fail on a DEF with a
   fill pin on the west edge, bank (0, 0) flipped and one scan flop made
   plain.
-- ``eqcheck`` proves the netlist after global placement equal to the RTL,
+- ``equivalence`` proves the netlist after global placement equal to the RTL,
   with ``scan_en`` at 0 and ``scan_out`` off both sides. Only exit 0 passes.
 
 The routed design has three checks of its own. ``make signoff`` runs them

@@ -175,7 +175,7 @@ Not checked
 -----------
 
 - The equivalence proof of these netlists did not close (see
-  ``eqcheck_grid_interp.rst``).
+  ``equivalence_grid_interp.rst``).
 - Hold, the clock tree, scan chains, routing and the fast corner are not
   run yet. The hold figure above is with ideal clocks and is mostly the
   banks' input hold.

@@ -1,7 +1,7 @@
 Equivalence proof and the interpolator's column reads
 =====================================================
 
-``make eqcheck`` proves the netlist after global placement equal to the RTL
+``make equivalence`` proves the netlist after global placement equal to the RTL
 (mode replace, ``scan_en`` at 0, ``scan_out`` off both sides). On the
 complete RTL it does not close: the checker ends with no answer (exit 2)
 after about 9 minutes on 8 threads, so the target fails.
@@ -111,6 +111,6 @@ proof reports them as registers without a partner, which it accepts.
 Open
 ----
 
-``make eqcheck`` (and so ``make ci``) fails on the committed RTL until the
-column reads are bounded. The job in ``tools/eqcheck.sh`` is unchanged:
+``make equivalence`` (and so ``make ci``) fails on the committed RTL until the
+column reads are bounded. The proof's job in tools/ is unchanged:
 with bounded reads it proves with x free, which is the stricter claim.
