@@ -1,6 +1,9 @@
 # LIBRARIES
 # From the clock tree on, both corners are timed in one session: setup binds
-# at the slow corner and hold at the fast one.
+# at the slow corner and hold at the fast one. The functional mode is named
+# before anything is read, because naming the first mode later drops the
+# constraints already read into it.
+set_mode func
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef

@@ -273,6 +273,7 @@ puts [format "cts: tck reaches the core tree at %.3f ns, the APB tree at %.3f (w
 # the tree built. Hold is repaired with a margin, since the banks' inputs
 # need about 0.1 ns more hold at sign-off than the estimates show.
 set ::clock_tree_built 1
+define_test_scenes
 read_constraints
 estimate_parasitics -placement
 report_corners 4_1_cts_tree

@@ -17,6 +17,7 @@ source [file join [file dirname [info script]] save.tcl]
 # ROUTED TIMING
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_OUT).spef
+define_test_scenes
 read_spef $::env(STAGE_OUT).spef
 set ::clock_tree_built 1
 read_constraints

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] save.tcl]
 # the timer reads them back from it.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stem.spef
+define_test_scenes
 read_spef $stem.spef
 set ::clock_tree_built 1
 read_constraints

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] backend_settings.tcl]
+define_test_scenes
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
