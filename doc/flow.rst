@@ -410,6 +410,18 @@ No repair runs after detailed routing. The constraints carry 0.25 ns of setup
 and 0.05 ns of hold uncertainty and the 5% derates, so every slack below is
 beyond them.
 
+Hold is repaired in the test modes too. Behind the tree each stage times two
+more scenes, the fast corner under ``shift.sdc`` and under ``capture.sdc``,
+beside the slow and fast scenes of ``flow.sdc``. Both repairs work on all
+four scenes at once with the same margin, and keep the functional setup
+checks in view while they pad a test-mode path. These scenes cover the
+paths that functional operation does not time for hold, mainly the crossings
+between ``tck`` and ``clk_core``, which are synchronous on ``tck`` in the
+test modes, and the port budgets taken against the mean ``tck`` arrival. The
+scenes are defined only after the tree and its balance steps. Defined before,
+they changed the tree, and the routed skew at the slow corner rose from 0.17
+to 0.27 ns (``runs/test_mode_hold.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -466,6 +478,12 @@ The hold repairs added 4,159 cells (3,476 ``sg13g2_buf_1``, 620
 ``sg13g2_buf_2``, 63 ``sg13g2_buf_4``), 31,767 um2 of 830,081 um2 of logic
 cell area, or 3.8% against the 10% limit and the 5% that design review item
 R8 budgets for the banks' inputs.
+
+The table above predates the test-mode scenes. With them, at ``ead5be3``, the
+repairs added 4,372 cells (4,041 at the tree and 331 at global route), 33,617
+um2 or 4.0% of the cell area. The routed design then had 0.416 ns of setup at
+the slow corner, 0.064 ns of hold at the fast corner in functional mode and
+0.047 ns in shift and capture.
 
 Routing
 -------
@@ -554,7 +572,9 @@ The flow reads ``flow.sdc``: the functional constraints with ``test_mode``
 at 0 and ``scan_en`` left free. ``scan_en`` then reaches the scan flops and
 clock gates on the core clock, so its budget is taken against that clock,
 and the placer builds its tree like any other net's. Sign-off's own modes
-hold ``scan_en`` and ``test_mode`` by case analysis.
+hold ``scan_en`` and ``test_mode`` by case analysis. Behind the clock tree
+the layout stages read ``shift.sdc`` and ``capture.sdc`` as well, each into
+a mode of its own, for hold repair (see Timing repair).
 
 From the clock tree on, the stages also read ``flow/scan_paths.sdc``, which
 false-paths the ``scan_out`` ports in the flow alone. The flow leaves
@@ -654,26 +674,36 @@ Sign-off run
 
 A sign-off run of the slack, electrical, structure and crossings groups
 alone passed on the final DEF of this build. Its extraction takes each
-corner's own rules, where the flow extracts once with the nominal rules, and
-it times the test modes, which the flow does not:
+corner's own rules, where the flow extracts once with the nominal rules.
+In that build the flow timed functional operation alone, and the worst shift
+hold, from ``u_tap.bist_start_toggle`` to the first stage of the MBIST start
+synchronizer, was left with 2 ps. In functional mode that path is a crossing
+without a hold check. With the test-mode scenes (``ead5be3``) the slack,
+electrical, structure, crossings and clocks groups passed again:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - Setup WNS slow (ns)
-     - Hold WNS fast (ns)
-   * - functional
+     - Setup WNS slow (ns), ``89f89c7``
+     - Hold WNS fast (ns), ``89f89c7``
+     - Setup WNS slow (ns), ``ead5be3``
+     - Hold WNS fast (ns), ``ead5be3``
+   * - functional, memory test
      - 0.319
      - 0.033
+     - 0.343
+     - 0.045
    * - shift, capture
      - 2.851
      - 0.002
+     - 3.389
+     - 0.028
 
-The worst shift hold runs from ``u_tap.bist_start_toggle`` to the first
-stage of the MBIST start synchronizer. In functional mode it is a crossing
-without a hold check, so the flow's hold repair never sees it, and 2 ps are
-left.
+The worst test-mode hold is now the input ``fill_tdata[40]``, which is timed
+against the mean ``tck`` arrival there. Sign-off reads hold about 19 ps lower
+than the flow's routed timing, in functional mode and in the test modes
+alike.
 
 Not checked
 -----------
