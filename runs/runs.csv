@@ -15,3 +15,4 @@ signoff_first_full,2026-12-20,f254db8,sign-off (stopped in DRC),-15.998,-85.130,
 signoff_timing_b,2026-12-20,89f89c7,sign-off slack electrical structure crossings,0.319,0.000,0.002,0,,,,signoff_first_full.rst
 signoff_pass,2026-12-20,187d1dd,sign-off PASS,0.319,0.000,0.002,0,0,830239,43136,signoff_pass.rst
 signoff_test_hold,2026-12-20,ead5be3,sign-off slack electrical structure crossings clocks,0.343,0.000,0.028,0,0,833115,43411,test_mode_hold.rst
+signoff_pass_2,2026-12-20,50fd252,sign-off PASS,0.343,0.000,0.028,0,0,833114,43411,signoff_pass.rst
