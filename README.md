@@ -14,7 +14,7 @@ one flat block, `icefish_gce`, in IHP SG13G2 at 118 MHz.
 
 ## Targets and results
 
-Figures marked *sign-off* come from the whole sign-off run at `187d1dd`
+Figures marked *sign-off* come from the whole sign-off run at `50fd252`
 (runs/signoff_pass.rst, recorded in runs/signoff.csv).
 
 | Item | Target | Result | Run |
@@ -23,11 +23,11 @@ Figures marked *sign-off* come from the whole sign-off run at `187d1dd`
 | Sustained resampling | at least 67.2 Mpixel/s | 117.01 Mpixel/s | sign-off, bench run `workload` |
 | Resampling with all tiles resident | at least 117 Mpixel/s | 117.65 Mpixel/s | sign-off, bench run `resident` |
 | Latency, coordinate to output pixel | 12 cycles | 12 cycles, assertion `latency_bound` on every bench run | `make bench` |
-| Clock `clk_core` | 8.5 ns | setup +0.319 ns, hold +0.002 ns (worst of every mode and corner) | sign-off |
+| Clock `clk_core` | 8.5 ns | setup +0.343 ns, hold +0.028 ns (worst of every mode and corner) | sign-off |
 | Cells | about 32,000 (limit 64,000) | 31,105 from synthesis, 29,738 logic cells routed, `COEF_W` = 10 | sign-off; runs/coef_trials.rst |
 | Placed setup slack, `func`, slow corner | no worse than -0.43 ns | +0.73 ns | `make report` at `a4e6932` |
-| `clk_core` insertion delay and skew | 3.0 ns and 0.6 ns | 2.20 and 0.17 ns slow, 0.95 and 0.08 ns fast | `make clock-check` in `make signoff` |
-| Hold-buffer area | under 10% of cell area | 3.8% | `make hold-check` in `make signoff` |
+| `clk_core` insertion delay and skew | 3.0 ns and 0.6 ns | 2.19 and 0.18 ns slow, 0.95 and 0.09 ns fast | `make clock-check` in `make signoff` |
+| Hold-buffer area | under 10% of cell area | 4.0% | `make hold-check` in `make signoff` |
 | IR drop | 1.6% | 0.48% | sign-off |
 | Power, sustained workload | worse of workload and all-macro BIST | 86.0 mW (workload 81.9 against BIST 63.3 mW in the project's comparison) | sign-off; `make gls-power` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off |
@@ -37,7 +37,7 @@ Figures marked *sign-off* come from the whole sign-off run at `187d1dd`
 
 ## Status
 
-The design is signed off at `187d1dd`: the whole sign-off run passed on the
+The design is signed off at `50fd252`: the whole sign-off run passed on the
 layout that `make signoff` rebuilt from that commit, in `func`, `shift`,
 `capture` and `mbist`, at the slow, typical and fast corners.
 
@@ -46,8 +46,8 @@ report, a review or a failing test.
 
 Open and weak points:
 
-- The worst hold slack is 2 ps, in `shift` and `capture` at the fast corner,
-  because the flow repairs hold in `func` only.
+- The worst hold slack is 28 ps, on an input in `shift` and `capture` at the
+  fast corner. The flow's timer reads hold about 19 ps above sign-off's.
 - The kit's extra DRC rules and the density rules were left out of the
   sign-off run, as at a release for a block of this size.
 - A grid whose neighbouring nodes lie more than 56 source pixels apart can pin
