@@ -40,7 +40,8 @@ First review
      - Prefetch evicts a slot that windows frozen in P3 to P5 still read.
      - high
      - One victim rule for demand and prefetch, with per-slot pins over
-       P1 to P5; prefetch victims also lie outside the current footprint.
+       P1 to P5; prefetch victims also lie outside the footprints of the
+       current and the next output tile.
      - pipeline model in ``make model``; bench run ``rowchange``
    * - R4
      - A short packet leaves its slot PENDING forever, and a packet from
