@@ -536,6 +536,114 @@ empty, as it does some of the bank's bit-cell frames. The build wrote
 ``icefish_gce`` with 248 cells. KLayout warned that it has no layer for the
 DEF's blockages and left them out.
 
+Hand-off views
+--------------
+
+The chip takes the routed block as a hard macro. ``make views`` writes its
+views into ``views/`` beside the final stage (``flow/views.mk``), with the
+same content stamps as the stages, and reads ``6_final.odb`` and
+``6_final.spef`` without rebuilding them. The make file is included by the
+Makefile with ``include flow/views.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+     - Size in the run
+   * - layout
+     - ``icefish_gce.gds``
+     - copy of ``6_final.gds``
+     - 61.2 MB
+   * - abstract
+     - ``icefish_gce.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, slow corner session
+     - 130 kB
+   * - timing, slow (1.08 V, 125 C)
+     - ``icefish_gce_slow.lib``
+     - ``write_timing_model``, a session of its own
+     - 838 kB
+   * - timing, typical (1.20 V, 25 C)
+     - ``icefish_gce_typ.lib``
+     - ``write_timing_model``, a session of its own
+     - 840 kB
+   * - timing, fast (1.32 V, -40 C)
+     - ``icefish_gce_fast.lib``
+     - ``write_timing_model``, a session of its own
+     - 837 kB
+   * - netlist
+     - ``icefish_gce.v``
+     - copy of ``6_final.v`` (no fillers, no supply pins)
+     - 5.8 MB
+   * - parasitics
+     - ``icefish_gce.spef``
+     - copy of ``6_final.spef``
+     - 62.7 MB
+   * - constraints
+     - ``icefish_gce.sdc``
+     - ``write_sdc`` after ``constraints/func.sdc``, slow corner session
+     - 117 kB
+   * - scan chains
+     - ``icefish_gce_scan_chains.csv``
+     - copy of ``scan_chains.csv`` (``make scan-map``)
+     - 575 kB
+
+Every session of ``flow/views.tcl`` reads the final database, the final
+SPEF and the Liberty of one corner alone, the cells' and the bank's. With
+several corners loaded, a timing model takes the slow corner's
+clock-to-output at every corner. The constraints are read with
+``clock_tree_built`` set and propagated clocks, as in the final stage, so
+the port budgets keep their reference pins on the routed tree.
+
+The first session reads the functional constraints and writes the flattened
+SDC and the abstract. The timing models read that SDC again without its
+``set_driving_cell`` lines (``views/model.sdc``). The model would otherwise
+count the input driver's delay into every arc from a clock port. Note that
+the handed-off SDC still holds those lines, which name ``sg13g2_buf_4``
+from whatever library is loaded.
+
+The abstract has one obstruction over the whole die on each of Metal1 to
+TopMetal1. Its pins carry the antenna areas of the routed nets. The supply
+pins are the TopMetal1 tap shapes of the power grid.
+
+The run read the final stage of the current layout, whose die is
+2,496.96 x 1,674.54 um. The four sessions and the copies took 16 s on four
+threads. The clock-to-output of ``out_tvalid`` from ``clk_core`` in the
+models, at an ideal clock edge and the 0.010 pF load of the constraints,
+read off the late tables, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Rise (ns)
+     - Fall (ns)
+   * - slow
+     - 2.733
+     - 2.674
+   * - typical
+     - 1.748
+     - 1.701
+   * - fast
+     - 1.183
+     - 1.159
+
+The early tables lie within 2 ps of the late ones. The layout tool warned
+that the models leave out path exceptions with ``-through`` or ``-to``,
+which here are the bounds and hold exceptions between the three clocks.
+Which checks of the models they would have relaxed was not examined, so
+the models can be tighter than the block's own timing.
+
+``make views`` ends with a check of the views. Every file must exist and
+hold data, the LEF's ``SIZE`` must equal the final DEF's die, and the LEF's
+pins must be exactly the DEF's ports (271 in the run, ``VDD`` and ``VSS``
+included). Before that, the check must fail on a copy of the LEF without
+``out_tvalid`` and on an empty view, and it did. It was also seen to fail
+on a LEF whose height was changed. Not checked are the pin shapes and
+layers against the DEF, the models' arcs against the final timing report,
+and the GDS against the LEF.
+
 Constraints
 -----------
 
