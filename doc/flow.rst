@@ -598,7 +598,7 @@ the port budgets keep their reference pins on the routed tree.
 
 The first session reads the functional constraints and writes the flattened
 SDC and the abstract. The timing models read that SDC again without its
-``set_driving_cell`` lines (``views/model.sdc``). The model would otherwise
+``set_driving_cell`` lines (``views/work/model.sdc``). The model would otherwise
 count the input driver's delay into every arc from a clock port. Note that
 the handed-off SDC still holds those lines, which name ``sg13g2_buf_4``
 from whatever library is loaded.

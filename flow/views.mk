@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEW_STEM := $(VIEWS_DIR)/$(DESIGN)
+VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := slow typ fast
 VIEW_LIBS_slow := $(SLOW_LIB_FILES)
 VIEW_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(MACRO)_typ_1p20V_25C.lib
@@ -25,12 +26,13 @@ $(VIEW_STEM).lef $(VIEW_STEM).sdc &: $(VIEW_INPUTS) $(call stamps,$(SDC_FILES))
 # TIMING MODELS
 # The models read the written constraints without the inputs' driving cells,
 # which the model would add to every arc from a clock port.
-$(VIEWS_DIR)/model.sdc: $(call stamps,$(VIEW_STEM).sdc)
+$(VIEW_WORK)/model.sdc: $(call stamps,$(VIEW_STEM).sdc)
+	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(VIEW_STEM).sdc > $@
 
-$(VIEW_STEM)_%.lib: $(VIEW_INPUTS) $(call stamps,$(VIEWS_DIR)/model.sdc)
+$(VIEW_STEM)_%.lib: $(VIEW_INPUTS) $(call stamps,$(VIEW_WORK)/model.sdc)
 	@mkdir -p $(VIEWS_DIR)/logs
-	CORNER=$* CORNER_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEWS_DIR)/model.sdc LIB_OUT=$@ \
+	CORNER=$* CORNER_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_WORK)/model.sdc LIB_OUT=$@ \
 	  $(VIEW_RUN) > $(VIEWS_DIR)/logs/model_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/model_$*.log; exit 1)
 
 # COPIES OF THE FINAL STAGE
@@ -76,12 +78,13 @@ endef
 
 # The check must fail on a LEF without out_tvalid and on an empty view.
 views-check-bad: $(VIEW_STEM).lef
-	@sed '/^  PIN out_tvalid$$/,/^  END out_tvalid$$/d' $(VIEW_STEM).lef > $(VIEWS_DIR)/bad.lef
-	@: > $(VIEWS_DIR)/empty.lib
-	@if ($(call check_views,$(VIEWS_DIR)/bad.lef $(VIEWS_DIR)/empty.lib,$(VIEWS_DIR)/bad.lef)) > $(VIEWS_DIR)/bad_check.log 2>&1; then \
+	@mkdir -p $(VIEW_WORK)
+	@sed '/^  PIN out_tvalid$$/,/^  END out_tvalid$$/d' $(VIEW_STEM).lef > $(VIEW_WORK)/bad.lef
+	@: > $(VIEW_WORK)/empty.lib
+	@if ($(call check_views,$(VIEW_WORK)/bad.lef $(VIEW_WORK)/empty.lib,$(VIEW_WORK)/bad.lef)) > $(VIEW_WORK)/bad_check.log 2>&1; then \
 	  echo "view check passed a bad LEF"; exit 1; fi
-	@grep -q "^FAIL port out_tvalid" $(VIEWS_DIR)/bad_check.log && grep -q "^FAIL view .*empty.lib" $(VIEWS_DIR)/bad_check.log || \
-	  (echo "view check missed a fault of the bad views"; cat $(VIEWS_DIR)/bad_check.log; exit 1)
+	@grep -q "^FAIL port out_tvalid" $(VIEW_WORK)/bad_check.log && grep -q "^FAIL view .*empty.lib" $(VIEW_WORK)/bad_check.log || \
+	  (echo "view check missed a fault of the bad views"; cat $(VIEW_WORK)/bad_check.log; exit 1)
 	@echo "view check fails the bad views as it should"
 
 views: views-check-bad $(VIEW_FILES)
