@@ -207,6 +207,7 @@ clean-flow:
 include tb/bench.mk
 include protocol/model.mk
 include flow/backend.mk
+include flow/views.mk
 include checks/gls.mk
 
 # SIGN-OFF

@@ -72,7 +72,10 @@ it passed in 5 minutes 48 seconds on 15 cores.
 
 `make signoff` builds the layout to GDS from the committed files, runs the
 project's scan, clock-tree and hold-area checks and the netlist simulations
-on the final netlist, and then the whole sign-off. `make model-bad`,
+on the final netlist, and then the whole sign-off. `make views` writes the
+hand-off views of the routed block (GDS, abstract LEF, Liberty at the slow,
+typical and fast corners, netlist, SPEF, SDC and the scan chain map) to
+`build/flow/views`. `make model-bad`,
 `make coef-trials` and `make gls` run on their own.
 
 The project needs:
