@@ -82,3 +82,7 @@ min = 67.2
 [[goal]]
 figure = "bench_resident_mpixel_s"
 min = 117.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 4181300.0
