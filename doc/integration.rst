@@ -1,0 +1,445 @@
+Integration notes
+=================
+
+Icefish-GCE is handed to the chip as one flat hard macro, ``icefish_gce``, in
+IHP SG13G2. Its signals are routed on Metal1 to Metal5 and its supply straps
+on Metal5 and TopMetal1, so TopMetal2 above it is left to the chip. The block
+runs on one supply (``VDD``, ``VSS``) and three mutually asynchronous clocks,
+holds sixteen two-port SRAM banks, and carries its own production test: eight
+scan chains, a March C- memory BIST and an IEEE 1149.1 TAP.
+
+Unless another source is named, the figures come from the whole sign-off run
+at ``50fd252`` (``runs/signoff_pass.rst`` and the run's report) or from the
+views that ``make views`` wrote from the layout of that run.
+
+Views
+-----
+
+``make views`` writes the views into ``build/flow/views``. It reads the final
+database and its parasitics without rebuilding them, and ends with a check
+that each view holds data, that the abstract's size is the final die and that
+its pins are the ports of the final DEF. The layout flow note (Hand-off
+views) describes how each view is made.
+
+.. csv-table::
+   :header-rows: 1
+
+   View, File, Content
+   layout, ``icefish_gce.gds``, "routed block with the kit's cell and bank layouts, filler cells, no metal fill"
+   abstract, ``icefish_gce.lef``, "outline, pins with antenna data, obstructions"
+   "timing, slow corner (1.08 V, 125 C)", ``icefish_gce_slow.lib``, "Liberty model of the ports, functional mode"
+   "timing, typical corner (1.20 V, 25 C)", ``icefish_gce_typ.lib``, the same
+   "timing, fast corner (1.32 V, -40 C)", ``icefish_gce_fast.lib``, the same
+   netlist, ``icefish_gce.v``, "final netlist, without filler cells and supply pins"
+   parasitics, ``icefish_gce.spef``, extraction of the final layout
+   constraints, ``icefish_gce.sdc``, the functional constraints written out flat
+   scan chains, ``icefish_gce_scan_chains.csv``, "chain map, made by ``make scan-map``"
+
+Each timing model is written in a session that loads the Liberty of its own
+corner alone, from the functional constraints without the driving cells of
+the inputs. The written SDC still holds those lines (``sg13g2_buf_4`` on
+each input), and the chip replaces them with its own drivers. Note that the
+models and the SPEF view take the flow's extraction with the kit's nominal
+rules at every corner, while sign-off extracts each corner with its own rules
+(layout flow note, Sign-off run). The netlist view has no supply pins. The
+final stage also writes one with them (``6_final.powered.v``), which the views
+leave out, so a chip-level LVS that descends into the block takes it from the
+flow's build folder.
+
+Outline and pins
+----------------
+
+The die is 2,496.96 x 1,674.54 um and the core 2,466.24 x 1,644.30 um. The
+core is inset by 15.36 um (32 sites) at the west and east edges and by
+15.12 um (four rows) at the north and south edges. The die is a whole number
+of sites (5,202 of 0.48 um) and rows (443 of 3.78 um), so the block can sit
+on the chip's row grid.
+
+The 269 signal pins are 0.72 x 0.20 um shapes on the die edge, grouped by
+interface. The stretches below are read from the final DEF, with x and y from
+the die's lower left corner:
+
+.. csv-table::
+   :header-rows: 1
+
+   Ports, Edge, Stretch (um), Layers, Pins
+   ``req_*``, north, "x 318.72 to 603.84", "Metal2, Metal4", 34
+   ``fill_*``, north, "x 604.80 to 1,641.60", "Metal2, Metal4", 70
+   ``grid_*``, west, "y 871.92 to 894.60", "Metal3, Metal5", 35
+   "``apb_*``, with ``apb_clk`` and ``apb_rst_n``", west, "y 136.08 to 844.20", "Metal3, Metal5", 83
+   ``out_*``, east, "y 1,134.00 to 1,255.80", Metal3, 22
+   "``clk_core``, ``rst_core_n``", south, "x 31.68 and 59.52", Metal2, 2
+   "``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_*``", south, "x 91.20 to 1,296.00", "Metal2, Metal4", 23
+
+The grid port is the densest stretch, with 35 pins in 22.7 um. Ten inputs
+drive nothing inside (``apb_paddr[1:0]`` and ``apb_pwdata[31:24]``), and
+``req_data[31:30]`` are constant 0, as the sign-off configuration lists them.
+The other inputs carry their gate area and partial metal areas in the
+abstract, and each output its diffusion area.
+
+The abstract has one obstruction over the whole die on each of Metal1 to
+TopMetal1, so the chip routes nothing over the block below TopMetal2. The
+chip's TopMetal2 may cross the block anywhere, signals included, and meets
+the block from above only at the supply pins (see Supply).
+
+Keep-out
+~~~~~~~~
+
+The chip keeps its cells, filler and decap cells included, at least 15.36 um
+from the west and east edges of the block and 15.12 um from the north and
+south edges. In that ring it uses Metal1 to TopMetal1 only for routes to the
+block's pins. The ring is as wide as the block's own margin between its pins
+and its rows, for these reasons:
+
+- The block's signal wires reach to within 0.5 um of the die edge on each
+  layer from Metal1 to Metal5 and on all four edges (final DEF). The
+  abstract shows them only as the full obstruction.
+- The pins can be reached only from outside the die, on their own layer. The
+  ring gives the chip's routes the room to fan out that the block's routes
+  had on the inside, where they were routed without a violation.
+- The kit's decap cells break the Metal1 spacing rule M1.b next to routed
+  wires (layout flow note, Fill and final views), so none may stand against
+  the block's edge wiring.
+
+Supply
+------
+
+The block has one supply domain. The banks' ``VDD!`` and ``VDDARRAY!`` pins
+are tied to ``VDD`` and their ``VSS!`` to ``VSS`` inside. Each rail is fed at
+five tap sites, which the floorplan puts at the core centre and at the four
+points a quarter of the core's width and height in from its corners. At each
+site the grid places a pin of 5 x 10 um on the nearest TopMetal1 strap of the
+net (5 um wide, 60 um pitch). The pin centres, from the abstract and the final
+DEF, are:
+
+.. csv-table::
+   :header-rows: 1
+
+   Site, ``VDD`` (um), ``VSS`` (um)
+   centre, "1,260.36, 837.27", "1,230.36, 837.27"
+   southwest, "660.36, 426.19", "630.36, 426.19"
+   southeast, "1,860.36, 426.19", "1,890.36, 426.19"
+   northwest, "660.36, 1,248.34", "630.36, 1,248.34"
+   northeast, "1,860.36, 1,248.34", "1,890.36, 1,248.34"
+
+The chip feeds all ten pins from its TopMetal2 grid through TopVia2.
+Sign-off fed each rail at the ``[power]`` sources of its configuration, which
+lie on the same straps 0.9 to 2.8 um south of these centres (the tap sites of
+an earlier outline), each as an ideal supply.
+
+IR drop
+~~~~~~~
+
+The requirement is a static drop of at most 2% of the supply on each rail at
+1.25 times the power of the worse of sustained resampling and all-macro BIST.
+The workload is the worse, 81.9 against 63.3 mW in the netlist power
+comparison (test structure note, Power). Sign-off therefore computes the drop
+at the workload's own power, 86.0 mW at the typical corner, and holds it to
+1.6% (sign-off limits). That is the same bar, since 2% at 1.25 times the power
+is 1.6% at the power itself. Static drop is linear in current, so we scale
+each rail's sign-off figure by 1.25:
+
+.. csv-table::
+   :header-rows: 1
+
+   Rail, "Sign-off, 86.0 mW", "1.25 times, 107.5 mW", Left to the chip of 2% (24 mV)
+   ``VDD``, 0.483% (5.8 mV), 0.60% (7.2 mV), 1.40% (16.8 mV)
+   ``VSS``, 0.425% (5.1 mV), 0.53% (6.4 mV), 1.47% (17.6 mV)
+
+The last column is what the chip's grid may drop on each rail from its supply
+down to the block's tap pins. The block draws about 72 mA on each rail at the
+workload (86.0 mW at 1.20 V) and about 90 mA at 1.25 times. The split assumes
+that the five pins of a rail sit at about the same voltage, as sign-off's
+ideal sources did.
+
+The block holds no decap cells. The fill stage places plain filler cells
+alone, because the kit's decap cells break rule M1.b next to the block's
+wiring (layout flow note, Fill and final views), so decoupling is left to the
+chip. The block holds no metal fill either, and the density rules were not
+run at its sign-off, so fill and density over its area are left to the chip.
+
+Clocks
+------
+
+The three clocks are ``clk_core`` (8.5 ns, 118 MHz), ``apb_clk`` (20 ns) and
+``tck`` (50 ns), with the resets ``rst_core_n``, ``apb_rst_n`` and
+``trst_n`` (interface specification, Clocks and resets). They are mutually
+asynchronous, and the chip must assume no phase or frequency relation between
+them. Every crossing is synchronized inside the block, by a two-stage
+synchronizer or as a held word qualified by a synchronized toggle, so the
+chip needs no synchronizer of its own for the block's sake. The block was
+signed off at these periods with 0.25 ns of setup and 0.05 ns of hold
+uncertainty. A clock may run slower, but none was timed faster.
+
+``clk_core`` enters at the southwest corner, where its tree starts at the
+core test clock mux (layout flow note, Clock tree). ``apb_clk`` enters on
+the west edge at y = 136.08 um and ``tck`` on the south edge at
+x = 599.04 um. The chip's clock tree must balance the block's insertion delay
+with its own registers on the same clock. The port budgets count from the
+mean clock arrival at the block's registers, so that arrival is the insertion
+delay to balance:
+
+.. csv-table::
+   :header-rows: 1
+
+   Clock, Slow (ns), Typical (ns), Fast (ns), Source
+   "``clk_core``, mean arrival", 2.18, 1.39, 0.95, sign-off at ``50fd252``
+   "``clk_core``, latest sink and skew", "2.189, 0.175", , "0.952, 0.085", ``make clock-check`` in ``make signoff`` at ``50fd252``
+   "``apb_clk``, mean arrival", 0.84, 0.54, 0.37, sign-off at ``50fd252``
+   "``tck`` in function and memory test, mean arrival", 2.40, 1.50, 1.00, sign-off at ``50fd252``
+   "``tck`` in shift and capture, mean arrival", 2.55, 1.61, 1.09, sign-off at ``50fd252``
+
+The registers on port paths lie close to the mean. At the slow corner the
+widest spread from it was 0.064 ns for ``clk_core`` (178 port registers),
+0.032 ns for ``tck`` in function and 0.006 ns for ``apb_clk``. The
+``clk_core`` insertion falls by a factor of 2.3 from the slow to the fast
+corner, so a chip tree that matches it at one corner must be checked at the
+other, or the difference comes out of the port budgets.
+
+In shift and capture ``tck`` reaches every register through the two test
+clock muxes. These are plain multiplexers (``sg13g2_mux2_2``, architecture
+note, Units), so ``test_mode`` must change only while all three clocks are
+held low.
+
+Port timing
+-----------
+
+The block was closed to the budgets below, which the functional constraints
+give by interface. An input budget is the time the chip may take from the
+clock edge at the block's registers to valid data at the pin, and the data
+must not change before that edge (minimum input delay 0). An output budget
+is the time left to the chip after the pin. The block's output is then valid
+no later than the period, less the budget and 0.25 ns of setup uncertainty,
+after that edge, and it does not change before the edge. The block was timed
+with a ``sg13g2_buf_4`` driving each input, 10 fF on each output and 5%
+derates on cells and nets.
+
+.. csv-table::
+   :header-rows: 1
+
+   Interface, Inputs, Outputs, Clock, "Chip's share, in and out"
+   tile request and fill, "``fill_tdata``, ``fill_tvalid``, ``fill_tlast``, ``fill_tid``, ``req_ready``", "``fill_tready``, ``req_data``, ``req_valid``", ``clk_core``, 3.4 ns (40%)
+   grid nodes, "``grid_tdata``, ``grid_tvalid``, ``grid_tlast``", ``grid_tready``, ``clk_core``, 4.3 ns (51%)
+   output pixels, ``out_tready``, "``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tuser``, ``out_tdest``", ``clk_core``, 4.6 ns (54%)
+   APB, "``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``", "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, 9.0 ns (45%)
+   TAP and scan, "``tms``, ``tdi``, ``test_mode``, ``scan_en``, ``scan_in``", "``tdo``, ``scan_out``", ``tck``, 20.0 ns (40%)
+   resets, "``rst_core_n``, ``apb_rst_n``, ``trst_n``", , own clock, "asynchronous, see Timing models"
+   "shift and capture, every port", all, all, ``tck``, 20.0 ns (40%)
+
+``tdo`` is launched on the falling edge of ``tck`` and still meets its budget
+to the next rising edge. In shift and capture the hold margin is small. The
+worst hold slack of the sign-off run, 0.028 ns at the fast corner, is on the
+input ``fill_tdata[40]`` in those modes, so the chip logic that drives the
+block's inputs in test should be clocked by ``tck`` and balanced to the
+shift-mode arrival above.
+
+Timing models
+-------------
+
+The three Liberty models hold the same checks at their corners:
+
+- setup and hold of each synchronous input to its clock (the grid, fill and
+  output ports and ``req_ready`` to ``clk_core``, the APB inputs to
+  ``apb_clk``, and ``tms``, ``tdi`` and ``scan_in`` to ``tck``)
+- clock to output of each output on the rising edge of its clock, and of
+  ``tdo`` on the falling edge of ``tck``
+- minimum period and pulse width of the three clocks
+- setup alone from each reset pin (``rst_core_n`` to ``clk_core`` and
+  ``tck``, ``apb_rst_n`` to ``apb_clk``, ``trst_n`` to ``tck``)
+
+The arcs start at the block's clock pins, so they contain the insertion delay
+above. The clock to output of ``out_tvalid``, for example, is 2.733 ns rising
+at the slow corner and 1.183 ns at the fast one (layout flow note, Hand-off
+views). ``test_mode``, ``scan_en`` and ``scan_out`` have no arcs, because the
+functional constraints hold ``test_mode`` and ``scan_en`` at 0 and
+``scan_out`` is then constant. Nor have the inputs that drive nothing and the
+constant outputs. ``make model-check`` compares each arc of the models with
+the block's own timing of the same path.
+
+The model writer leaves out every path exception with ``-through`` or
+``-to`` (layout flow note, Hand-off views), and the models carry no relation
+between the clocks. The block's
+constraints set these exceptions and case settings between clocks and on the
+reset and test ports:
+
+.. csv-table::
+   :header-rows: 1
+
+   Constraint, From, To, Bound, Modes
+   "``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``", ``clk_core``, "``apb_clk``, ``tck``", 8.5 ns, "function, memory test"
+   "``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``", "``apb_clk``, ``tck``", ``clk_core``, 8.5 ns, "function, memory test"
+   "``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``", ``rst_core_n``, its synchronizers, 8.5 ns, "function, memory test"
+   "``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``", "``apb_rst_n``, ``trst_n``", their synchronizers, 20 ns, "function, memory test"
+   ``set_case_analysis 0``, "``test_mode``, ``scan_en``", , , "function, memory test"
+   ``set_case_analysis 1``, ``test_mode``, , , "shift, capture"
+   "``set_case_analysis``, 1 in shift and 0 in capture", ``scan_en``, , , "shift, capture"
+
+No constraint sets clock groups. No exception is set between ``apb_clk`` and
+``tck`` either, because no path joins them. The crossing report of the
+sign-off run lists crossings of ``clk_core`` with each of the other two, and
+of the resets, alone. The crossings inside are closed with bounds that ignore
+clock latency, so they do not depend on the chip's clocks. The flow's own
+false path to ``scan_out`` serves its repair alone and is part of neither the
+views nor sign-off. The chip must constrain these itself:
+
+- The three clocks as asynchronous to each other, since the models give the
+  chip's timer no relation.
+- ``test_mode`` and ``scan_en`` as 0 in function, by case analysis, driven
+  from a static source, because the models do not time them. ``scan_in`` is
+  best held at 0 in function too, although its arcs to ``tck`` are timed.
+- The resets as asynchronous. The setup arcs on the reset pins come from the
+  0 ns input delay in the block's constraints and have no hold arc beside
+  them. The chip can false-path its reset sources to these pins, but each
+  reset pin must be free of glitches.
+- Shift and capture, which the models do not cover. Chip-level test timing
+  takes the netlist and SPEF views with every port at 20 ns against ``tck``.
+
+Resets
+------
+
+The rules are those of the interface specification, sections Clocks and
+resets, Test access port and Resets of one domain:
+
+- At power-on all three resets must be asserted together. They may then be
+  released in any order. Each is released through a two-stage synchronizer,
+  so a domain leaves reset on the second rising edge of its clock after its
+  pin rises.
+- The TAP has no power-on reset of its own. A core released before the TAP
+  has been reset can take an unknown TAP state as a start request and run
+  MBIST once. The netlist reset check keeps this order as a listed miss (test
+  structure note, Reset order).
+- After power-on each reset may be applied alone. ``rst_core_n`` clears the
+  core's traffic, slots, status, MBIST log and any MBIST request or run, and
+  the fetch DMA must be reset with it. ``apb_rst_n`` returns the registers to
+  their reset values without disturbing the core. ``trst_n`` puts the TAP in
+  Test-Logic-Reset with ``IDCODE`` selected, and a started MBIST run goes on.
+- After ``trst_n`` rises, the host holds ``tms`` at 1 for at least two rising
+  edges of ``tck``. Five edges with ``tms`` at 1 also reach Test-Logic-Reset
+  without ``trst_n``.
+- While ``test_mode`` is 1 the synchronizers are bypassed and the reset pins
+  reach the registers directly, so a tester changes them only while ``tck``
+  is held low.
+
+After a scan test the registers, the TAP's included, hold pattern data, so
+the chip returns to function as from power-on, with all three resets
+asserted together.
+
+Production test
+---------------
+
+Scan
+~~~~
+
+Each of the 7,307 flip-flops is a scan flop in one of eight chains. A tester
+or ATPG sets the test ports as follows:
+
+.. csv-table::
+   :header-rows: 1
+
+   Port, Shift, Capture, Function and memory test
+   ``test_mode``, 1, 1, 0
+   ``scan_en``, 1, 0, 0
+   ``tck``, 50 ns clock (20 MHz), 50 ns clock, TAP clock
+   ``scan_in[k]``, data of chain k, any, 0
+   ``scan_out[k]``, last bit of chain k, 0, 0
+   resets, held high, "held high, changed only with ``tck`` low", functional
+
+While ``test_mode`` is 1 the test clock muxes take ``tck`` to every register,
+so ``clk_core`` and ``apb_clk`` are ignored and may keep running. The test
+enable of each clock gate is ``scan_en``, and ``scan_out[k]`` is the last bit
+of chain k gated with ``scan_en``. A chain takes one ``tck`` cycle per flop
+from ``scan_in`` to ``scan_out`` (test structure note, Test clocking).
+
+.. csv-table::
+   :header-rows: 1
+
+   Chains, Flops, Lockup latches
+   "0, 1, 3", 913 each, 2 each
+   "4, 6", 913 each, 1 each
+   "2, 5, 7", 914 each, 1 each
+
+The lengths and the 11 lockup latches are those of the chain check in ``make
+signoff`` at ``50fd252`` (``runs/signoff_pass.rst``), and the chain map of
+that layout gives the latches of each chain. Each chain begins at a
+rising-edge TAP register and runs through the TAP tree, then the core tree
+and, in chains 0 and 1, last the APB tree. The lockup latches
+(``sg13g2_dllrq_1``) stand where a chain changes tree and after the
+falling-edge ``tdo`` register (test structure note, Scan chains).
+
+``icefish_gce_scan_chains.csv`` lists the elements of each chain in shift
+order, with the columns ``chain``, ``bit``, ``instance``, ``cell``,
+``tree``, ``edge``, ``inverted`` and ``reset_driver``. Bit 0 is the head next
+to ``scan_in``, and the lockup latches have no bit number. ``make scan-map``
+traces the map from the final DEF, so it follows any buffer that timing
+repair put on a scan path, and ``make views`` copies it. No data is inverted
+along a chain.
+
+The SRAM banks take no part in scan. While ``test_mode`` is 1 their ``MEN``
+and ``BIST_MEN`` pins are held at 0, and in capture the read data registers
+take the bank's own address and data inputs, so the logic in front of the
+banks is observed and no unknown value is captured. ATPG treats the banks as
+black boxes, and the memory BIST alone tests them.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs March C- on all sixteen banks at once, at speed on
+``clk_core`` in function (``test_mode`` and ``scan_en`` at 0). It is started
+and read through the TAP at up to 20 MHz:
+
+1. Assert all three resets together and release them, with ``clk_core`` and
+   ``tck`` running, and hold ``tms`` at 1 for at least two rising edges of
+   ``tck`` after ``trst_n`` rises.
+2. Shift ``MBIST_START`` (0x8) into the instruction register, then 1 into its
+   one-bit data register. Update-DR issues the start request.
+3. Shift ``MBIST_LOG`` (0x9) into the instruction register and read the
+   32-bit log by Capture-DR and Shift-DR until ``BUSY`` (bit 2) is 0 and
+   ``DONE`` (bit 0) is 1. While a run is pending or active the log reads
+   0x00000004.
+4. ``FAIL`` (bit 1) at 0 is a pass, so a passing log reads 0x00000001. A
+   failing log gives the first failing macro, address, bit and march element.
+
+The instructions and the log's fields are given in the interface
+specification, section Test access port, and the start sequence with its
+drain of the traffic in section Memory BIST. The same log can be read over
+APB at ``MBIST_LOG`` (0x01C). A run takes 5,673 ``clk_core`` cycles from the
+hold to the end, 48 us at 118 MHz (architecture note, Memory BIST), against
+the 8,000 cycles that the specification allows. A second run in the same
+core reset starts with ``DONE`` already 1, so the host should see ``BUSY`` at
+1 before it takes a log as final. A run leaves every slot FREE and
+``STORE_CLEARED`` set.
+
+Left to the chip
+----------------
+
+- The ``IDCODE`` is 0x11CEF1E3, with version 1, part number 0x1CEF and the
+  placeholder manufacturer code 0x0F1. The value is a constant of the TAP
+  (``gce_tap``), so the chip's own code needs the block rebuilt from a
+  changed constant, or a chip-level TAP whose ``IDCODE`` the chip reports.
+- Boundary scan. The block has no boundary-scan register, and ``EXTEST`` and
+  ``SAMPLE/PRELOAD`` select bypass, so the chip treats it as having none.
+- Metal fill and density on each layer over the block's area, on the merged
+  GDS, since the block holds no fill and its sign-off left the density rules
+  out.
+- Decoupling capacitance, since the block holds no decap cells.
+- Antenna protection of the chip's nets into the block's inputs. The abstract
+  gives each input's gate area and the metal inside, and the chip places any
+  diode on its own side.
+- ESD and pads. Each port is a core-level signal without protection, and a
+  port that reaches a pad, such as the TAP and scan ports, takes the chip's
+  pad cells.
+- Static test control. ``test_mode`` and ``scan_en`` must be held at 0 in
+  function by the chip's test controller or pads.
+- The reset of the fetch DMA with ``rst_core_n``, and the grid node spacing
+  limit of the interface specification (section Grid packets) in the
+  software that writes the grid.
+
+Not checked
+-----------
+
+- Dynamic supply drop and current density at the tap pins. Sign-off computed
+  the static drop alone, with ideal sources.
+- The models' arcs against the block's own timing (``make model-check``), and
+  the GDS against the abstract.
+- The kit's extra DRC rules and the density rules on the block's GDS, and
+  ATPG patterns and their fault coverage.
