@@ -1,0 +1,144 @@
+# DESIGN
+# One corner a session, with the constraints that the timing models were
+# written from.
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(CORNER_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(STAGE_IN)
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(MODEL_SDC)
+set_propagated_clock [all_clocks]
+
+# The model's checks hold no clock uncertainty, which the integrator's own
+# constraints add, so the block is timed without it too.
+set_clock_uncertainty 0 [all_clocks]
+
+# Clearing a port delay that was never set only warns.
+suppress_msg 3442
+
+set out [open $::env(BLOCK_TIMES) w]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+# PORT SLEWS
+foreach port [concat [all_inputs] $outputs] {
+  puts $out [format "slew %s %.5f %.5f" [get_full_name $port] \
+    [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+}
+
+# CLOCK EDGES
+# Ports are launched at the clock's rising edge. A check's edge is the next
+# capture edge after it, and the hold edge one period before that.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set period [get_property $clock period]
+  lassign [lmap time [$clock waveform] { expr {$time * 1e9} }] rise fall
+  dict set edges $name launch rise $rise
+  dict set edges $name launch fall $fall
+  dict set edges $name setup rise [expr {$period}]
+  dict set edges $name setup fall [expr {$fall > $rise ? $fall - $rise : $fall - $rise + $period}]
+  foreach edge {rise fall} {
+    dict set edges $name hold $edge [expr {[dict get $edges $name setup $edge] - $period}]
+  }
+}
+
+proc worst_slack {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc worst_arrival {min_max args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
+    set arrival [get_property $path arrival]
+    if {$worst eq "" || ($min_max eq "max" ? $arrival > $worst : $arrival < $worst)} {
+      set worst $arrival
+    }
+  }
+  return $worst
+}
+
+proc clear_port_delays {ports} {
+  foreach clock [all_clocks] {
+    foreach port $ports {
+      unset_input_delay -clock $clock $port
+      unset_input_delay -clock $clock -clock_fall $port
+      unset_output_delay -clock $clock $port
+      unset_output_delay -clock $clock -clock_fall $port
+    }
+  }
+}
+
+# Every port is timed against every clock in turn, from or to the clock
+# port's rising edge with a port delay of 0.
+proc time_ports {timing} {
+  global out inputs outputs edges
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    clear_port_delays [concat $inputs $outputs]
+    set_input_delay 0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
+
+    # INPUT CHECKS
+    foreach port $inputs {
+      if {![llength [find_timing_paths -from $port -to $clock -path_delay min_max]]} {
+        continue
+      }
+      foreach edge {rise fall} {
+        foreach rf {rise fall} {
+          set slack [worst_slack -${rf}_from $port -${edge}_to $clock -path_delay max]
+          if {$slack ne ""} {
+            set value [expr {[dict get $edges $name setup $edge] - $slack}]
+            puts $out [format "%s %s %s setup_%s %s %.5f" $timing [get_full_name $port] $name $edge $rf $value]
+          }
+          set slack [worst_slack -${rf}_from $port -${edge}_to $clock -path_delay min]
+          if {$slack ne ""} {
+            set value [expr {-$slack - [dict get $edges $name hold $edge]}]
+            puts $out [format "%s %s %s hold_%s %s %.5f" $timing [get_full_name $port] $name $edge $rf $value]
+          }
+        }
+      }
+    }
+
+    # CLOCK TO OUTPUT
+    foreach port $outputs {
+      if {![llength [find_timing_paths -from $clock -to $port -path_delay min_max]]} {
+        continue
+      }
+      foreach edge {rise fall} {
+        foreach rf {rise fall} {
+          foreach min_max {max min} {
+            set arrival [worst_arrival $min_max -${edge}_from $clock -${rf}_to $port]
+            if {$arrival ne ""} {
+              set value [expr {$arrival - [dict get $edges $name launch $edge]}]
+              puts $out [format "%s %s %s %s_%s %s %.5f" $timing [get_full_name $port] $name $min_max $edge $rf $value]
+            }
+          }
+        }
+      }
+    }
+  }
+}
+
+time_ports sdc
+
+# The same paths without the exceptions that start at a port, then also
+# without the derates, to tell what the model leaves out.
+unset_path_exceptions -from [all_inputs]
+time_ports plain
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+time_ports underated
+
+close $out
