@@ -11,15 +11,4 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc
   -verbose 1
 check_antennas -report_file [file join $folder 5_2_drt_antennas.rpt]
 
-# The database is saved before extraction, which drops the router's patches.
 source [file join [file dirname [info script]] save.tcl]
-
-# ROUTED TIMING
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(STAGE_OUT).spef
-define_test_scenes
-read_spef $::env(STAGE_OUT).spef
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-report_corners 5_2_drt

@@ -14,25 +14,26 @@ $(HASH_DIR)/views.settings: FORCE
 	@echo "$(foreach corner,$(VIEW_CORNERS),$(corner): $(VIEW_LIBS_$(corner)) |) $(TECH_LEF) $(CELL_LEFS) | $(MODE_SDC)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-VIEW_INPUTS := $(HASH_DIR)/views.settings $(call stamps,flow/views.tcl $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef)
-VIEW_RUN = STAGE_IN=$(FLOW_DIR)/6_final.odb SPEF=$(FLOW_DIR)/6_final.spef $(LAYOUT_RUN) flow/views.tcl
+VIEW_INPUTS := $(HASH_DIR)/views.settings $(call stamps,flow/views.tcl $(FLOW_DIR)/6_final.odb $(FINAL_SPEF))
+VIEW_RUN = STAGE_IN=$(FLOW_DIR)/6_final.odb $(LAYOUT_RUN) flow/views.tcl
 
 # ABSTRACT AND CONSTRAINTS
 $(VIEW_STEM).lef $(VIEW_STEM).sdc &: $(VIEW_INPUTS) $(call stamps,$(SDC_FILES))
 	@mkdir -p $(VIEWS_DIR)/logs
-	CORNER=slow CORNER_LIB_FILES="$(VIEW_LIBS_slow)" VIEW_SDC=$(MODE_SDC) LEF_OUT=$(VIEW_STEM).lef SDC_OUT=$(VIEW_STEM).sdc \
+	CORNER=slow CORNER_LIB_FILES="$(VIEW_LIBS_slow)" SPEF=$(SPEF_slow) VIEW_SDC=$(MODE_SDC) LEF_OUT=$(VIEW_STEM).lef SDC_OUT=$(VIEW_STEM).sdc \
 	  $(VIEW_RUN) > $(VIEWS_DIR)/logs/abstract.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1)
 
 # TIMING MODELS
 # The models read the written constraints without the inputs' driving cells,
-# which the model would add to every arc from a clock port.
+# which the model would add to every arc from a clock port. Each corner takes
+# its own parasitics.
 $(VIEW_WORK)/model.sdc: $(call stamps,$(VIEW_STEM).sdc)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(VIEW_STEM).sdc > $@
 
-$(VIEW_STEM)_%.lib: $(VIEW_INPUTS) $(call stamps,$(VIEW_WORK)/model.sdc)
+$(VIEW_STEM)_%.lib: $(VIEW_INPUTS) $(call stamps,$(VIEW_WORK)/model.sdc $(SPEF_slow) $(SPEF_fast))
 	@mkdir -p $(VIEWS_DIR)/logs
-	CORNER=$* CORNER_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_WORK)/model.sdc LIB_OUT=$@ \
+	CORNER=$* CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF=$(SPEF_$*) VIEW_SDC=$(VIEW_WORK)/model.sdc LIB_OUT=$@ \
 	  $(VIEW_RUN) > $(VIEWS_DIR)/logs/model_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/model_$*.log; exit 1)
 
 # COPIES OF THE FINAL STAGE
@@ -44,9 +45,9 @@ $(VIEW_STEM).v: $(call stamps,$(FLOW_DIR)/6_final.v)
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/6_final.v $@
 
-$(VIEW_STEM).spef: $(call stamps,$(FLOW_DIR)/6_final.spef)
+$(VIEW_STEM).spef: $(call stamps,$(FINAL_SPEF))
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/6_final.spef $@
+	cp $(FINAL_SPEF) $@
 
 $(VIEW_STEM)_scan_chains.csv: $(call stamps,$(FLOW_DIR)/scan_chains.csv)
 	@mkdir -p $(@D)
@@ -87,7 +88,7 @@ views-check-bad: $(VIEW_STEM).lef
 	  (echo "view check missed a fault of the bad views"; cat $(VIEW_WORK)/bad_check.log; exit 1)
 	@echo "view check fails the bad views as it should"
 
-views: views-check-bad $(VIEW_FILES)
+views: views-check-bad abstract-check model-check $(VIEW_FILES)
 	@$(call check_views,$(VIEW_FILES),$(VIEW_STEM).lef)
 	@ls -l $(VIEW_FILES) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
 
