@@ -59,6 +59,36 @@ proc find_mux {tree} {
   error "cts: no test clock mux for the $tree tree"
 }
 
+# A padding buffer stands among its loads, in microns. Left to the tool,
+# one stood far off and added 0.25 ns of wire to a 0.08 ns gap.
+proc load_centre {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[[ord::get_db_block] findInst [get_name [get_cells -of_objects [get_pins $pin]]]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Takes a padding buffer out again and joins its loads to its input net.
+# remove_buffers left such a buffer in place without a message.
+proc take_out_buffer {buffer} {
+  set inst [[ord::get_db_block] findInst [get_name $buffer]]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 # Puts buffers in front of the given pins until the mean latency at the
 # probe pins has grown by the gap. A buffer that overshoots by more than it
 # gains is taken out again. Returns the buffers kept.
@@ -71,13 +101,19 @@ proc pad_latency {pins probes gap name} {
       error "cts: $name still $left ns short after [llength $added] cells"
     }
     set cell [expr {$left > 0.4 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name ${name}_[llength $added] \
-      -net_name ${name}_[llength $added]]
+    set before [mean_latency $probes]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [load_centre $pins] \
+      -buffer_name ${name}_[llength $added] -net_name ${name}_[llength $added]]
     estimate_parasitics -placement
     set after [expr {$gap - [mean_latency $probes] + $start}]
     if {abs($after) >= abs($left)} {
-      remove_buffers [list [get_name $buffer]]
+      take_out_buffer $buffer
       estimate_parasitics -placement
+      set restored [mean_latency $probes]
+      if {abs($restored - $before) > 0.001} {
+        error [format "cts: %s stays at %.3f ns after its last buffer was taken out, not %.3f" $name $restored $before]
+      }
+      puts [format "cts: %s took out a %s that would leave %.3f ns against %.3f" $name $cell $after $left]
       break
     }
     set pins [list "[get_name $buffer]/A"]
@@ -225,8 +261,8 @@ set_dont_touch [lmap net $trunk_nets { $net getName }]
 
 # TEST CLOCK BALANCE
 # In the test modes tck reaches every register, through the muxes of the core
-# and APB trees. The TAP tree and the mux input of the APB tree are padded
-# so that tck arrives at all three together with the core tree.
+# and APB trees. Each tree is padded at its own input, so that tck arrives
+# at all three together.
 proc test_latency {tree} {
   set mux [find_mux $tree]
   set sinks [lindex [clock_network [[$mux findITerm X] getNet]] 1]
@@ -236,9 +272,42 @@ proc test_latency {tree} {
   list [expr {$test_input + $mux_delay + [mean_latency $sinks] - \
     [get_property [get_pins "[$mux getName]/X"] arrival_max_rise]}] $sinks
 }
-lassign [test_latency core] core_latency
-lassign [test_latency apb] apb_latency apb_sinks
 set test_root [[$block findBTerm tck] getNet]
+
+# The tree builder takes the mux inputs for sinks of tck and hangs them in
+# its tree, where padding for the TAP would delay them too. They go back on
+# the tck port's net, and the buffers that fed them alone are removed.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && ![$net isSpecial]} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || [llength [$net getBTerms]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+foreach tree {core apb} {
+  set iterm [[find_mux $tree] findITerm A1]
+  set net [$iterm getNet]
+  if {$net ne $test_root} {
+    $iterm disconnect
+    $iterm connect $test_root
+    remove_unloaded $net
+  }
+}
+estimate_parasitics -placement
+
 set mux_pins [lmap tree {core apb} { concat "[[find_mux $tree] getName]/A1" }]
 set tap_pins {}
 foreach iterm [$test_root getITerms] {
@@ -257,16 +326,24 @@ foreach name [lindex [clock_network $test_root] 1] {
     lappend tap_rising $name
   }
 }
-set tap_latency [mean_latency $tap_rising]
-set apb_input [list "[[find_mux apb] getName]/A1"]
-set test_pads [pad_latency $apb_input $apb_input [expr {$core_latency - $apb_latency}] clock_pad_test_apb]
-lappend test_pads {*}[pad_latency $tap_pins $tap_rising [expr {$core_latency - $tap_latency}] clock_pad_test_tap]
+proc tree_latencies {} {
+  list [lindex [test_latency core] 0] [lindex [test_latency apb] 0] [mean_latency $::tap_rising]
+}
+
+# Each tree is padded at its own input up to the latest of the three.
+lassign [tree_latencies] core_latency apb_latency tap_latency
+set latest [tcl::mathfunc::max $core_latency $apb_latency $tap_latency]
+set test_pads {}
+foreach {tree start pins probes} [list core $core_latency [lindex $mux_pins 0] [lindex $mux_pins 0] \
+    apb $apb_latency [lindex $mux_pins 1] [lindex $mux_pins 1] tap $tap_latency $tap_pins $tap_rising] {
+  lappend test_pads {*}[pad_latency $pins $probes [expr {$latest - $start}] clock_pad_test_$tree]
+}
 if {[llength $test_pads]} {
   set_dont_touch [lmap buffer $test_pads { get_name $buffer }]
 }
-lassign [test_latency apb] apb_after
-puts [format "cts: tck reaches the core tree at %.3f ns, the APB tree at %.3f (was %.3f), the TAP at %.3f (was %.3f)" \
-  $core_latency $apb_after $apb_latency [mean_latency $tap_rising] $tap_latency]
+lassign [tree_latencies] core_after apb_after tap_after
+puts [format "cts: tck reaches the core tree at %.3f ns (was %.3f), the APB tree at %.3f (was %.3f), the TAP at %.3f (was %.3f)" \
+  $core_after $core_latency $apb_after $apb_latency $tap_after $tap_latency]
 
 # TIMING REPAIR
 # The port budgets follow the tree, so the constraints are read again with
