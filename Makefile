@@ -208,6 +208,8 @@ include tb/bench.mk
 include protocol/model.mk
 include flow/backend.mk
 include flow/views.mk
+include checks/model_check.mk
+include checks/abstract.mk
 include checks/gls.mk
 
 # SIGN-OFF
@@ -226,3 +228,18 @@ signoff: final scan-check clock-check hold-check
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 .PHONY: signoff-function signoff
+
+# THE KIT'S EXTRA DRC RULES
+# The configuration leaves the kit's extra rules out, as a release does for a
+# block of this size. This one-off run takes a copy of the configuration with
+# them on, for the drc check alone and in a folder of its own. It takes over
+# an hour, most of it on one core.
+EXTRA_DRC_DIR := build/signoff-extra-drc
+
+drc-extra: final
+	@mkdir -p $(EXTRA_DRC_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_DRC_DIR)/$(DESIGN).toml
+	@grep -qx 'extra_rules = true' $(EXTRA_DRC_DIR)/$(DESIGN).toml || (echo "drc-extra: no extra_rules line to turn on"; exit 1)
+	signoff run $(EXTRA_DRC_DIR)/$(DESIGN).toml --only drc --out $(EXTRA_DRC_DIR)/run -v
+
+.PHONY: drc-extra

@@ -4,18 +4,15 @@
 # from. Differences over 10 ps fail unless a derate or a port's exception
 # accounts for them.
 MODEL_CHECK_DIR := $(VIEW_WORK)/model_check
-MODEL_SPEF_slow := $(FLOW_DIR)/6_final_slow.spef
-MODEL_SPEF_typ := $(FLOW_DIR)/6_final.spef
-MODEL_SPEF_fast := $(FLOW_DIR)/6_final_fast.spef
 MODEL_TIMES := $(foreach corner,$(VIEW_CORNERS),$(MODEL_CHECK_DIR)/block_$(corner).txt)
 MODEL_CHECK = python3 checks/model_check.py --sdc $(VIEW_WORK)/model.sdc
 
 # $(1) is the corner.
 define model_times
 $(MODEL_CHECK_DIR)/block_$(1).txt: $(HASH_DIR)/views.settings \
-  $(call stamps,checks/model_check.tcl $(FLOW_DIR)/6_final.odb $(MODEL_SPEF_$(1)) $(VIEW_WORK)/model.sdc)
+  $(call stamps,checks/model_check.tcl $(FLOW_DIR)/6_final.odb $(SPEF_$(1)) $(VIEW_WORK)/model.sdc)
 	@mkdir -p $$(@D)
-	CORNER_LIB_FILES="$(VIEW_LIBS_$(1))" STAGE_IN=$(FLOW_DIR)/6_final.odb SPEF=$(MODEL_SPEF_$(1)) \
+	CORNER_LIB_FILES="$(VIEW_LIBS_$(1))" STAGE_IN=$(FLOW_DIR)/6_final.odb SPEF=$(SPEF_$(1)) \
 	  MODEL_SDC=$(VIEW_WORK)/model.sdc BLOCK_TIMES=$$@ $$(LAYOUT_RUN) checks/model_check.tcl \
 	  > $$(@D)/block_$(1).log 2>&1 || (tail -20 $$(@D)/block_$(1).log; exit 1)
 endef

@@ -102,5 +102,5 @@ reason = "the MBIST log changes only while BUSY is 1 and the TAP captures it onl
 # TopMetal1.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal1", 1260.36, 835.38], ["TopMetal1", 660.36, 425.25], ["TopMetal1", 1860.36, 425.25], ["TopMetal1", 660.36, 1245.51], ["TopMetal1", 1860.36, 1245.51]]
-sources.VSS = [["TopMetal1", 1230.36, 835.38], ["TopMetal1", 630.36, 425.25], ["TopMetal1", 1890.36, 425.25], ["TopMetal1", 630.36, 1245.51], ["TopMetal1", 1890.36, 1245.51]]
+sources.VDD = [["TopMetal1", 1260.36, 837.27], ["TopMetal1", 660.36, 426.19], ["TopMetal1", 1860.36, 426.19], ["TopMetal1", 660.36, 1248.34], ["TopMetal1", 1860.36, 1248.34]]
+sources.VSS = [["TopMetal1", 1230.36, 837.27], ["TopMetal1", 630.36, 426.19], ["TopMetal1", 1890.36, 426.19], ["TopMetal1", 630.36, 1248.34], ["TopMetal1", 1890.36, 1248.34]]
