@@ -118,7 +118,7 @@ gls-mbist-$(1): $(2)
 	$$(call write_list,$(GLS_DIR)/$(1)/bench.f,$(2) $(GLS_BENCH))
 	$$(call simulate,$(GLS_DIR)/$(1)/bench.f,icefish_gce_tb,+test=mbist_fault $(GLS_PERIOD),$(GLS_DIR)/$(1)/mbist_fault.log)
 	$$(call simulate,$(GLS_DIR)/$(1)/bench.f,icefish_gce_tb,+test=mbist_pass $(GLS_PERIOD),$(GLS_DIR)/$(1)/mbist_pass.log)
-	@grep -h "MBIST run" $(GLS_DIR)/$(1)/mbist_fault.log || true
+	@grep -h "MBIST run\|MBIST fault injected\|MBIST log read" $(GLS_DIR)/$(1)/mbist_fault.log || true
 	@$(VERDICT) $(GLS_DIR)/$(1)/mbist_fault.log --pass-line "BENCH PASS"; \
 	  fault=$$$$?; $(VERDICT) $(GLS_DIR)/$(1)/mbist_pass.log --pass-line "BENCH PASS" && exit $$$$fault
 

@@ -1866,6 +1866,15 @@ module icefish_gce_tb;
     mbist_start();
     wait_bist_runs(runs);
     tap_read_log(value);
+    foreach (macro_faults[index]) begin
+      string path;
+      path = macro_faults[index].port_a_only ? " on the port A read path" : "";
+      $display("MBIST fault injected: macro %0d (row %0d bank %0d) address %0d bit %0d stuck at %0d%s",
+               macro_faults[index].row * 4 + macro_faults[index].bank, macro_faults[index].row, macro_faults[index].bank,
+               macro_faults[index].addr, macro_faults[index].bit_index, macro_faults[index].value, path);
+    end
+    $display("MBIST log read over the TAP: 0x%08x, macro %0d address %0d bit %0d element %0d", value, value[6:3],
+             value[15:7], value[19:16], value[22:20]);
     if (value !== expected)
       fail($sformatf("tdo: MBIST_LOG 0x%08x %s, expected 0x%08x (macro %0d address %0d bit %0d element %0d)", value,
                      what, expected, expected[6:3], expected[15:7], expected[19:16], expected[22:20]));
