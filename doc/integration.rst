@@ -10,41 +10,72 @@ scan chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
 Unless another source is named, the figures come from the whole sign-off run
 at ``50fd252`` (``runs/signoff_pass.rst`` and the run's report) or from the
-views that ``make views`` wrote from the layout of that run.
+views that ``make views`` wrote from the layout of that run. Figures named as
+those of the build of ``9617cfc`` come from a layout built with the scripts
+at that commit, which are the scripts of the closing layout, and from the
+views and checks run on it.
 
 Views
 -----
 
 ``make views`` writes the views into ``build/flow/views``. It reads the final
-database and its parasitics without rebuilding them, and ends with a check
-that each view holds data, that the abstract's size is the final die and that
-its pins are the ports of the final DEF. The layout flow note (Hand-off
-views) describes how each view is made.
+database and its parasitics without rebuilding them. Before it lists the
+views it runs the abstract check, which compares the abstract's pins with the
+final DEF, and the timing model check (see Timing models). It ends with a
+check that each view holds data, that the abstract's size is the final die
+and that its pins are the ports of the final DEF. The layout flow note
+(Hand-off views) describes how each view is made.
 
-.. csv-table::
+.. list-table::
    :header-rows: 1
 
-   View, File, Content
-   layout, ``icefish_gce.gds``, "routed block with the kit's cell and bank layouts, filler cells, no metal fill"
-   abstract, ``icefish_gce.lef``, "outline, pins with antenna data, obstructions"
-   "timing, slow corner (1.08 V, 125 C)", ``icefish_gce_slow.lib``, "Liberty model of the ports, functional mode"
-   "timing, typical corner (1.20 V, 25 C)", ``icefish_gce_typ.lib``, the same
-   "timing, fast corner (1.32 V, -40 C)", ``icefish_gce_fast.lib``, the same
-   netlist, ``icefish_gce.v``, "final netlist, without filler cells and supply pins"
-   parasitics, ``icefish_gce.spef``, extraction of the final layout
-   constraints, ``icefish_gce.sdc``, the functional constraints written out flat
-   scan chains, ``icefish_gce_scan_chains.csv``, "chain map, made by ``make scan-map``"
+   * - View
+     - File
+     - Content
+   * - layout
+     - ``icefish_gce.gds``
+     - routed block with the kit's cell and bank layouts, filler cells, no
+       metal fill
+   * - abstract
+     - ``icefish_gce.lef``
+     - outline, pins with antenna data, obstructions
+   * - timing, slow corner (1.08 V, 125 C)
+     - ``icefish_gce_slow.lib``
+     - Liberty model of the ports, functional mode
+   * - timing, typical corner (1.20 V, 25 C)
+     - ``icefish_gce_typ.lib``
+     - the same
+   * - timing, fast corner (1.32 V, -40 C)
+     - ``icefish_gce_fast.lib``
+     - the same
+   * - netlist
+     - ``icefish_gce.v``
+     - final netlist, without filler cells and supply pins
+   * - parasitics
+     - ``icefish_gce.spef``
+     - nominal extraction of the final layout
+   * - constraints
+     - ``icefish_gce.sdc``
+     - the functional constraints written out flat
+   * - scan chains
+     - ``icefish_gce_scan_chains.csv``
+     - chain map, made by ``make scan-map``
 
-Each timing model is written in a session that loads the Liberty of its own
-corner alone, from the functional constraints without the driving cells of
-the inputs. The written SDC still holds those lines (``sg13g2_buf_4`` on
-each input), and the chip replaces them with its own drivers. Note that the
-models and the SPEF view take the flow's extraction with the kit's nominal
-rules at every corner, while sign-off extracts each corner with its own rules
-(layout flow note, Sign-off run). The netlist view has no supply pins. The
-final stage also writes one with them (``6_final.powered.v``), which the views
-leave out, so a chip-level LVS that descends into the block takes it from the
-flow's build folder.
+The flow extracts the final DEF with the same open extractor and rules that
+sign-off runs. It writes the nominal parasitics and, from them, a slow and a
+fast file with the wire capacitance scaled by 1.12 and 0.88, as sign-off
+does. The SPEF view is the nominal file. A chip-level timer that reads it
+must scale the block's capacitance in the same way at the slow and fast
+corners, or extract the block again at each corner.
+
+Each timing model is written in a session that loads the Liberty and the
+parasitics of its own corner alone (the nominal file for the typical model),
+from the functional constraints without the driving cells of the inputs. The
+written SDC still holds those lines (``sg13g2_buf_4`` on each input), and the
+chip replaces them with its own drivers. The netlist view has no supply pins.
+The final stage also writes one with them (``6_final.powered.v``), which the
+views leave out, so a chip-level LVS that descends into the block takes it
+from the flow's build folder.
 
 Outline and pins
 ----------------
@@ -59,17 +90,50 @@ The 269 signal pins are 0.72 x 0.20 um shapes on the die edge, grouped by
 interface. The stretches below are read from the final DEF, with x and y from
 the die's lower left corner:
 
-.. csv-table::
+.. list-table::
    :header-rows: 1
 
-   Ports, Edge, Stretch (um), Layers, Pins
-   ``req_*``, north, "x 318.72 to 603.84", "Metal2, Metal4", 34
-   ``fill_*``, north, "x 604.80 to 1,641.60", "Metal2, Metal4", 70
-   ``grid_*``, west, "y 871.92 to 894.60", "Metal3, Metal5", 35
-   "``apb_*``, with ``apb_clk`` and ``apb_rst_n``", west, "y 136.08 to 844.20", "Metal3, Metal5", 83
-   ``out_*``, east, "y 1,134.00 to 1,255.80", Metal3, 22
-   "``clk_core``, ``rst_core_n``", south, "x 31.68 and 59.52", Metal2, 2
-   "``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_*``", south, "x 91.20 to 1,296.00", "Metal2, Metal4", 23
+   * - Ports
+     - Edge
+     - Stretch (um)
+     - Layers
+     - Pins
+   * - ``req_*``
+     - north
+     - x 318.72 to 603.84
+     - Metal2, Metal4
+     - 34
+   * - ``fill_*``
+     - north
+     - x 604.80 to 1,641.60
+     - Metal2, Metal4
+     - 70
+   * - ``grid_*``
+     - west
+     - y 871.92 to 894.60
+     - Metal3, Metal5
+     - 35
+   * - ``apb_*``, with ``apb_clk`` and ``apb_rst_n``
+     - west
+     - y 136.08 to 844.20
+     - Metal3, Metal5
+     - 83
+   * - ``out_*``
+     - east
+     - y 1,134.00 to 1,255.80
+     - Metal3
+     - 22
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - x 31.68 and 59.52
+     - Metal2
+     - 2
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
+       ``scan_*``
+     - south
+     - x 91.20 to 1,296.00
+     - Metal2, Metal4
+     - 23
 
 The grid port is the densest stretch, with 35 pins in 22.7 um. Ten inputs
 drive nothing inside (``apb_paddr[1:0]`` and ``apb_pwdata[31:24]``), and
@@ -109,23 +173,32 @@ are tied to ``VDD`` and their ``VSS!`` to ``VSS`` inside. Each rail is fed at
 five tap sites, which the floorplan puts at the core centre and at the four
 points a quarter of the core's width and height in from its corners. At each
 site the grid places a pin of 5 x 10 um on the nearest TopMetal1 strap of the
-net (5 um wide, 60 um pitch). The pin centres, from the abstract and the final
+net (5 um wide, 60 um pitch). The chip feeds all ten pins from its TopMetal2
+grid through TopVia2. Sign-off feeds each rail at the centres of its five
+pins, each as an ideal supply. The centres, from the abstract and the final
 DEF, are:
 
-.. csv-table::
+.. list-table::
    :header-rows: 1
 
-   Site, ``VDD`` (um), ``VSS`` (um)
-   centre, "1,260.36, 837.27", "1,230.36, 837.27"
-   southwest, "660.36, 426.19", "630.36, 426.19"
-   southeast, "1,860.36, 426.19", "1,890.36, 426.19"
-   northwest, "660.36, 1,248.34", "630.36, 1,248.34"
-   northeast, "1,860.36, 1,248.34", "1,890.36, 1,248.34"
-
-The chip feeds all ten pins from its TopMetal2 grid through TopVia2.
-Sign-off fed each rail at the ``[power]`` sources of its configuration, which
-lie on the same straps 0.9 to 2.8 um south of these centres (the tap sites of
-an earlier outline), each as an ideal supply.
+   * - Site
+     - ``VDD`` pin centre and feed point (um)
+     - ``VSS`` pin centre and feed point (um)
+   * - centre
+     - 1,260.36, 837.27
+     - 1,230.36, 837.27
+   * - southwest
+     - 660.36, 426.19
+     - 630.36, 426.19
+   * - southeast
+     - 1,860.36, 426.19
+     - 1,890.36, 426.19
+   * - northwest
+     - 660.36, 1,248.34
+     - 630.36, 1,248.34
+   * - northeast
+     - 1,860.36, 1,248.34
+     - 1,890.36, 1,248.34
 
 IR drop
 ~~~~~~~
@@ -137,14 +210,23 @@ comparison (test structure note, Power). Sign-off therefore computes the drop
 at the workload's own power, 86.0 mW at the typical corner, and holds it to
 1.6% (sign-off limits). That is the same bar, since 2% at 1.25 times the power
 is 1.6% at the power itself. Static drop is linear in current, so we scale
-each rail's sign-off figure by 1.25:
+each rail's figure from the sign-off run at ``50fd252`` by 1.25:
 
-.. csv-table::
+.. list-table::
    :header-rows: 1
 
-   Rail, "Sign-off, 86.0 mW", "1.25 times, 107.5 mW", Left to the chip of 2% (24 mV)
-   ``VDD``, 0.483% (5.8 mV), 0.60% (7.2 mV), 1.40% (16.8 mV)
-   ``VSS``, 0.425% (5.1 mV), 0.53% (6.4 mV), 1.47% (17.6 mV)
+   * - Rail
+     - Sign-off at ``50fd252``, 86.0 mW
+     - 1.25 times, 107.5 mW
+     - Left to the chip of 2% (24 mV)
+   * - ``VDD``
+     - 0.483% (5.8 mV)
+     - 0.60% (7.2 mV)
+     - 1.40% (16.8 mV)
+   * - ``VSS``
+     - 0.425% (5.1 mV)
+     - 0.53% (6.4 mV)
+     - 1.47% (17.6 mV)
 
 The last column is what the chip's grid may drop on each rail from its supply
 down to the block's tap pins. The block draws about 72 mA on each rail at the
@@ -179,27 +261,76 @@ with its own registers on the same clock. The port budgets count from the
 mean clock arrival at the block's registers, so that arrival is the insertion
 delay to balance:
 
-.. csv-table::
+.. list-table::
    :header-rows: 1
 
-   Clock, Slow (ns), Typical (ns), Fast (ns), Source
-   "``clk_core``, mean arrival", 2.18, 1.39, 0.95, sign-off at ``50fd252``
-   "``clk_core``, latest sink and skew", "2.189, 0.175", , "0.952, 0.085", ``make clock-check`` in ``make signoff`` at ``50fd252``
-   "``apb_clk``, mean arrival", 0.84, 0.54, 0.37, sign-off at ``50fd252``
-   "``tck`` in function and memory test, mean arrival", 2.40, 1.50, 1.00, sign-off at ``50fd252``
-   "``tck`` in shift and capture, mean arrival", 2.55, 1.61, 1.09, sign-off at ``50fd252``
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Source
+   * - ``clk_core``, mean arrival
+     - 2.18
+     - 1.39
+     - 0.95
+     - sign-off run at ``50fd252``
+   * - ``clk_core``, earliest to latest register
+     - 2.101 to 2.317
+     -
+     - 0.910 to 1.037
+     - ``make clock-check``, build of ``9617cfc``
+   * - ``clk_core``, skew
+     - 0.216
+     -
+     - 0.127
+     - ``make clock-check``, build of ``9617cfc``
+   * - ``clk_core``, bank clock pins
+     - 2.151 to 2.242
+     -
+     - 0.947 to 0.983
+     - ``make clock-check``, build of ``9617cfc``
+   * - ``apb_clk``, mean arrival
+     - 0.84
+     - 0.54
+     - 0.37
+     - sign-off run at ``50fd252``
+   * - ``tck`` in function and memory test, mean arrival
+     - 2.40
+     - 1.50
+     - 1.00
+     - sign-off run at ``50fd252``
+   * - ``tck`` in shift and capture, mean arrival
+     - 2.55
+     - 1.61
+     - 1.09
+     - sign-off run at ``50fd252``
+   * - ``tck`` in shift and capture, mean arrival at the TAP, core and APB
+       registers
+     - 2.319, 2.440, 2.306
+     -
+     - 0.982, 1.062, 0.998
+     - ``make test-clocks``, build of ``9617cfc``
+
+The clock check reads each corner's own parasitics. On the layout of
+``50fd252`` it reads a latest register of 2.311 ns and a skew of 0.219 ns at
+the slow corner, and 1.019 ns and 0.115 ns at the fast one, so the two
+layouts' trees agree within 20 ps.
 
 The registers on port paths lie close to the mean. At the slow corner the
 widest spread from it was 0.064 ns for ``clk_core`` (178 port registers),
 0.032 ns for ``tck`` in function and 0.006 ns for ``apb_clk``. The
-``clk_core`` insertion falls by a factor of 2.3 from the slow to the fast
+``clk_core`` insertion falls to less than half from the slow to the fast
 corner, so a chip tree that matches it at one corner must be checked at the
 other, or the difference comes out of the port budgets.
 
 In shift and capture ``tck`` reaches every register through the two test
 clock muxes. These are plain multiplexers (``sg13g2_mux2_2``, architecture
 note, Units), so ``test_mode`` must change only while all three clocks are
-held low.
+held low. In the build of ``9617cfc`` each test clock tree is padded at its
+own input, so the three trees lie within 0.14 ns of each other. Every chain
+link from one tree to the next passes through a lockup latch, and the worst
+hold on the paths between trees in shift and capture is 0.161 ns, from the
+APB to the core registers at the fast corner.
 
 Port timing
 -----------
@@ -212,26 +343,80 @@ is the time left to the chip after the pin. The block's output is then valid
 no later than the period, less the budget and 0.25 ns of setup uncertainty,
 after that edge, and it does not change before the edge. The block was timed
 with a ``sg13g2_buf_4`` driving each input, 10 fF on each output and 5%
-derates on cells and nets.
+derates on cells and nets (early 0.95, late 1.05).
 
-.. csv-table::
+.. list-table::
    :header-rows: 1
 
-   Interface, Inputs, Outputs, Clock, "Chip's share, in and out"
-   tile request and fill, "``fill_tdata``, ``fill_tvalid``, ``fill_tlast``, ``fill_tid``, ``req_ready``", "``fill_tready``, ``req_data``, ``req_valid``", ``clk_core``, 3.4 ns (40%)
-   grid nodes, "``grid_tdata``, ``grid_tvalid``, ``grid_tlast``", ``grid_tready``, ``clk_core``, 4.3 ns (51%)
-   output pixels, ``out_tready``, "``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tuser``, ``out_tdest``", ``clk_core``, 4.6 ns (54%)
-   APB, "``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``", "``apb_prdata``, ``apb_pready``, ``apb_pslverr``", ``apb_clk``, 9.0 ns (45%)
-   TAP and scan, "``tms``, ``tdi``, ``test_mode``, ``scan_en``, ``scan_in``", "``tdo``, ``scan_out``", ``tck``, 20.0 ns (40%)
-   resets, "``rst_core_n``, ``apb_rst_n``, ``trst_n``", , own clock, "asynchronous, see Timing models"
-   "shift and capture, every port", all, all, ``tck``, 20.0 ns (40%)
+   * - Interface
+     - Inputs
+     - Outputs
+     - Clock
+     - Chip's share, in and out
+   * - tile request and fill
+     - ``fill_tdata``, ``fill_tvalid``, ``fill_tlast``, ``fill_tid``,
+       ``req_ready``
+     - ``fill_tready``, ``req_data``, ``req_valid``
+     - ``clk_core``
+     - 3.4 ns (40%)
+   * - grid nodes
+     - ``grid_tdata``, ``grid_tvalid``, ``grid_tlast``
+     - ``grid_tready``
+     - ``clk_core``
+     - 4.3 ns (51%)
+   * - output pixels
+     - ``out_tready``
+     - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tuser``,
+       ``out_tdest``
+     - ``clk_core``
+     - 4.6 ns (54%)
+   * - APB
+     - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata``
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk``
+     - 9.0 ns (45%)
+   * - TAP and scan
+     - ``tms``, ``tdi``, ``test_mode``, ``scan_en``, ``scan_in``
+     - ``tdo``, ``scan_out``
+     - ``tck``
+     - 20.0 ns (40%)
+   * - resets
+     - ``rst_core_n``, ``apb_rst_n``, ``trst_n``
+     -
+     - own clock
+     - see Timing models
+   * - shift and capture, every port
+     - all
+     - all
+     - ``tck``
+     - 20.0 ns (40%)
 
 ``tdo`` is launched on the falling edge of ``tck`` and still meets its budget
 to the next rising edge. In shift and capture the hold margin is small. The
-worst hold slack of the sign-off run, 0.028 ns at the fast corner, is on the
-input ``fill_tdata[40]`` in those modes, so the chip logic that drives the
-block's inputs in test should be clocked by ``tck`` and balanced to the
-shift-mode arrival above.
+worst hold slack of the sign-off run at ``50fd252``, 0.028 ns at the fast
+corner, is on the input ``fill_tdata[40]`` in those modes, so the chip logic
+that drives the block's inputs in test should be clocked by ``tck`` and
+balanced to the shift-mode arrival above. The flow's final timing agrees
+with sign-off within 1.5 ps on the binding checks
+(``runs/flow_signoff_correlation.rst``), and on the build of ``9617cfc`` it
+reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack
+     - Sign-off run at ``50fd252`` (ns)
+     - Flow's final timing, build of ``9617cfc`` (ns)
+   * - setup, function, slow
+     - 0.343
+     - 0.5423
+   * - hold, function, fast
+     - 0.045
+     - 0.0875
+   * - hold, shift and capture, fast
+     - 0.028
+     - 0.1038
 
 Timing models
 -------------
@@ -248,31 +433,134 @@ The three Liberty models hold the same checks at their corners:
   ``tck``, ``apb_rst_n`` to ``apb_clk``, ``trst_n`` to ``tck``)
 
 The arcs start at the block's clock pins, so they contain the insertion delay
-above. The clock to output of ``out_tvalid``, for example, is 2.733 ns rising
-at the slow corner and 1.183 ns at the fast one (layout flow note, Hand-off
-views). ``test_mode``, ``scan_en`` and ``scan_out`` have no arcs, because the
+above. ``test_mode``, ``scan_en`` and ``scan_out`` have no arcs, because the
 functional constraints hold ``test_mode`` and ``scan_en`` at 0 and
 ``scan_out`` is then constant. Nor have the inputs that drive nothing and the
-constant outputs. ``make model-check`` compares each arc of the models with
-the block's own timing of the same path.
+constant outputs.
+
+``make model-check`` compares every arc of the three models with the block's
+own timing of the same path at that corner, with the corner's parasitics and
+the constraints that the models were written from. A difference over 10 ps
+fails unless the derates or a port's exception account for it. In the build
+of ``9617cfc`` (``make views``) the check passed with no fault among the 968
+arcs of each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs of each corner
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - 608 setup and hold arcs of the synchronous inputs, largest difference
+       between model and block
+     - 0.009
+     - 0.008
+     - 0.007
+   * - 356 clock to output arcs, largest difference (``fill_tready``
+       rising), model / block
+     - 3.520 / 3.694
+     - 2.205 / 2.315
+     - 1.453 / 1.526
+   * - clock to output, ``out_tvalid`` rising, model / block
+     - 2.911 / 3.053
+     - 1.859 / 1.951
+     - 1.257 / 1.320
+   * - setup, ``rst_core_n`` to ``clk_core``, model / block
+     - -0.958 / 1.067
+     - -0.633 / 0.649
+     - -0.445 / 0.429
+   * - setup, ``rst_core_n`` to ``tck``, model / block
+     - -0.882 / 42.578
+     - -0.579 / 42.155
+     - -0.411 / 41.932
+   * - setup, ``apb_rst_n`` to ``apb_clk``, model / block
+     - 0.123 / 0.873
+     - 0.046 / 0.534
+     - 0.013 / 0.353
+   * - setup, ``trst_n`` to ``tck``, model / block
+     - -1.392 / 30.566
+     - -0.880 / 30.357
+     - -0.600 / 30.247
+
+The block's figure for a clock to output arc is its late one. The check found
+neither an arc nor a path at 22 ports, which are those named above:
+``apb_paddr[1:0]``, ``apb_pwdata[31:24]``, ``req_data[31:30]``,
+``scan_out[7:0]``, ``scan_en`` and ``test_mode``. It compares each table at
+one point, at zero input slew and the 10 fF load of the constraints. Before
+each run it must fail on a typical model whose rising setup of ``apb_psel``
+is 100 ps late, and there it failed on that arc alone.
+
+The setup and hold arcs can be taken as they stand. The clock to output arcs
+leave out the derates that the block's own sign-off applies, 5% early and
+late on cells and nets, so each reads about 5% below the block's late delay
+and 5% above its early one. The chip's timer must apply its own 5% early and
+late derates to these arcs.
+
+The arcs on the reset pins do not carry the block's bounds. The block's
+constraints bound each reset from its port to the synchronizers with
+``set_max_delay -ignore_clock_latency`` (8.5 ns for ``rst_core_n``, 20 ns for
+``apb_rst_n`` and ``trst_n``), and the model writer leaves these out. The
+model's arcs therefore come from the 0 ns input delay alone and have no hold
+arc beside them. The block's constraints time ``rst_core_n`` against
+``clk_core``, so its arc to ``tck`` has no matching bound in the block. The
+chip must do one of these:
+
+- Bound its own paths from its reset sources to the pins with
+  ``set_max_delay -ignore_clock_latency``, 8.5 ns to ``rst_core_n`` and
+  20 ns to ``apb_rst_n`` and ``trst_n``, as the block's constraints do
+  inside.
+- Treat the resets as asynchronous and false-path its reset sources to the
+  pins. Each reset pin must then be driven from a source free of glitches.
 
 The model writer leaves out every path exception with ``-through`` or
 ``-to`` (layout flow note, Hand-off views), and the models carry no relation
-between the clocks. The block's
-constraints set these exceptions and case settings between clocks and on the
-reset and test ports:
+between the clocks. The block's constraints set these exceptions and case
+settings between clocks and on the reset and test ports:
 
-.. csv-table::
+.. list-table::
    :header-rows: 1
 
-   Constraint, From, To, Bound, Modes
-   "``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``", ``clk_core``, "``apb_clk``, ``tck``", 8.5 ns, "function, memory test"
-   "``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``", "``apb_clk``, ``tck``", ``clk_core``, 8.5 ns, "function, memory test"
-   "``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``", ``rst_core_n``, its synchronizers, 8.5 ns, "function, memory test"
-   "``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``", "``apb_rst_n``, ``trst_n``", their synchronizers, 20 ns, "function, memory test"
-   ``set_case_analysis 0``, "``test_mode``, ``scan_en``", , , "function, memory test"
-   ``set_case_analysis 1``, ``test_mode``, , , "shift, capture"
-   "``set_case_analysis``, 1 in shift and 0 in capture", ``scan_en``, , , "shift, capture"
+   * - Constraint
+     - From
+     - To
+     - Bound
+     - Modes
+   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - ``clk_core``
+     - ``apb_clk``, ``tck``
+     - 8.5 ns
+     - function, memory test
+   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - ``apb_clk``, ``tck``
+     - ``clk_core``
+     - 8.5 ns
+     - function, memory test
+   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - ``rst_core_n``
+     - its synchronizers
+     - 8.5 ns
+     - function, memory test
+   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - ``apb_rst_n``, ``trst_n``
+     - their synchronizers
+     - 20 ns
+     - function, memory test
+   * - ``set_case_analysis 0``
+     - ``test_mode``, ``scan_en``
+     -
+     -
+     - function, memory test
+   * - ``set_case_analysis 1``
+     - ``test_mode``
+     -
+     -
+     - shift, capture
+   * - ``set_case_analysis``, 1 in shift and 0 in capture
+     - ``scan_en``
+     -
+     -
+     - shift, capture
 
 No constraint sets clock groups. No exception is set between ``apb_clk`` and
 ``tck`` either, because no path joins them. The crossing report of the
@@ -287,12 +575,10 @@ views nor sign-off. The chip must constrain these itself:
 - ``test_mode`` and ``scan_en`` as 0 in function, by case analysis, driven
   from a static source, because the models do not time them. ``scan_in`` is
   best held at 0 in function too, although its arcs to ``tck`` are timed.
-- The resets as asynchronous. The setup arcs on the reset pins come from the
-  0 ns input delay in the block's constraints and have no hold arc beside
-  them. The chip can false-path its reset sources to these pins, but each
-  reset pin must be free of glitches.
+- The resets, in one of the two ways above.
 - Shift and capture, which the models do not cover. Chip-level test timing
-  takes the netlist and SPEF views with every port at 20 ns against ``tck``.
+  takes the netlist and SPEF views with every port at 20 ns against ``tck``,
+  and the SPEF view's capacitance scaled at each corner (see Views).
 
 Resets
 ------
@@ -333,16 +619,37 @@ Scan
 Each of the 7,307 flip-flops is a scan flop in one of eight chains. A tester
 or ATPG sets the test ports as follows:
 
-.. csv-table::
+.. list-table::
    :header-rows: 1
 
-   Port, Shift, Capture, Function and memory test
-   ``test_mode``, 1, 1, 0
-   ``scan_en``, 1, 0, 0
-   ``tck``, 50 ns clock (20 MHz), 50 ns clock, TAP clock
-   ``scan_in[k]``, data of chain k, any, 0
-   ``scan_out[k]``, last bit of chain k, 0, 0
-   resets, held high, "held high, changed only with ``tck`` low", functional
+   * - Port
+     - Shift
+     - Capture
+     - Function and memory test
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``tck``
+     - 50 ns clock (20 MHz)
+     - 50 ns clock
+     - TAP clock
+   * - ``scan_in[k]``
+     - data of chain k
+     - any
+     - 0
+   * - ``scan_out[k]``
+     - last bit of chain k
+     - 0
+     - 0
+   * - resets
+     - held high
+     - held high, changed only with ``tck`` low
+     - functional
 
 While ``test_mode`` is 1 the test clock muxes take ``tck`` to every register,
 so ``clk_core`` and ``apb_clk`` are ignored and may keep running. The test
@@ -350,13 +657,21 @@ enable of each clock gate is ``scan_en``, and ``scan_out[k]`` is the last bit
 of chain k gated with ``scan_en``. A chain takes one ``tck`` cycle per flop
 from ``scan_in`` to ``scan_out`` (test structure note, Test clocking).
 
-.. csv-table::
+.. list-table::
    :header-rows: 1
 
-   Chains, Flops, Lockup latches
-   "0, 1, 3", 913 each, 2 each
-   "4, 6", 913 each, 1 each
-   "2, 5, 7", 914 each, 1 each
+   * - Chains
+     - Flops
+     - Lockup latches
+   * - 0, 1, 3
+     - 913 each
+     - 2 each
+   * - 4, 6
+     - 913 each
+     - 1 each
+   * - 2, 5, 7
+     - 914 each
+     - 1 each
 
 The lengths and the 11 lockup latches are those of the chain check in ``make
 signoff`` at ``50fd252`` (``runs/signoff_pass.rst``), and the chain map of
@@ -430,6 +745,8 @@ Left to the chip
   pad cells.
 - Static test control. ``test_mode`` and ``scan_en`` must be held at 0 in
   function by the chip's test controller or pads.
+- The derates on the models' clock to output arcs, and the bounds or false
+  paths on the reset pins (see Timing models).
 - The reset of the fetch DMA with ``rst_core_n``, and the grid node spacing
   limit of the interface specification (section Grid packets) in the
   software that writes the grid.
@@ -439,7 +756,10 @@ Not checked
 
 - Dynamic supply drop and current density at the tap pins. Sign-off computed
   the static drop alone, with ideal sources.
-- The models' arcs against the block's own timing (``make model-check``), and
-  the GDS against the abstract.
+- The static drop with each rail fed at its pin centres. The figures in IR
+  drop are those of the sign-off run at ``50fd252``.
+- The models away from the point that the model check compares, that is at
+  input slews other than zero and loads other than 10 fF.
+- The GDS against the abstract.
 - The kit's extra DRC rules and the density rules on the block's GDS, and
   ATPG patterns and their fault coverage.
