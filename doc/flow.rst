@@ -58,13 +58,23 @@ behind each step are listed in ``tools/README.rst``.
      - global routes, setup and hold repair, antenna diodes
    * - 5_2 drt
      - ``detailed_route.tcl``
-     - detailed routes, extraction, routed timing
+     - detailed routes, antenna check
+   * - extraction
+     - ``extract.tcl``
+     - parasitics of 5_2 and 6_final by the open extractor, nominal, slow
+       and fast
+   * - 5_3 eco
+     - ``eco.tcl``
+     - routed timing, setup and hold repair, incremental routes
    * - 6_1 fill
      - ``fill.tcl``
      - filler cells
    * - 6_final
      - ``final.tcl``
-     - extraction, final timing, netlists
+     - netlists
+   * - final timing
+     - ``report_final.tcl``
+     - every mode at the slow and fast corners
    * - GDS
      - ``gds_merge.py``
      - GDS from the final DEF and the kit's layouts
@@ -81,12 +91,16 @@ reads the slow and the fast libraries of the cells and the bank into one
 session (``corners.tcl``), so that setup is repaired at the slow corner and
 hold at the fast one in the same run. ``timing.tcl`` reads the constraints
 and writes the slack report of each stage, and ``backend_settings.tcl``
-holds the settings of these stages.
+holds the settings of these stages. The extraction and the final timing run
+apart from the stages, in sessions of their own.
 
 The figures in the sections on these stages come from a full build of the
 committed scripts at ``89f89c7``, made with ``make final scan-check
-clock-check hold-check FLOW_DIR=build/flow_b``, unless a run record is
-named. They are read from its logs and reports.
+clock-check hold-check FLOW_DIR=build/flow_b``, unless another build or a
+run record is named. They are read from its logs and reports. The routed
+repair, the extraction and the final timing by mode came later. Their
+figures, and those of the ``tck`` balance, the timing repair and the routed
+checks, come from a full build of the scripts at ``9617cfc`` and name it.
 
 Synthesis
 ---------
@@ -227,7 +241,9 @@ The block's supply pins are TopMetal1 shapes, 10 um long, on the nearest
 strap of the net at five tap sites per rail, where the chip's TopMetal2
 lands: the core centre and (W/4, H/4), (3W/4, H/4), (W/4, 3H/4) and
 (3W/4, 3H/4) from the core's lower left corner. The stage fails unless both
-nets are one connected piece.
+nets are one connected piece. Sign-off's IR drop analysis feeds the grid at
+the centres of these ten pins (``signoff/icefish_gce.toml``), and the
+abstract check holds the sources to the pins (see Hand-off views).
 
 Scan
 ----
@@ -320,7 +336,7 @@ the 64 clock pins of the banks within 3.0 ns of insertion delay and 0.6 ns of
 skew, with the banks balanced with the flops (design review item R8). The
 clock tree stage builds a trunk and taps of its own, holds them, and leaves
 the tree below them to the tree builder. The trials behind this structure are
-in ``runs/clock_tree_structure.rst``.
+in the run record Clock tree structure.
 
 The trunk starts at the core test clock mux (``u_clk_mux_core``, at
 x = 29.28 um, y = 15.12 um), runs up the west edge to the middle of the gap
@@ -362,22 +378,77 @@ on placement estimates, with the 5% derates:
   was latest at 2.276 ns, and one ``sg13g2_buf_2`` each brought the north
   tap from 2.154 to 2.296 ns and the south tap from 2.161 to 2.293 ns.
 - In the test modes ``tck`` reaches every register, the core and APB trees
-  through their muxes (design review item R6). The TAP tree's inputs and the
-  APB mux's ``tck`` input are padded to the core tree's latency, 2.536 ns in
-  the build. The TAP went from 2.449 to 2.600 ns and the APB tree from 2.455
-  to 2.709 ns, one ``sg13g2_buf_2`` each.
+  through the ``A1`` inputs of their muxes (design review item R6). Each of
+  the three trees (core, APB and TAP) is padded at its own input up to the
+  latest of the three.
 
-Note that the APB pad overshoots. The stage is meant to take out a pad that
-leaves a larger gap than it closes, but this one stayed in, so ``tck``
-reaches the APB registers 0.17 ns after the core registers instead of 0.08 ns
-before them.
-The three trees still lie within 0.18 ns of each other, well inside the
-1.0 ns window that sign-off's shift mode allows.
+The tree builder takes both mux inputs for sinks of ``tck`` and hangs them
+in the TAP's tree, where a pad for the TAP would delay the core and APB trees
+as well. Before it measures, the stage therefore puts the mux inputs back on
+the ``tck`` port's net and removes the buffers that fed them alone. Every pad
+is placed at the centre of its loads, because one that the tool placed by
+itself stood 0.25 ns of wire away. A pad that overshoots by more than it gains
+is taken out by hand, with its loads joined to its input net, and the stage
+stops unless the latency returns to its value before the pad.
+``remove_buffers`` had left such a pad in place without a message (see the
+run record Test clock balance).
 
-The clock check of the routed design was last run on the layout at
-``dfa48c4``, whose tree was built by the same script
-(``runs/clock_tree_structure.rst``). It did not run on the layout of
-``89f89c7``:
+In the build of ``9617cfc`` the TAP was latest at 2.390 ns, and the core
+tree at 2.385 ns needed no pad. The APB tree, now fed from the port's net,
+went from 1.026 to 2.356 ns on delay cells, and its last ``sg13g2_buf_2``
+was taken out again because it would have left -0.064 ns against 0.034 ns.
+The three trees then lie within 34 ps of each other on the estimates.
+
+``make test-clocks`` (``flow/test_clocks.tcl``) times the routed layout in
+shift and capture at each corner with that corner's SPEF. It reports the
+mean ``tck`` arrival at the rising-edge scan flops of each tree, the slack of
+every chain link between trees and the worst paths between trees
+(``reports/test_clocks_MODE_CORNER.rpt``). Shift and capture read the same
+arrivals. The ``50fd252`` rows are that layout, before the balance was
+mended, timed with the corrected extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Layout
+     - TAP (ns)
+     - Core (ns)
+     - APB (ns)
+   * - slow
+     - ``50fd252``
+     - 2.520
+     - 2.681
+     - 2.578
+   * - slow
+     - ``9617cfc``
+     - 2.319
+     - 2.440
+     - 2.306
+   * - fast
+     - ``50fd252``
+     - 1.051
+     - 1.150
+     - 1.096
+   * - fast
+     - ``9617cfc``
+     - 0.982
+     - 1.062
+     - 0.998
+
+After routing the core tree arrives last, by about 0.12 ns at the slow
+corner, because its trunk and branches grow more than the short trees of
+the TAP and the APB. The spread of 0.134 ns lies well inside the 1.0 ns
+window that sign-off's shift mode allows. The worst hold between trees in
+the test modes is 0.161 ns, from the APB into the core tree at the fast
+corner (0.094 ns on ``50fd252``).
+
+``make clock-check`` times ``clk_core`` on the routed design (see Checks).
+With the open extractor's corner files it reads more than it did with the
+router's own extraction, which it read at every corner as nominal. On the
+layout of ``50fd252`` the slow corner went from 2.189 ns of insertion and
+0.175 ns of skew to 2.311 and 0.219 ns, and the fast corner from 0.952 and
+0.085 ns to 1.019 and 0.115 ns. The build of ``9617cfc`` read:
 
 .. list-table::
    :header-rows: 1
@@ -388,39 +459,81 @@ The clock check of the routed design was last run on the layout at
      - Bank clock pins (ns)
      - Margin to 3.0 / 0.6 ns
    * - slow
-     - 2.197
-     - 0.188
-     - 2.037 to 2.100
-     - 0.80 / 0.41
+     - 2.317
+     - 0.216
+     - 2.151 to 2.242
+     - 0.68 / 0.38
    * - fast
-     - 0.961
-     - 0.097
-     - 0.890 to 0.914
-     - 2.04 / 0.50
+     - 1.037
+     - 0.127
+     - 0.947 to 0.983
+     - 1.96 / 0.47
 
 Timing repair
 -------------
 
 After the tree is built, the constraints are read again, because the port
 budgets count from the mean clock arrival at the registers. Setup is then
-repaired without a margin and hold with 0.1 ns in hand, because the banks'
-inputs need about 0.1 ns more hold at sign-off than the estimates show. Global
-route repairs slew, load, fanout, setup and hold again on the global routes.
-No repair runs after detailed routing. The constraints carry 0.25 ns of setup
-and 0.05 ns of hold uncertainty and the 5% derates, so every slack below is
-beyond them.
+repaired without a margin and hold with 0.1 ns in hand. Global route repairs
+slew, load, fanout, setup and hold again on the global routes, with the same
+margins. After detailed routing the 5_3 eco stage repairs setup to 0.37 ns
+and hold to 0.06 ns on the routed parasitics. The margins are
+``hold_margin``, ``eco_setup_margin`` and ``eco_hold_margin`` in
+``backend_settings.tcl``. The constraints carry 0.25 ns of setup and 0.05 ns
+of hold uncertainty and the 5% derates, so every slack below is beyond them.
+
+The hold margin of 0.1 ns covers what routing takes from the estimates. On
+the layout of ``50fd252`` the endpoints that global route estimated below
+0.12 ns of hold lost at most 87 ps by the end, so the margin keeps them above
+zero (see the run record Flow against sign-off timing, section Repair
+margins).
 
 Hold is repaired in the test modes too. Behind the tree each stage times two
 more scenes, the fast corner under ``shift.sdc`` and under ``capture.sdc``,
-beside the slow and fast scenes of ``flow.sdc``. Both repairs work on all
-four scenes at once with the same margin, and keep the functional setup
-checks in view while they pad a test-mode path. These scenes cover the
+beside the slow and fast scenes of ``flow.sdc``. Every hold repair works on
+all four scenes at once with the same margin, and keeps the functional setup
+checks in view while it pads a test-mode path. These scenes cover the
 paths that functional operation does not time for hold, mainly the crossings
 between ``tck`` and ``clk_core``, which are synchronous on ``tck`` in the
 test modes, and the port budgets taken against the mean ``tck`` arrival. The
 scenes are defined only after the tree and its balance steps. Defined before,
 they changed the tree, and the routed skew at the slow corner rose from 0.17
-to 0.27 ns (``runs/test_mode_hold.rst``).
+to 0.27 ns (see the run record Hold repair in the test modes).
+
+Some routed misses lie where no estimate margin reaches them at a fair cost.
+The fill port inputs (``fill_tdata[40]``, ``fill_tid[2]`` and others) lost up
+to 0.16 ns of hold between the global route estimate and the routed layout
+of ``50fd252``. Their budgets count from a reference register's clock, so
+their hold rests on the skew between that register and the capturing one,
+which the estimates place differently. An estimate margin of about 0.2 ns
+would reach them, but it would pad thousands of endpoints. Setup moves as
+well. In the build of ``9617cfc`` the slow corner fell from 0.381 ns on the
+global routes to 0.211 ns routed.
+
+The 5_3 eco stage (``flow/eco.tcl``) therefore repairs the routed layout
+where its slack is known. It times the four scenes with the open extractor's
+parasitics of 5_2 drt, the slow file at the slow scene and the fast file at
+the three fast scenes, and repairs setup and then hold:
+
+- The setup margin of 0.37 ns keeps the 0.343 ns that the first passing
+  layout had at sign-off, with about 30 ps for the nets that are routed
+  again.
+- The hold margin of 0.06 ns leaves room for the 1.5 ps by which the flow's
+  timer still differs from sign-off and for the parasitics of the rerouted
+  nets.
+- Cells that the repair left as they were are locked during detailed
+  placement, so that only new, resized and moved cells are legalized.
+- Every net whose pins changed, or whose cells changed or moved, loses its
+  wires. The stage routes these nets again, globally and then in detail.
+- The hold cells are listed in ``5_3_eco.hold_cells`` for the hold check.
+
+In the build of ``9617cfc`` the stage found 33 setup endpoints below its
+margin and nine hold endpoints. Setup repair put in 185 buffers and resized
+141 cells, and hold repair put in 924 hold cells. The hold repair pads more
+than the nine endpoints, because it keeps slack in hand at endpoints just
+above the margin. In all 1,229 cells were new, resized or moved, and 2,046
+nets were routed again. The first pass of the detailed router left 370
+violations, which the next pass cleared.
 
 .. list-table::
    :header-rows: 1
@@ -429,61 +542,70 @@ to 0.27 ns (``runs/test_mode_hold.rst``).
      - Setup WNS slow (ns)
      - Hold WNS slow (ns)
      - Hold WNS fast (ns)
+     - Hold WNS fast, shift and capture (ns)
      - Hold cells added
    * - 4_1 cts, tree only
-     - -0.567
+     - -0.563
      - -0.543
      - -0.269
+     - -0.017
      -
    * - 4_1 cts
-     - 0.372
-     - 0.224
+     - 0.367
+     - 0.212
      - 0.100
-     - 3,993
+     - 0.100
+     - 4,119
    * - 5_1 grt, before repair
-     - 0.723
-     - 0.020
-     - -0.010
+     - 0.519
+     - 0.000
+     - -0.029
+     - 0.040
      -
    * - 5_1 grt
-     - 0.700
-     - 0.256
-     - 0.100
-     - 166
-   * - 5_2 drt
-     - 0.393
-     - 0.185
-     - 0.051
+     - 0.381
+     - 0.253
+     - 0.079
+     - 0.072
+     - 252
+   * - 5_3 eco, routed, before repair
+     - 0.211
+     - 0.238
+     - 0.041
+     - 0.040
      -
-   * - 6_final
-     - 0.393
-     - 0.185
-     - 0.051
-     -
+   * - 6_final, after 5_3 eco
+     - 0.542
+     - 0.292
+     - 0.088
+     - 0.104
+     - 924
 
-Setup at the fast corner never fell below 1.995 ns, and TNS was 0 in every
+The figures are those of the build of ``9617cfc``. The last row is the final
+timing by mode (see Fill and final views), which reads sign-off's mode
+constraints. These hold ``scan_en`` by case analysis and so leave out the
+``scan_en`` paths that the flow's constraints time against ``clk_core``.
+Setup at the fast corner never fell below 1.999 ns, and TNS was 0 in every
 repaired stage.
 
 - The worst setup misses of the bare tree start at ``scan_en``, which the
   flow times against ``clk_core``, and end at the test enables of clock
   gates. A gate sits high in the tree and takes the clock early (1.46 ns
-  against a mean of 2.28 ns at the slow corner).
+  against a mean of 2.28 ns at the slow corner in the build of
+  ``89f89c7``).
 - The worst hold misses of the bare tree end at the banks' inputs. These
   need 0.27 to 0.34 ns of hold at the fast corner against 0.15 ns from a
-  flop's clock to its output (``runs/first_routed_design.rst``).
-- Routing and extraction used 0.049 ns of the 0.1 ns hold margin at the fast
-  corner. The routed setup slack of 0.393 ns is 4.6% of the 8.5 ns period.
+  flop's clock to its output (see the run record First routed design).
+- Global route ended at 0.079 ns of fast hold after its antenna diodes and
+  second routing, and the routed parasitics took that to 0.041 ns before
+  the routed repair. The final setup slack of 0.542 ns is 6.4% of the
+  8.5 ns period.
 
-The hold repairs added 4,159 cells (3,476 ``sg13g2_buf_1``, 620
-``sg13g2_buf_2``, 63 ``sg13g2_buf_4``), 31,767 um2 of 830,081 um2 of logic
-cell area, or 3.8% against the 10% limit and the 5% that design review item
-R8 budgets for the banks' inputs.
-
-The table above predates the test-mode scenes. With them, at ``ead5be3``, the
-repairs added 4,372 cells (4,041 at the tree and 331 at global route), 33,617
-um2 or 4.0% of the cell area. The routed design then had 0.416 ns of setup at
-the slow corner, 0.064 ns of hold at the fast corner in functional mode and
-0.047 ns in shift and capture.
+The three hold repairs added 5,295 cells (4,119 at the tree, 252 at global
+route and 924 after routing), or 4.8% of the 839,795 um2 of logic cell area
+against the 10% limit and the 5% that design review item R8 budgets for the
+banks' inputs. The routed repair took that share from 4.0% to 4.8% (see the
+run record Flow against sign-off timing).
 
 Routing
 -------
@@ -511,21 +633,76 @@ diodes.
 Detailed routing ended with no violation. Its first pass left 17,018
 violations, most of them Metal2 shorts, which the first repair pass cleared.
 The routes are 2.58 m long (Metal1 84 mm, Metal2 624 mm, Metal3 973 mm, Metal4
-485 mm, Metal5 415 mm) with 329,597 vias. The routed design is extracted with
-the kit's nominal rules, and the timer reads the SPEF back.
+485 mm, Metal5 415 mm) with 329,597 vias. In the build of ``9617cfc`` the
+routed repair then rerouted 2,046 nets, mended two antenna violations with
+jumpers and left the routes at 2.59 m with 335,741 vias, without a
+violation.
+
+The routed stages take their parasitics from the open extractor that
+sign-off runs, not from the router's own extractor. With the same rules the
+router's extractor read 6% more capacitance on signal nets and 9% more on
+clock nets, and the flow read its nominal file at every corner. Together
+these left the flow's hold slack about 19 ps and its slow setup slack about
+74 ps better than sign-off's (see the run record Flow against sign-off
+timing). ``flow/extract.tcl`` (the make function ``extract`` in
+``flow/backend.mk``) now extracts a stage from its DEF, as sign-off does:
+
+- The technology LEF gives Via3 no resistance, which would extract every
+  Via3 as a short. The script sets it to 20 ohms, the value of Via2 and
+  Via4.
+- The nominal SPEF is written with the kit's rules and coupling
+  capacitances.
+- The slow and fast files are the nominal one with its capacitance unit
+  scaled by 1.12 and 0.88.
+
+Stage 5_2 drt is extracted into ``5_2_drt.spef``, ``5_2_drt_slow.spef`` and
+``5_2_drt_fast.spef`` for the routed repair, and 6_final into
+``6_final.spef`` (typical), ``6_final_slow.spef`` and ``6_final_fast.spef``.
+On the layout of ``50fd252`` the extraction is byte for byte sign-off's after
+the header. In the build of ``9617cfc`` it took 46,579 nets at 5_2 drt and
+47,688 at 6_final (RCX-0045).
 
 Fill and final views
 --------------------
 
-The fill stage places plain filler cells alone (``sg13g2_fill_8`` to
-``sg13g2_fill_1``), 123,404 in the build. The kit's decap cells break the
-Metal1 spacing rule next to routed wires, so none are used.
+The fill stage reads the routed repair's database and places plain filler
+cells alone (``sg13g2_fill_8`` to ``sg13g2_fill_1``), 123,362 in the build of
+``9617cfc``. The kit's decap cells break the Metal1 spacing rule next to
+routed wires, so none are used.
 
-The final stage extracts the filled design again with coupling capacitances
-for ``6_final.spef``, reads that back and reports the final timing, which
-equals the routed stage's. It then writes ``6_final.v`` without fillers and
-``6_final.powered.v`` with supply pins. The netlist with supply pins comes
-last, because writing it relinks the design and drops the parasitics.
+The final stage saves the filled design and writes ``6_final.v`` without
+fillers and ``6_final.powered.v`` with supply pins. Its parasitics come from
+the extraction of the final DEF (see Routing).
+
+The final timing (``flow/report_final.tcl``) times every mode (func, shift,
+capture and mbist) at the slow and the fast corner, one session each, with
+the mode's sign-off constraints (``constraints/MODE.sdc``) and the corner's
+SPEF. Each session writes ``reports/6_final_MODE_CORNER.rpt``, and
+``reports/6_final.rpt`` gathers the worst slack and the count of failing
+endpoints of all sixteen checks. ``make final`` builds it. The build of
+``9617cfc`` read no failing endpoint and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow (ns)
+     - Hold slow (ns)
+     - Setup fast (ns)
+     - Hold fast (ns)
+   * - func, mbist
+     - 0.5423
+     - 0.2923
+     - 2.6156
+     - 0.0875
+   * - shift, capture
+     - 3.4046
+     - 0.2923
+     - 4.1926
+     - 0.1038
+
+``flow/correlation.py`` sets this table against the ``report.json`` of a
+sign-off run and prints the difference of every figure in picoseconds.
 
 The GDS is streamed by KLayout from the final DEF, the technology and cell
 LEF files and the kit's GDS of the cells and the bank
@@ -541,9 +718,9 @@ Hand-off views
 
 The chip takes the routed block as a hard macro. ``make views`` writes its
 views into ``views/`` beside the final stage (``flow/views.mk``), with the
-same content stamps as the stages, and reads ``6_final.odb`` and
-``6_final.spef`` without rebuilding them. The make file is included by the
-Makefile with ``include flow/views.mk``.
+same content stamps as the stages, and reads ``6_final.odb`` and the three
+SPEF files of the final extraction without rebuilding them. The make file is
+included by the Makefile with ``include flow/views.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +755,7 @@ Makefile with ``include flow/views.mk``.
      - 5.8 MB
    * - parasitics
      - ``icefish_gce.spef``
-     - copy of ``6_final.spef``
+     - copy of ``6_final.spef`` (typical)
      - 62.7 MB
    * - constraints
      - ``icefish_gce.sdc``
@@ -589,8 +766,9 @@ Makefile with ``include flow/views.mk``.
      - copy of ``scan_chains.csv`` (``make scan-map``)
      - 575 kB
 
-Every session of ``flow/views.tcl`` reads the final database, the final
-SPEF and the Liberty of one corner alone, the cells' and the bank's. With
+Every session of ``flow/views.tcl`` reads the final database, the SPEF of
+one corner and the Liberty of that corner alone, the cells' and the bank's.
+The abstract and the SDC are written at the slow corner. With
 several corners loaded, a timing model takes the slow corner's
 clock-to-output at every corner. The constraints are read with
 ``clock_tree_built`` set and propagated clocks, as in the final stage, so
@@ -609,40 +787,71 @@ pins are the TopMetal1 tap shapes of the power grid.
 
 The run read the final stage of the current layout, whose die is
 2,496.96 x 1,674.54 um. The four sessions and the copies took 16 s on four
-threads. The clock-to-output of ``out_tvalid`` from ``clk_core`` in the
-models, at an ideal clock edge and the 0.010 pF load of the constraints,
-read off the late tables, is:
+threads. That run read the nominal SPEF at every corner.
+
+``make model-check`` (``checks/model_check.tcl`` and ``.py``) compares every
+arc of the three models with the block's own timing of the same paths at
+that corner, from the same database, SPEF and model constraints, at the
+ports' slews and the model pin's load. A difference over 10 ps fails unless
+the block without derates, or without the port's exceptions, meets the
+model. An unreadable file, a port missing from either side and an arc
+without a path fail as well. In the build of ``9617cfc`` each model had 968
+arcs. At each corner 356 of them differed by the 5% derates, which the
+models leave to the top level, and four by the ``set_max_delay
+-ignore_clock_latency`` bounds from ``trst_n`` and ``rst_core_n``, which
+the models leave out. No other arc differed by more than 9 ps. The
+clock-to-output of ``out_tvalid`` from ``clk_core`` in that run, off the late
+tables:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Rise (ns)
-     - Fall (ns)
+     - Rise, model (ns)
+     - Rise, block (ns)
+     - Fall, model (ns)
+     - Fall, block (ns)
    * - slow
-     - 2.733
-     - 2.674
+     - 2.911
+     - 3.053
+     - 2.847
+     - 2.987
    * - typical
-     - 1.748
-     - 1.701
+     - 1.859
+     - 1.951
+     - 1.811
+     - 1.902
    * - fast
-     - 1.183
-     - 1.159
+     - 1.257
+     - 1.320
+     - 1.233
+     - 1.295
 
-The early tables lie within 2 ps of the late ones. The layout tool warned
+The block's figures carry the late derate of 5%. The layout tool warned
 that the models leave out path exceptions with ``-through`` or ``-to``,
 which here are the bounds and hold exceptions between the three clocks.
-Which checks of the models they would have relaxed was not examined, so
-the models can be tighter than the block's own timing.
+No arc of the model check differed beyond 10 ps for another cause, so
+these exceptions change no port's arc by more than that.
 
-``make views`` ends with a check of the views. Every file must exist and
-hold data, the LEF's ``SIZE`` must equal the final DEF's die, and the LEF's
-pins must be exactly the DEF's ports (271 in the run, ``VDD`` and ``VSS``
-included). Before that, the check must fail on a copy of the LEF without
-``out_tvalid`` and on an empty view, and it did. It was also seen to fail
-on a LEF whose height was changed. Not checked are the pin shapes and
-layers against the DEF, the models' arcs against the final timing report,
-and the GDS against the LEF.
+``make abstract-check`` (``checks/abstract_check.py``) holds the LEF to the
+final DEF. Every signal pin must have its port's layer and rectangle, and
+every supply pin exactly the TopMetal1 taps of the grid, each on a strap of
+its net and with a sign-off supply source on it, within one DEF unit.
+
+``make views`` runs both checks, each after its bad-input case, and ends
+with a check of the views. Every file must exist and hold data, the LEF's
+``SIZE`` must equal the final DEF's die, and the LEF's pins must be exactly
+the DEF's ports (271 in the run, ``VDD`` and ``VSS`` included). Each check
+first runs on its bad input, and the target stops unless it fails there:
+
+- the view check on a copy of the LEF without ``out_tvalid`` and on an
+  empty view. It was also seen to fail on a LEF whose height was changed.
+- the abstract check on a LEF with ``tdo`` moved to Metal3 and on one
+  without a ``VSS`` tap, naming only that pin.
+- the model check on a typical model whose rising setup of ``apb_psel`` is
+  100 ps late, on exactly that one arc.
+
+The GDS is not checked against the LEF.
 
 Constraints
 -----------
@@ -738,13 +947,13 @@ there:
   ``scan_en``. The spoiled DEF has a lockup latch bypassed and chain 0 cut
   short.
 - ``clock-check`` (``checks/clock_tree.tcl``) times ``clk_core`` on the final
-  database and SPEF at each corner alone, under the functional constraints
-  and without derates. It takes every rising-edge register and the banks'
-  clock pins, leaves the clock gates out, and fails on an insertion delay
-  over 3.0 ns or a skew over 0.6 ns. The spoiled design clocks bank (0, 0)
-  2 ns late.
+  database at each corner alone, with that corner's SPEF, under the
+  functional constraints and without derates. It takes every rising-edge
+  register and the banks' clock pins, leaves the clock gates out, and fails
+  on an insertion delay over 3.0 ns or a skew over 0.6 ns. The spoiled
+  design clocks bank (0, 0) 2 ns late.
 - ``hold-check`` (``checks/hold_area.py``) adds up the area of the cells that
-  the two hold repairs list and holds it against 10% of the logic cell area
+  the three hold repairs list and holds it against 10% of the logic cell area
   of the final DEF, fillers, decaps and diodes left out. The spoiled list
   names every cell of the design.
 
@@ -756,35 +965,30 @@ there:
      - Result
      - On the spoiled input
    * - ``scan-check``
-     - ``89f89c7``
-     - pass, 8 chains of 913 or 914 flops, 11 lockup latches, every
-       ``scan_out`` gated with ``scan_en``
-     - fails: 100 flops on no chain, lengths 813 to 914, chain 0 from TAP to
-       core through no lockup latch
+     - ``9617cfc``
+     - pass, 8 chains of 913 or 914 flops, 11 lockup latches
+     - fails at ``89f89c7``: 100 flops on no chain, lengths 813 to 914,
+       chain 0 from TAP to core through no lockup latch
    * - ``clock-check``
-     - ``dfa48c4``
+     - ``9617cfc``
      - pass (see Clock tree)
-     - fails: slow insertion 3.741 ns, skew 1.733 ns
+     - fails: slow insertion 3.862 ns, skew 1.761 ns
    * - ``hold-check``
-     - ``89f89c7``
-     - pass, 4,159 cells, 3.8%
+     - ``9617cfc``
+     - pass, 5,295 cells, 4.8%
      - fails at ``dfa48c4``: 100%
 
-The build at ``89f89c7`` ran the spoiled scan check and wrote the chain map,
-but the verdicts went to its console, and its clock and hold check logs are
-those of the earlier layout at ``dfa48c4``. We therefore ran
-``checks/scan_check.py`` and ``checks/hold_area.py`` again on its final DEF
-and hold lists for the two rows of ``89f89c7``. The clock check was not run
-again.
+The spoiled results of the scan and hold checks are those of the earlier
+layouts named in the table. The clock check ran on the spoiled design in the
+build of ``9617cfc``.
 
 Sign-off run
 ------------
 
 A sign-off run of the slack, electrical, structure and crossings groups
-alone passed on the final DEF of this build. Its extraction takes each
-corner's own rules, where the flow extracts once with the nominal rules.
-In that build the flow timed functional operation alone, and the worst shift
-hold, from ``u_tap.bist_start_toggle`` to the first stage of the MBIST start
+alone passed on the final DEF of ``89f89c7``. In that build the flow timed
+functional operation alone, and the worst shift hold, from
+``u_tap.bist_start_toggle`` to the first stage of the MBIST start
 synchronizer, was left with 2 ps. In functional mode that path is a crossing
 without a hold check. With the test-mode scenes (``ead5be3``) the slack,
 electrical, structure, crossings and clocks groups passed again:
@@ -808,25 +1012,39 @@ electrical, structure, crossings and clocks groups passed again:
      - 3.389
      - 0.028
 
-The worst test-mode hold is now the input ``fill_tdata[40]``, which is timed
-against the mean ``tck`` arrival there. Sign-off reads hold about 19 ps lower
-than the flow's routed timing, in functional mode and in the test modes
-alike.
+The whole sign-off run passed on the layouts of ``187d1dd`` and
+``50fd252`` (see the run record Whole sign-off run on the routed layout).
+The worst test-mode hold there was the input ``fill_tdata[40]``, which is
+timed against the mean ``tck`` arrival.
+
+In these runs sign-off read hold about 19 ps lower than the flow's routed
+timing and slow setup about 74 ps lower, because the flow extracted with the
+router's own extractor and read the nominal file at every corner. With
+sign-off's extraction the flow's final timing agrees with sign-off within
+1.5 ps on slow setup and fast hold on the layout of ``50fd252``. Hold at the
+slow corner stays 7 ps high, which is the two timers' own delay calculation
+on one clock net and leaves 0.18 ns of slack (see the run record Flow
+against sign-off timing). ``flow/correlation.py`` makes the same comparison
+for any build and sign-off run.
+
+The sign-off configuration leaves the kit's extra DRC rules out, as a
+release does for a block of this size. ``make drc-extra`` runs the drc group
+alone on a copy of the configuration with them on, into a folder of its own.
+It takes over an hour.
 
 Not checked
 -----------
 
-- The other sign-off groups, LVS and the kit's rule deck on this GDS. The
-  deck's main rules found no violation in the GDS of the first routed run
-  (``runs/first_routed_design.rst``).
-- The clock check on the layout of ``89f89c7``.
+- The whole sign-off run on the layout of ``9617cfc``, which the routed
+  repair and the new ``tck`` balance changed from ``50fd252``.
+- The kit's extra DRC rules on a routed layout of the current scripts.
+- Flow against sign-off at the typical corner, where no check binds.
+- A ``tck`` balance on routed latencies. The balance is set on placement
+  estimates, and the routed core tree arrives last (see Clock tree).
 - Netlist simulation of the current chains. The runs in the test structure
   note were made on an earlier stitch with another chain order.
 
-Two faults of the scripts are known and not yet mended:
-
-- The APB pad of the ``tck`` balance stays in although it overshoots (see
-  Clock tree).
-- The hold lists leave out the hold buffers that setup repair puts in by
-  itself (38 at the clock tree stage, 33 at global route), so the hold-buffer
-  area is low by at most 71 cells, about 0.1% of cell area.
+One fault of the scripts is known and not yet mended. The hold lists leave
+out the hold buffers that setup repair puts in by itself (in the build of
+``9617cfc`` 56 at the clock tree stage and up to 37 at global route), so the
+hold-buffer area is low by at most 93 cells, about 0.1% of cell area.
