@@ -32,7 +32,7 @@ Figures marked *sign-off* come from the whole sign-off run at `0741e54`
 | Static IR drop | 2% per rail at 1.25 times the worse of sustained resampling and all-macro BIST (sign-off: 1.6% at the workload's power) | VDD 0.609%, VSS 0.533% at 107.6 mW (sign-off: 0.487% and 0.426% at 86.1 mW) | sign-off, scaled by 1.25 |
 | Power, sustained workload | worse of workload and all-macro BIST | 86.1 mW (workload 81.7 against BIST 63.1 mW in the project's comparison) | sign-off; `make gls-power` in `make signoff` |
 | Flow against sign-off timing | within about 5 ps | within 1.7 ps on every setup and hold figure but test-mode setup at the slow corner (0.24 ns on a `tdo` budget) | runs/flow_signoff_correlation.rst, runs/closure_signoff.rst |
-| DRC, kit's extra rules | no marker | see runs/drc_extra_rules.rst | `make drc-extra` |
+| DRC, kit's extra rules | no marker | 0 markers over 862 rules (main and extra decks) | `make drc-extra` on the closing layout; runs/drc_extra_rules.rst |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off |
 | Line and branch coverage | 90% | 100%, 99.8% | sign-off |
 | MBIST run length | under 8,000 cycles | 5,673 cycles | architecture note, Memory BIST |
@@ -55,9 +55,10 @@ report, a review or a failing test.
 
 Open and weak points:
 
-- The density rules are not run, and the kit's extra DRC rules stay out of
-  the sign-off run as at a release for a block of this size. They were run
-  once on their own on the closing layout (runs/drc_extra_rules.rst).
+- The density rules are not run, since fill is left to the chip, and the
+  kit's extra DRC rules stay out of the sign-off run as at a release for a
+  block of this size. They ran once on their own on the closing layout with
+  no marker (runs/drc_extra_rules.rst).
 - The flow reads test-mode setup at the slow corner 0.24 ns short of
   sign-off on the `tdo` budget, most likely because the layout tool lists a
   clock's registers without case analysis. The binding figures agree within
