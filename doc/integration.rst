@@ -8,12 +8,11 @@ runs on one supply (``VDD``, ``VSS``) and three mutually asynchronous clocks,
 holds sixteen two-port SRAM banks, and carries its own production test: eight
 scan chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-Unless another source is named, the figures come from the whole sign-off run
-at ``50fd252`` (``runs/signoff_pass.rst`` and the run's report) or from the
-views that ``make views`` wrote from the layout of that run. Figures named as
-those of the build of ``9617cfc`` come from a layout built with the scripts
-at that commit, which are the scripts of the closing layout, and from the
-views and checks run on it.
+Unless another source is named, the figures come from the release run of
+release 1.0 at ``a624050`` (``runs/release_1_0.rst`` and the run's report),
+from the project's checks in it, and from the views that ``make views``
+wrote and checked in the same build. Figures named as those of the sign-off
+run at ``50fd252`` come from the first layout that passed.
 
 Views
 -----
@@ -205,32 +204,32 @@ IR drop
 
 The requirement is a static drop of at most 2% of the supply on each rail at
 1.25 times the power of the worse of sustained resampling and all-macro BIST.
-The workload is the worse, 81.9 against 63.3 mW in the netlist power
-comparison (test structure note, Power). Sign-off therefore computes the drop
-at the workload's own power, 86.0 mW at the typical corner, and holds it to
-1.6% (sign-off limits). That is the same bar, since 2% at 1.25 times the power
-is 1.6% at the power itself. Static drop is linear in current, so we scale
-each rail's figure from the sign-off run at ``50fd252`` by 1.25:
+The workload is the worse, 81.7 against 63.1 mW in the netlist power
+comparison of the release run. Sign-off therefore computes the drop at the
+workload's own power, 86.1 mW at the typical corner, and holds it to 1.6%
+(sign-off limits). That is the same bar, since 2% at 1.25 times the power is
+1.6% at the power itself. Static drop is linear in current, so we scale each
+rail's figure from the release run by 1.25:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Sign-off at ``50fd252``, 86.0 mW
-     - 1.25 times, 107.5 mW
+     - Release run, 86.1 mW
+     - 1.25 times, 107.6 mW
      - Left to the chip of 2% (24 mV)
    * - ``VDD``
-     - 0.483% (5.8 mV)
-     - 0.60% (7.2 mV)
-     - 1.40% (16.8 mV)
+     - 0.487% (5.85 mV)
+     - 0.609% (7.31 mV)
+     - 1.391% (16.7 mV)
    * - ``VSS``
-     - 0.425% (5.1 mV)
-     - 0.53% (6.4 mV)
-     - 1.47% (17.6 mV)
+     - 0.426% (5.11 mV)
+     - 0.533% (6.39 mV)
+     - 1.467% (17.6 mV)
 
 The last column is what the chip's grid may drop on each rail from its supply
 down to the block's tap pins. The block draws about 72 mA on each rail at the
-workload (86.0 mW at 1.20 V) and about 90 mA at 1.25 times. The split assumes
+workload (86.1 mW at 1.20 V) and about 90 mA at 1.25 times. The split assumes
 that the five pins of a rail sit at about the same voltage, as sign-off's
 ideal sources did.
 
@@ -270,54 +269,54 @@ delay to balance:
      - Fast (ns)
      - Source
    * - ``clk_core``, mean arrival
-     - 2.18
-     - 1.39
-     - 0.95
-     - sign-off run at ``50fd252``
+     - 2.19
+     - 1.41
+     - 0.96
+     - sign-off, release run
    * - ``clk_core``, earliest to latest register
      - 2.101 to 2.317
      -
      - 0.910 to 1.037
-     - ``make clock-check``, build of ``9617cfc``
+     - ``make clock-check``, release run
    * - ``clk_core``, skew
      - 0.216
      -
      - 0.127
-     - ``make clock-check``, build of ``9617cfc``
+     - ``make clock-check``, release run
    * - ``clk_core``, bank clock pins
      - 2.151 to 2.242
      -
      - 0.947 to 0.983
-     - ``make clock-check``, build of ``9617cfc``
+     - ``make clock-check``, release run
    * - ``apb_clk``, mean arrival
      - 0.84
      - 0.54
      - 0.37
-     - sign-off run at ``50fd252``
+     - sign-off, release run
    * - ``tck`` in function and memory test, mean arrival
-     - 2.40
-     - 1.50
-     - 1.00
-     - sign-off run at ``50fd252``
+     - 2.21
+     - 1.39
+     - 0.94
+     - sign-off, release run
    * - ``tck`` in shift and capture, mean arrival
-     - 2.55
-     - 1.61
-     - 1.09
-     - sign-off run at ``50fd252``
+     - 2.32
+     - 1.48
+     - 1.01
+     - sign-off, release run
    * - ``tck`` in shift and capture, mean arrival at the TAP, core and APB
        registers
      - 2.319, 2.440, 2.306
      -
      - 0.982, 1.062, 0.998
-     - ``make test-clocks``, build of ``9617cfc``
+     - ``make test-clocks``, release run
 
 The clock check reads each corner's own parasitics. On the layout of
 ``50fd252`` it reads a latest register of 2.311 ns and a skew of 0.219 ns at
 the slow corner, and 1.019 ns and 0.115 ns at the fast one, so the two
 layouts' trees agree within 20 ps.
 
-The registers on port paths lie close to the mean. At the slow corner the
-widest spread from it was 0.064 ns for ``clk_core`` (178 port registers),
+The registers on port paths lie close to the mean. At the slow corner of the
+sign-off run at ``50fd252`` the widest spread from it was 0.064 ns for ``clk_core`` (178 port registers),
 0.032 ns for ``tck`` in function and 0.006 ns for ``apb_clk``. The
 ``clk_core`` insertion falls to less than half from the slow to the fast
 corner, so a chip tree that matches it at one corner must be checked at the
@@ -326,7 +325,7 @@ other, or the difference comes out of the port budgets.
 In shift and capture ``tck`` reaches every register through the two test
 clock muxes. These are plain multiplexers (``sg13g2_mux2_2``, architecture
 note, Units), so ``test_mode`` must change only while all three clocks are
-held low. In the build of ``9617cfc`` each test clock tree is padded at its
+held low. In the release run each test clock tree is padded at its
 own input, so the three trees lie within 0.14 ns of each other. Every chain
 link from one tree to the next passes through a lockup latch, and the worst
 hold on the paths between trees in shift and capture is 0.161 ns, from the
@@ -393,29 +392,33 @@ derates on cells and nets (early 0.95, late 1.05).
      - 20.0 ns (40%)
 
 ``tdo`` is launched on the falling edge of ``tck`` and still meets its budget
-to the next rising edge. In shift and capture the hold margin is small. The
-worst hold slack of the sign-off run at ``50fd252``, 0.028 ns at the fast
-corner, is on the input ``fill_tdata[40]`` in those modes, so the chip logic
-that drives the block's inputs in test should be clocked by ``tck`` and
-balanced to the shift-mode arrival above. The flow's final timing agrees
-with sign-off within 1.5 ps on the binding checks
-(``runs/flow_signoff_correlation.rst``), and on the build of ``9617cfc`` it
-reads:
+to the next rising edge. Hold margins at the inputs are small. In the
+release run the worst hold slack is 0.089 ns at the fast corner, on
+``scan_in[0]`` against ``tck`` in function, and 0.104 ns in shift and
+capture. At ``50fd252`` it was 0.028 ns on ``fill_tdata[40]`` in the test
+modes. The chip logic that drives the block's inputs in test should
+therefore be clocked by ``tck`` and balanced to the shift-mode arrival
+above. The flow's final timing agrees with sign-off within 1.7 ps on every
+binding figure (``runs/closure_signoff.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - Worst slack
      - Sign-off run at ``50fd252`` (ns)
-     - Flow's final timing, build of ``9617cfc`` (ns)
+     - Sign-off, release run (ns)
+     - Flow's final timing, release run (ns)
    * - setup, function, slow
      - 0.343
+     - 0.5428
      - 0.5423
    * - hold, function, fast
      - 0.045
+     - 0.0892
      - 0.0875
    * - hold, shift and capture, fast
      - 0.028
+     - 0.1036
      - 0.1038
 
 Timing models
@@ -441,8 +444,8 @@ constant outputs.
 ``make model-check`` compares every arc of the three models with the block's
 own timing of the same path at that corner, with the corner's parasitics and
 the constraints that the models were written from. A difference over 10 ps
-fails unless the derates or a port's exception account for it. In the build
-of ``9617cfc`` (``make views``) the check passed with no fault among the 968
+fails unless the derates or a port's exception account for it. In the release
+run (``make views``) the check passed with no fault among the 968
 arcs of each corner:
 
 .. list-table::
@@ -673,9 +676,8 @@ from ``scan_in`` to ``scan_out`` (test structure note, Test clocking).
      - 914 each
      - 1 each
 
-The lengths and the 11 lockup latches are those of the chain check in ``make
-signoff`` at ``50fd252`` (``runs/signoff_pass.rst``), and the chain map of
-that layout gives the latches of each chain. Each chain begins at a
+The lengths and the 11 lockup latches are those of the chain check in the
+release run, and its chain map gives the latches of each chain. Each chain begins at a
 rising-edge TAP register and runs through the TAP tree, then the core tree
 and, in chains 0 and 1, last the APB tree. The lockup latches
 (``sg13g2_dllrq_1``) stand where a chain changes tree and after the
@@ -756,10 +758,9 @@ Not checked
 
 - Dynamic supply drop and current density at the tap pins. Sign-off computed
   the static drop alone, with ideal sources.
-- The static drop with each rail fed at its pin centres. The figures in IR
-  drop are those of the sign-off run at ``50fd252``.
 - The models away from the point that the model check compares, that is at
   input slews other than zero and loads other than 10 fF.
 - The GDS against the abstract.
-- The kit's extra DRC rules and the density rules on the block's GDS, and
-  ATPG patterns and their fault coverage.
+- The density rules on the block's GDS, and ATPG patterns and their fault
+  coverage. The kit's extra DRC rules are not part of the release run, and
+  ran once on the same layout with no marker (``runs/drc_extra_rules.rst``).
