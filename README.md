@@ -14,12 +14,14 @@ one flat block, `icefish_gce`, in IHP SG13G2 at 118 MHz.
 
 ## Targets and results
 
-Figures marked *sign-off* come from the whole sign-off run at `0741e54`
-(runs/closure_signoff.rst, recorded in runs/signoff.csv).
+Figures marked *sign-off* come from the release run of release 1.0 at
+`a624050` (runs/release_1_0.rst). The closing run at `0741e54`
+(runs/closure_signoff.rst, recorded in runs/signoff.csv) built the same
+layout and gave the same figures.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Sign-off, all four modes | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed | sign-off |
+| Sign-off, all four modes | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 groups passed | sign-off |
 | Die | goal at most 4,181,300 um2 | 4,181,259 um2 (2,496.96 x 1,674.54 um), core 2,466.24 x 1,644.30 um | sign-off |
 | Sustained resampling | at least 67.2 Mpixel/s | 117.01 Mpixel/s | sign-off, bench run `workload` |
 | Resampling with all tiles resident | at least 117 Mpixel/s | 117.65 Mpixel/s | sign-off, bench run `resident` |
@@ -37,13 +39,25 @@ Figures marked *sign-off* come from the whole sign-off run at `0741e54`
 | Line and branch coverage | 90% | 100%, 99.8% | sign-off |
 | MBIST run length | under 8,000 cycles | 5,673 cycles | architecture note, Memory BIST |
 
+## Release 1.0
+
+Release 1.0 is commit `a624050`. From a clean checkout and an empty build
+folder, `make signoff SIGNOFF_ARGS="--release -j 8"` ended
+
+    SIGNOFF PASS icefish_gce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and `make views` then wrote and checked the hand-off views in the same build
+(runs/release_1_0.rst). The integration notes (doc/integration.rst) describe
+the views for the chip.
+
 ## Status
 
-The design is signed off at `0741e54`: the whole sign-off run passed on the
-layout that `make signoff` built from an empty build folder at that commit,
-in `func`, `shift`, `capture` and `mbist`, at the slow, typical and fast
-corners, with the outline goal in the locked limits. The previous pass was
-at `50fd252` (runs/signoff_pass.rst).
+The design is signed off and released at `a624050`, and the closing run at
+`0741e54` passed before it on the same layout: the whole sign-off passed on
+the layout that `make signoff` built from an empty build folder, in `func`,
+`shift`, `capture` and `mbist`, at the slow, typical and fast corners, with
+the outline goal in the locked limits. The first pass was at `50fd252`
+(runs/signoff_pass.rst).
 
 The routed stages are timed with sign-off's own extraction, and a routed
 repair stage closes the last setup and hold misses on it
