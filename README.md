@@ -96,8 +96,8 @@ and in the four-state simulator, checks the two protocol models, runs the
 function group of the sign-off (lock, design, bench, mutants, coverage),
 builds the layout through placement with its constraint, macro and supply
 checks and the early sign-off, checks the floorplan and scan targets, and
-proves the placed netlist equal to the RTL. From a clean clone of `036f2a9`
-it passed in 5 minutes 48 seconds on 15 cores.
+proves the placed netlist equal to the RTL. From a clean clone of `b88de82`
+it passed in 8 minutes on 15 cores.
 
 `make signoff` builds the layout to GDS from the committed files, runs the
 project's scan, clock-tree and hold-area checks and the netlist simulations
