@@ -38,7 +38,7 @@ mode: replace
 golden_x: free
 coarse_cells: true
 clock: ['clk_core', 'apb_clk', 'tck']
-constants: {scan_en: 0}
+constants: {${EQUIV_CONSTANTS:-scan_en: 0}}
 control_rule: off
 hints: ['in/stages']
 threads: $THREADS
