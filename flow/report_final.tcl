@@ -1,5 +1,8 @@
 # DESIGN
-# One mode and one corner a session, as sign-off times them.
+# One mode and one corner a session, as sign-off times them. The session runs
+# in the open timer on the final DEF, because the layout tool's timer counts an
+# output budget from the early clock latency of its reference register where
+# sign-off counts from the late one, and read test-mode setup 65 ps low.
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
@@ -7,7 +10,7 @@ foreach lef $::env(CELL_LEFS) {
 foreach lib $::env(CORNER_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(STAGE_IN)
+read_def $::env(STAGE_IN)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
