@@ -124,7 +124,7 @@ $(FLOW_DIR)/2_5_grid.odb: $(FLOW_SCRIPTS) $(call stamps,flow/grid.tcl $(PLAN) $(
 floorplan: $(FLOW_DIR)/2_5_grid.odb
 
 # PLACEMENT
-$(FLOW_DIR)/3_1_global.odb $(FLOW_DIR)/3_1_global.v &: $(FLOW_SCRIPTS) $(call stamps,flow/global_place.tcl $(FLOW_DIR)/2_5_grid.odb)
+$(FLOW_DIR)/3_1_global.odb $(FLOW_DIR)/3_1_global.v &: $(FLOW_SCRIPTS) $(call stamps,flow/global_place.tcl flow/spares.tcl $(PLAN) $(FLOW_DIR)/2_5_grid.odb)
 	$(call stage,global_place,3_1_global,2_5_grid)
 
 $(FLOW_DIR)/3_2_detailed.odb $(FLOW_DIR)/3_2_detailed.def &: $(FLOW_SCRIPTS) $(call stamps,flow/detailed_place.tcl $(FLOW_DIR)/3_1_global.odb)
@@ -200,6 +200,30 @@ $(EQUIV_DIR)/proved: $(HASH_DIR)/synthesis.settings $(call stamps,$(RTL_FILES) $
 	$(EQUIV_RUN) $(EQUIV_DIR) $(FLOW_DIR)/3_1_global.v $(SYNTH_DIR)/stages $(RTL_FILES)
 	@touch $@
 
+# The final netlist against the RTL, in functional mode, for the hand-off.
+# The proof must first fail on a copy with one NAND turned into a NOR.
+EQUIV_FINAL_DIR := $(FLOW_DIR)/equivalence_final
+FINAL_CONSTANTS := scan_en: 0, test_mode: 0
+
+equivalence-final: $(EQUIV_FINAL_DIR)/proved
+
+$(EQUIV_FINAL_DIR)/proved: $(HASH_DIR)/synthesis.settings $(call stamps,$(RTL_FILES) $(FLOW_DIR)/6_final.v $(EQUIV_SCRIPTS))
+	@rm -f $@
+	$(MAKE) --no-print-directory equivalence-final-bad
+	EQUIV_CONSTANTS="$(FINAL_CONSTANTS)" $(EQUIV_RUN) $(EQUIV_FINAL_DIR) $(FLOW_DIR)/6_final.v $(SYNTH_DIR)/stages $(RTL_FILES) \
+	  > $(EQUIV_FINAL_DIR).log 2>&1 || (tail -5 $(EQUIV_FINAL_DIR).log; exit 1)
+	@tail -1 $(EQUIV_FINAL_DIR).log
+	@touch $@
+
+equivalence-final-bad: $(FLOW_DIR)/6_final.v
+	@mkdir -p $(EQUIV_FINAL_DIR)_bad
+	python3 tests/cases/equivalence/make_bad.py $(FLOW_DIR)/6_final.v -o $(EQUIV_FINAL_DIR)_bad/net.v
+	@EQUIV_CONSTANTS="$(FINAL_CONSTANTS)" $(EQUIV_RUN) $(EQUIV_FINAL_DIR)_bad/proof $(EQUIV_FINAL_DIR)_bad/net.v \
+	  $(SYNTH_DIR)/stages $(RTL_FILES) > $(EQUIV_FINAL_DIR)_bad/proof.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "equivalence: exit $$status on the netlist with a NOR, not a difference"; \
+	    tail -5 $(EQUIV_FINAL_DIR)_bad/proof.log; exit 1; fi
+	@echo "equivalence fails the netlist with a NOR as it should"
+
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
@@ -211,6 +235,7 @@ include flow/views.mk
 include checks/model_check.mk
 include checks/abstract.mk
 include checks/gls.mk
+include scripts/decap.mk
 
 # SIGN-OFF
 # The function group needs only the sources. The whole run reads the final
@@ -223,11 +248,11 @@ FINAL_GLS := GLS_STAGE=6_final GLS_SPEF=$(FLOW_DIR)/6_final.spef GLS_CHAIN_MAP=$
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-function
 
-signoff: final scan-check clock-check hold-check
+signoff: final scan-check clock-check hold-check spare-check equivalence-final
 	$(MAKE) --no-print-directory gls $(FINAL_GLS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
-.PHONY: signoff-function signoff
+.PHONY: signoff-function signoff equivalence-final equivalence-final-bad
 
 # THE KIT'S EXTRA DRC RULES
 # The configuration leaves the kit's extra rules out, as a release does for a

@@ -28,6 +28,7 @@ SUPPLY_TOP = "TopMetal1"
 TAP_SITES = [(0.5, 0.5), (0.25, 0.25), (0.75, 0.25), (0.25, 0.75), (0.75, 0.75)]
 SUPPLY_NETS = ("VDD", "VSS")
 SCAN_FLOP = "sg13g2_sdfrbp_1"
+SPARE = re.compile(r"^spare_")
 
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
@@ -140,7 +141,9 @@ def trace_scan(design):
         for connection in connections:
             net_of[connection] = net
 
-    flops = [name for name, master in masters.items() if re.match(r"sg13g2_s?df", master)]
+    # Spare flops stay off the chains and are counted apart.
+    flops = [name for name, master in masters.items() if re.match(r"sg13g2_s?df", master) and not SPARE.match(name)]
+    spares = [name for name, master in masters.items() if re.match(r"sg13g2_s?df", master) and SPARE.match(name)]
     plain = [name for name in flops if masters[name] != SCAN_FLOP]
 
     # Enable pins reached from the scan_en port through buffers and pairs of inverters
@@ -162,7 +165,8 @@ def trace_scan(design):
                if master == SCAN_FLOP or re.match(r"sg13g2_s?lgcp", master)]
     unreached = [name for name, pin in enables if (name, pin) not in reached]
 
-    return {"flops": len(flops), "plain": plain, "unreached": unreached, "enables": len(enables)}
+    return {"flops": len(flops), "spares": len(spares), "plain": plain, "unreached": unreached,
+            "enables": len(enables)}
 
 
 def main():
@@ -291,7 +295,8 @@ def main():
     # SCAN
     scan = trace_scan(design)
     judge("scan flops", scan["flops"] > 0 and not scan["plain"],
-          f"{scan['flops'] - len(scan['plain'])} of {scan['flops']} flip-flops are {SCAN_FLOP}"
+          f"{scan['flops'] - len(scan['plain'])} of {scan['flops']} flip-flops are {SCAN_FLOP}, "
+          f"{scan['spares']} spare flops apart"
           + (f"; not {', '.join(scan['plain'][:4])}" if scan["plain"] else ""))
     judge("scan enable", not scan["unreached"],
           f"scan_en reaches {scan['enables'] - len(scan['unreached'])} of {scan['enables']} test enables "

@@ -10,7 +10,9 @@ from pathlib import Path
 HOLD_SHARE = 0.10
 
 # Fill, decap, tap and antenna cells are no logic and count in neither sum.
+# Spare cells are counted apart.
 NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap|antenna)")
+SPARE = re.compile(r"^spare_")
 
 
 def read_lef_areas(paths):
@@ -63,8 +65,10 @@ def main():
     if unknown:
         print(f"FAIL no LEF size for {', '.join(unknown)}")
         sys.exit(1)
-    logic = {name: master for name, master in cells.items()
-             if classes.get(master) == "CORE" and not NOT_LOGIC.match(master)}
+    core = {name: master for name, master in cells.items() if classes.get(master) == "CORE"}
+    logic = {name: master for name, master in core.items() if not NOT_LOGIC.match(master) and not SPARE.match(name)}
+    spares = {name: master for name, master in core.items() if SPARE.match(name)}
+    decaps = {name: master for name, master in cells.items() if master.startswith("sg13g2_decap")}
     cell_area = sum(areas[master] for master in logic.values())
     kept = [name for name in named if name in logic]
     hold_area = sum(areas[logic[name]] for name in kept)
@@ -73,6 +77,9 @@ def main():
     print(f"{verdict} hold cells {len(kept)} of {len(named)} named, {hold_area:.0f} um2 of {cell_area:.0f} um2 "
           f"cell area ({share:.1%}, limit {HOLD_SHARE:.0%})")
     print(f"FIGURE hold_buffer_area_pct {100 * share:.2f}")
+    print(f"FIGURE cells {len(logic)} cell_area_um2 {cell_area:.0f}")
+    print(f"FIGURE spare_cells {len(spares)} spare_area_um2 {sum(areas[master] for master in spares.values()):.0f}")
+    print(f"FIGURE decap_cells {len(decaps)} decap_area_um2 {sum(areas[master] for master in decaps.values()):.0f}")
     if verdict == "FAIL":
         sys.exit(1)
 

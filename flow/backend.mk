@@ -120,11 +120,14 @@ mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 FINAL_REPORTS := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(FLOW_DIR)/reports/6_final_$(mode)_$(corner).rpt))
 
-$(FLOW_DIR)/reports/6_final_%.rpt: $(HASH_DIR)/backend.settings $(call stamps,flow/report_final.tcl $(SDC_FILES) $(FLOW_DIR)/6_final.odb $(FINAL_SPEF) $(SPEF_slow) $(SPEF_fast))
+# The final timing runs in the open timer on the final DEF, as sign-off does.
+TIMING_RUN := openroad -threads $(THREADS) -no_init -no_splash -exit
+
+$(FLOW_DIR)/reports/6_final_%.rpt: $(HASH_DIR)/backend.settings $(call stamps,flow/report_final.tcl $(SDC_FILES) $(FLOW_DIR)/6_final.def $(FINAL_SPEF) $(SPEF_slow) $(SPEF_fast))
 	@mkdir -p $(@D) $(FLOW_DIR)/logs
 	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) CORNER_LIB_FILES="$(LIBS_$(call corner_of,$*))" \
-	  MODE_SDC=constraints/$(call mode_of,$*).sdc STAGE_IN=$(FLOW_DIR)/6_final.odb SPEF=$(SPEF_$(call corner_of,$*)) REPORT=$@ \
-	  $(LAYOUT_RUN) flow/report_final.tcl > $(FLOW_DIR)/logs/6_final_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/6_final_$*.log; exit 1)
+	  MODE_SDC=constraints/$(call mode_of,$*).sdc STAGE_IN=$(FLOW_DIR)/6_final.def SPEF=$(SPEF_$(call corner_of,$*)) REPORT=$@ \
+	  $(TIMING_RUN) flow/report_final.tcl > $(FLOW_DIR)/logs/6_final_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/6_final_$*.log; exit 1)
 
 $(FLOW_DIR)/reports/6_final.rpt: $(FINAL_REPORTS)
 	@printf '%-8s %-6s %-6s %10s %8s\n' mode corner check worst failing > $@
@@ -208,3 +211,23 @@ hold-check-bad: $(FLOW_DIR)/6_final.def
 	@echo "hold check fails the bad list as it should"
 
 .PHONY: clock-check clock-check-bad hold-check hold-check-bad
+
+# SPARE CELLS
+# Clusters, their mix and ties, and the farthest register from a cluster.
+# The check must fail on a DEF with one spare NAND made a NOR and a spare flop
+# on a clock net.
+SPARE_CHECK = python3 checks/spare_check.py --lef $(CELL_LEFS) --settings flow/settings.tcl
+
+spare-check: spare-check-bad $(FLOW_DIR)/6_final.def
+	@mkdir -p $(FLOW_DIR)/reports
+	$(SPARE_CHECK) --def $(FLOW_DIR)/6_final.def --table $(FLOW_DIR)/reports/spare_clusters.csv
+
+spare-check-bad: $(FLOW_DIR)/6_final.def
+	python3 tests/cases/spares/make_bad.py --def $(FLOW_DIR)/6_final.def -o $(FLOW_DIR)/spare_bad.def
+	@if $(SPARE_CHECK) --def $(FLOW_DIR)/spare_bad.def > $(FLOW_DIR)/spare_bad_check.log 2>&1; then \
+	  echo "spare check passed a bad DEF"; exit 1; fi
+	@grep -q "not the planned mix" $(FLOW_DIR)/spare_bad_check.log && grep -q "CLK is on .*, not on a spare tie" $(FLOW_DIR)/spare_bad_check.log || \
+	  (echo "spare check missed a fault of the bad DEF"; cat $(FLOW_DIR)/spare_bad_check.log; exit 1)
+	@echo "spare check fails the bad DEF as it should"
+
+.PHONY: spare-check spare-check-bad

@@ -18,5 +18,11 @@ set routing_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0
 set diode_cell sg13g2_antennanp
 set antenna_margin 10                ;# percent below the antenna ratios
 
+# DECAP
+# One nanofarad, a fifth of the free sites, placed before detailed routing.
+# Capacitance per cell is the typical figure of make decap-capacitance.
+set decap_cells {sg13g2_decap_8 0.03547 sg13g2_decap_4 0.01792}
+set decap_target 1000.0              ;# pF
+
 # FILL
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

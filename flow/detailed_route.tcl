@@ -2,6 +2,14 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] backend_settings.tcl]
 
+# DECAP
+# Placed where the static drop of VDD is highest, before the router runs, so
+# that it keeps its wires clear of the cells' Metal1.
+analyze_power_grid -net VDD
+insert_decap -target_cap $decap_target -cells $decap_cells
+global_connect
+check_placement -verbose
+
 # DETAILED ROUTE
 set folder [file join [file dirname $::env(STAGE_OUT)] reports]
 file mkdir $folder

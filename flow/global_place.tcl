@@ -21,5 +21,7 @@ unset_dont_touch scan_data_low
 repair_tie_fanout sg13g2_tielo/L_LO
 global_connect
 
+source [file join [file dirname [info script]] spares.tcl]
+
 write_verilog $::env(STAGE_OUT).v
 source [file join [file dirname [info script]] save.tcl]

@@ -35,3 +35,15 @@ set signal_layers Metal1-Metal5
 # PLACEMENT
 set place_density 0.62
 set setup_margin_placed 0.1          ;# ns kept in hand for the clock tree and routes
+
+# SPARE CELLS
+# Twenty clusters of about 480 um2 each, 1.1% of the routed logic area. The
+# west strip is cut into two columns of four tiles and each channel into six
+# tiles along its length, over the extent of its registers.
+set spare_mix {
+  sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_2 4 sg13g2_a21oi_1 2 sg13g2_a22oi_1 2
+  sg13g2_o21ai_1 2 sg13g2_mux2_1 2 sg13g2_buf_4 2 sg13g2_dfrbp_1 4
+}
+set spare_tiles {west {2 4} north {6 1} south {6 1}}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8               ;# the library's fanout limit
