@@ -39,7 +39,7 @@ behind each step are listed in ``tools/README.rst``.
    * - 3_1 global
      - ``global_place.tcl``
      - timing-driven global placement, repair of slew, load and setup, scan
-       data ties
+       data ties, spare cells
    * - 3_2 detailed
      - ``detailed_place.tcl``
      - legal placement
@@ -58,7 +58,7 @@ behind each step are listed in ``tools/README.rst``.
      - global routes, setup and hold repair, antenna diodes
    * - 5_2 drt
      - ``detailed_route.tcl``
-     - detailed routes, antenna check
+     - decap cells, detailed routes, antenna check
    * - extraction
      - ``extract.tcl``
      - parasitics of 5_2 and 6_final by the open extractor, nominal, slow
@@ -68,7 +68,7 @@ behind each step are listed in ``tools/README.rst``.
      - routed timing, setup and hold repair, incremental routes
    * - 6_1 fill
      - ``fill.tcl``
-     - filler cells
+     - filler cells in the sites left free
    * - 6_final
      - ``final.tcl``
      - netlists
@@ -281,6 +281,63 @@ corner with ideal clocks (``constraints/func.sdc``: 5% derates on cells and
 nets, 0.25 ns setup uncertainty) and routes it globally for its overflow.
 Global routing of the placed design takes a few seconds.
 
+Spare cells
+-----------
+
+Twenty clusters of spare cells are placed at the end of the global placement
+stage (``flow/spares.tcl``), so that a logic fix after tapeout can be made in
+metal alone. Each cluster holds the same 26 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 4 each
+     - two-input gates
+   * - ``sg13g2_inv_2``
+     - 4
+     - inversion, and a second stage for any gate
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - AND-OR and OR-AND functions
+   * - ``sg13g2_mux2_1``
+     - 2
+     - selects, and any two-input function with an inverter
+   * - ``sg13g2_buf_4``
+     - 2
+     - long wires and added loads
+   * - ``sg13g2_dfrbp_1``
+     - 4
+     - registers with asynchronous reset
+
+A cluster covers 421 um2, and 20 clusters give 8,420 um2. That is 1.0% of
+the 839,795 um2 of logic in the layout of release 1.0, the usual share for a
+block with metal-only fixes in view. Every input, clock and reset pins
+included, is tied low through ``sg13g2_tielo`` cells of the cluster, eight
+pins to a tie (the library's fanout limit), and every output is left open.
+The ties add 160 cells and 1,161 um2. The flip-flops are held in reset.
+
+The clusters sit where the registers are. The west strip is cut into two
+columns of four tiles and each channel into six tiles along its length,
+each over the extent of the registers of its region, and a cluster is placed
+at the centre of the registers of its tile. The tiles are about 290 by 410
+um in the west strip and 280 by 330 um in the channels, so no register is
+far from a cluster: the stage reports the farthest, and ``make spare-check``
+measures it again on the final DEF.
+
+Every spare is named ``spare_CLUSTER_CELL_INDEX`` (``spare_w01_nand2_1_3``
+for the fourth NAND of the cluster in column 0, row 1 of the west strip), so
+that an ECO script finds them with ``get_cells spare_*``. The gates and ties
+are ``dont_touch``. The flip-flops are left free, because a ``dont_touch``
+flop stops the tree builder, and their tied clock pins keep them off every
+tree and every chain. Detailed placement legalizes the clusters with the
+rest of the design. The project's checks count the spares apart from the
+logic: they are no scan flops in the floorplan check, and the hold-buffer
+check leaves them out of the logic area.
+
 Scan stitching
 --------------
 
@@ -476,8 +533,8 @@ After the tree is built, the constraints are read again, because the port
 budgets count from the mean clock arrival at the registers. Setup is then
 repaired without a margin and hold with 0.1 ns in hand. Global route repairs
 slew, load, fanout, setup and hold again on the global routes, with the same
-margins. After detailed routing the 5_3 eco stage repairs setup to 0.37 ns
-and hold to 0.06 ns on the routed parasitics. The margins are
+margins. After detailed routing the 5_3 eco stage repairs setup to 0.6 ns
+and hold to 0.11 ns on the routed parasitics. The margins are
 ``hold_margin``, ``eco_setup_margin`` and ``eco_hold_margin`` in
 ``backend_settings.tcl``. The constraints carry 0.25 ns of setup and 0.05 ns
 of hold uncertainty and the 5% derates, so every slack below is beyond them.
@@ -515,12 +572,17 @@ where its slack is known. It times the four scenes with the open extractor's
 parasitics of 5_2 drt, the slow file at the slow scene and the fast file at
 the three fast scenes, and repairs setup and then hold:
 
-- The setup margin of 0.37 ns keeps the 0.343 ns that the first passing
-  layout had at sign-off, with about 30 ps for the nets that are routed
-  again.
-- The hold margin of 0.06 ns leaves room for the 1.5 ps by which the flow's
-  timer still differs from sign-off and for the parasitics of the rerouted
-  nets.
+- The setup margin of 0.6 ns keeps the 0.543 ns that release 1.0 had at
+  sign-off, with about 50 ps for the nets that are routed again. It was
+  0.37 ns until the spare cells came in. Their legalization moved 13,024
+  cells, 1,378 of them by more than 5 um, the tree and the repairs then
+  took other choices, and at 0.37 ns a logic path of ``u_grid_in`` ended at
+  0.493 ns (0.909 ns in release 1.0).
+- The hold margin of 0.11 ns keeps the 0.104 ns of release 1.0 in the test
+  modes. It was 0.06 ns, which left 0.068 ns in every mode on the layout
+  with spares. The higher margin pads more endpoints: the eco stage put in
+  2,313 hold cells where it had put in 490, and the hold-buffer area rose
+  from 4.6% to 6.1%.
 - Cells that the repair left as they were are locked during detailed
   placement, so that only new, resized and moved cells are legalized.
 - Every net whose pins changed, or whose cells changed or moved, loses its
@@ -662,13 +724,66 @@ On the layout of ``50fd252`` the extraction is byte for byte sign-off's after
 the header. In the build of ``9617cfc`` it took 46,579 nets at 5_2 drt and
 47,688 at 6_final (RCX-0045).
 
+Decap
+-----
+
+Decap cells are placed at the start of the detailed routing stage, after
+global routing and its repairs, so that the detailed router sees them. Put
+in after routing, the kit's decap cells break the Metal1 spacing rule M1.b
+beside routed wires.
+
+The amount follows from the charge that the block draws in one ``clk_core``
+cycle. At the workload's 86.1 mW (sign-off power of release 1.0) and 8.5 ns
+at 1.2 V, that is 86.1 mW x 8.5 ns / 1.2 V = 610 pC a cycle. The grid, the
+package and the capacitance of the cells that do not switch supply most of
+it. We size the decap to supply a tenth of it, 61 pC, with no more than 5%
+of the supply (60 mV) of local droop, which takes 61 pC / 60 mV = 1.02 nF.
+The target is 1.0 nF, so the decap alone holds the droop of that tenth to
+61 mV (5.1%).
+
+The capacitance of each cell is an estimate from the kit's device data:
+``make decap-capacitance`` (``scripts/decap_capacitance.py``) simulates the
+kit's transistor netlist of each cell with its models in ngspice and reads
+the supply capacitance at 1.2 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Typical (fF)
+     - Slow (fF)
+     - Fast (fF)
+     - Leakage typical (nW)
+   * - ``sg13g2_decap_8``
+     - 12.70
+     - 35.5
+     - 33.8
+     - 36.9
+     - 0.79
+   * - ``sg13g2_decap_4``
+     - 7.26
+     - 17.9
+     - 17.1
+     - 18.6
+     - 0.40
+
+The simulated figures are 0.74 times the gate area times the oxide
+capacitance of the model card, as expected for a gate in inversion.
+
+``insert_decap`` places the cells where the static drop of VDD is highest,
+after ``analyze_power_grid``, until the typical capacitance reaches the
+target. That takes about 29,500 cells and 360,000 um2, a fifth of the free
+sites, so the routed repair finds free sites beside the cells it puts in or
+resizes. The repair locks every cell it does not change, decap included, and
+the fill stage fills the sites that are still free behind it.
+
 Fill and final views
 --------------------
 
 The fill stage reads the routed repair's database and places plain filler
-cells alone (``sg13g2_fill_8`` to ``sg13g2_fill_1``), 123,362 in the build of
-``9617cfc``. The kit's decap cells break the Metal1 spacing rule next to
-routed wires, so none are used.
+cells (``sg13g2_fill_8`` to ``sg13g2_fill_1``) in every site left free,
+123,362 in the build of ``9617cfc``, before the decap was added.
 
 The final stage saves the filled design and writes ``6_final.v`` without
 fillers and ``6_final.powered.v`` with supply pins. Its parasitics come from

@@ -8,8 +8,8 @@ set clock_cluster_size 8             ;# the library's fanout limit
 # TIMING REPAIR
 set setup_margin 0.0
 set hold_margin 0.1                  ;# placement and global-route estimates
-set eco_setup_margin 0.37            ;# routed, with sign-off's parasitics
-set eco_hold_margin 0.06
+set eco_setup_margin 0.6             ;# routed, with sign-off's parasitics
+set eco_hold_margin 0.11
 
 # GLOBAL ROUTE
 # Share of each layer's tracks that global routing leaves to the detailed
