@@ -161,8 +161,8 @@ and its rows, for these reasons:
   ring gives the chip's routes the room to fan out that the block's routes
   had on the inside, where they were routed without a violation.
 - The kit's decap cells break the Metal1 spacing rule M1.b next to routed
-  wires (layout flow note, Fill and final views), so none may stand against
-  the block's edge wiring.
+  wires (layout flow note, Decap), so none may stand against the block's
+  edge wiring.
 
 Supply
 ------
@@ -233,11 +233,116 @@ workload (86.1 mW at 1.20 V) and about 90 mA at 1.25 times. The split assumes
 that the five pins of a rail sit at about the same voltage, as sign-off's
 ideal sources did.
 
-The block holds no decap cells. The fill stage places plain filler cells
-alone, because the kit's decap cells break rule M1.b next to the block's
-wiring (layout flow note, Fill and final views), so decoupling is left to the
-chip. The block holds no metal fill either, and the density rules were not
-run at its sign-off, so fill and density over its area are left to the chip.
+Decoupling
+~~~~~~~~~~
+
+The block holds its own decap, 1.0 nF at the typical corner (0.95 nF slow,
+1.04 nF fast) in 26,701 ``sg13g2_decap_8`` and 2,949 ``sg13g2_decap_4``
+cells, 360,527 um2 in all. They stand in the standard-cell rows where the
+static drop of ``VDD`` is highest, more than half of them in the west strip,
+and were placed before detailed routing, so that the router
+kept its wires clear of them. At the workload the block draws about 610 pC
+a ``clk_core`` cycle. If the decap alone supplied a tenth of that charge,
+the local droop would be 61 mV (5.1% of the supply). The capacitance per
+cell is an estimate from the kit's transistor netlist and models (layout flow
+note, Decap). The decap leaks 22 uW at the typical corner and 83 uW at the
+fast one.
+
+The chip has no sites inside the block and needs to add no decap over it.
+The kit's decap cells break rule M1.b when they are placed next to routed
+wires, so the chip's own decap must keep the distance of the keep-out ring
+from the block's edges (see Keep-out). The block holds no metal fill, and
+the density rules were not run at its sign-off, so fill and density over its
+area are left to the chip.
+
+Spare cells
+~~~~~~~~~~~
+
+Twenty clusters of spare cells are spread over the logic areas for
+metal-only fixes. Each holds four ``sg13g2_nand2_1``, four ``sg13g2_nor2_1``,
+four ``sg13g2_inv_2``, two each of ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_4``, and four
+``sg13g2_dfrbp_1``, 26 cells and 421 um2. Every input, clock and reset pins
+included, is tied low through the cluster's eight ``sg13g2_tielo`` cells, and
+every output is open. The cells are named ``spare_CLUSTER_CELL_INDEX``, for
+example ``spare_w01_nand2_1_3``, and the ties ``spare_CLUSTER_tie_INDEX``
+on nets ``spare_CLUSTER_low_INDEX``. The spare flops are on no scan chain and
+no clock tree. A fix takes a cell's inputs off its tie net, connects them and
+its output in metal, and leaves the base layers as they are.
+
+The clusters cover these boxes in the final DEF (um). Cluster names start
+with ``w`` in the west strip, ``n`` in the north channel between bank rows 0
+and 1 and ``s`` in the south channel between bank rows 2 and 3. No register
+is more than 228 um from a cluster's centre (``make spare-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - x (um)
+     - y (um)
+   * - ``w00``
+     - 155.0 to 208.3
+     - 230.6 to 253.3
+   * - ``w01``
+     - 124.8 to 182.9
+     - 533.0 to 551.9
+   * - ``w02``
+     - 137.8 to 190.1
+     - 877.0 to 899.6
+   * - ``w03``
+     - 164.2 to 214.6
+     - 1,156.7 to 1,175.6
+   * - ``w10``
+     - 430.6 to 479.0
+     - 211.7 to 230.6
+   * - ``w11``
+     - 444.0 to 496.3
+     - 533.0 to 551.9
+   * - ``w12``
+     - 402.2 to 454.6
+     - 873.2 to 895.9
+   * - ``w13``
+     - 439.2 to 492.0
+     - 1,186.9 to 1,213.4
+   * - ``n00``
+     - 726.2 to 782.9
+     - 1,202.0 to 1,224.7
+   * - ``n10``
+     - 1,011.8 to 1,057.4
+     - 1,247.4 to 1,262.5
+   * - ``n20``
+     - 1,306.1 to 1,350.2
+     - 1,217.2 to 1,232.3
+   * - ``n30``
+     - 1,553.8 to 1,604.2
+     - 1,243.6 to 1,262.5
+   * - ``n40``
+     - 1,838.4 to 1,883.5
+     - 1,243.6 to 1,262.5
+   * - ``n50``
+     - 2,126.9 to 2,176.3
+     - 1,202.0 to 1,224.7
+   * - ``s00``
+     - 731.5 to 785.3
+     - 434.7 to 461.2
+   * - ``s10``
+     - 1,006.1 to 1,067.5
+     - 442.3 to 468.7
+   * - ``s20``
+     - 1,314.2 to 1,358.4
+     - 480.1 to 495.2
+   * - ``s30``
+     - 1,558.6 to 1,616.2
+     - 457.4 to 487.6
+   * - ``s40``
+     - 1,811.0 to 1,864.8
+     - 457.4 to 480.1
+   * - ``s50``
+     - 2,174.4 to 2,218.6
+     - 446.0 to 461.2
+
+``build/flow/reports/spare_clusters.csv`` gives the same boxes for a build.
 
 Clocks
 ------
@@ -738,7 +843,6 @@ Left to the chip
 - Metal fill and density on each layer over the block's area, on the merged
   GDS, since the block holds no fill and its sign-off left the density rules
   out.
-- Decoupling capacitance, since the block holds no decap cells.
 - Antenna protection of the chip's nets into the block's inputs. The abstract
   gives each input's gate area and the metal inside, and the chip places any
   diode on its own side.
