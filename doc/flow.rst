@@ -773,8 +773,8 @@ capacitance of the model card, as expected for a gate in inversion.
 
 ``insert_decap`` places the cells where the static drop of VDD is highest,
 after ``analyze_power_grid``, until the typical capacitance reaches the
-target. That takes about 29,500 cells and 360,000 um2, a fifth of the free
-sites, so the routed repair finds free sites beside the cells it puts in or
+target. In the build of ``e0112b5`` that took 29,650 cells and 360,527 um2,
+a fifth of the free sites, so the routed repair finds free sites beside the cells it puts in or
 resizes. The repair locks every cell it does not change, decap included, and
 the fill stage fills the sites that are still free behind it.
 
@@ -1046,7 +1046,7 @@ earlier:
 - ``equivalence`` proves the netlist after global placement equal to the RTL,
   with ``scan_en`` at 0 and ``scan_out`` off both sides. Only exit 0 passes.
 
-The routed design has three checks of its own. ``make signoff`` runs them
+The routed design has five checks of its own. ``make signoff`` runs them
 after ``make final``, ahead of the netlist simulations and the sign-off
 command. Each first runs on a spoiled input and stops unless the check fails
 there:
@@ -1069,8 +1069,19 @@ there:
   design clocks bank (0, 0) 2 ns late.
 - ``hold-check`` (``checks/hold_area.py``) adds up the area of the cells that
   the three hold repairs list and holds it against 10% of the logic cell area
-  of the final DEF, fillers, decaps and diodes left out. The spoiled list
-  names every cell of the design.
+  of the final DEF, fillers, decaps, diodes and spares left out. The spoiled
+  list names every cell of the design. It also counts the spare and decap
+  cells and their area.
+- ``spare-check`` (``checks/spare_check.py``) holds the final DEF to the
+  twenty clusters of the settings' mix, every spare input on a spare tie and
+  every spare output open, and fails if a register lies more than 300 um from
+  the nearest cluster's centre. It writes the clusters' boxes to
+  ``reports/spare_clusters.csv``. The spoiled DEF has one spare NAND made a
+  NOR and a spare flop's clock pin on a real clock net.
+- ``equivalence-final`` proves ``6_final.v`` equal to the RTL with
+  ``scan_en`` and ``test_mode`` at 0, so the proof covers the netlist that
+  is handed over. The spoiled netlist has one NAND turned into a NOR, and
+  the proof must end with a difference (exit 1).
 
 .. list-table::
    :header-rows: 1
