@@ -19,3 +19,4 @@ signoff_pass_2,2026-12-20,50fd252,sign-off PASS,0.343,0.000,0.028,0,0,833114,434
 closing,2026-12-21,0741e54,sign-off PASS,0.543,0.000,0.089,0,0,839937,44471,closure_signoff.rst
 drc_extra_rules,2026-12-21,0741e54,drc with the extra rules,,,,,0,,,drc_extra_rules.rst
 release_1_0,2026-12-21,a624050,sign-off PASS with the release bars and views,0.543,0.000,0.089,0,0,839937,44471,release_1_0.rst
+closing_1_1,2026-12-21,e0112b5,sign-off PASS,0.621,0.000,0.109,0,0,866138,47350,closure_1_1.rst

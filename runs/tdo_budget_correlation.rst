@@ -184,8 +184,10 @@ figure, and every report still counts no failing endpoint.
 Not checked
 -----------
 
-- The rule change was not run through ``make``. The sessions ran with one
-  thread each, as sign-off does, where the rule gives ``$(THREADS)``.
+- The rule change was not run through ``make`` on the release run's
+  layout. The sessions ran with one thread each, as sign-off does, where the
+  rule gives ``$(THREADS)``. Through ``make``, on the layout of release 1.1,
+  the sixteen figures equal sign-off's (``closure_1_1.rst``).
 - The repair stages, the clock check and the test clock report still time the
   test modes in the layout tool, with its reference register and latencies.
   Their test port figures were not compared with sign-off.

@@ -96,9 +96,9 @@ to = ["u_tap.dr_shift"]
 reason = "the MBIST log changes only while BUSY is 1 and the TAP captures it only while its synchronized copy of BUSY is 0; a capture that meets the rise of BUSY takes either the old log or the busy word"
 
 # POWER
-# The sustained workload draws more than an all-macro BIST run (81.9 against
-# 63.3 mW from make gls-power on the routed layout), so it sets the power
-# figure. The feed points are the five supply tap sites of each rail on
+# The sustained workload draws more than an all-macro BIST run (81.8 against
+# 63.1 mW from make gls-power on the routed layout of release 1.1), so it
+# sets the power figure. The feed points are the five supply tap sites of each rail on
 # TopMetal1.
 [power]
 workload = "test=workload"
