@@ -1027,10 +1027,13 @@ earlier:
 - ``ci-flow`` runs the flow through global placement and reads the flow's
   constraints and those of each sign-off mode on the result. It fails on a
   constraint that matches nothing, an input or output without a delay, an
-  unconstrained endpoint or an unclocked register in any of them, and on a
-  macro that is not fixed, off the manufacturing grid, outside the core or
-  overlapping another, a cell supply pin on no net, and a supply net that is
-  not one piece.
+  unconstrained endpoint or an unclocked register in any of them (the spare
+  flops aside, whose clock pins are tied), and on a macro that is not
+  fixed, off the manufacturing grid, outside the core or overlapping
+  another, a cell supply pin on no net, and a supply net that is not one
+  piece. With the spares exempt, it was seen to fail on the placed database
+  of ``868386c`` with the clock pin of ``u_tap.tdo`` cut: 81 unclocked
+  pins, ``u_tap.tdo`` among them, and three unconstrained endpoints.
 - ``ci-flow`` then runs ``signoff run --early`` on the placed DEF
   (``make early``, into ``build/signoff-early``). ``checks/early_verdict.py``
   reads its ``report.json`` and passes only a PARTIAL verdict whose failed

@@ -10,11 +10,28 @@ foreach line [split $sdc_messages "\n"] {
     lappend faults "constraints: $line"
   }
 }
+
+# The spare flops' clock pins are tied, so they alone may stay unclocked.
 with_output_to_variable setup { check_setup -verbose }
 puts $setup
-foreach line [regexp -all -inline -line {^Warning:.*} $setup] {
-  lappend faults "constraints: $line"
+set warning ""
+set spares 0
+foreach line [concat [split $setup "\n"] [list "Warning: end"]] {
+  if {[string match {Warning:*} $line]} {
+    if {$warning ne "" && ([llength $pins] || ![string match {*unclocked*} $warning])} {
+      lappend faults "constraints: $warning [lrange $pins 0 3]"
+    }
+    set warning $line
+    set pins {}
+  } elseif {$warning ne "" && [regexp {^\s+(\S+)} $line -> pin]} {
+    if {[string match {*unclocked*} $warning] && [string match {spare_*} $pin]} {
+      incr spares
+    } else {
+      lappend pins $pin
+    }
+  }
 }
+puts "constraints: $spares unclocked clock pins of spare flops"
 
 # MACROS
 set block [ord::get_db_block]
