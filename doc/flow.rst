@@ -792,7 +792,11 @@ the extraction of the final DEF (see Routing).
 The final timing (``flow/report_final.tcl``) times every mode (func, shift,
 capture and mbist) at the slow and the fast corner, one session each, with
 the mode's sign-off constraints (``constraints/MODE.sdc``) and the corner's
-SPEF. Each session writes ``reports/6_final_MODE_CORNER.rpt``, and
+SPEF. It runs in OpenROAD on the final DEF, as sign-off does. The layout
+tool's timer counted the ``tdo`` budget from the early clock arrival at its
+reference register and read test-mode setup 65 ps short (run record Test
+port budget correlation). In the build of ``e0112b5`` all sixteen figures
+equal sign-off's. Each session writes ``reports/6_final_MODE_CORNER.rpt``, and
 ``reports/6_final.rpt`` gathers the worst slack and the count of failing
 endpoints of all sixteen checks. ``make final`` builds it. The build of
 ``9617cfc`` read no failing endpoint and:
