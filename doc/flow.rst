@@ -1045,8 +1045,8 @@ earlier:
 - ``floorplan-check`` holds the placed DEF and the settings to the
   floorplan and scan targets: outline and starting utilization, bank halos
   and blockages, bank orientation, pin edges and layers, routing and supply
-  layers, the supply tap sites, every flip-flop a scan flop and every test
-  enable reached from ``scan_en``. The chains are judged on the final DEF by
+  layers, the supply tap sites, every flip-flop but the spares a scan flop
+  and every test enable reached from ``scan_en``. The chains are judged on the final DEF by
   ``checks/scan_check.py``. It first sees the check fail on a DEF with a
   fill pin on the west edge, bank (0, 0) flipped and one scan flop made
   plain.

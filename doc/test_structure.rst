@@ -13,7 +13,9 @@ Scan chains
 -----------
 
 The layout flow replaces every flip-flop by ``sg13g2_sdfrbp_1`` after the
-floorplan and stitches eight chains after detailed placement. Every chain
+floorplan and stitches eight chains after detailed placement. The 80 spare
+flip-flops (``spare_*``), which come in after global placement with their
+clock, data and reset pins tied, are plain ``sg13g2_dfrbp_1`` on no chain. Every chain
 begins at a rising-edge TAP register, so that ``scan_in`` reaches a register
 of its own clock in every mode. The heads are the eight westmost rising-edge
 TAP registers that are not synchronizer stages. The other flops are cut by
