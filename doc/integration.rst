@@ -9,7 +9,7 @@ holds sixteen two-port SRAM banks, and carries its own production test: eight
 scan chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
 Unless another source is named, the figures come from the release run of
-release 1.0 at ``a624050`` (``runs/release_1_0.rst`` and the run's report),
+release 1.1 at ``0c7259b`` (``runs/release_1_1.rst`` and the run's report),
 from the project's checks in it, and from the views that ``make views``
 wrote and checked in the same build. Figures named as those of the sign-off
 run at ``50fd252`` come from the first layout that passed.
@@ -204,9 +204,9 @@ IR drop
 
 The requirement is a static drop of at most 2% of the supply on each rail at
 1.25 times the power of the worse of sustained resampling and all-macro BIST.
-The workload is the worse, 81.7 against 63.1 mW in the netlist power
+The workload is the worse, 81.8 against 63.1 mW in the netlist power
 comparison of the release run. Sign-off therefore computes the drop at the
-workload's own power, 86.1 mW at the typical corner, and holds it to 1.6%
+workload's own power, 86.2 mW at the typical corner, and holds it to 1.6%
 (sign-off limits). That is the same bar, since 2% at 1.25 times the power is
 1.6% at the power itself. Static drop is linear in current, so we scale each
 rail's figure from the release run by 1.25:
@@ -215,21 +215,21 @@ rail's figure from the release run by 1.25:
    :header-rows: 1
 
    * - Rail
-     - Release run, 86.1 mW
-     - 1.25 times, 107.6 mW
+     - Release run, 86.2 mW
+     - 1.25 times, 107.7 mW
      - Left to the chip of 2% (24 mV)
    * - ``VDD``
-     - 0.487% (5.85 mV)
-     - 0.609% (7.31 mV)
-     - 1.391% (16.7 mV)
+     - 0.475% (5.70 mV)
+     - 0.594% (7.13 mV)
+     - 1.406% (16.9 mV)
    * - ``VSS``
-     - 0.426% (5.11 mV)
-     - 0.533% (6.39 mV)
-     - 1.467% (17.6 mV)
+     - 0.411% (4.93 mV)
+     - 0.513% (6.16 mV)
+     - 1.487% (17.8 mV)
 
 The last column is what the chip's grid may drop on each rail from its supply
 down to the block's tap pins. The block draws about 72 mA on each rail at the
-workload (86.1 mW at 1.20 V) and about 90 mA at 1.25 times. The split assumes
+workload (86.2 mW at 1.20 V) and about 90 mA at 1.25 times. The split assumes
 that the five pins of a rail sit at about the same voltage, as sign-off's
 ideal sources did.
 
@@ -375,50 +375,50 @@ delay to balance:
      - Source
    * - ``clk_core``, mean arrival
      - 2.19
-     - 1.41
+     - 1.40
      - 0.96
      - sign-off, release run
    * - ``clk_core``, earliest to latest register
-     - 2.101 to 2.317
+     - 2.095 to 2.327
      -
-     - 0.910 to 1.037
+     - 0.898 to 1.038
      - ``make clock-check``, release run
    * - ``clk_core``, skew
-     - 0.216
+     - 0.233
      -
-     - 0.127
+     - 0.140
      - ``make clock-check``, release run
    * - ``clk_core``, bank clock pins
-     - 2.151 to 2.242
+     - 2.128 to 2.259
      -
-     - 0.947 to 0.983
+     - 0.930 to 1.003
      - ``make clock-check``, release run
    * - ``apb_clk``, mean arrival
-     - 0.84
-     - 0.54
-     - 0.37
+     - 0.87
+     - 0.56
+     - 0.38
      - sign-off, release run
    * - ``tck`` in function and memory test, mean arrival
-     - 2.21
-     - 1.39
-     - 0.94
+     - 2.22
+     - 1.42
+     - 0.98
      - sign-off, release run
    * - ``tck`` in shift and capture, mean arrival
-     - 2.32
-     - 1.48
-     - 1.01
+     - 2.31
+     - 1.47
+     - 1.00
      - sign-off, release run
    * - ``tck`` in shift and capture, mean arrival at the TAP, core and APB
        registers
      - 2.319, 2.440, 2.306
      -
      - 0.982, 1.062, 0.998
-     - ``make test-clocks``, release run
+     - ``make test-clocks``, release 1.0 layout
 
 The clock check reads each corner's own parasitics. On the layout of
 ``50fd252`` it reads a latest register of 2.311 ns and a skew of 0.219 ns at
 the slow corner, and 1.019 ns and 0.115 ns at the fast one, so the two
-layouts' trees agree within 20 ps.
+layouts' trees agree within 25 ps.
 
 The registers on port paths lie close to the mean. At the slow corner of the
 sign-off run at ``50fd252`` the widest spread from it was 0.064 ns for ``clk_core`` (178 port registers),
@@ -430,11 +430,17 @@ other, or the difference comes out of the port budgets.
 In shift and capture ``tck`` reaches every register through the two test
 clock muxes. These are plain multiplexers (``sg13g2_mux2_2``, architecture
 note, Units), so ``test_mode`` must change only while all three clocks are
-held low. In the release run each test clock tree is padded at its
-own input, so the three trees lie within 0.14 ns of each other. Every chain
-link from one tree to the next passes through a lockup latch, and the worst
-hold on the paths between trees in shift and capture is 0.161 ns, from the
-APB to the core registers at the fast corner.
+held low. Each test clock tree is padded at its own input. In the release
+run the clock tree stage brought ``tck`` to the TAP, core and APB trees
+within 9 ps of each other on its placement estimates at the slow corner
+(2.373 to 2.382 ns). The release run does not include ``make test-clocks``,
+so the routed arrivals per tree in the table above are those of the release
+1.0 layout, where the three trees lay within 0.14 ns of each other. Every
+chain link from one tree to the next passes through a lockup latch. On the
+release 1.0 layout the worst hold on the paths between trees in shift and
+capture was 0.161 ns, from the APB to the core registers at the fast corner.
+In the release run no hold path of shift and capture has less than
+0.109 ns (see Port timing).
 
 Port timing
 -----------
@@ -498,13 +504,14 @@ derates on cells and nets (early 0.95, late 1.05).
 
 ``tdo`` is launched on the falling edge of ``tck`` and still meets its budget
 to the next rising edge. Hold margins at the inputs are small. In the
-release run the worst hold slack is 0.089 ns at the fast corner, on
-``scan_in[0]`` against ``tck`` in function, and 0.104 ns in shift and
-capture. At ``50fd252`` it was 0.028 ns on ``fill_tdata[40]`` in the test
+release run the worst hold slack at an input is 0.116 ns at the fast corner,
+on ``grid_tdata[10]`` against ``clk_core`` in function, and 0.109 ns on the
+same input against ``tck`` in shift and capture, the worst of the test
+modes. At ``50fd252`` it was 0.028 ns on ``fill_tdata[40]`` in the test
 modes. The chip logic that drives the block's inputs in test should
 therefore be clocked by ``tck`` and balanced to the shift-mode arrival
-above. The flow's final timing agrees with sign-off within 1.7 ps on every
-binding figure (``runs/closure_signoff.rst``):
+above. The flow's final timing now runs in the same timer as sign-off and
+equals it on every setup and hold figure (``runs/closure_1_1.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -515,16 +522,16 @@ binding figure (``runs/closure_signoff.rst``):
      - Flow's final timing, release run (ns)
    * - setup, function, slow
      - 0.343
-     - 0.5428
-     - 0.5423
+     - 0.6209
+     - 0.6209
    * - hold, function, fast
      - 0.045
-     - 0.0892
-     - 0.0875
+     - 0.1132
+     - 0.1132
    * - hold, shift and capture, fast
      - 0.028
-     - 0.1036
-     - 0.1038
+     - 0.1095
+     - 0.1095
 
 Timing models
 -------------
@@ -564,32 +571,32 @@ arcs of each corner:
        between model and block
      - 0.009
      - 0.008
-     - 0.007
+     - 0.008
    * - 356 clock to output arcs, largest difference (``fill_tready``
        rising), model / block
-     - 3.520 / 3.694
-     - 2.205 / 2.315
-     - 1.453 / 1.526
+     - 3.389 / 3.556
+     - 2.126 / 2.233
+     - 1.402 / 1.472
    * - clock to output, ``out_tvalid`` rising, model / block
-     - 2.911 / 3.053
-     - 1.859 / 1.951
-     - 1.257 / 1.320
+     - 2.881 / 3.023
+     - 1.831 / 1.921
+     - 1.230 / 1.291
    * - setup, ``rst_core_n`` to ``clk_core``, model / block
-     - -0.958 / 1.067
-     - -0.633 / 0.649
-     - -0.445 / 0.429
+     - -0.475 / 1.532
+     - -0.329 / 0.937
+     - -0.231 / 0.623
    * - setup, ``rst_core_n`` to ``tck``, model / block
-     - -0.882 / 42.578
-     - -0.579 / 42.155
-     - -0.411 / 41.932
+     - -0.448 / 43.034
+     - -0.334 / 42.438
+     - -0.268 / 42.123
    * - setup, ``apb_rst_n`` to ``apb_clk``, model / block
-     - 0.123 / 0.873
-     - 0.046 / 0.534
-     - 0.013 / 0.353
+     - 0.084 / 0.861
+     - 0.029 / 0.531
+     - 0.010 / 0.356
    * - setup, ``trst_n`` to ``tck``, model / block
-     - -1.392 / 30.566
-     - -0.880 / 30.357
-     - -0.600 / 30.247
+     - -0.975 / 31.005
+     - -0.653 / 30.619
+     - -0.487 / 30.407
 
 The block's figure for a clock to output arc is its late one. The check found
 neither an arc nor a path at 22 ports, which are those named above:
@@ -774,17 +781,21 @@ from ``scan_in`` to ``scan_out`` (test structure note, Test clocking).
    * - 0, 1, 3
      - 913 each
      - 2 each
+   * - 2
+     - 914
+     - 2
    * - 4, 6
      - 913 each
      - 1 each
-   * - 2, 5, 7
+   * - 5, 7
      - 914 each
      - 1 each
 
-The lengths and the 11 lockup latches are those of the chain check in the
-release run, and its chain map gives the latches of each chain. Each chain begins at a
-rising-edge TAP register and runs through the TAP tree, then the core tree
-and, in chains 0 and 1, last the APB tree. The lockup latches
+The lengths and the 12 lockup latches are those of the chain check in the
+release run, and its chain map gives the latches of each chain. Each chain
+begins at a rising-edge TAP register and runs through the TAP tree, then the
+core tree and, in chains 0, 1 and 2, last the APB tree. Chain 2 ends in a
+single APB register behind its second lockup latch. The lockup latches
 (``sg13g2_dllrq_1``) stand where a chain changes tree and after the
 falling-edge ``tdo`` register (test structure note, Scan chains).
 
@@ -867,4 +878,5 @@ Not checked
 - The GDS against the abstract.
 - The density rules on the block's GDS, and ATPG patterns and their fault
   coverage. The kit's extra DRC rules are not part of the release run, and
-  ran once on the same layout with no marker (``runs/drc_extra_rules.rst``).
+  ran once on the same layout with no marker
+  (``runs/drc_extra_rules_1_1.rst``).
