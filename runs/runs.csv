@@ -21,3 +21,4 @@ drc_extra_rules,2026-12-21,0741e54,drc with the extra rules,,,,,0,,,drc_extra_ru
 release_1_0,2026-12-21,a624050,sign-off PASS with the release bars and views,0.543,0.000,0.089,0,0,839937,44471,release_1_0.rst
 closing_1_1,2026-12-21,e0112b5,sign-off PASS,0.621,0.000,0.109,0,0,866138,47350,closure_1_1.rst
 drc_extra_rules_1_1,2026-12-21,e0112b5,drc with the extra rules,,,,,0,,,drc_extra_rules_1_1.rst
+release_1_1,2026-12-21,0c7259b,sign-off PASS with the release bars and views,0.621,0.000,0.109,0,0,866138,47350,release_1_1.rst

@@ -14,10 +14,10 @@ one flat block, `icefish_gce`, in IHP SG13G2 at 118 MHz.
 
 ## Targets and results
 
-Figures marked *sign-off* come from the release run of release 1.0 at
-`a624050` (runs/release_1_0.rst). The closing run at `0741e54`
-(runs/closure_signoff.rst, recorded in runs/signoff.csv) built the same
-layout and gave the same figures.
+Figures marked *sign-off* come from the release run of release 1.1 at
+`0c7259b` (runs/release_1_1.rst). The recorded run at `e0112b5`
+(runs/closure_1_1.rst, recorded in runs/signoff.csv) built the same layout
+and gave the same figures.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -26,43 +26,68 @@ layout and gave the same figures.
 | Sustained resampling | at least 67.2 Mpixel/s | 117.01 Mpixel/s | sign-off, bench run `workload` |
 | Resampling with all tiles resident | at least 117 Mpixel/s | 117.65 Mpixel/s | sign-off, bench run `resident` |
 | Latency, coordinate to output pixel | 12 cycles | 12 cycles, assertion `latency_bound` on every bench run | `make bench` |
-| Clock `clk_core` | 8.5 ns | setup +0.543 ns, hold +0.089 ns (worst of every mode and corner; +0.104 ns hold in `shift` and `capture`) | sign-off |
+| Clock `clk_core` | 8.5 ns | setup +0.621 ns, hold +0.113 ns (worst of every mode and corner; +0.109 ns hold in `shift` and `capture`) | sign-off |
 | Cells | about 32,000 (limit 64,000) | 31,105 from synthesis, 29,738 logic cells routed, `COEF_W` = 10 | sign-off; runs/coef_trials.rst |
 | Placed setup slack, `func`, slow corner | no worse than -0.43 ns | +0.73 ns | `make report` at `a4e6932` |
-| `clk_core` insertion delay and skew | 3.0 ns and 0.6 ns | 2.32 and 0.22 ns slow, 1.04 and 0.13 ns fast (latest register, spread); sign-off's mean arrival 2.19 ns, skew 0.26 ns | `make clock-check` in `make signoff`; sign-off |
-| Hold-buffer area | under 10% of cell area | 4.8% | `make hold-check` in `make signoff` |
-| Static IR drop | 2% per rail at 1.25 times the worse of sustained resampling and all-macro BIST (sign-off: 1.6% at the workload's power) | VDD 0.609%, VSS 0.533% at 107.6 mW (sign-off: 0.487% and 0.426% at 86.1 mW) | sign-off, scaled by 1.25 |
-| Power, sustained workload | worse of workload and all-macro BIST | 86.1 mW (workload 81.7 against BIST 63.1 mW in the project's comparison) | sign-off; `make gls-power` in `make signoff` |
-| Flow against sign-off timing | within about 5 ps | within 1.7 ps on every setup and hold figure but test-mode setup at the slow corner (0.24 ns on a `tdo` budget) | runs/flow_signoff_correlation.rst, runs/closure_signoff.rst |
-| DRC, kit's extra rules | no marker | 0 markers over 862 rules (main and extra decks) | `make drc-extra` on the closing layout; runs/drc_extra_rules.rst |
+| `clk_core` insertion delay and skew | 3.0 ns and 0.6 ns | 2.33 and 0.23 ns slow, 1.04 and 0.14 ns fast (latest register, spread); sign-off's mean arrival 2.19 ns, skew 0.25 ns | `make clock-check` in `make signoff`; sign-off |
+| Hold-buffer area | under 10% of cell area | 6.1% (spares, decap and fill left out) | `make hold-check` in `make signoff` |
+| Static IR drop | 2% per rail at 1.25 times the worse of sustained resampling and all-macro BIST (sign-off: 1.6% at the workload's power) | VDD 0.594%, VSS 0.513% at 107.7 mW (sign-off: 0.475% and 0.411% at 86.2 mW) | sign-off, scaled by 1.25 |
+| Power, sustained workload | worse of workload and all-macro BIST | 86.2 mW, of it 0.036 mW leakage with decap and spares (workload 81.8 against BIST 63.1 mW in the project's comparison) | sign-off; `make gls-power` in `make signoff` |
+| Decap | sized in the layout flow note | 1.0 nF typical in 29,650 cells, 360,527 um2, 22 uW leakage | `make hold-check`; layout flow note, Decap |
+| Spare cells | about 1% of logic area, clusters over the logic | 20 clusters of 26 cells and 8 ties, 9,580 um2 (1.1%), farthest register 228 um from a cluster | `make spare-check` in `make signoff` |
+| Equivalence of the final netlist | complete proof against the RTL | proved (`scan_en` and `test_mode` at 0), no point left to random cycles | `make equivalence-final` in `make signoff` |
+| Flow against sign-off timing | within about 5 ps | 0.0 ps on all sixteen setup and hold figures | runs/closure_1_1.rst, runs/tdo_budget_correlation.rst |
+| DRC, kit's extra rules | no marker | 0 markers over 862 rules (main and extra decks), decap included | `make drc-extra` on the 1.1 layout; runs/drc_extra_rules_1_1.rst |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off |
 | Line and branch coverage | 90% | 100%, 99.8% | sign-off |
 | MBIST run length | under 8,000 cycles | 5,673 cycles | architecture note, Memory BIST |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `a624050`. From a clean checkout and an empty build
-folder, `make signoff SIGNOFF_ARGS="--release -j 8"` ended
+Release 1.1 is commit `0c7259b`. It lays out the same frozen RTL in the
+same outline as release 1.0, with the same locked limits, and adds what a
+chip team expects inside a hard macro:
+
+- 1.0 nF of decap, placed before detailed routing where the static drop is
+  highest (layout flow note, Decap),
+- twenty clusters of spare gates and flip-flops for metal-only fixes, named
+  `spare_*` (layout flow note, Spare cells; integration notes, Spare cells),
+- a complete equivalence proof of the final netlist against the RTL in
+  `make signoff`,
+- the final timing in the open timer, which now reads every figure as
+  sign-off does (runs/tdo_budget_correlation.rst),
+- routed repair margins of 0.6 ns setup and 0.11 ns hold, which won back
+  the slack that the spares' legalization had cost (runs/closure_1_1.rst).
+
+From a clean checkout and an empty build folder,
+`make signoff SIGNOFF_ARGS="--release -j 8"` ended
 
     SIGNOFF PASS icefish_gce: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 and `make views` then wrote and checked the hand-off views in the same build
-(runs/release_1_0.rst). The integration notes (doc/integration.rst) describe
-the views for the chip.
+(runs/release_1_1.rst, which sets 1.1 against 1.0). The integration notes
+(doc/integration.rst) describe the views for the chip.
+
+## Release 1.0
+
+Release 1.0 is commit `a624050` and builds from that commit
+(runs/release_1_0.rst). Its layout holds no decap and no spare cells.
 
 ## Status
 
-The design is signed off and released at `a624050`, and the closing run at
-`0741e54` passed before it on the same layout: the whole sign-off passed on
-the layout that `make signoff` built from an empty build folder, in `func`,
-`shift`, `capture` and `mbist`, at the slow, typical and fast corners, with
-the outline goal in the locked limits. The first pass was at `50fd252`
-(runs/signoff_pass.rst).
+The design is signed off and released at `0c7259b` (release 1.1), and the
+recorded run at `e0112b5` passed before it on the same layout: the whole
+sign-off passed on the layout that `make signoff` built from an empty build
+folder, in `func`, `shift`, `capture` and `mbist`, at the slow, typical and
+fast corners, with the outline goal in the locked limits. Release 1.0
+(`a624050`) and its closing run (`0741e54`, runs/closure_signoff.rst) came
+before, and the first pass was at `50fd252` (runs/signoff_pass.rst).
 
 The routed stages are timed with sign-off's own extraction, and a routed
 repair stage closes the last setup and hold misses on it
-(runs/flow_signoff_correlation.rst). The test clock trees are padded at
-their own inputs (runs/test_clock_balance.rst).
+(runs/flow_signoff_correlation.rst). The final timing runs in the same
+timer as sign-off (runs/tdo_budget_correlation.rst). The test clock trees
+are padded at their own inputs (runs/test_clock_balance.rst).
 
 The RTL is frozen at `8910bac`. A later RTL change needs a reason from a
 report, a review or a failing test.
@@ -71,12 +96,17 @@ Open and weak points:
 
 - The density rules are not run, since fill is left to the chip, and the
   kit's extra DRC rules stay out of the sign-off run as at a release for a
-  block of this size. They ran once on their own on the closing layout with
-  no marker (runs/drc_extra_rules.rst).
-- The flow reads test-mode setup at the slow corner 0.24 ns short of
-  sign-off on the `tdo` budget, most likely because the layout tool lists a
-  clock's registers without case analysis. The binding figures agree within
-  1.7 ps.
+  block of this size. They ran once on their own on the 1.1 layout
+  (runs/drc_extra_rules_1_1.rst).
+- The routed repair margins that won back setup and hold after the spares
+  came in cost hold cells: the hold-buffer area rose from 4.8% in release
+  1.0 to 6.1%.
+- Test-mode setup at the slow corner is 3.19 ns, 0.27 ns below release 1.0,
+  on the `trst_n` recovery check at the falling-edge `tdo` register. No
+  repair times the test modes for setup.
+- Sign-off's own RTL check leaves 143 of 24,956 compare points on random
+  cycles. The project's proof of the final netlist (`make
+  equivalence-final`) is complete.
 - A grid whose neighbouring nodes lie more than 56 source pixels apart can pin
   every slot, and the engine then stops with `NO_VICTIM` until a core reset.
   The interface specification states this limit.
@@ -96,18 +126,20 @@ and in the four-state simulator, checks the two protocol models, runs the
 function group of the sign-off (lock, design, bench, mutants, coverage),
 builds the layout through placement with its constraint, macro and supply
 checks and the early sign-off, checks the floorplan and scan targets, and
-proves the placed netlist equal to the RTL. From a clean clone of `b88de82`
-it passed in 8 minutes on 15 cores.
+proves the placed netlist equal to the RTL. From a clean clone of `0c7259b`
+it passed in 7 minutes on 15 cores, beside a release run.
 
 `make signoff` builds the layout to GDS from the committed files, runs the
-project's scan, clock-tree and hold-area checks and the netlist simulations
-on the final netlist, and then the whole sign-off. `make views` writes the
+project's scan, clock-tree, hold-area and spare-cell checks, the equivalence
+proof of the final netlist and the netlist simulations on the final netlist,
+and then the whole sign-off. `make views` writes the
 hand-off views of the routed block (GDS, abstract LEF, Liberty at the slow,
 typical and fast corners, netlist, SPEF, SDC and the scan chain map) to
 `build/flow/views`, and checks the abstract against the final DEF and each
 timing model against the block's own timing. `make drc-extra` runs the
 kit's extra DRC rules once on the final GDS (over an hour), and
-`make test-clocks` reports `tck` arrival per tree. `make model-bad`,
+`make test-clocks` reports `tck` arrival per tree. `make decap-capacitance`
+estimates the decap cells' capacitance in ngspice. `make model-bad`,
 `make coef-trials` and `make gls` run on their own. The integration notes
 (doc/integration.rst) describe the views for the chip.
 
@@ -116,8 +148,9 @@ The project needs:
 - `signoff`, the sign-off command, which alone decides what is signed off
 - the synthesis, layout, simulation and equivalence tools listed with their
   versions and steps in [tools/README.rst](tools/README.rst)
-- OpenROAD (extraction of the routed stages, pictures), KLayout (GDS merge),
-  Verilator (bench), rumur (protocol models) and Python 3
+- OpenROAD (extraction of the routed stages, final timing, pictures),
+  KLayout (GDS merge), Verilator (bench), rumur (protocol models), ngspice
+  (decap capacitance) and Python 3
 - the IHP SG13G2 PDK and its flow platform
 
 ## Documents
