@@ -26,7 +26,7 @@ and gave the same figures.
 | Sustained resampling | at least 67.2 Mpixel/s | 117.01 Mpixel/s | sign-off, bench run `workload` |
 | Resampling with all tiles resident | at least 117 Mpixel/s | 117.65 Mpixel/s | sign-off, bench run `resident` |
 | Latency, coordinate to output pixel | 12 cycles | 12 cycles, assertion `latency_bound` on every bench run | `make bench` |
-| Clock `clk_core` | 8.5 ns | setup +0.621 ns, hold +0.113 ns (worst of every mode and corner; +0.109 ns hold in `shift` and `capture`) | sign-off |
+| Clock `clk_core` | 8.5 ns | setup +0.621 ns (worst of every mode and corner), hold +0.113 ns in `func` and `mbist` and +0.109 ns in `shift` and `capture` | sign-off |
 | Cells | about 32,000 (limit 64,000) | 31,105 from synthesis, 29,738 logic cells routed, `COEF_W` = 10 | sign-off; runs/coef_trials.rst |
 | Placed setup slack, `func`, slow corner | no worse than -0.43 ns | +0.73 ns | `make report` at `a4e6932` |
 | `clk_core` insertion delay and skew | 3.0 ns and 0.6 ns | 2.33 and 0.23 ns slow, 1.04 and 0.14 ns fast (latest register, spread); sign-off's mean arrival 2.19 ns, skew 0.25 ns | `make clock-check` in `make signoff`; sign-off |
