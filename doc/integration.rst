@@ -154,9 +154,12 @@ south edges. In that ring it uses Metal1 to TopMetal1 only for routes to the
 block's pins. The ring is as wide as the block's own margin between its pins
 and its rows, for these reasons:
 
-- The block's signal wires reach to within 0.5 um of the die edge on each
-  layer from Metal1 to Metal5 and on all four edges (final DEF). The
-  abstract shows them only as the full obstruction.
+- The block's signal wires come to within 0.9 um of the die edge on
+  Metal1 to Metal3 at all four edges, on Metal4 at the west, north and
+  south edges and on Metal5 at the west and north edges (final DEF). Only
+  the east edge on Metal4 and Metal5 (142 um) and the south edge on Metal5
+  (13.4 um) keep clear. The abstract shows them only as the full
+  obstruction.
 - The pins can be reached only from outside the die, on their own layer. The
   ring gives the chip's routes the room to fan out that the block's routes
   had on the inside, where they were routed without a violation.
@@ -410,10 +413,10 @@ delay to balance:
      - sign-off, release run
    * - ``tck`` in shift and capture, mean arrival at the TAP, core and APB
        registers
-     - 2.319, 2.440, 2.306
+     - 2.334, 2.432, 2.315
      -
-     - 0.982, 1.062, 0.998
-     - ``make test-clocks``, release 1.0 layout
+     - 1.029, 1.052, 1.000
+     - ``make test-clocks`` in the release run's build
 
 The clock check reads each corner's own parasitics. On the layout of
 ``50fd252`` it reads a latest register of 2.311 ns and a skew of 0.219 ns at
@@ -433,14 +436,13 @@ note, Units), so ``test_mode`` must change only while all three clocks are
 held low. Each test clock tree is padded at its own input. In the release
 run the clock tree stage brought ``tck`` to the TAP, core and APB trees
 within 9 ps of each other on its placement estimates at the slow corner
-(2.373 to 2.382 ns). The release run does not include ``make test-clocks``,
-so the routed arrivals per tree in the table above are those of the release
-1.0 layout, where the three trees lay within 0.14 ns of each other. Every
-chain link from one tree to the next passes through a lockup latch. On the
-release 1.0 layout the worst hold on the paths between trees in shift and
-capture was 0.161 ns, from the APB to the core registers at the fast corner.
-In the release run no hold path of shift and capture has less than
-0.109 ns (see Port timing).
+(2.373 to 2.382 ns). Routed, they lie within 0.12 ns of each other at the
+slow corner and 0.05 ns at the fast one (``make test-clocks``, run after
+``make views`` in the release run's build). Every chain link from one tree
+to the next passes through a lockup latch and keeps over 25 ns of hold. The
+worst hold on the other paths between trees in shift and capture is
+0.114 ns, from the APB to the core registers at the fast corner, and no
+hold path of shift and capture has less than 0.109 ns (see Port timing).
 
 Port timing
 -----------
