@@ -1168,14 +1168,21 @@ It takes over an hour.
 Not checked
 -----------
 
-- The whole sign-off run on the layout of ``9617cfc``, which the routed
-  repair and the new ``tck`` balance changed from ``50fd252``.
-- The kit's extra DRC rules on a routed layout of the current scripts.
 - Flow against sign-off at the typical corner, where no check binds.
 - A ``tck`` balance on routed latencies. The balance is set on placement
   estimates, and the routed core tree arrives last (see Clock tree).
-- Netlist simulation of the current chains. The runs in the test structure
-  note were made on an earlier stitch with another chain order.
+- Test-mode setup in the repairs. No stage times shift or capture at the slow
+  corner, so the ``trst_n`` recovery check at ``u_tap.tdo`` took what the
+  repairs left it (3.19 ns in release 1.1, 3.47 ns in 1.0).
+- An ECO with the spare cells. Their mix, ties, names and reach are checked,
+  and no fix has been routed to them.
+- The decap's effect on dynamic droop, which is estimated (see Decap) and
+  not simulated.
+
+The whole sign-off, the kit's extra DRC rules and the netlist simulations of
+the current chains have run on the layout of the current scripts (run
+records Release 1.1 layout: recorded sign-off run, The kit's extra DRC rules
+on the release 1.1 layout, and Release 1.1).
 
 One fault of the scripts is known and not yet mended. The hold lists leave
 out the hold buffers that setup repair puts in by itself (in the build of

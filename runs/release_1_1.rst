@@ -133,7 +133,10 @@ faults as in release 1.0 and read the same five logs over the TAP (for
 example, macro 9 address 300 bit 5 stuck at 1 gave ``0x0015964b``, which
 names macro 9, address 300, bit 5, element 1). The reset check on the final
 netlist keeps its listed miss. The views are 9 files, from the 118 kB SDC to
-the 64 MB GDS.
+the 64 MB GDS. ``make test-clocks`` ran afterwards in the same build for the
+integration notes: routed ``tck`` arrival at the TAP, core and APB trees
+2.334, 2.432 and 2.315 ns at the slow corner, and the worst hold between
+trees 0.114 ns at the fast one.
 
 Not run, and why
 ----------------
