@@ -9,10 +9,11 @@ GLS_DEF ?= $(GLS_LAYOUT_DIR)/$(GLS_STAGE).def
 GLS_SPEF ?=
 GLS_CHAIN_MAP ?= $(GLS_LAYOUT_DIR)/scan_chains.csv
 GLS_SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
+GLS_TB_PKG ?= tb/gce_tb_pkg.sv
 GLS_TIMEOUT := 900
 
 CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-GLS_MODELS := $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v tb/gce_tb_pkg.sv tb/$(MACRO).sv
+GLS_MODELS := $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(GLS_TB_PKG) tb/$(MACRO).sv
 GLS_BENCH := tb/icefish_gce_tb.sv
 GLS_PERIOD := +period_ns=8.5
 
