@@ -1,12 +1,13 @@
 # TESTBENCH
 BENCH_DIR ?= build/tb
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_PKG ?= tb/gce_tb_pkg.sv
 BENCH_PERIOD_NS ?= 8.5
 BENCH_JOBS ?= 4
 
 # The sign-off build takes the macro model from its configuration and makes the kit cells from Liberty.
 # This build names both itself, so the order matters: the package that the macro model imports comes first.
-BENCH_SOURCES = tb/gce_tb_pkg.sv tb/gce_tb_cells.sv tb/RM_IHPSG13_2P_512x16_c2_bm_bist.sv $(BENCH_RTL) \
+BENCH_SOURCES = $(BENCH_PKG) tb/gce_tb_cells.sv tb/RM_IHPSG13_2P_512x16_c2_bm_bist.sv $(BENCH_RTL) \
                 tb/icefish_gce_tb.sv
 
 BENCH_FLAGS = --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps --top-module icefish_gce_tb \
