@@ -236,6 +236,7 @@ include checks/model_check.mk
 include checks/abstract.mk
 include checks/gls.mk
 include scripts/decap.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # The function group needs only the sources. The whole run reads the final

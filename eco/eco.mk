@@ -1,0 +1,108 @@
+# METAL-ONLY REVISION
+# Release 1.2 is release 1.1's routed database with spare cells connected to
+# raise the IDCODE version. Its layout, netlists and checks live in their own
+# build folder, and the flow's final stages and checks run there through a
+# second make with the folders below.
+ECO_DIR := build/eco
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_RTL_DIR := $(ECO_DIR)/rtl
+ECO_TB_DIR := $(ECO_DIR)/tb
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_CONFIG := signoff/$(DESIGN)_rev2.toml
+ECO_RTL_FILES := $(patsubst rtl/gce_tap.sv,$(ECO_RTL_DIR)/gce_tap.sv,$(sort $(wildcard rtl/*.sv)))
+ECO_TB_PKG := $(ECO_TB_DIR)/gce_tb_pkg.sv
+
+# The start is always the normal build's final layout of release 1.1.
+ECO_START := build/flow/6_final
+
+# Target IDCODE fields of the revision
+ECO_VERSION := 2
+ECO_MANUFACTURER := 0x0F1
+
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+  GLS_DIR=$(ECO_DIR)/gls GLS_TB_PKG=$(ECO_TB_PKG) SIGNOFF_CONFIG=$(ECO_CONFIG) -o $(ECO_FLOW_DIR)/6_1_fill.odb
+
+
+# START CHECK
+# The start must be the released layout, byte for byte in its DEF and in its
+# GDS but for the writing dates. The check must first fail on a DEF with
+# one wire moved.
+ECO_START_SUMS := eco/start_1_1.sha256
+ECO_START_CHECK = python3 eco/start_check.py --sums $(ECO_START_SUMS)
+
+$(ECO_DIR)/start.ok: $(call stamps,eco/start_check.py $(ECO_START_SUMS) $(ECO_START).def $(ECO_START).gds)
+	@rm -f $@
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory eco-start-check-bad
+	$(ECO_START_CHECK) --def $(ECO_START).def --gds $(ECO_START).gds
+	@touch $@
+
+eco-start-check-bad: $(ECO_START).def $(ECO_START).gds
+	@mkdir -p $(ECO_DIR)
+	@awk '!done && /^ *\+ ROUTED Metal2 / { sub(/\( [0-9]+ /, "( 480 "); done = 1 } { print }' $(ECO_START).def > $(ECO_DIR)/start_bad.def
+	@if $(ECO_START_CHECK) --def $(ECO_DIR)/start_bad.def --gds $(ECO_START).gds > $(ECO_DIR)/start_bad.log 2>&1; then \
+	  echo "start check passed a changed DEF"; exit 1; fi
+	@grep -q "^FAIL start def" $(ECO_DIR)/start_bad.log || (cat $(ECO_DIR)/start_bad.log; exit 1)
+	@echo "start check fails the changed DEF as it should"
+
+# PATCH
+# The TAP captures the IDCODE in Capture-DR (state code 3) with the IDCODE
+# instruction (1) loaded.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_CAPTURE := u_tap.state=3 u_tap.instruction=1
+ECO_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_PATCH = python3 eco/idcode_patch.py --liberty $(ECO_CELL_LIB) --capture $(ECO_CAPTURE)
+
+$(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/spares.csv &: $(ECO_DIR)/start.ok \
+    $(call stamps,eco/idcode_patch.py $(ECO_START).v)
+	@mkdir -p $(@D)
+	$(ECO_PATCH) --netlist $(ECO_START).v --def $(ECO_START).def --version $(ECO_VERSION) --manufacturer $(ECO_MANUFACTURER) \
+	  -o $(ECO_PATCH_DIR)/patch.json --table $(ECO_PATCH_DIR)/spares.csv --tcl $(ECO_PATCH_DIR)/patch.tcl \
+	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || (cat $(ECO_PATCH_DIR)/patch.log; exit 1)
+	@cat $(ECO_PATCH_DIR)/patch.log
+
+# The patch's own check must fail on a library whose mux2 selects the other way.
+eco-patch-bad: $(ECO_DIR)/start.ok
+	@mkdir -p $(ECO_PATCH_DIR)/bad
+	sed 's/function : "(!S\*A0)+(S\*A1)"/function : "(S*A0)+(!S*A1)"/' $(ECO_CELL_LIB) > $(ECO_PATCH_DIR)/bad/cells.lib
+	@if python3 eco/idcode_patch.py --liberty $(ECO_PATCH_DIR)/bad/cells.lib --capture $(ECO_CAPTURE) \
+	  --netlist $(ECO_START).v --def $(ECO_START).def --version $(ECO_VERSION) --manufacturer $(ECO_MANUFACTURER) \
+	  -o $(ECO_PATCH_DIR)/bad/patch.json --table $(ECO_PATCH_DIR)/bad/spares.csv --tcl $(ECO_PATCH_DIR)/bad/patch.tcl \
+	  > $(ECO_PATCH_DIR)/bad/patch.log 2>&1; then echo "patch check passed a swapped mux"; exit 1; fi
+	@grep -q "differs outside the capture\|does not capture" $(ECO_PATCH_DIR)/bad/patch.log || (cat $(ECO_PATCH_DIR)/bad/patch.log; exit 1)
+	@echo "patch check fails the swapped mux as it should"
+
+# ROUTING
+# Only the touched nets are routed, on Metal1 to Metal3, and spliced into the
+# start DEF. The result is the revision's fill stage, from which the flow's
+# own final stage, extraction, timing and checks go on in the revision's
+# folder. The hold cells are those of release 1.1.
+ECO_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
+
+$(ECO_FLOW_DIR)/6_1_fill.odb $(ECO_FLOW_DIR)/6_1_fill.def &: $(ECO_PATCH_DIR)/patch.tcl \
+    $(call stamps,flow/eco_route.tcl flow/eco_load.tcl eco/splice_def.py)
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	ECO_START_DEF=$(ECO_START).def ECO_PATCH_TCL=$(ECO_PATCH_DIR)/patch.tcl ECO_BOTTOM_LAYER=$(firstword $(ECO_LAYERS)) \
+	  ECO_TOP_LAYER=$(lastword $(ECO_LAYERS)) ECO_DRC_REPORT=$(ECO_PATCH_DIR)/route_drc.rpt ECO_ROUTE_REPORT=$(ECO_PATCH_DIR)/route.csv \
+	  ECO_ROUTED_DEF=$(ECO_PATCH_DIR)/routed.def $(LAYOUT_RUN) flow/eco_route.tcl > $(ECO_FLOW_DIR)/logs/6_0_eco_route.log 2>&1 \
+	  || (tail -20 $(ECO_FLOW_DIR)/logs/6_0_eco_route.log; exit 1)
+	@test ! -s $(ECO_PATCH_DIR)/route_drc.rpt || (echo "eco: the router left violations"; head $(ECO_PATCH_DIR)/route_drc.rpt; exit 1)
+	@grep -q "^antenna_violations,0," $(ECO_PATCH_DIR)/route.csv || (echo "eco: antenna violations on the touched nets"; exit 1)
+	@cat $(ECO_PATCH_DIR)/route.csv
+	python3 eco/splice_def.py --start $(ECO_START).def --routed $(ECO_PATCH_DIR)/routed.def --patch $(ECO_PATCH_DIR)/patch.json \
+	  --layers $(ECO_LAYERS) -o $(ECO_FLOW_DIR)/6_1_fill.def
+	ECO_DEF=$(ECO_FLOW_DIR)/6_1_fill.def STAGE_OUT=$(ECO_FLOW_DIR)/6_1_fill.odb $(LAYOUT_RUN) flow/eco_load.tcl \
+	  > $(ECO_FLOW_DIR)/logs/6_1_fill.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/logs/6_1_fill.log; exit 1)
+	cp $(FLOW_DIR)/4_1_cts.hold_cells $(FLOW_DIR)/5_1_grt.hold_cells $(FLOW_DIR)/5_3_eco.hold_cells $(ECO_FLOW_DIR)/
+
+eco-route: $(ECO_FLOW_DIR)/6_1_fill.odb
+
+# FINAL STAGES
+eco-final: $(ECO_FLOW_DIR)/6_1_fill.odb
+	$(ECO_MAKE) final
+
+.PHONY: eco-start-check-bad eco-patch-bad eco-route eco-final
+
+include eco/rtl.mk
+include eco/checks.mk

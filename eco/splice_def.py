@@ -1,0 +1,96 @@
+"""Splice the routed nets of a metal-only patch into its start DEF."""
+import argparse
+import json
+import re
+import sys
+
+
+def def_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def net_entries(lines):
+    """Line spans of the regular nets, by name, and the span of the section."""
+    start = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
+    end = next(i for i in range(start, len(lines)) if lines[i].startswith("END NETS"))
+    entries = {}
+    name = None
+    for i in range(start + 1, end):
+        stripped = lines[i].strip()
+        if stripped.startswith("- "):
+            name = stripped.split()[1]
+            first = i
+        if name and stripped.endswith(";"):
+            entries[name] = (first, i + 1)
+            name = None
+    return start, end, entries
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--layers", nargs="+", required=True, help="the layers and vias that the new wires may use")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    patch = json.load(open(args.patch))
+    start_lines = open(args.start).read().split("\n")
+    routed_lines = open(args.routed).read().split("\n")
+    start, end, start_entries = net_entries(start_lines)
+    _, _, routed_entries = net_entries(routed_lines)
+    allowed = set(args.layers)
+
+    # ROUTED NETS
+    replacements = {}
+    faults = 0
+    for net in patch["touched_nets"]:
+        name = def_name(net)
+        if name not in routed_entries:
+            print(f"FAIL splice: {net} is not in the routed DEF")
+            faults += 1
+            continue
+        first, last = routed_entries[name]
+        text = "\n".join(routed_lines[first:last])
+        if "+ ROUTED" not in text:
+            print(f"FAIL splice: {net} has no wiring")
+            faults += 1
+        layers = set(re.findall(r"\b((?:Top)?Metal\d)\b", text)) | set(re.findall(r"\b(Via\d)_\w+", text))
+        if layers - allowed:
+            print(f"FAIL splice: {net} uses {' '.join(sorted(layers - allowed))}")
+            faults += 1
+        if name not in start_entries and net not in patch["new_nets"]:
+            print(f"FAIL splice: {net} is neither in the start DEF nor a new net")
+            faults += 1
+        replacements[name] = routed_lines[first:last]
+    if faults:
+        return 1
+
+    # SPLICE
+    # Touched nets take their place in the start DEF, and new nets go last.
+    output = start_lines[:start + 1]
+    replaced = {start_entries[name][0]: name for name in replacements if name in start_entries}
+    i = start + 1
+    while i < end:
+        if i in replaced:
+            name = replaced[i]
+            output += replacements.pop(name)
+            i = start_entries[name][1]
+            continue
+        output.append(start_lines[i])
+        i += 1
+    for name, lines in replacements.items():
+        output += lines
+    output += start_lines[end:]
+    count = len(start_entries) + sum(1 for net in patch["new_nets"] if def_name(net) not in start_entries)
+    output[start] = re.sub(r"^NETS \d+ ;", f"NETS {count} ;", output[start])
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(output))
+    print(f"splice: {len(patch['touched_nets'])} nets routed anew, {count - len(start_entries)} of them new, "
+          f"{count} nets in all")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

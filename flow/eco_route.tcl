@@ -1,0 +1,139 @@
+# METAL-ONLY PATCH
+# Routes only the nets that the patch touches. Every other net is made
+# special, its wires turned into special wires, so that the router treats
+# them as fixed and can neither move nor reroute them. Only the touched nets
+# of the routed scratch design are kept; the caller splices them into the
+# start DEF. The scratch session starts from the DEF, as the router crashes
+# on wires held in this way from a database.
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(ECO_START_DEF)
+source $::env(ECO_PATCH_TCL)
+set block [ord::get_db_block]
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+# CONNECTIONS
+foreach connection $eco_connections {
+  lassign $connection name pin net_name
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: $name has no pin $pin"
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    if {$net_name ni $eco_new_nets} {
+      error "eco: net $net_name is neither in the design nor a new net"
+    }
+    set net [odb::dbNet_create $block $net_name]
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# TOUCHED NETS
+set touched {}
+foreach net_name $eco_touched {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco: touched net $net_name is not in the design"
+  }
+  if {[$net isSpecial]} {
+    error "eco: touched net $net_name is a supply or special net"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+  lappend touched $net
+}
+
+# HELD NETS
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || $net in $touched} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+  $net setSpecial
+  lappend held $net
+}
+puts "eco: [llength $touched] nets to route, [llength $held] nets held as special wiring"
+
+# ROUTING
+set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
+global_route -critical_nets_percentage 0 -verbose
+detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $::env(ECO_TOP_LAYER) \
+  -no_timing -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+set antenna_violations [check_antennas]
+
+# REPORT
+set report [open $::env(ECO_ROUTE_REPORT) w]
+puts $report "net,length_um,layers"
+set dbu [$block getDbUnitsPerMicron]
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "eco: [$net getName] was not routed"
+  }
+  set layers {}
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+    } else {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+  }
+  puts $report [format "%s,%.1f,%s" [$net getName] [expr {[$wire getLength] / double($dbu)}] [join [lsort -unique $layers] " "]]
+}
+puts $report "antenna_violations,$antenna_violations,"
+close $report
+
+# SCRATCH DEF
+# Only the touched nets are read back, so the held wires are dropped first:
+# some of their pieces can't be written as special paths.
+foreach net $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+}
+write_def $::env(ECO_ROUTED_DEF)
