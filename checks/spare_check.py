@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the spare-cell clusters of a DEF to the flow's settings and lists them."""
+"""Holds the spare-cell clusters of a DEF to the flow's settings and lists them and the spares in use."""
 
 import argparse
 import math
@@ -42,6 +42,58 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_port_directions(path):
+    directions = {}
+    for entry in section(Path(path).read_text(), "PINS").split(";"):
+        match = re.search(r"^\s*- (\S+) .*?\+ DIRECTION (\w+)", entry, re.S)
+        if match:
+            directions[match[1]] = match[2]
+    return directions
+
+
+def drivers(netlist, ports, net):
+    """Cell outputs and input ports on a net."""
+    found = []
+    for owner, pin in netlist.nets.get(net, []):
+        if owner == "PIN" and ports.get(pin) == "INPUT":
+            found.append((owner, pin))
+        elif owner != "PIN" and netlist.directions[netlist.master[owner]].get(pin) == "OUTPUT":
+            found.append((owner, pin))
+    return found
+
+
+def has_load(netlist, ports, net):
+    return any(True for _ in netlist.loads(net)) or any(
+        owner == "PIN" and ports.get(pin) == "OUTPUT" for owner, pin in netlist.nets.get(net, []))
+
+
+def used_faults(netlist, ports, name, inputs, outputs, ties):
+    off_ties = [pin for pin, net in inputs.items() if net not in ties]
+    connected = [pin for pin, net in outputs.items() if net is not None]
+    driving = [pin for pin in connected if has_load(netlist, ports, outputs[pin])]
+    if not driving:
+        faults = [f"{name} is used but drives nothing"]
+        for pin in off_ties:
+            where = "is unconnected" if inputs[pin] is None else f"is on {inputs[pin]}"
+            faults.append(f"{name}/{pin} {where}, not on a spare tie")
+        return faults
+
+    faults = []
+    for pin in off_ties:
+        if inputs[pin] is None:
+            faults.append(f"{name}/{pin} is unconnected")
+        elif not drivers(netlist, ports, inputs[pin]):
+            faults.append(f"{name}/{pin} is on {inputs[pin]}, which nothing drives")
+    for pin in connected:
+        net = outputs[pin]
+        if pin not in driving:
+            faults.append(f"{name}/{pin} drives {net}, which has no load")
+        others = [f"{owner}/{other}" for owner, other in drivers(netlist, ports, net) if (owner, other) != (name, pin)]
+        if others:
+            faults.append(f"{name}/{pin} drives {net} together with {', '.join(others)}")
+    return faults
+
+
 def read_places(path):
     text = Path(path).read_text()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -61,6 +113,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True, help="the flow's settings, which give the spare mix")
     parser.add_argument("--table", help="writes the clusters as CSV")
+    parser.add_argument("--used-table", help="writes the pins of the used spares as CSV")
     args = parser.parse_args()
 
     try:
@@ -68,6 +121,7 @@ def main():
         directions = read_lef_directions(args.lef)
         sizes = read_lef_sizes(args.lef)
         netlist = Netlist(args.def_file, directions)
+        ports = read_port_directions(args.def_file)
         places = read_places(args.def_file)
     except (OSError, ValueError, Untraceable) as fault:
         print(f"FAIL spare cells cannot be checked: {fault}")
@@ -83,24 +137,32 @@ def main():
         faults.append(f"{len(clusters)} clusters, {CLUSTERS} planned")
 
     # CONTENTS AND CONNECTIONS
-    # Every input of a spare gate or flop hangs on a spare tie, and no output
-    # drives a net.
+    # A spare counts as used once an input leaves its cluster's ties or an
+    # output is connected. A used spare may keep inputs on a tie, but none
+    # floats and an output has a load. One that drives nothing is held to
+    # the rules of an unused spare, and its inputs off the ties are listed.
     rows = []
+    used = []
+    spare_count = tie_count = 0
     for cluster, names in sorted(clusters.items()):
+        ties = {netlist.output_net(name) for name in names if TIE.match(netlist.master[name])} - {None}
         counts = defaultdict(int)
         for name in names:
             master = netlist.master[name]
             if TIE.match(master):
+                tie_count += 1
                 continue
+            spare_count += 1
             counts[master] += 1
-            for pin, direction in directions[master].items():
-                net = netlist.net_of.get((name, pin))
-                if direction == "OUTPUT" and net is not None:
-                    faults.append(f"{name} drives {net}")
-                if direction == "INPUT":
-                    driver = netlist.driver.get(net, ("", ""))[0]
-                    if not (SPARE.match(driver) and TIE.match(netlist.master.get(driver, ""))):
-                        faults.append(f"{name}/{pin} is on {net}, not on a spare tie")
+            pins = {pin: (direction, netlist.net_of.get((name, pin)))
+                    for pin, direction in directions[master].items() if direction in ("INPUT", "OUTPUT")}
+            inputs = {pin: net for pin, (direction, net) in pins.items() if direction == "INPUT"}
+            outputs = {pin: net for pin, (direction, net) in pins.items() if direction == "OUTPUT"}
+            if all(net in ties for net in inputs.values()) and not any(outputs.values()):
+                continue
+
+            used.append((cluster, name, master, pins))
+            faults += used_faults(netlist, ports, name, inputs, outputs, ties)
         if dict(counts) != mix:
             faults.append(f"cluster {cluster} holds {dict(counts)}, not the planned mix")
         xs = [places[name][0] for name in names if name in places]
@@ -132,13 +194,26 @@ def main():
             for row in rows:
                 table.write("{},{:.2f},{:.2f},{:.2f},{:.2f},{}\n".format(*row))
 
+    if args.used_table:
+        with open(args.used_table, "w") as table:
+            table.write("cluster,cell,master,pin,direction,net\n")
+            for cluster, name, master, pins in used:
+                for pin, (direction, net) in sorted(pins.items()):
+                    table.write(f"{cluster},{name},{master},{pin},{direction},{net or ''}\n")
+
+    # USED SPARES
+    for cluster, name, master, pins in used:
+        nets = " ".join(f"{pin}={net or '-'}" for pin, (_, net) in sorted(pins.items()))
+        print(f"used {name} ({master}, cluster {cluster}): {nets}")
+    print(f"spares: {len(clusters)} clusters, {spare_count} spares, {len(used)} used, "
+          f"{spare_count - len(used)} unused, {tie_count} ties")
+
     for fault in faults[:20]:
         print(f"FAIL {fault}")
     if len(faults) > 20:
         print(f"FAIL and {len(faults) - 20} faults more")
-    spare_count = sum(len(names) for names in clusters.values())
-    print(f"{'FAIL' if faults else 'PASS'} spare cells: {len(clusters)} clusters, {spare_count} cells with their ties, "
-          f"farthest register {far_name} {farthest:.0f} um from a cluster centre")
+    print(f"{'FAIL' if faults else 'PASS'} spare cells: {len(clusters)} clusters, {spare_count + tie_count} cells "
+          f"with their ties, farthest register {far_name} {farthest:.0f} um from a cluster centre")
     print(f"FIGURE spare_reach_um {farthest:.0f}")
     if faults:
         sys.exit(1)
