@@ -54,7 +54,9 @@ ECO_CAPTURE := u_tap.state=3 u_tap.instruction=1
 ECO_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_PATCH = python3 eco/idcode_patch.py --liberty $(ECO_CELL_LIB) --capture $(ECO_CAPTURE)
 
-$(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/spares.csv &: $(ECO_DIR)/start.ok \
+ECO_START_GATE := $(ECO_DIR)/start.ok
+
+$(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/spares.csv &: $(ECO_START_GATE) \
     $(call stamps,eco/idcode_patch.py $(ECO_START).v)
 	@mkdir -p $(@D)
 	$(ECO_PATCH) --netlist $(ECO_START).v --def $(ECO_START).def --version $(ECO_VERSION) --manufacturer $(ECO_MANUFACTURER) \
@@ -103,6 +105,49 @@ eco-final: $(ECO_FLOW_DIR)/6_1_fill.odb
 	$(ECO_MAKE) final
 
 .PHONY: eco-start-check-bad eco-patch-bad eco-route eco-final
+
+# SIGN-OFF OF THE REVISION
+# The project's own checks of the revision come first: the start, the
+# patch, the bench on both RTLs, the IDCODE read on both netlists and the
+# proof against release 1.1's RTL. The flow's checks, proofs and netlist
+# simulations then run in the revision's folder ahead of sign-off with the
+# revision's configuration.
+signoff-rev2: eco-patch-bad eco-bench eco-synth $(ECO_FLOW_DIR)/6_1_fill.odb $(ECO_DESIGN)
+	$(ECO_MAKE) final
+	$(MAKE) --no-print-directory eco-checks
+	$(ECO_MAKE) signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+.PHONY: signoff-rev2
+
+# THE CHIP'S OWN CODE
+# The same route from release 1.2 to the chip's IDCODE, in a scratch folder:
+# patch, routing, the flow's final stages and timing, and a proof against a
+# copy of the RTL that carries the new value. CHIP_MANUFACTURER is the
+# JEDEC code without its parity-free lowest bit (11 bits), and CHIP_VERSION
+# the next layout revision.
+CHIP_DIR := build/eco-chip
+CHIP_VERSION ?= 3
+CHIP_MANUFACTURER ?=
+
+chip-code: $(ECO_FLOW_DIR)/6_final.def
+	@test -n "$(CHIP_MANUFACTURER)" || (echo "chip-code: give CHIP_MANUFACTURER, the 11-bit manufacturer code"; exit 1)
+	$(MAKE) --no-print-directory ECO_DIR=$(CHIP_DIR) ECO_START=$(ECO_FLOW_DIR)/6_final ECO_START_GATE= \
+	  ECO_VERSION=$(CHIP_VERSION) ECO_MANUFACTURER=$(CHIP_MANUFACTURER) chip-code-run
+
+CHIP_RTL_FILES = $(patsubst rtl/gce_tap.sv,$(ECO_DIR)/code/gce_tap.sv,$(sort $(wildcard rtl/*.sv)))
+
+$(ECO_DIR)/code/gce_tap.sv: $(ECO_PATCH_DIR)/patch.json rtl/gce_tap.sv
+	@mkdir -p $(@D)
+	python3 -c 'import json, re, sys; value = json.load(open(sys.argv[1]))["target"][2:]; \
+	  text, count = re.subn(r"(IDCODE = 32.h)[0-9A-Fa-f_]+;", r"\g<1>" + value + ";", open(sys.argv[2]).read()); \
+	  sys.exit("no IDCODE line") if count != 1 else open(sys.argv[3], "w").write(text)' $< rtl/gce_tap.sv $@
+	@grep "IDCODE = " $@
+
+chip-code-run: $(ECO_FLOW_DIR)/6_1_fill.odb $(ECO_DIR)/code/gce_tap.sv
+	$(ECO_MAKE) RTL_FILES="$(CHIP_RTL_FILES)" synth final equivalence-final
+	@cat $(ECO_PATCH_DIR)/patch.log $(ECO_PATCH_DIR)/route.csv
+
+.PHONY: chip-code chip-code-run
 
 include eco/rtl.mk
 include eco/checks.mk

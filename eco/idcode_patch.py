@@ -278,6 +278,10 @@ def main():
     if not changed:
         fail("the target IDCODE equals the present one")
 
+    for bit in changed:
+        if any(HELD_LAYERS.match(layer) for layer in layers.get(bit["d_net"], ())):
+            fail(f"the D input net {bit['d_net']} of bit {bit['bit']} is wired above Metal3")
+
     # CAPTURE NET
     # A net that already carries the term, or its complement, which then
     # takes a spare inverter.
@@ -315,6 +319,10 @@ def main():
         outputs = [pin for pin in pins if cell in functions and pin in functions[cell]]
         inputs = [pin for pin in pins if cell in functions and pin not in functions[cell]]
         if any(pins[pin] for pin in outputs) or any(not pins[pin].startswith(f"spare_{match.group(1)}_low_") for pin in inputs):
+            continue
+        # A tie net wired above Metal3 would have to change there once its
+        # spare leaves it.
+        if any(HELD_LAYERS.match(layer) for pin in inputs for layer in layers.get(pins[pin], ())):
             continue
         clusters.setdefault(match.group(1), {}).setdefault(cell, []).append(name)
     for cluster in clusters.values():
