@@ -106,6 +106,21 @@ eco-final: $(ECO_FLOW_DIR)/6_1_fill.odb
 
 .PHONY: eco-start-check-bad eco-patch-bad eco-route eco-final
 
+# CLOSE-UP
+# The TAP, the changed flops, the spare cluster and the rerouted nets of the
+# revision, drawn from the final DEF.
+ECO_PICTURE_AREA := 400 855 590 990
+
+doc/eco_closeup.png: $(call stamps,flow/eco_picture.py $(ECO_FLOW_DIR)/6_final.def $(ECO_PATCH_DIR)/patch.json)
+	klayout -zz -r flow/eco_picture.py -rd def_file=$(ECO_FLOW_DIR)/6_final.def -rd lefs="$(CELL_LEFS)" \
+	  -rd patch_file=$(ECO_PATCH_DIR)/patch.json -rd area="$(ECO_PICTURE_AREA)" -rd pixels=1200 -rd out=$@
+
+# VIEWS
+views-rev2: $(ECO_FLOW_DIR)/6_1_fill.odb
+	$(ECO_MAKE) views
+
+.PHONY: views-rev2
+
 # SIGN-OFF OF THE REVISION
 # The project's own checks of the revision come first: the start, the
 # patch, the bench on both RTLs, the IDCODE read on both netlists and the
