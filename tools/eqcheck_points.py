@@ -202,7 +202,7 @@ def main():
         print(f"FAIL {len(points)} points differ, {len(args.expect)} expected")
         sys.exit(1)
     if undecided:
-        print(f"FAIL {undecided} points are undecided, and any of them may differ")
+        print(f"UNDECIDED {len(points)} points differ as expected, and {undecided} more may differ")
         sys.exit(3)
     if args.expect is not None:
         print(f"PASS {len(points)} points differ, as expected")
