@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Connects two unused spares of a DEF half-way: a NAND with one input cut off its tie drives an inverter whose output is left open."""
+"""Connects two unused spares of a DEF half-way, with one input cut off its tie and one output left open."""
 
 import argparse
 import re
