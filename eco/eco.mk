@@ -21,7 +21,7 @@ ECO_VERSION := 2
 ECO_MANUFACTURER := 0x0F1
 
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
-  GLS_DIR=$(ECO_DIR)/gls GLS_TB_PKG=$(ECO_TB_PKG) SIGNOFF_CONFIG=$(ECO_CONFIG) -o $(ECO_FLOW_DIR)/6_1_fill.odb
+  GLS_DIR=$(ECO_DIR)/gls GLS_TB_PKG=$(ECO_TB_PKG) SIGNOFF_CONFIG=$(ECO_CONFIG) FILL_GIVEN=1
 
 
 # START CHECK
@@ -52,7 +52,8 @@ eco-start-check-bad: $(ECO_START).def $(ECO_START).gds
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_CAPTURE := u_tap.state=3 u_tap.instruction=1
 ECO_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_PATCH = python3 eco/idcode_patch.py --liberty $(ECO_CELL_LIB) --capture $(ECO_CAPTURE)
+ECO_HOLD := --hold-upper-layers
+ECO_PATCH = python3 eco/idcode_patch.py --liberty $(ECO_CELL_LIB) --capture $(ECO_CAPTURE) $(ECO_HOLD)
 
 ECO_START_GATE := $(ECO_DIR)/start.ok
 
@@ -82,6 +83,7 @@ eco-patch-bad: $(ECO_DIR)/start.ok
 # folder. The hold cells are those of release 1.1.
 ECO_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
 
+ifndef FILL_GIVEN
 $(ECO_FLOW_DIR)/6_1_fill.odb $(ECO_FLOW_DIR)/6_1_fill.def &: $(ECO_PATCH_DIR)/patch.tcl \
     $(call stamps,flow/eco_route.tcl flow/eco_load.tcl eco/splice_def.py)
 	@mkdir -p $(ECO_FLOW_DIR)/logs
@@ -90,13 +92,14 @@ $(ECO_FLOW_DIR)/6_1_fill.odb $(ECO_FLOW_DIR)/6_1_fill.def &: $(ECO_PATCH_DIR)/pa
 	  ECO_ROUTED_DEF=$(ECO_PATCH_DIR)/routed.def $(LAYOUT_RUN) flow/eco_route.tcl > $(ECO_FLOW_DIR)/logs/6_0_eco_route.log 2>&1 \
 	  || (tail -20 $(ECO_FLOW_DIR)/logs/6_0_eco_route.log; exit 1)
 	@test ! -s $(ECO_PATCH_DIR)/route_drc.rpt || (echo "eco: the router left violations"; head $(ECO_PATCH_DIR)/route_drc.rpt; exit 1)
-	@grep -q "^antenna_violations,0," $(ECO_PATCH_DIR)/route.csv || (echo "eco: antenna violations on the touched nets"; exit 1)
+	@grep -q "^antenna_violations,0,," $(ECO_PATCH_DIR)/route.csv || (echo "eco: antenna violations on the touched nets"; exit 1)
 	@cat $(ECO_PATCH_DIR)/route.csv
 	python3 eco/splice_def.py --start $(ECO_START).def --routed $(ECO_PATCH_DIR)/routed.def --patch $(ECO_PATCH_DIR)/patch.json \
-	  --layers $(ECO_LAYERS) -o $(ECO_FLOW_DIR)/6_1_fill.def
+	  --nets $(ECO_PATCH_DIR)/route.csv --layers $(ECO_LAYERS) $(ECO_HOLD) -o $(ECO_FLOW_DIR)/6_1_fill.def
 	ECO_DEF=$(ECO_FLOW_DIR)/6_1_fill.def STAGE_OUT=$(ECO_FLOW_DIR)/6_1_fill.odb $(LAYOUT_RUN) flow/eco_load.tcl \
 	  > $(ECO_FLOW_DIR)/logs/6_1_fill.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/logs/6_1_fill.log; exit 1)
 	cp $(FLOW_DIR)/4_1_cts.hold_cells $(FLOW_DIR)/5_1_grt.hold_cells $(FLOW_DIR)/5_3_eco.hold_cells $(ECO_FLOW_DIR)/
+endif
 
 eco-route: $(ECO_FLOW_DIR)/6_1_fill.odb
 
@@ -139,14 +142,15 @@ signoff-rev2: eco-patch-bad eco-bench eco-synth $(ECO_FLOW_DIR)/6_1_fill.odb $(E
 # patch, routing, the flow's final stages and timing, and a proof against a
 # copy of the RTL that carries the new value. CHIP_MANUFACTURER is the
 # JEDEC code without its parity-free lowest bit (11 bits), and CHIP_VERSION
-# the next layout revision.
+# the next layout revision. A net that the patch must reroute loses any
+# wiring it had above Metal3, and the patch log names each such net.
 CHIP_DIR := build/eco-chip
 CHIP_VERSION ?= 3
 CHIP_MANUFACTURER ?=
 
 chip-code: $(ECO_FLOW_DIR)/6_final.def
 	@test -n "$(CHIP_MANUFACTURER)" || (echo "chip-code: give CHIP_MANUFACTURER, the 11-bit manufacturer code"; exit 1)
-	$(MAKE) --no-print-directory ECO_DIR=$(CHIP_DIR) ECO_START=$(ECO_FLOW_DIR)/6_final ECO_START_GATE= \
+	$(MAKE) --no-print-directory ECO_DIR=$(CHIP_DIR) ECO_START=$(ECO_FLOW_DIR)/6_final ECO_START_GATE= ECO_HOLD= \
 	  ECO_VERSION=$(CHIP_VERSION) ECO_MANUFACTURER=$(CHIP_MANUFACTURER) chip-code-run
 
 CHIP_RTL_FILES = $(patsubst rtl/gce_tap.sv,$(ECO_DIR)/code/gce_tap.sv,$(sort $(wildcard rtl/*.sv)))

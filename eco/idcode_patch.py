@@ -173,6 +173,8 @@ def main():
     parser.add_argument("--manufacturer", type=lambda text: int(text, 0), required=True)
     parser.add_argument("--prefix", default="eco_idcode")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--hold-upper-layers", action="store_true",
+                        help="refuse a patch that would reroute a net wired above Metal3")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("--tcl", required=True, help="the patch as Tcl lists for the routing stage")
@@ -278,9 +280,12 @@ def main():
     if not changed:
         fail("the target IDCODE equals the present one")
 
+    def held(net):
+        return sorted(layer for layer in layers.get(net, ()) if HELD_LAYERS.match(layer))
+
     for bit in changed:
-        if any(HELD_LAYERS.match(layer) for layer in layers.get(bit["d_net"], ())):
-            fail(f"the D input net {bit['d_net']} of bit {bit['bit']} is wired above Metal3")
+        if held(bit["d_net"]) and args.hold_upper_layers:
+            fail(f"the D input net {bit['d_net']} of bit {bit['bit']} is wired on {' '.join(held(bit['d_net']))}")
 
     # CAPTURE NET
     # A net that already carries the term, or its complement, which then
@@ -300,14 +305,14 @@ def main():
         driver = cone.driver.get(net)
         if not driver or instances[driver[0]][0] not in functions:
             continue
-        if any(HELD_LAYERS.match(layer) for layer in layers.get(net, ())):
+        if held(net) and args.hold_upper_layers:
             continue
         x, y = places[driver[0]]
-        candidates.append((polarity == 0, math.hypot(x - centre[0], y - centre[1]), net, polarity))
+        candidates.append((bool(held(net)), polarity == 0, math.hypot(x - centre[0], y - centre[1]), net, polarity))
     if not candidates:
-        fail("no net routed below Metal4 carries the capture term or its complement")
+        fail("no net carries the capture term or its complement" + (" below Metal4" if args.hold_upper_layers else ""))
     candidates.sort()
-    _, _, capture_net, polarity = candidates[0]
+    _, _, _, capture_net, polarity = candidates[0]
     print(f"idcode patch: capture term on {capture_net}" + ("" if polarity else " (complement)"))
 
     # SPARES
@@ -339,6 +344,15 @@ def main():
     def take(cluster, cell):
         names = clusters[cluster].get(cell, [])
         return names.pop(0) if names else None
+
+    # A later patch on a patched design takes a prefix of its own.
+    nets = {net for _, pins in instances.values() for net in pins.values()}
+    prefix = args.prefix
+    round_number = 1
+    while any(net.startswith(prefix + "_") for net in nets):
+        round_number += 1
+        prefix = f"{args.prefix}{round_number}"
+    args.prefix = prefix
 
     connections = []
     used = []
@@ -438,6 +452,7 @@ def main():
         "connections": [list(connection) for connection in connections],
         "touched_nets": touched,
         "spares": [{"cell": name, "cluster": cluster, "use": use} for name, cluster, use in used],
+        "upper_layer_nets": {net: held(net) for net in touched if held(net)},
     }
     with open(args.output, "w") as handle:
         json.dump(patch, handle, indent=1)
@@ -457,6 +472,9 @@ def main():
           f"largest net span {longest:.0f} um")
     for name, cluster, use in used:
         print(f"  {name:28s} {cluster}  {use}")
+    for net in touched:
+        if held(net):
+            print(f"idcode patch: note: {net} is wired on {' '.join(held(net))} and loses that wiring")
 
 
 if __name__ == "__main__":

@@ -1,12 +1,15 @@
 """Splice the routed nets of a metal-only patch into its start DEF."""
 import argparse
+import csv
 import json
 import re
 import sys
 
+UPPER_LAYERS = re.compile(r"^(Via[3-9]|Metal[4-9]|TopVia\d|TopMetal\d)$")
+
 
 def def_name(name):
-    return re.sub(r"([\[\]])", r"\\\1", name)
+    return re.sub(r"([\[\]])", r"\\\1", name.replace("\\", ""))
 
 
 def net_entries(lines):
@@ -31,6 +34,9 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--patch", required=True)
+    parser.add_argument("--nets", required=True, help="the routing report, one row per routed net")
+    parser.add_argument("--hold-upper-layers", action="store_true",
+                        help="refuse a released net that was wired above Metal3")
     parser.add_argument("--layers", nargs="+", required=True, help="the layers and vias that the new wires may use")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -45,7 +51,21 @@ def main():
     # ROUTED NETS
     replacements = {}
     faults = 0
-    for net in patch["touched_nets"]:
+    routed = []
+    for row in csv.DictReader(open(args.nets)):
+        if row["net"] == "antenna_violations":
+            continue
+        routed.append(row["net"])
+        upper = [layer for layer in (row["released_from"] or "").split() if UPPER_LAYERS.match(layer)]
+        if upper:
+            print(f"{'FAIL' if args.hold_upper_layers else 'NOTE'} splice: released net {row['net']} "
+                  f"loses its wiring on {' '.join(upper)}")
+            faults += args.hold_upper_layers
+    missing = set(patch["touched_nets"]) - set(routed)
+    if missing:
+        print(f"FAIL splice: the routing report lacks {' '.join(sorted(missing))}")
+        faults += 1
+    for net in routed:
         name = def_name(net)
         if name not in routed_entries:
             print(f"FAIL splice: {net} is not in the routed DEF")
@@ -53,7 +73,8 @@ def main():
             continue
         first, last = routed_entries[name]
         text = "\n".join(routed_lines[first:last])
-        if "+ ROUTED" not in text:
+        pins = len(re.findall(r"\( \S+ \S+ \)", text.split(" + ")[0]))
+        if "+ ROUTED" not in text and pins > 1:
             print(f"FAIL splice: {net} has no wiring")
             faults += 1
         layers = set(re.findall(r"\b((?:Top)?Metal\d)\b", text)) | set(re.findall(r"\b(Via\d)_\w+", text))
@@ -87,7 +108,7 @@ def main():
     output[start] = re.sub(r"^NETS \d+ ;", f"NETS {count} ;", output[start])
     with open(args.output, "w") as handle:
         handle.write("\n".join(output))
-    print(f"splice: {len(patch['touched_nets'])} nets routed anew, {count - len(start_entries)} of them new, "
+    print(f"splice: {len(routed)} nets routed anew, {count - len(start_entries)} of them new, "
           f"{count} nets in all")
     return 0
 

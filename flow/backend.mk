@@ -77,8 +77,12 @@ grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_3_eco.odb
 
 # FINISHING
+# A metal-only revision brings its own fill stage, and runs the stages below
+# in its folder with FILL_GIVEN set.
+ifndef FILL_GIVEN
 $(FLOW_DIR)/6_1_fill.odb $(FLOW_DIR)/6_1_fill.def &: $(LATE_SCRIPTS) $(call stamps,flow/fill.tcl $(FLOW_DIR)/5_3_eco.odb)
 	$(call stage,fill,6_1_fill,5_3_eco)
+endif
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(LATE_SCRIPTS) $(call stamps,flow/final.tcl $(FLOW_DIR)/6_1_fill.odb)
 	$(call stage,final,6_final,6_1_fill)

@@ -99,14 +99,62 @@ set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
 global_route -critical_nets_percentage 0 -verbose
 detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $::env(ECO_TOP_LAYER) \
   -no_timing -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+
+# BLOCKING NETS
+# A held wire can cover a spare's pin so that no way into it is left. Each
+# held net that the router names in a violation is released, with its old
+# layers noted, and routed once more with the touched nets, whose sound
+# wires stay.
+set released {}
+set report [open $::env(ECO_DRC_REPORT)]
+foreach name [regexp -all -inline {net:\S+} [read $report]] {
+  set name [string map {\\ ""} [string range $name 4 end]]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net in $held && $net ni $released} {
+    lappend released $net
+  }
+}
+close $report
+set old_layers [dict create]
+foreach net $released {
+  set layers {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+      } else {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  dict set old_layers [$net getName] [lsort -unique $layers]
+  set held [lsearch -all -inline -not -exact $held $net]
+  lappend touched $net
+  puts "eco: released [$net getName] (was on [lsort -unique $layers])"
+}
+if {[llength $released]} {
+  global_route -critical_nets_percentage 0 -verbose
+  detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $::env(ECO_TOP_LAYER) \
+    -no_timing -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+}
 set antenna_violations [check_antennas]
 
 # REPORT
 set report [open $::env(ECO_ROUTE_REPORT) w]
-puts $report "net,length_um,layers"
+puts $report "net,length_um,layers,released_from"
 set dbu [$block getDbUnitsPerMicron]
 foreach net $touched {
   set wire [$net getWire]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    puts $report "[$net getName],0.0,none,"
+    continue
+  }
   if {$wire eq "NULL"} {
     error "eco: [$net getName] was not routed"
   }
@@ -123,9 +171,10 @@ foreach net $touched {
       lappend layers [[$shape getTechLayer] getName]
     }
   }
-  puts $report [format "%s,%.1f,%s" [$net getName] [expr {[$wire getLength] / double($dbu)}] [join [lsort -unique $layers] " "]]
+  set was [expr {[dict exists $old_layers [$net getName]] ? [join [dict get $old_layers [$net getName]] " "] : ""}]
+  puts $report [format "%s,%.1f,%s,%s" [$net getName] [expr {[$wire getLength] / double($dbu)}] [join [lsort -unique $layers] " "] $was]
 }
-puts $report "antenna_violations,$antenna_violations,"
+puts $report "antenna_violations,$antenna_violations,,"
 close $report
 
 # SCRATCH DEF
