@@ -65,16 +65,20 @@ $(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/spares.c
 	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || (cat $(ECO_PATCH_DIR)/patch.log; exit 1)
 	@cat $(ECO_PATCH_DIR)/patch.log
 
-# The patch's own check must fail on a library whose mux2 selects the other way.
-eco-patch-bad: $(ECO_DIR)/start.ok
+# The patch is checked again on its own, and that check must fail on a copy
+# whose first gate is left with its capture input on the tie.
+eco-patch-bad: $(ECO_PATCH_DIR)/patch.json
 	@mkdir -p $(ECO_PATCH_DIR)/bad
-	sed 's/function : "(!S\*A0)+(S\*A1)"/function : "(S*A0)+(!S*A1)"/' $(ECO_CELL_LIB) > $(ECO_PATCH_DIR)/bad/cells.lib
-	@if python3 eco/idcode_patch.py --liberty $(ECO_PATCH_DIR)/bad/cells.lib --capture $(ECO_CAPTURE) \
-	  --netlist $(ECO_START).v --def $(ECO_START).def --version $(ECO_VERSION) --manufacturer $(ECO_MANUFACTURER) \
-	  -o $(ECO_PATCH_DIR)/bad/patch.json --table $(ECO_PATCH_DIR)/bad/spares.csv --tcl $(ECO_PATCH_DIR)/bad/patch.tcl \
-	  > $(ECO_PATCH_DIR)/bad/patch.log 2>&1; then echo "patch check passed a swapped mux"; exit 1; fi
-	@grep -q "differs outside the capture\|does not capture" $(ECO_PATCH_DIR)/bad/patch.log || (cat $(ECO_PATCH_DIR)/bad/patch.log; exit 1)
-	@echo "patch check fails the swapped mux as it should"
+	$(ECO_PATCH) --netlist $(ECO_START).v --def $(ECO_START).def --version $(ECO_VERSION) --manufacturer $(ECO_MANUFACTURER) \
+	  --verify $(ECO_PATCH_DIR)/patch.json
+	python3 -c 'import json, sys; patch = json.load(open(sys.argv[1])); links = patch["connections"]; \
+	  links.remove(next(link for link in links if link[2] == patch["capture_net"])); json.dump(patch, open(sys.argv[2], "w"))' \
+	  $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/bad/patch.json
+	@if $(ECO_PATCH) --netlist $(ECO_START).v --def $(ECO_START).def --version $(ECO_VERSION) --manufacturer $(ECO_MANUFACTURER) \
+	  --verify $(ECO_PATCH_DIR)/bad/patch.json > $(ECO_PATCH_DIR)/bad/patch.log 2>&1; then echo "patch check passed a bad patch"; exit 1; fi
+	@grep -q "differs outside the capture\|does not capture\|captures 0x" $(ECO_PATCH_DIR)/bad/patch.log || (cat $(ECO_PATCH_DIR)/bad/patch.log; exit 1)
+	@cat $(ECO_PATCH_DIR)/bad/patch.log
+	@echo "patch check fails the bad patch as it should"
 
 # ROUTING
 # Only the touched nets are routed, on Metal1 to Metal3, and spliced into the

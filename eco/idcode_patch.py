@@ -175,10 +175,13 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--hold-upper-layers", action="store_true",
                         help="refuse a patch that would reroute a net wired above Metal3")
-    parser.add_argument("-o", "--output", required=True)
-    parser.add_argument("--table", required=True)
-    parser.add_argument("--tcl", required=True, help="the patch as Tcl lists for the routing stage")
+    parser.add_argument("--verify", help="check this patch instead of deriving one")
+    parser.add_argument("-o", "--output")
+    parser.add_argument("--table")
+    parser.add_argument("--tcl", help="the patch as Tcl lists for the routing stage")
     args = parser.parse_args()
+    if not args.verify and not (args.output and args.table and args.tcl):
+        parser.error("a derived patch needs -o, --table and --tcl")
 
     functions, sequential = read_functions(args.liberty)
     instances = read_netlist(args.netlist)
@@ -286,6 +289,34 @@ def main():
     for bit in changed:
         if held(bit["d_net"]) and args.hold_upper_layers:
             fail(f"the D input net {bit['d_net']} of bit {bit['bit']} is wired on {' '.join(held(bit['d_net']))}")
+
+    # CHECK
+    # The patched cone must capture the target and follow the old D inputs
+    # in every other cycle.
+    def check(connections):
+        patched = {name: (cell, dict(pins)) for name, (cell, pins) in instances.items()}
+        for name, pin, net in connections:
+            if name not in patched:
+                fail(f"the patch names no instance {name}")
+            patched[name][1][pin] = net
+        patched_cone = Cone(patched, functions, sequential)
+        d_nets = {bit["bit"]: patched[bit["flop"]][1]["D"] for bit in bits}
+        outputs = patched_cone.evaluate(sorted(set(d_nets.values())), sources, mask)
+        captured = 0
+        for bit in bits:
+            word = outputs[d_nets[bit["bit"]]]
+            if word & capture not in (0, capture):
+                fail(f"patched bit {bit['bit']} does not capture a constant")
+            if (word ^ values[bit["d_net"]]) & ~capture & mask:
+                fail(f"patched bit {bit['bit']} differs outside the capture")
+            captured |= ((word & capture == capture) ^ bit["inverted"]) << bit["bit"]
+        if captured != target:
+            fail(f"patched cone captures 0x{captured:08X}, not 0x{target:08X}")
+
+    if args.verify:
+        check(json.load(open(args.verify))["connections"])
+        print(f"idcode patch: {args.verify} captures 0x{target:08X} and leaves every other cycle as it was")
+        return
 
     # CAPTURE NET
     # A net that already carries the term, or its complement, which then
@@ -412,30 +443,14 @@ def main():
         new_nets.append(out_net)
         connections.append((bit["flop"], "D", out_net))
 
-    # CHECK
-    # The patched cone must capture the target and follow the old D inputs
-    # in every other cycle.
-    patched = {name: (cell, dict(pins)) for name, (cell, pins) in instances.items()}
-    for name, pin, net in connections:
-        patched[name][1][pin] = net
-    patched_cone = Cone(patched, functions, sequential)
-    outputs = patched_cone.evaluate([bit["d_net"] for bit in bits] + [f"{args.prefix}_{bit['bit']}" for bit in changed],
-                                    sources, mask)
-    captured = 0
-    for bit in bits:
-        net = f"{args.prefix}_{bit['bit']}" if bit in changed else bit["d_net"]
-        word = outputs[net]
-        if word & capture not in (0, capture):
-            fail(f"patched bit {bit['bit']} does not capture a constant")
-        if (word ^ values[bit["d_net"]]) & ~capture & mask:
-            fail(f"patched bit {bit['bit']} differs outside the capture")
-        captured |= ((word & capture == capture) ^ bit["inverted"]) << bit["bit"]
-    if captured != target:
-        fail(f"patched cone captures 0x{captured:08X}, not 0x{target:08X}")
+    check(connections)
 
     # OUTPUT
     touched = sorted({net for _, _, net in connections} | {instances[name][1].get(pin) for name, pin, _ in connections
                                                              if instances[name][1].get(pin)})
+    patched = {name: (cell, dict(pins)) for name, (cell, pins) in instances.items()}
+    for name, pin, net in connections:
+        patched[name][1][pin] = net
     longest = 0.0
     for net in touched:
         pins_at = [places[name] for name, (cell, pins) in patched.items() if net in pins.values()]
