@@ -2,7 +2,8 @@ Plan review
 ===========
 
 The plan was reviewed against the requirements before design work started,
-and again by a second reading of the plan. Each finding below is a case that
+again by a second reading of the plan, and once more for the metal-only
+route of release 1.2. Each finding below is a case that
 failed on the plan as written, with the fix that the specification now
 carries and the test or run that covers it. Severity is high where a pixel is
 wrong or the block hangs in ordinary use, medium where only a test mode or a
@@ -138,3 +139,78 @@ Second review
        beats with its tag are discarded until ``fill_tlast`` or another tag.
        A BARRED slot is never a victim.
      - message model (long packets); bench run ``fillerr``
+
+Release 1.2 review
+------------------
+
+The plan for the metal-only route of release 1.2 was read against the
+sign-off documentation on ``[frozen]``, equivalence and ECOs, and against the
+project as released at 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The detailed router moves neighbouring wires and clock trunks whatever
+       their wire type. New wires from the TAP to a spare cluster would move
+       clock wiring on Metal3 to Metal5, so ``[frozen] layers`` fails on
+       Metal4 or Metal5, and a clock wire moved on Metal3 shifts the ``tck``
+       arrival against the test-mode hold margin.
+     - high
+     - Only the new and changed nets are routed, on Metal1 to Metal3. Every
+       other net is held as special wiring in a scratch session from the DEF
+       (``flow/eco_route.tcl``), and the routed nets are spliced into the
+       start DEF (``eco/splice_def.py``). Via3 and every layer above it are
+       listed in ``[frozen] layers``. Spares whose tie net has a Metal4 jog
+       are left out, and the patch refuses a touched net wired above Metal3.
+     - sign-off's ``frozen`` group (layers, clock tree, base layers) and
+       slack in every mode against 1.1 (``runs/release_1_2.rst``)
+   * - E2
+     - A copy of the 1.1 configuration names ``design.json``, whose
+       ``gce_tap.sv`` holds 0x11CEF1E3, so the ``rtl`` check compares the
+       revised netlist with the old RTL, and the netlist bench expects the
+       old ``IDCODE``.
+     - high
+     - Patches under ``eco/`` change copies of the TAP and of the bench
+       package, and ``build/eco/design.json`` names the copies. The
+       revision's configuration points at that design file and at the
+       synthesis of the patched RTL.
+     - ``rtl``, ``equiv``, ``bench`` and ``gatesim`` in the revision's
+       sign-off; ``make eco-bench`` (each RTL passes with its own value and
+       fails with the other's); the final-netlist proofs against both RTLs
+       (``make eco-checks``)
+   * - E3
+     - If a tool or the kit has changed since 1.1, make rebuilds a different
+       layout, and ``[frozen]`` passes against it while the metal-only claim
+       no longer holds for the masks of 1.1.
+     - medium
+     - ``eco/start_1_1.sha256`` holds the SHA-256 of the 1.1 final DEF and
+       GDS (the GDS also with its writing dates zeroed), and the patch stops
+       on a start that differs.
+     - ``make eco-start-check-bad`` (a DEF with one wire moved fails)
+   * - E4
+     - ``lock`` wants a configuration to include the locked limits of its own
+       name, and ``record`` compares with the run table's rows of that name.
+     - high
+     - ``signoff/icefish_gce_rev2.limits.toml`` holds the limits of
+       ``icefish_gce`` unchanged, and the first whole run of the revision is
+       recorded before its release run.
+     - sign-off's ``lock`` and ``record`` groups in the release run
+   * - E5
+     - In capture the ``IDCODE`` bits load differently, so patterns made from
+       the 1.1 netlist fail on 1.2. ``make views`` would hand off 1.1. The
+       fifteen-bit case that the integration notes offer the chip is never
+       routed or timed, and the TAP's own strip holds no spare cluster.
+     - medium
+     - ``make views-rev2`` writes the views of 1.2 from the revision's
+       folder, the integration notes ask for new scan patterns from the 1.2
+       netlist, and ``make chip-code`` routes, times and proves the
+       fifteen-bit case in a scratch folder before the notes offer it.
+     - the views check on the revision's views; the scratch run's record
+       (``runs/eco_chip_code.rst``)

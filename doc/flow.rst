@@ -832,6 +832,73 @@ empty, as it does some of the bank's bit-cell frames. The build wrote
 ``icefish_gce`` with 248 cells. KLayout warned that it has no layer for the
 DEF's blockages and left them out.
 
+Metal-only revision
+-------------------
+
+Release 1.2 changes the ``IDCODE`` version from 1 to 2 in metal alone, and
+the same route serves any later change of the version or manufacturer
+fields. It starts from release 1.1's final DEF in the normal build folder
+and writes everything into ``build/eco``. ``make signoff-rev2`` runs it whole.
+
+- **Start.** ``eco/start_check.py`` compares the start DEF and GDS with the
+  sums of the 1.1 release build in ``eco/start_1_1.sha256``. The GDS writer
+  stamps the date into each library and cell header, so the GDS is compared
+  with those dates zeroed. The patch does not run on a start that differs.
+- **Sources.** ``eco/gce_tap.patch`` and ``eco/gce_tb_pkg.patch`` are applied
+  to copies in ``build/eco``, and ``build/eco/design.json`` names the copies.
+  The patched RTL is synthesized by the flow's own rule into
+  ``build/eco/synth``, which is the revision's ``files.synth``.
+- **Patch.** ``eco/idcode_patch.py`` reads the start netlist, the DEF and the
+  cells' Liberty functions. It simulates the fan-in of the 32 ``dr_shift``
+  flops with the TAP's state and instruction registers run through all their
+  codes, reads the ``IDCODE`` that the netlist captures (0x11CEF1E3), and
+  finds a net that carries the capture term (Capture-DR with ``IDCODE``
+  loaded), here ``_20385_``. A bit whose captured value falls takes
+  ``D & !capture`` and one that rises ``D | capture``, built from a mux2 or
+  from a nor2 and an inverter of the nearest cluster whose cells are free.
+  The script then simulates the patched cone again and stops unless it
+  captures the target and follows the old D inputs in every other cycle.
+- **Routing.** ``flow/eco_route.tcl`` reads the start DEF, makes the
+  connections, and turns every other net into a special net whose wires are
+  special wires, so that the router cannot move them. It routes the touched
+  nets on Metal1 to Metal3 without timing, and if a violation names a held
+  net it releases that net and routes once more. ``eco/splice_def.py`` puts
+  the routed nets into the start DEF in place of their old entries and
+  refuses any wire above Metal3.
+- **Final stages.** The spliced DEF is read into ``build/eco/flow/6_1_fill.odb``
+  and a second make runs the flow's final stage, extraction, final timing,
+  GDS, checks, netlist simulations and proofs in ``build/eco/flow``, with
+  ``FILL_GIVEN`` set so that the fill stage is not built there.
+
+The spare clusters' tie nets were routed with the rest of the design, and
+eight of them (160 tied inputs) took a Metal4 jog. Moving a spare off such a
+tie would change Metal4, so the patch leaves those spares alone. Both mux2
+cells of cluster ``w12``, nearest the TAP, sit on one of them, and the
+revision uses two nor2 and two inverters of ``w12`` instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Captured value
+     - Gate
+     - Spares of ``w12``
+   * - 28
+     - 1 to 0
+     - ``D & !capture``
+     - ``inv_2_0`` on ``D``, ``nor2_1_0`` with the capture term
+   * - 29
+     - 0 to 1
+     - ``D | capture``
+     - ``nor2_1_1``, then ``inv_2_1``
+
+Nine nets were routed: the capture term (324 um), the two old D nets (243
+and 242 um), the two new D nets (260 and 247 um), the two nets between the
+gates (11 and 10 um) and the two tie nets (37 and 34 um). Routing took 6 s
+with no violation and no antenna fault, and sign-off's ``frozen`` group
+found no cell added, removed, moved or resized and no change on Via3 or
+above.
+
 Hand-off views
 --------------
 
@@ -1174,8 +1241,8 @@ Not checked
 - Test-mode setup in the repairs. No stage times shift or capture at the slow
   corner, so the ``trst_n`` recovery check at ``u_tap.tdo`` took what the
   repairs left it (3.19 ns in release 1.1, 3.47 ns in 1.0).
-- An ECO with the spare cells. Their mix, ties, names and reach are checked,
-  and no fix has been routed to them.
+- A metal-only patch of a function other than the ``IDCODE``. The patch
+  script derives only capture terms of constant register loads.
 - The decap's effect on dynamic droop, which is estimated (see Decap) and
   not simulated.
 
