@@ -145,8 +145,8 @@ signoff-rev2: eco-patch-bad eco-bench eco-synth $(ECO_FLOW_DIR)/6_1_fill.odb $(E
 # The same route from release 1.2 to the chip's IDCODE, in a scratch folder:
 # patch, routing, the flow's final stages and timing, and a proof against a
 # copy of the RTL that carries the new value. CHIP_MANUFACTURER is the
-# JEDEC code without its parity-free lowest bit (11 bits), and CHIP_VERSION
-# the next layout revision. A net that the patch must reroute loses any
+# 11-bit manufacturer identity of IDCODE bits 11 to 1, and CHIP_VERSION the
+# next layout revision. A net that the patch must reroute loses any
 # wiring it had above Metal3, and the patch log names each such net.
 CHIP_DIR := build/eco-chip
 CHIP_VERSION ?= 3
