@@ -8,17 +8,25 @@ runs on one supply (``VDD``, ``VSS``) and three mutually asynchronous clocks,
 holds sixteen two-port SRAM banks, and carries its own production test: eight
 scan chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-Unless another source is named, the figures come from the release run of
-release 1.1 at ``0c7259b`` (``runs/release_1_1.rst`` and the run's report),
-from the project's checks in it, and from the views that ``make views``
-wrote and checked in the same build. Figures named as those of the sign-off
-run at ``50fd252`` come from the first layout that passed.
+The current release is 1.2. It is the layout of release 1.1 with the
+``IDCODE`` version raised from 1 to 2 in metal alone: four spare cells of
+cluster ``w12`` are connected, nine nets are routed again on Metal1 to
+Metal3, and no cell, base layer or wire on Via3 and above has changed (see
+Metal-only changes). Its release run (``runs/release_1_2.rst``) gave every
+timing, clock, power and drop figure of release 1.1 within 0.1 ps and 0.1
+uW. Unless another source is named, the figures therefore come from the
+release run of release 1.1 at ``0c7259b`` (``runs/release_1_1.rst`` and the
+run's report), from the project's checks in it, and from the views that
+``make views`` wrote and checked in the same build. Figures named as those
+of the sign-off run at ``50fd252`` come from the first layout that passed.
 
 Views
 -----
 
-``make views`` writes the views into ``build/flow/views``. It reads the final
-database and its parasitics without rebuilding them. Before it lists the
+``make views`` writes the views into ``build/flow/views``, and
+``make views-rev2`` writes those of release 1.2, which are the ones to hand
+off, into ``build/eco/flow/views`` from the revision's own final database. It
+reads the final database and its parasitics without rebuilding them. Before it lists the
 views it runs the abstract check, which compares the abstract's pins with the
 final DEF, and the timing model check (see Timing models). It ends with a
 check that each view holds data, that the abstract's size is the final die
@@ -346,6 +354,28 @@ is more than 228 um from a cluster's centre (``make spare-check``).
      - 446.0 to 461.2
 
 ``build/flow/reports/spare_clusters.csv`` gives the same boxes for a build.
+
+Release 1.2 uses four spares of ``w12``: ``spare_w12_nor2_1_0``,
+``spare_w12_nor2_1_1``, ``spare_w12_inv_2_0`` and ``spare_w12_inv_2_1``
+(``make spare-check`` lists them as used). Eight tie nets were routed with a
+Metal4 jog, so a spare on one of them can be used only with a change on Via3
+and Metal4. The metal-only patch leaves these spares alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tie net
+     - Spares on it
+   * - ``spare_n30_low_1``, ``_2``, ``_3``, ``_5``
+     - every nor2, inverter, a21oi, a22oi, buf_4 and mux2 of ``n30``
+   * - ``spare_n50_low_6``
+     - ``spare_n50_dfrbp_1_0`` to ``_2``
+   * - ``spare_w11_low_2``
+     - the inverters and a21oi cells of ``w11``
+   * - ``spare_w12_low_5``
+     - the buf_4 and mux2 cells of ``w12``
+   * - ``spare_w12_low_6``
+     - ``spare_w12_dfrbp_1_0`` to ``_2``
 
 Clocks
 ------
@@ -815,6 +845,11 @@ take the bank's own address and data inputs, so the logic in front of the
 banks is observed and no unknown value is captured. ATPG treats the banks as
 black boxes, and the memory BIST alone tests them.
 
+The chains and the chain map of release 1.2 are those of 1.1, but in capture
+the ``IDCODE`` bits 28 and 29 of ``u_tap.dr_shift`` load through the new
+spare gates, so patterns made from the 1.1 netlist fail on 1.2. The patterns
+must be generated again from the 1.2 netlist (``make views-rev2``).
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -844,13 +879,59 @@ core reset starts with ``DONE`` already 1, so the host should see ``BUSY`` at
 1 before it takes a log as final. A run leaves every slot FREE and
 ``STORE_CLEARED`` set.
 
+Metal-only changes
+------------------
+
+Release 1.2 starts from the final DEF of release 1.1, which make rebuilds
+from the same RTL and flow and which must match the SHA-256 sums of the 1.1
+release build (``eco/start_1_1.sha256``). ``make signoff-rev2`` then patches,
+routes, checks and signs off the revision into ``build/eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - ``IDCODE``
+     - 0x21CEF1E3 (1.1: 0x11CEF1E3)
+   * - Captured bits changed
+     - 28 (1 to 0), 29 (0 to 1)
+   * - Spares used
+     - ``w12``: two ``sg13g2_nor2_1``, two ``sg13g2_inv_2``
+   * - Nets routed
+     - 9, of them 4 new, 1,408 um of wire on Metal1 to Metal3
+   * - Masks changed
+     - Metal1, Via1, Metal2, Via2, Metal3
+   * - Cells added, removed, moved or resized
+     - none
+   * - Sign-off
+     - ``signoff/icefish_gce_rev2.toml``, ``[frozen]`` against the 1.1 DEF
+
+The chip's own ``IDCODE`` follows the same route (see Left to the chip).
+
 Left to the chip
 ----------------
 
-- The ``IDCODE`` is 0x11CEF1E3, with version 1, part number 0x1CEF and the
-  placeholder manufacturer code 0x0F1. The value is a constant of the TAP
-  (``gce_tap``), so the chip's own code needs the block rebuilt from a
-  changed constant, or a chip-level TAP whose ``IDCODE`` the chip reports.
+- The chip's own ``IDCODE``. Release 1.2 reads 0x21CEF1E3, with version 2,
+  part number 0x1CEF and the placeholder manufacturer code 0x0F1. The chip
+  gives its code in metal, on the release 1.2 build, with
+
+      make chip-code CHIP_MANUFACTURER=0xNNN CHIP_VERSION=3
+
+  where ``CHIP_MANUFACTURER`` is the 11-bit manufacturer identity of
+  ``IDCODE`` bits 11 to 1 and the version counts the layout revision. The
+  command patches spare cells of the nearest clusters, routes the changed
+  nets on Metal1 to Metal3 with every other wire held, and runs the flow's
+  final timing and a proof against a copy of the RTL that carries the new
+  value, in ``build/eco-chip``. The masks that change are Metal1, Via1,
+  Metal2, Via2 and Metal3. A touched net that had a Metal4 jog loses it,
+  which changes Via3 and Metal4 there too, and the patch log names each
+  such net. The worst case, all fifteen version and code bits changed, took
+  24 spares in four clusters, a longest new net of 1,141 um, one net with a
+  Metal4 jog, and 10.5 minutes, with every slack within 2.1 ps of 1.2
+  (``runs/eco_chip_code.rst``). The result is a new layout revision, which
+  needs its own sign-off configuration and run as release 1.2 had, and scan
+  patterns generated again from its netlist.
 - Boundary scan. The block has no boundary-scan register, and ``EXTEST`` and
   ``SAMPLE/PRELOAD`` select bypass, so the chip treats it as having none.
 - Metal fill and density on each layer over the block's area, on the merged
