@@ -15,3 +15,19 @@ icefish_gce,setup_slack_ns,0.620917
 icefish_gce,synth_cells,31105
 icefish_gce,timed_endpoints,65892
 icefish_gce,wire_length_um,2.64611e+06
+icefish_gce_rev2,bench_first_pixel_cycles,21
+icefish_gce_rev2,bench_resident_mpixel_s,117.65
+icefish_gce_rev2,bench_sustained_mpixel_s,117.01
+icefish_gce_rev2,cell_area_um2,866138
+icefish_gce_rev2,core_area_um2,4.05524e+06
+icefish_gce_rev2,die_area_um2,4.18126e+06
+icefish_gce_rev2,excepted_endpoints,792
+icefish_gce_rev2,exceptions,24
+icefish_gce_rev2,hold_slack_ns,0.109492
+icefish_gce_rev2,max_delays_ns,28.5
+icefish_gce_rev2,period_ns,8.5
+icefish_gce_rev2,power_mw,86.1619
+icefish_gce_rev2,setup_slack_ns,0.620917
+icefish_gce_rev2,synth_cells,31040
+icefish_gce_rev2,timed_endpoints,65892
+icefish_gce_rev2,wire_length_um,2.64734e+06
