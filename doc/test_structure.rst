@@ -129,7 +129,9 @@ macro is enabled in test mode (R7). The make targets are in
 (``NETLIST_SIM``, ``SIM_ACTIVITY``) are in ``tools/tools.mk``. The layout
 netlist is written from a stage's database (``GLS_STAGE``, default
 ``3_3_stitch``), or taken as given in ``GLS_NETLIST``, and the chain map is
-``GLS_CHAIN_MAP``. Sign-off already runs every testbench run on the
+``GLS_CHAIN_MAP``. ``GLS_TB_PKG`` names the testbench package, so that the
+netlist of release 1.2 runs with its own expected ``IDCODE`` (``make
+signoff-rev2`` runs every target below in ``build/eco``). Sign-off already runs every testbench run on the
 synthesized and final netlists and computes power from the workload, so
 these targets cover only what it does not measure.
 
@@ -167,6 +169,12 @@ these targets cover only what it does not measure.
    * - ``gls-power``
      - layout
      - Power of the sustained workload against all-macro BIST (see Power).
+   * - ``eco-idcode``, ``eco-idcode-bad``
+     - release 1.2 final, release 1.1 final
+     - The testbench's ``mbist_pass`` run, which reads the ``IDCODE`` after
+       ``trst_n``, from Test-Logic-Reset, after an instruction load and
+       around Pause-DR, with the package of release 1.2. It must pass on the
+       1.2 netlist and fail on the 1.1 netlist on those reads alone.
 
 The reset check judges an output while its own reset is applied, and after
 it once every domain that the output depends on has been reset:
