@@ -177,8 +177,8 @@ and in the four-state simulator, checks the two protocol models, runs the
 function group of the sign-off (lock, design, bench, mutants, coverage),
 builds the layout through placement with its constraint, macro and supply
 checks and the early sign-off, checks the floorplan and scan targets, and
-proves the placed netlist equal to the RTL. From a clean clone of `0c7259b`
-it passed in 7 minutes on 15 cores, beside a release run.
+proves the placed netlist equal to the RTL. From a clean clone of `e50f179`
+it passed in 7 minutes on 15 cores.
 
 `make signoff` builds the layout to GDS from the committed files, runs the
 project's scan, clock-tree, hold-area and spare-cell checks, the equivalence
