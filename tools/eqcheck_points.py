@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Lists the points at which a failed proof of eqcheck.sh found the designs to differ."""
-
 import argparse
 import json
 import re
@@ -148,7 +146,7 @@ def read_points(folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path, help="the proof's folder")
     parser.add_argument("--expect", nargs="+", metavar="REGISTER",
                         help="the registers whose data alone must differ, such as u_tap.dr_shift[28], "
