@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Puts named registers of a revised netlist back on the data nets that they had before the revision."""
-
 import argparse
 import sys
 from pathlib import Path
@@ -19,7 +17,7 @@ def flop_of(netlist, register, which):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="the netlist before the revision")
     parser.add_argument("--new", required=True, help="the revised netlist")
     parser.add_argument("--register", nargs="+", required=True, help="register bits, such as u_tap.dr_shift[28]")

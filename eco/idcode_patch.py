@@ -1,4 +1,3 @@
-"""Derive the spare-cell patch that makes the TAP capture a new IDCODE."""
 import argparse
 import json
 import math

@@ -1,4 +1,3 @@
-"""Splice the routed nets of a metal-only patch into its start DEF."""
 import argparse
 import csv
 import json

@@ -1,4 +1,3 @@
-"""Stop a metal-only revision whose start is not the released layout."""
 import argparse
 import hashlib
 import struct

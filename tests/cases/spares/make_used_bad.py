@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Connects two unused spares of a DEF half-way, with one input cut off its tie and one output left open."""
-
 import argparse
 import re
 import sys
@@ -24,7 +22,7 @@ def unused(net_of, cell, cluster, inputs, output):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--expect", required=True, help="writes the faults that the check must report, one a line")
