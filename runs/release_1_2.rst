@@ -196,9 +196,8 @@ Not run, and why
 ----------------
 
 - The kit's extra DRC rules: a release of over 10,000 cells leaves them
-  out. They ran once on the 1.1 layout with no marker
-  (``drc_extra_rules_1_1.rst``), and 1.2 changes nine nets on Metal1 to
-  Metal3, which the main rules of this run checked.
+  out. They ran afterwards on this build's GDS, 862 rules with no marker in
+  62 minutes (``drc_extra_rules_1_2.rst``).
 - The density rules: fill and density are left to the chip.
 - Dynamic IR drop and electromigration: no requirement asks for them.
 - ``rebuilt``, ``levels`` and ``faults`` were not applicable: no committed

@@ -39,7 +39,7 @@ runs/closure_1_2.rst) gave the same figures as their release runs.
 | Spare cells | about 1% of logic area, clusters over the logic | 20 clusters of 26 cells and 8 ties, 9,580 um2 (1.1%), farthest register 228 um from a cluster; 4 used by release 1.2 | `make spare-check` in `make signoff` and `make signoff-rev2` |
 | Equivalence of the final netlist | complete proof against the RTL | proved (`scan_en` and `test_mode` at 0), no point left to random cycles; 1.2's netlist proved against its patched RTL, and different from 1.1's RTL at exactly `u_tap.dr_shift[28]` and `[29]` | `make equivalence-final` in `make signoff` and `make signoff-rev2`; `make eco-checks` |
 | Flow against sign-off timing | within about 5 ps | 0.0 ps on all sixteen setup and hold figures | runs/closure_1_1.rst, runs/tdo_budget_correlation.rst |
-| DRC, kit's extra rules | no marker | 0 markers over 862 rules (main and extra decks), decap included | `make drc-extra` on the 1.1 layout; runs/drc_extra_rules_1_1.rst |
+| DRC, kit's extra rules | no marker | 0 markers over 862 rules (main and extra decks), decap included, on the 1.1 and the 1.2 layout | `make drc-extra`; runs/drc_extra_rules_1_1.rst, runs/drc_extra_rules_1_2.rst |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off |
 | Line and branch coverage | 90% | 100%, 99.8% | sign-off |
 | MBIST run length | under 8,000 cycles | 5,673 cycles | architecture note, Memory BIST |
@@ -138,8 +138,8 @@ Open and weak points:
 
 - The density rules are not run, since fill is left to the chip, and the
   kit's extra DRC rules stay out of the sign-off run as at a release for a
-  block of this size. They ran once on their own on the 1.1 layout
-  (runs/drc_extra_rules_1_1.rst).
+  block of this size. They ran on their own on the 1.1 and 1.2 layouts
+  (runs/drc_extra_rules_1_1.rst, runs/drc_extra_rules_1_2.rst).
 - The routed repair margins that won back setup and hold after the spares
   came in cost hold cells: the hold-buffer area rose from 4.8% in release
   1.0 to 6.1%.
