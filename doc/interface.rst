@@ -489,7 +489,7 @@ chip integration must treat the block as having none.
      - bypass (1 bit, captures 0)
    * - 0x1
      - ``IDCODE``
-     - 32-bit identification, 0x21CEF1E3 (0x11CEF1E3 in releases 1.0 and 1.1)
+     - 32-bit identification (release values below)
    * - 0x2
      - ``SAMPLE/PRELOAD``
      - bypass
@@ -508,9 +508,25 @@ chip integration must treat the block as having none.
 
 The ``IDCODE`` value holds a version, part number 0x1CEF and a placeholder
 manufacturer code 0x0F1, which chip integration replaces with its own. The
-version field (bits 31:28) counts layout revisions of the block. Releases 1.0
-and 1.1 read version 1, and release 1.2, a metal-only revision of release 1.1,
-reads version 2. Nothing else in the value changes between releases.
+version field (bits 31:28) counts layout revisions of the block, and a new
+layout or a metal-only change raises it. Nothing else in the value changes
+between releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Layout
+     - ``IDCODE``
+   * - 1.0, 1.1
+     - first layouts
+     - 0x11CEF1E3
+   * - 1.2
+     - metal-only revision of 1.1
+     - 0x21CEF1E3
+   * - 1.3
+     - new layout of the same logic
+     - 0x31CEF1E3
 
 After ``trst_n`` rises, the TAP stays in Test-Logic-Reset for the first two
 rising edges of ``tck`` whatever ``tms`` is, because its reset synchronizer
