@@ -237,6 +237,7 @@ include checks/abstract.mk
 include checks/gls.mk
 include scripts/decap.mk
 include eco/eco.mk
+include scripts/breakdown.mk
 
 # SIGN-OFF
 # The function group needs only the sources. The whole run reads the final
