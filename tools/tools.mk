@@ -7,6 +7,10 @@ REFERENCE_RUN = $(SYNTH_TOOL) ref --threads $(THREADS)
 # The layout scripts in flow/ keep to OpenROAD's commands, which this tool takes.
 LAYOUT_TOOL := laypnr
 LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit
+# Hold repair pads only the endpoints below its margin. By default it also
+# keeps slack in hand at endpoints that already meet the margin, which put
+# in 2,035 cells where 237 gave the same hold in every scene.
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
 
 # SIMULATION
 SIM_TOOL := poppy
