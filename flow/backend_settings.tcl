@@ -11,6 +11,12 @@ set hold_margin 0.1                  ;# placement and global-route estimates
 set eco_setup_margin 0.6             ;# routed, with sign-off's parasitics
 set eco_hold_margin 0.11
 
+# HOLD CELLS
+# Hold repair alone may use the kit's delay cells. At the fast corner, which
+# sets the count, one sg13g2_dlygate4sd3_1 gives 0.24 to 0.29 ns for
+# 16.3 um2 against 0.04 to 0.08 ns for 7.3 um2 from an sg13g2_buf_1.
+set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 # GLOBAL ROUTE
 # Share of each layer's tracks that global routing leaves to the detailed
 # router. Metal1 and Metal2 carry the cells' pins and rails.

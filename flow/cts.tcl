@@ -354,10 +354,10 @@ define_test_scenes
 read_constraints
 estimate_parasitics -placement
 report_corners 4_1_cts_tree
-repair_timing -setup -setup_margin $setup_margin
 set before [instance_names]
-repair_timing -hold -hold_margin $hold_margin
-set hold_cells [new_instances $before]
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
+set hold_cells [hold_cells_since $before]
 set list [open $::env(STAGE_OUT).hold_cells w]
 puts $list [join $hold_cells "\n"]
 close $list

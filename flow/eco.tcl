@@ -41,10 +41,10 @@ proc net_pins {} {
 set cells_before [cell_states]
 set pins_before [net_pins]
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
 set before [instance_names]
-repair_timing -hold -hold_margin $eco_hold_margin
-set hold_cells [new_instances $before]
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_hold $eco_hold_margin
+set hold_cells [hold_cells_since $before]
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -23,10 +23,10 @@ report_corners 5_1_grt_routed
 # of the clock tree stage.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
 set before [instance_names]
-repair_timing -hold -hold_margin $hold_margin
-set hold_cells [new_instances $before]
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
+set hold_cells [hold_cells_since $before]
 detailed_placement
 global_route -end_incremental
 set list [open $::env(STAGE_OUT).hold_cells w]

@@ -91,3 +91,18 @@ proc new_instances {before} {
 proc instance_names {} {
   lmap inst [[ord::get_db_block] getInsts] { $inst getName }
 }
+
+# Hold repair with the delay cells, which every other step keeps out. The
+# layout tool's own options for hold repair come from the tool settings.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_OPTIONS)
+  set_dont_use $::hold_delay_cells
+}
+
+# Setup repair also pads hold where its changes took hold slack, so a
+# stage's hold cells are the new cells that carry the repair's hold name,
+# from both calls.
+proc hold_cells_since {before} {
+  lsearch -all -inline -glob [new_instances $before] hold*
+}
