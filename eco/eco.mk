@@ -1,176 +1,133 @@
-# METAL-ONLY REVISION
-# Release 1.2 is release 1.1's routed database with spare cells connected to
-# raise the IDCODE version. Its layout, netlists and checks live in their own
-# build folder, and the flow's final stages and checks run there through a
-# second make with the folders below.
-ECO_DIR := build/eco
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_RTL_DIR := $(ECO_DIR)/rtl
-ECO_TB_DIR := $(ECO_DIR)/tb
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_CONFIG := signoff/$(DESIGN)_rev2.toml
-ECO_RTL_FILES := $(patsubst rtl/gce_tap.sv,$(ECO_RTL_DIR)/gce_tap.sv,$(sort $(wildcard rtl/*.sv)))
-ECO_TB_PKG := $(ECO_TB_DIR)/gce_tb_pkg.sv
+# METAL-ONLY ROUTE
+# make chip-code gives the chip its own IDCODE on the head's final layout in
+# metal alone. Its patch, routing and database live in a scratch folder, and
+# the flow's final stages, timing and proof run there through a second make
+# with the folders below.
+CHIP_DIR := build/eco-chip
+CHIP_FLOW_DIR := $(CHIP_DIR)/flow
+CHIP_PATCH_DIR := $(CHIP_DIR)/patch
+CHIP_START := $(FLOW_DIR)/6_final
+CHIP_RTL_FILES = $(patsubst rtl/gce_tap.sv,$(CHIP_DIR)/code/gce_tap.sv,$(sort $(wildcard rtl/*.sv)))
 
-# The start is always the normal build's final layout of release 1.1.
-ECO_START := build/flow/6_final
+CHIP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(CHIP_FLOW_DIR) SYNTH_DIR=$(CHIP_DIR)/synth \
+  RTL_FILES="$(CHIP_RTL_FILES)" FILL_GIVEN=1
 
-# Target IDCODE fields of the revision
-ECO_VERSION := 2
-ECO_MANUFACTURER := 0x0F1
+# TARGET IDCODE
+# CHIP_MANUFACTURER is the 11-bit manufacturer identity of IDCODE bits 11
+# to 1. CHIP_VERSION counts layouts, so the head's layout keeps its own
+# unless another is asked for.
+CHIP_VERSION ?= 3
+CHIP_MANUFACTURER ?=
 
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
-  GLS_DIR=$(ECO_DIR)/gls GLS_TB_PKG=$(ECO_TB_PKG) SIGNOFF_CONFIG=$(ECO_CONFIG) FILL_GIVEN=1
-
+$(CHIP_DIR)/target.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "$(CHIP_VERSION) | $(CHIP_MANUFACTURER) | $(CHIP_HOLD)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # START CHECK
-# The start must be the released layout, byte for byte in its DEF and in its
-# GDS but for the writing dates. The check must first fail on a DEF with
-# one wire moved.
-ECO_START_SUMS := eco/start_1_1.sha256
-ECO_START_CHECK = python3 eco/start_check.py --sums $(ECO_START_SUMS)
+# The start must be the release build's final layout, byte for byte in its
+# DEF and in its GDS but for the writing dates. The check must first fail on
+# a DEF with one wire moved.
+CHIP_SUMS := eco/start_1_3.sha256
+CHIP_START_CHECK = python3 eco/start_check.py --sums $(CHIP_SUMS) --gds $(CHIP_START).gds
 
-$(ECO_DIR)/start.ok: $(call stamps,eco/start_check.py $(ECO_START_SUMS) $(ECO_START).def $(ECO_START).gds)
+$(CHIP_DIR)/start.ok: $(call stamps,eco/start_check.py $(CHIP_SUMS) $(CHIP_START).def $(CHIP_START).gds)
 	@rm -f $@
 	@mkdir -p $(@D)
-	@$(MAKE) --no-print-directory eco-start-check-bad
-	$(ECO_START_CHECK) --def $(ECO_START).def --gds $(ECO_START).gds
+	@$(MAKE) --no-print-directory chip-code-start-bad
+	$(CHIP_START_CHECK) --def $(CHIP_START).def
 	@touch $@
 
-eco-start-check-bad: $(ECO_START).def $(ECO_START).gds
-	@mkdir -p $(ECO_DIR)
-	@awk '!done && /^ *\+ ROUTED Metal2 / { sub(/\( [0-9]+ /, "( 480 "); done = 1 } { print }' $(ECO_START).def > $(ECO_DIR)/start_bad.def
-	@if $(ECO_START_CHECK) --def $(ECO_DIR)/start_bad.def --gds $(ECO_START).gds > $(ECO_DIR)/start_bad.log 2>&1; then \
+chip-code-start-bad: $(CHIP_START).def $(CHIP_START).gds
+	@mkdir -p $(CHIP_DIR)
+	@awk '!done && /^ *\+ ROUTED Metal2 / { sub(/\( [0-9]+ /, "( 480 "); done = 1 } { print }' $(CHIP_START).def > $(CHIP_DIR)/start_bad.def
+	@if cmp -s $(CHIP_START).def $(CHIP_DIR)/start_bad.def; then echo "chip-code: no Metal2 wire was moved in the bad DEF"; exit 1; fi
+	@if $(CHIP_START_CHECK) --def $(CHIP_DIR)/start_bad.def > $(CHIP_DIR)/start_bad.log 2>&1; then \
 	  echo "start check passed a changed DEF"; exit 1; fi
-	@grep -q "^FAIL start def" $(ECO_DIR)/start_bad.log || (cat $(ECO_DIR)/start_bad.log; exit 1)
+	@grep -q "^FAIL start def" $(CHIP_DIR)/start_bad.log || (cat $(CHIP_DIR)/start_bad.log; exit 1)
 	@echo "start check fails the changed DEF as it should"
+
+# The committed sums come from the release build, which writes them here.
+chip-code-sums: $(CHIP_START).def $(CHIP_START).gds
+	python3 eco/start_check.py --write --sums $(CHIP_SUMS) --def $(CHIP_START).def --gds $(CHIP_START).gds \
+	  --title "Final layout of release 1.3 at $$(git describe --always --dirty --abbrev=7), written by make chip-code-sums"
 
 # PATCH
 # The TAP captures the IDCODE in Capture-DR (state code 3) with the IDCODE
-# instruction (1) loaded.
-ECO_PATCH_DIR := $(ECO_DIR)/patch
-ECO_CAPTURE := u_tap.state=3 u_tap.instruction=1
-ECO_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_HOLD := --hold-upper-layers
-ECO_PATCH = python3 eco/idcode_patch.py --liberty $(ECO_CELL_LIB) --capture $(ECO_CAPTURE) $(ECO_HOLD)
+# instruction (1) loaded. A touched net that had wiring above Metal3 loses
+# it, and the patch log names each such net. CHIP_HOLD=--hold-upper-layers
+# refuses such a patch instead.
+CHIP_CAPTURE := u_tap.state=3 u_tap.instruction=1
+CHIP_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHIP_HOLD ?=
+CHIP_PATCH = python3 eco/idcode_patch.py --liberty $(CHIP_CELL_LIB) --capture $(CHIP_CAPTURE) $(CHIP_HOLD) \
+  --netlist $(CHIP_START).v --def $(CHIP_START).def --version $(CHIP_VERSION) --manufacturer $(CHIP_MANUFACTURER)
 
-ECO_START_GATE := $(ECO_DIR)/start.ok
-
-$(ECO_PATCH_DIR)/patch.tcl $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/spares.csv &: $(ECO_START_GATE) \
-    $(call stamps,eco/idcode_patch.py $(ECO_START).v)
+$(CHIP_PATCH_DIR)/patch.tcl $(CHIP_PATCH_DIR)/patch.json $(CHIP_PATCH_DIR)/spares.csv &: $(CHIP_DIR)/start.ok \
+    $(CHIP_DIR)/target.settings $(call stamps,eco/idcode_patch.py $(CHIP_START).v)
 	@mkdir -p $(@D)
-	$(ECO_PATCH) --netlist $(ECO_START).v --def $(ECO_START).def --version $(ECO_VERSION) --manufacturer $(ECO_MANUFACTURER) \
-	  -o $(ECO_PATCH_DIR)/patch.json --table $(ECO_PATCH_DIR)/spares.csv --tcl $(ECO_PATCH_DIR)/patch.tcl \
-	  > $(ECO_PATCH_DIR)/patch.log 2>&1 || (cat $(ECO_PATCH_DIR)/patch.log; exit 1)
-	@cat $(ECO_PATCH_DIR)/patch.log
+	$(CHIP_PATCH) -o $(CHIP_PATCH_DIR)/patch.json --table $(CHIP_PATCH_DIR)/spares.csv --tcl $(CHIP_PATCH_DIR)/patch.tcl \
+	  > $(CHIP_PATCH_DIR)/patch.log 2>&1 || (cat $(CHIP_PATCH_DIR)/patch.log; exit 1)
+	@cat $(CHIP_PATCH_DIR)/patch.log
 
 # The patch is checked again on its own, and that check must fail on a copy
-# whose first gate is left with its capture input on the tie.
-eco-patch-bad: $(ECO_PATCH_DIR)/patch.json
-	@mkdir -p $(ECO_PATCH_DIR)/bad
-	$(ECO_PATCH) --netlist $(ECO_START).v --def $(ECO_START).def --version $(ECO_VERSION) --manufacturer $(ECO_MANUFACTURER) \
-	  --verify $(ECO_PATCH_DIR)/patch.json
+# whose first gate keeps its capture input on the tie.
+chip-code-patch-bad: $(CHIP_PATCH_DIR)/patch.json
+	@mkdir -p $(CHIP_PATCH_DIR)/bad
+	$(CHIP_PATCH) --verify $(CHIP_PATCH_DIR)/patch.json
 	python3 -c 'import json, sys; patch = json.load(open(sys.argv[1])); links = patch["connections"]; \
 	  links.remove(next(link for link in links if link[2] == patch["capture_net"])); json.dump(patch, open(sys.argv[2], "w"))' \
-	  $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/bad/patch.json
-	@if $(ECO_PATCH) --netlist $(ECO_START).v --def $(ECO_START).def --version $(ECO_VERSION) --manufacturer $(ECO_MANUFACTURER) \
-	  --verify $(ECO_PATCH_DIR)/bad/patch.json > $(ECO_PATCH_DIR)/bad/patch.log 2>&1; then echo "patch check passed a bad patch"; exit 1; fi
-	@grep -q "differs outside the capture\|does not capture\|captures 0x" $(ECO_PATCH_DIR)/bad/patch.log || (cat $(ECO_PATCH_DIR)/bad/patch.log; exit 1)
-	@cat $(ECO_PATCH_DIR)/bad/patch.log
+	  $(CHIP_PATCH_DIR)/patch.json $(CHIP_PATCH_DIR)/bad/patch.json
+	@if $(CHIP_PATCH) --verify $(CHIP_PATCH_DIR)/bad/patch.json > $(CHIP_PATCH_DIR)/bad/patch.log 2>&1; then \
+	  echo "patch check passed a bad patch"; exit 1; fi
+	@grep -q "differs outside the capture\|does not capture\|captures 0x" $(CHIP_PATCH_DIR)/bad/patch.log \
+	  || (cat $(CHIP_PATCH_DIR)/bad/patch.log; exit 1)
+	@cat $(CHIP_PATCH_DIR)/bad/patch.log
 	@echo "patch check fails the bad patch as it should"
 
 # ROUTING
 # Only the touched nets are routed, on Metal1 to Metal3, and spliced into the
-# start DEF. The result is the revision's fill stage, from which the flow's
-# own final stage, extraction, timing and checks go on in the revision's
-# folder. The hold cells are those of release 1.1.
-ECO_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
+# start DEF. The result is the fill stage of the scratch folder, from which
+# the flow's own final stage, extraction and timing go on there. The hold
+# cells are those of the start.
+CHIP_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
 
 ifndef FILL_GIVEN
-$(ECO_FLOW_DIR)/6_1_fill.odb $(ECO_FLOW_DIR)/6_1_fill.def &: $(ECO_PATCH_DIR)/patch.tcl \
+$(CHIP_FLOW_DIR)/6_1_fill.odb $(CHIP_FLOW_DIR)/6_1_fill.def &: $(CHIP_PATCH_DIR)/patch.tcl \
     $(call stamps,flow/eco_route.tcl flow/eco_load.tcl eco/splice_def.py)
-	@mkdir -p $(ECO_FLOW_DIR)/logs
-	ECO_START_DEF=$(ECO_START).def ECO_PATCH_TCL=$(ECO_PATCH_DIR)/patch.tcl ECO_BOTTOM_LAYER=$(firstword $(ECO_LAYERS)) \
-	  ECO_TOP_LAYER=$(lastword $(ECO_LAYERS)) ECO_DRC_REPORT=$(ECO_PATCH_DIR)/route_drc.rpt ECO_ROUTE_REPORT=$(ECO_PATCH_DIR)/route.csv \
-	  ECO_ROUTED_DEF=$(ECO_PATCH_DIR)/routed.def $(LAYOUT_RUN) flow/eco_route.tcl > $(ECO_FLOW_DIR)/logs/6_0_eco_route.log 2>&1 \
-	  || (tail -20 $(ECO_FLOW_DIR)/logs/6_0_eco_route.log; exit 1)
-	@test ! -s $(ECO_PATCH_DIR)/route_drc.rpt || (echo "eco: the router left violations"; head $(ECO_PATCH_DIR)/route_drc.rpt; exit 1)
-	@grep -q "^antenna_violations,0,," $(ECO_PATCH_DIR)/route.csv || (echo "eco: antenna violations on the touched nets"; exit 1)
-	@cat $(ECO_PATCH_DIR)/route.csv
-	python3 eco/splice_def.py --start $(ECO_START).def --routed $(ECO_PATCH_DIR)/routed.def --patch $(ECO_PATCH_DIR)/patch.json \
-	  --nets $(ECO_PATCH_DIR)/route.csv --layers $(ECO_LAYERS) $(ECO_HOLD) -o $(ECO_FLOW_DIR)/6_1_fill.def
-	ECO_DEF=$(ECO_FLOW_DIR)/6_1_fill.def STAGE_OUT=$(ECO_FLOW_DIR)/6_1_fill.odb $(LAYOUT_RUN) flow/eco_load.tcl \
-	  > $(ECO_FLOW_DIR)/logs/6_1_fill.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/logs/6_1_fill.log; exit 1)
-	cp $(FLOW_DIR)/4_1_cts.hold_cells $(FLOW_DIR)/5_1_grt.hold_cells $(FLOW_DIR)/5_3_eco.hold_cells $(ECO_FLOW_DIR)/
+	@mkdir -p $(CHIP_FLOW_DIR)/logs
+	ECO_START_DEF=$(CHIP_START).def ECO_PATCH_TCL=$(CHIP_PATCH_DIR)/patch.tcl ECO_BOTTOM_LAYER=$(firstword $(CHIP_LAYERS)) \
+	  ECO_TOP_LAYER=$(lastword $(CHIP_LAYERS)) ECO_DRC_REPORT=$(CHIP_PATCH_DIR)/route_drc.rpt ECO_ROUTE_REPORT=$(CHIP_PATCH_DIR)/route.csv \
+	  ECO_ROUTED_DEF=$(CHIP_PATCH_DIR)/routed.def $(LAYOUT_RUN) flow/eco_route.tcl > $(CHIP_FLOW_DIR)/logs/6_0_eco_route.log 2>&1 \
+	  || (tail -20 $(CHIP_FLOW_DIR)/logs/6_0_eco_route.log; exit 1)
+	@test ! -s $(CHIP_PATCH_DIR)/route_drc.rpt || (echo "chip-code: the router left violations"; head $(CHIP_PATCH_DIR)/route_drc.rpt; exit 1)
+	@grep -q "^antenna_violations,0,," $(CHIP_PATCH_DIR)/route.csv || (echo "chip-code: antenna violations on the touched nets"; exit 1)
+	@cat $(CHIP_PATCH_DIR)/route.csv
+	python3 eco/splice_def.py --start $(CHIP_START).def --routed $(CHIP_PATCH_DIR)/routed.def --patch $(CHIP_PATCH_DIR)/patch.json \
+	  --nets $(CHIP_PATCH_DIR)/route.csv --layers $(CHIP_LAYERS) $(CHIP_HOLD) -o $(CHIP_FLOW_DIR)/6_1_fill.def
+	ECO_DEF=$(CHIP_FLOW_DIR)/6_1_fill.def STAGE_OUT=$(CHIP_FLOW_DIR)/6_1_fill.odb $(LAYOUT_RUN) flow/eco_load.tcl \
+	  > $(CHIP_FLOW_DIR)/logs/6_1_fill.log 2>&1 || (tail -20 $(CHIP_FLOW_DIR)/logs/6_1_fill.log; exit 1)
+	cp $(FLOW_DIR)/4_1_cts.hold_cells $(FLOW_DIR)/5_1_grt.hold_cells $(FLOW_DIR)/5_3_eco.hold_cells $(CHIP_FLOW_DIR)/
 endif
 
-eco-route: $(ECO_FLOW_DIR)/6_1_fill.odb
-
-# FINAL STAGES
-eco-final: $(ECO_FLOW_DIR)/6_1_fill.odb
-	$(ECO_MAKE) final
-
-.PHONY: eco-start-check-bad eco-patch-bad eco-route eco-final
-
-# CLOSE-UP
-# The TAP, the changed flops, the spare cluster and the rerouted nets of the
-# revision, drawn from the final DEF.
-ECO_PICTURE_AREA := 400 855 590 990
-
-doc/eco_closeup.png: $(call stamps,flow/eco_picture.py $(ECO_FLOW_DIR)/6_final.def $(ECO_PATCH_DIR)/patch.json)
-	klayout -zz -r flow/eco_picture.py -rd def_file=$(ECO_FLOW_DIR)/6_final.def -rd lefs="$(CELL_LEFS)" \
-	  -rd patch_file=$(ECO_PATCH_DIR)/patch.json -rd area="$(ECO_PICTURE_AREA)" -rd pixels=1200 -rd out=$@
-
-# VIEWS
-views-rev2: $(ECO_FLOW_DIR)/6_1_fill.odb
-	$(ECO_MAKE) views
-
-.PHONY: views-rev2
-
-# SIGN-OFF OF THE REVISION
-# The project's own checks of the revision come first: the start, the
-# patch, the bench on both RTLs, the IDCODE read on both netlists and the
-# proof against release 1.1's RTL. The flow's checks, proofs and netlist
-# simulations then run in the revision's folder ahead of sign-off with the
-# revision's configuration.
-signoff-rev2: eco-patch-bad eco-bench eco-synth $(ECO_FLOW_DIR)/6_1_fill.odb $(ECO_DESIGN)
-	$(ECO_MAKE) final
-	$(MAKE) --no-print-directory eco-checks
-	$(ECO_MAKE) signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
-
-.PHONY: signoff-rev2
-
-# THE CHIP'S OWN CODE
-# The same route from release 1.2 to the chip's IDCODE, in a scratch folder:
-# patch, routing, the flow's final stages and timing, and a proof against a
-# copy of the RTL that carries the new value. CHIP_MANUFACTURER is the
-# 11-bit manufacturer identity of IDCODE bits 11 to 1, and CHIP_VERSION the
-# next layout revision. A net that the patch must reroute loses any
-# wiring it had above Metal3, and the patch log names each such net.
-CHIP_DIR := build/eco-chip
-CHIP_VERSION ?= 3
-CHIP_MANUFACTURER ?=
-
-chip-code: $(ECO_FLOW_DIR)/6_final.def
-	@test -n "$(CHIP_MANUFACTURER)" || (echo "chip-code: give CHIP_MANUFACTURER, the 11-bit manufacturer code"; exit 1)
-	$(MAKE) --no-print-directory ECO_DIR=$(CHIP_DIR) ECO_START=$(ECO_FLOW_DIR)/6_final ECO_START_GATE= ECO_HOLD= \
-	  ECO_VERSION=$(CHIP_VERSION) ECO_MANUFACTURER=$(CHIP_MANUFACTURER) chip-code-run
-
-CHIP_RTL_FILES = $(patsubst rtl/gce_tap.sv,$(ECO_DIR)/code/gce_tap.sv,$(sort $(wildcard rtl/*.sv)))
-
-$(ECO_DIR)/code/gce_tap.sv: $(ECO_PATCH_DIR)/patch.json rtl/gce_tap.sv
+# RTL WITH THE NEW VALUE
+$(CHIP_DIR)/code/gce_tap.sv: $(CHIP_PATCH_DIR)/patch.json rtl/gce_tap.sv
 	@mkdir -p $(@D)
 	python3 -c 'import json, re, sys; value = json.load(open(sys.argv[1]))["target"][2:]; \
 	  text, count = re.subn(r"(IDCODE = 32.h)[0-9A-Fa-f_]+;", r"\g<1>" + value + ";", open(sys.argv[2]).read()); \
 	  sys.exit("no IDCODE line") if count != 1 else open(sys.argv[3], "w").write(text)' $< rtl/gce_tap.sv $@
 	@grep "IDCODE = " $@
 
-chip-code-run: $(ECO_FLOW_DIR)/6_1_fill.odb $(ECO_DIR)/code/gce_tap.sv
-	$(ECO_MAKE) RTL_FILES="$(CHIP_RTL_FILES)" synth final equivalence-final
-	@cat $(ECO_PATCH_DIR)/patch.log $(ECO_PATCH_DIR)/route.csv
+# THE CHIP'S OWN CODE
+# Patch, routing, the flow's final stages and timing, and a proof of the
+# final netlist against the RTL copy.
+chip-code:
+	@test -n "$(CHIP_MANUFACTURER)" || (echo "chip-code: give CHIP_MANUFACTURER, the 11-bit manufacturer code"; exit 1)
+	@test -s $(CHIP_SUMS) || (echo "chip-code: no $(CHIP_SUMS), which make chip-code-sums writes from the release build"; exit 1)
+	@$(MAKE) --no-print-directory chip-code-run
 
-.PHONY: chip-code chip-code-run
+chip-code-run: $(CHIP_FLOW_DIR)/6_1_fill.odb $(CHIP_DIR)/code/gce_tap.sv chip-code-patch-bad
+	$(CHIP_MAKE) synth final equivalence-final
+	@cat $(CHIP_PATCH_DIR)/patch.log $(CHIP_PATCH_DIR)/route.csv
 
-include eco/rtl.mk
-include eco/checks.mk
+.PHONY: chip-code chip-code-run chip-code-sums chip-code-start-bad chip-code-patch-bad
