@@ -19,6 +19,15 @@ CHIP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(CHIP_FLOW_DIR) SYNTH_DIR=$(C
 CHIP_VERSION ?= 3
 CHIP_MANUFACTURER ?=
 
+# Fields of the codes that earlier releases read, as release=version:code.
+# A chip that reads one of them cannot be told from that release, and one
+# that reads the start's own code needs no change, so both are refused
+# before any work.
+PART_NUMBER := 0x1CEF
+EARLIER_RELEASES := 1.0=1:0x0F1 1.1=1:0x0F1 1.2=2:0x0F1
+CHIP_TARGET = python3 eco/idcode_target.py --version $(CHIP_VERSION) --manufacturer $(CHIP_MANUFACTURER) \
+  --part $(PART_NUMBER) --earlier $(EARLIER_RELEASES) --start-rtl rtl/gce_tap.sv
+
 $(CHIP_DIR)/target.settings: FORCE
 	@mkdir -p $(@D)
 	@echo "$(CHIP_VERSION) | $(CHIP_MANUFACTURER) | $(CHIP_HOLD)" > $@.new
@@ -123,6 +132,7 @@ $(CHIP_DIR)/code/gce_tap.sv: $(CHIP_PATCH_DIR)/patch.json rtl/gce_tap.sv
 # final netlist against the RTL copy.
 chip-code:
 	@test -n "$(CHIP_MANUFACTURER)" || (echo "chip-code: give CHIP_MANUFACTURER, the 11-bit manufacturer code"; exit 1)
+	@$(CHIP_TARGET)
 	@test -s $(CHIP_SUMS) || (echo "chip-code: no $(CHIP_SUMS), which make chip-code-sums writes from the release build"; exit 1)
 	@$(MAKE) --no-print-directory chip-code-run
 
@@ -130,4 +140,24 @@ chip-code-run: $(CHIP_FLOW_DIR)/6_1_fill.odb $(CHIP_DIR)/code/gce_tap.sv chip-co
 	$(CHIP_MAKE) synth final equivalence-final
 	@cat $(CHIP_PATCH_DIR)/patch.log $(CHIP_PATCH_DIR)/route.csv
 
-.PHONY: chip-code chip-code-run chip-code-sums chip-code-start-bad chip-code-patch-bad
+# The route must refuse the code of release 1.2 and the start's own code,
+# and write nothing. Its start here does not exist, so a route that went on
+# would stop at once.
+CHIP_REFUSE_DIR := build/eco-chip-refuse
+CHIP_REFUSE_CASES := 2:0x0F1:"is the IDCODE of release 1.2" 3:0x0F1:"the start already reads"
+
+chip-code-refuse-bad:
+	@rm -rf $(CHIP_REFUSE_DIR) $(CHIP_REFUSE_DIR).log
+	@for case in $(CHIP_REFUSE_CASES); do \
+	  version=$${case%%:*}; rest=$${case#*:}; manufacturer=$${rest%%:*}; message=$${rest#*:}; \
+	  if $(MAKE) --no-print-directory chip-code CHIP_VERSION=$$version CHIP_MANUFACTURER=$$manufacturer \
+	    CHIP_DIR=$(CHIP_REFUSE_DIR) CHIP_START=$(CHIP_REFUSE_DIR)/none > $(CHIP_REFUSE_DIR).log 2>&1; then \
+	    echo "chip-code went on with version $$version and code $$manufacturer"; exit 1; fi; \
+	  grep "^chip-code: refused, .*$$message" $(CHIP_REFUSE_DIR).log \
+	    || { cat $(CHIP_REFUSE_DIR).log; echo "chip-code did not refuse version $$version and code $$manufacturer"; exit 1; }; \
+	  if [ -e $(CHIP_REFUSE_DIR) ]; then echo "chip-code wrote $(CHIP_REFUSE_DIR) before it refused"; exit 1; fi; \
+	done
+	@rm -f $(CHIP_REFUSE_DIR).log
+	@echo "chip-code refuses release 1.2's code and the start's own as it should"
+
+.PHONY: chip-code chip-code-run chip-code-sums chip-code-start-bad chip-code-patch-bad chip-code-refuse-bad
