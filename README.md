@@ -48,8 +48,8 @@ runs/closure_1_2.rst) gave the same figures as their release runs.
 
 Release 1.2 is commit `98545b6`. It is the routed layout of release 1.1
 with the TAP's `IDCODE` version raised from 1 to 2 (0x11CEF1E3 to
-0x21CEF1E3) in metal alone, and it makes that route a scripted, signed-off
-part of the flow:
+0x21CEF1E3) in metal alone, and at that commit the route is a scripted,
+signed-off part of the flow:
 
 - the start is release 1.1's final DEF and GDS, rebuilt by make and checked
   against the sums of the 1.1 release build (`eco/start_1_1.sha256`),
@@ -75,12 +75,19 @@ against 1.1). The recorded run before it is runs/closure_1_2.rst.
 
 <img src="doc/eco_closeup.png" alt="Release 1.2 close-up: TAP cells in blue, the two changed dr_shift flops in magenta, spare cluster w12 in yellow with its four used spares in red, new wires on Metal2 in green and Metal3 in orange" width="480">
 
-`make chip-code` takes the same route to a chip's own manufacturer code
-(runs/eco_chip_code.rst, integration notes).
+Release 1.2 builds from its own commit. `make signoff-rev2` builds release
+1.1's layout first, in the same build folder, and starts from it:
+
+    git checkout 98545b6
+    make signoff-rev2 SIGNOFF_ARGS="--release -j 8"
+    make views-rev2
+
+At that commit `make chip-code` took the same route from release 1.2 to a
+chip's own manufacturer code (runs/eco_chip_code.rst). The head takes it from
+its own layout (see Using the repository).
 
 Release 1.1 still builds and signs off from the same commit with
-`make signoff SIGNOFF_ARGS="--release -j 8"` (in the release build: `SIGNOFF PASS icefish_gce: 30 passed; not applicable: frozen, rebuilt, levels, faults`, record 18 of 18, 34 minutes on the layout already built), and
-release 1.0 builds from `a624050`.
+`make signoff SIGNOFF_ARGS="--release -j 8"` (in the release build: `SIGNOFF PASS icefish_gce: 30 passed; not applicable: frozen, rebuilt, levels, faults`, record 18 of 18, 34 minutes on the layout already built).
 
 ## Release 1.1
 
@@ -108,10 +115,20 @@ and `make views` then wrote and checked the hand-off views in the same build
 (runs/release_1_1.rst, which sets 1.1 against 1.0). The integration notes
 (doc/integration.rst) describe the views for the chip.
 
+Release 1.1 builds and signs off from the commit of release 1.2:
+
+    git checkout 98545b6
+    make signoff SIGNOFF_ARGS="--release -j 8"
+    make views
+
 ## Release 1.0
 
 Release 1.0 is commit `a624050` and builds from that commit
 (runs/release_1_0.rst). Its layout holds no decap and no spare cells.
+
+    git checkout a624050
+    make signoff
+    make views
 
 ## Status
 
@@ -164,7 +181,7 @@ Open and weak points:
   only with a change on Via3 and Metal4. The metal-only patch leaves them.
 - The proof of 1.2's netlist against 1.1's RTL leaves points undecided from
   run to run. A complete proof of a copy with the two changed registers put
-  back settles them (`make eco-checks`).
+  back settles them (`make eco-checks` at `98545b6`).
 - The patch script derives capture terms of constant register loads only.
   In the fifteen-bit case one touched net lost a Metal4 jog, so a chip's
   own code can change Via3 and Metal4 as well (runs/eco_chip_code.rst).
@@ -180,10 +197,10 @@ checks and the early sign-off, checks the floorplan and scan targets, and
 proves the placed netlist equal to the RTL. From a clean clone of `e50f179`
 it passed in 7 minutes on 15 cores.
 
-`make signoff` builds the layout to GDS from the committed files, runs the
-project's scan, clock-tree, hold-area and spare-cell checks, the equivalence
-proof of the final netlist and the netlist simulations on the final netlist,
-and then the whole sign-off. `make views` writes the
+`make signoff` builds release 1.3's layout to GDS from the committed files,
+runs the project's scan, clock-tree, hold-area and spare-cell checks, the
+equivalence proof of the final netlist and the netlist simulations on the
+final netlist, and then the whole sign-off. `make views` writes the
 hand-off views of the routed block (GDS, abstract LEF, Liberty at the slow,
 typical and fast corners, netlist, SPEF, SDC and the scan chain map) to
 `build/flow/views`, and checks the abstract against the final DEF and each
@@ -192,15 +209,14 @@ kit's extra DRC rules once on the final GDS (over an hour), and
 `make test-clocks` reports `tck` arrival per tree. `make decap-capacitance`
 estimates the decap cells' capacitance in ngspice.
 
-`make signoff-rev2` builds release 1.2 on release 1.1's final layout in
-`build/eco`: the start check, the patch and its check, the bench on both
-RTLs (`make eco-bench`), the routing of the touched nets, the flow's final
-stages, the `IDCODE` runs and proofs against both RTLs (`make eco-checks`),
-the project's checks and netlist simulations, and the whole sign-off with
-`signoff/icefish_gce_rev2.toml`. `make views-rev2` writes 1.2's hand-off
-views to `build/eco/flow/views`. `make chip-code CHIP_MANUFACTURER=0xNNN`
-routes and proves a chip's own manufacturer code from release 1.2 in
-`build/eco-chip`. `make model-bad`,
+`make chip-code CHIP_MANUFACTURER=0xNNN` routes and proves a chip's own
+manufacturer code on the head's final layout in `build/eco-chip`, keeping the
+layout's version unless `CHIP_VERSION` asks for another. It first checks that
+layout against the sums of the 1.3 release build in `eco/start_1_3.sha256`,
+which `make chip-code-sums` writes from that build, and it refuses a code
+that an earlier release or the layout itself already reads
+(`make chip-code-refuse-bad`). Releases 1.1 and 1.2 build from `98545b6`
+and release 1.0 from `a624050` (see their sections). `make model-bad`,
 `make coef-trials` and `make gls` run on their own. The integration notes
 (doc/integration.rst) describe the views for the chip.
 
