@@ -838,7 +838,7 @@ Metal-only revision
 Release 1.2 changes the ``IDCODE`` version from 1 to 2 in metal alone, and
 the same route serves any later change of the version or manufacturer
 fields. It starts from release 1.1's final DEF in the normal build folder
-and writes everything into ``build/eco``. ``make signoff-rev2`` runs it whole.
+and writes everything into ``build/eco``.
 
 - **Start.** ``eco/start_check.py`` compares the start DEF and GDS with the
   sums of the 1.1 release build in ``eco/start_1_1.sha256``. The GDS writer

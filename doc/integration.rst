@@ -23,10 +23,7 @@ of the sign-off run at ``50fd252`` come from the first layout that passed.
 Views
 -----
 
-``make views`` writes the views into ``build/flow/views``, and
-``make views-rev2`` writes those of release 1.2, which are the ones to hand
-off, into ``build/eco/flow/views`` from the revision's own final database. It
-reads the final database and its parasitics without rebuilding them. Before it lists the
+It reads the final database and its parasitics without rebuilding them. Before it lists the
 views it runs the abstract check, which compares the abstract's pins with the
 final DEF, and the timing model check (see Timing models). It ends with a
 check that each view holds data, that the abstract's size is the final die
@@ -847,8 +844,7 @@ black boxes, and the memory BIST alone tests them.
 
 The chains and the chain map of release 1.2 are those of 1.1, but in capture
 the ``IDCODE`` bits 28 and 29 of ``u_tap.dr_shift`` load through the new
-spare gates, so patterns made from the 1.1 netlist fail on 1.2. The patterns
-must be generated again from the 1.2 netlist (``make views-rev2``).
+spare gates, so patterns made from the 1.1 netlist fail on 1.2.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -884,8 +880,7 @@ Metal-only changes
 
 Release 1.2 starts from the final DEF of release 1.1, which make rebuilds
 from the same RTL and flow and which must match the SHA-256 sums of the 1.1
-release build (``eco/start_1_1.sha256``). ``make signoff-rev2`` then patches,
-routes, checks and signs off the revision into ``build/eco``:
+release build (``eco/start_1_1.sha256``).
 
 .. list-table::
    :header-rows: 1

@@ -129,9 +129,7 @@ macro is enabled in test mode (R7). The make targets are in
 (``NETLIST_SIM``, ``SIM_ACTIVITY``) are in ``tools/tools.mk``. The layout
 netlist is written from a stage's database (``GLS_STAGE``, default
 ``3_3_stitch``), or taken as given in ``GLS_NETLIST``, and the chain map is
-``GLS_CHAIN_MAP``. ``GLS_TB_PKG`` names the testbench package, so that the
-netlist of release 1.2 runs with its own expected ``IDCODE`` (``make
-signoff-rev2`` runs every target below in ``build/eco``). Sign-off already runs every testbench run on the
+``GLS_CHAIN_MAP``. Sign-off already runs every testbench run on the
 synthesized and final netlists and computes power from the workload, so
 these targets cover only what it does not measure.
 

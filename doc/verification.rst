@@ -160,13 +160,8 @@ which takes about six minutes on four cores.
 
 Release 1.2 raises the ``IDCODE`` version to 2 through patches to copies of
 ``rtl/gce_tap.sv`` and ``tb/gce_tb_pkg.sv`` under ``build/eco``
-(``eco/gce_tap.patch``, ``eco/gce_tb_pkg.patch``). ``make eco-bench`` runs
-the twelve runs on the patched RTL with the patched package, each in its own
-build folder, and then the cross runs: the patched RTL with the 1.1 package
-and the 1.1 RTL with the patched package must each fail ``resets`` and
-``mbist_pass`` on the ``IDCODE`` reads alone, and the message must name the
-value that the RTL holds. The revision's sign-off runs the bench from
-``build/eco/design.json``, which names the two copies.
+(``eco/gce_tap.patch``, ``eco/gce_tb_pkg.patch``). The revision's sign-off
+runs the bench from ``build/eco/design.json``, which names the two copies.
 
 Runs
 ----
