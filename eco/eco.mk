@@ -6,8 +6,13 @@
 CHIP_DIR := build/eco-chip
 CHIP_FLOW_DIR := $(CHIP_DIR)/flow
 CHIP_PATCH_DIR := $(CHIP_DIR)/patch
-CHIP_START := $(FLOW_DIR)/6_final
 CHIP_RTL_FILES = $(patsubst rtl/gce_tap.sv,$(CHIP_DIR)/code/gce_tap.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The start is named by its path, not by FLOW_DIR, because the second make
+# moves FLOW_DIR to the scratch folder and would then check the scratch
+# layout as the start.
+CHIP_START_DIR := build/flow
+CHIP_START := $(CHIP_START_DIR)/6_final
 
 CHIP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(CHIP_FLOW_DIR) SYNTH_DIR=$(CHIP_DIR)/synth \
   RTL_FILES="$(CHIP_RTL_FILES)" FILL_GIVEN=1
@@ -99,6 +104,10 @@ chip-code-patch-bad: $(CHIP_PATCH_DIR)/patch.json
 # start DEF. The result is the fill stage of the scratch folder, from which
 # the flow's own final stage, extraction and timing go on there. The hold
 # cells are those of the start.
+#
+# The second make finds this stage and the RTL copy made and has no rules
+# for them. It stamps files in its own folder, and with the rules those new
+# stamps would send it back to the start check and the patch.
 CHIP_LAYERS := Metal1 Via1 Metal2 Via2 Metal3
 
 ifndef FILL_GIVEN
@@ -116,16 +125,16 @@ $(CHIP_FLOW_DIR)/6_1_fill.odb $(CHIP_FLOW_DIR)/6_1_fill.def &: $(CHIP_PATCH_DIR)
 	  --nets $(CHIP_PATCH_DIR)/route.csv --layers $(CHIP_LAYERS) $(CHIP_HOLD) -o $(CHIP_FLOW_DIR)/6_1_fill.def
 	ECO_DEF=$(CHIP_FLOW_DIR)/6_1_fill.def STAGE_OUT=$(CHIP_FLOW_DIR)/6_1_fill.odb $(LAYOUT_RUN) flow/eco_load.tcl \
 	  > $(CHIP_FLOW_DIR)/logs/6_1_fill.log 2>&1 || (tail -20 $(CHIP_FLOW_DIR)/logs/6_1_fill.log; exit 1)
-	cp $(FLOW_DIR)/4_1_cts.hold_cells $(FLOW_DIR)/5_1_grt.hold_cells $(FLOW_DIR)/5_3_eco.hold_cells $(CHIP_FLOW_DIR)/
-endif
+	cp $(CHIP_START_DIR)/4_1_cts.hold_cells $(CHIP_START_DIR)/5_1_grt.hold_cells $(CHIP_START_DIR)/5_3_eco.hold_cells $(CHIP_FLOW_DIR)/
 
-# RTL WITH THE NEW VALUE
+# RTL copy with the new value
 $(CHIP_DIR)/code/gce_tap.sv: $(CHIP_PATCH_DIR)/patch.json rtl/gce_tap.sv
 	@mkdir -p $(@D)
 	python3 -c 'import json, re, sys; value = json.load(open(sys.argv[1]))["target"][2:]; \
 	  text, count = re.subn(r"(IDCODE = 32.h)[0-9A-Fa-f_]+;", r"\g<1>" + value + ";", open(sys.argv[2]).read()); \
 	  sys.exit("no IDCODE line") if count != 1 else open(sys.argv[3], "w").write(text)' $< rtl/gce_tap.sv $@
 	@grep "IDCODE = " $@
+endif
 
 # THE CHIP'S OWN CODE
 # Patch, routing, the flow's final stages and timing, and a proof of the
