@@ -136,9 +136,15 @@ $(CHIP_DIR)/code/gce_tap.sv: $(CHIP_PATCH_DIR)/patch.json rtl/gce_tap.sv
 	@grep "IDCODE = " $@
 endif
 
+# CLOSE-UP
+# The TAP, the changed flops, the spares and the rerouted nets, drawn from the
+# final DEF over the area that the patch covers.
+CHIP_CLOSEUP = klayout -zz -r flow/eco_picture.py -rd def_file=$(CHIP_FLOW_DIR)/6_final.def -rd lefs="$(CELL_LEFS)" \
+  -rd patch_file=$(CHIP_PATCH_DIR)/patch.json -rd area= -rd pixels=1200 -rd out=$(CHIP_DIR)/closeup.png
+
 # THE CHIP'S OWN CODE
-# Patch, routing, the flow's final stages and timing, and a proof of the
-# final netlist against the RTL copy.
+# Patch, routing, the flow's final stages and timing, a proof of the final
+# netlist against the RTL copy, and the close-up.
 chip-code:
 	@test -n "$(CHIP_MANUFACTURER)" || (echo "chip-code: give CHIP_MANUFACTURER, the 11-bit manufacturer code"; exit 1)
 	@$(CHIP_TARGET)
@@ -147,6 +153,7 @@ chip-code:
 
 chip-code-run: $(CHIP_FLOW_DIR)/6_1_fill.odb $(CHIP_DIR)/code/gce_tap.sv chip-code-patch-bad
 	$(CHIP_MAKE) synth final equivalence-final
+	$(CHIP_CLOSEUP) > $(CHIP_FLOW_DIR)/logs/closeup.log 2>&1 || (tail -20 $(CHIP_FLOW_DIR)/logs/closeup.log; exit 1)
 	@cat $(CHIP_PATCH_DIR)/patch.log $(CHIP_PATCH_DIR)/route.csv
 
 # The route must refuse the code of release 1.2 and the start's own code,

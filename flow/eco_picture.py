@@ -7,7 +7,6 @@ import pya
 
 # INPUTS
 patch = json.load(open(patch_file))
-x0, y0, x1, y1 = (float(value) for value in area.split())
 touched = {re.sub(r"([\[\]])", r"\\\1", net) for net in patch["touched_nets"]}
 used = {spare["cell"] for spare in patch["spares"]}
 changed = {re.sub(r"([\[\]])", r"\\\1", bit["flop"]) for bit in patch["bits"]}
@@ -38,6 +37,9 @@ section = None
 net = None
 layer_name = None
 last = None
+cells = []
+wires = []
+vias = []
 with open(def_file) as handle:
     for line in handle:
         if line.startswith("UNITS DISTANCE MICRONS"):
@@ -55,10 +57,6 @@ with open(def_file) as handle:
             name, master = match.group(1), match.group(2)
             if re.match(r"sg13g2_(fill|decap)", master):
                 continue
-            x, y = int(match.group(3)) / units, int(match.group(4)) / units
-            width, height = sizes[master]
-            if x + width < x0 or x > x1 or y + height < y0 or y > y1:
-                continue
             if name in changed:
                 role = "changed"
             elif name in used:
@@ -69,7 +67,7 @@ with open(def_file) as handle:
                 role = "tap"
             else:
                 role = "cell"
-            top.shapes(layer[role]).insert(pya.DBox(x + 0.1, y + 0.1, x + width - 0.1, y + height - 0.1))
+            cells.append((role, int(match.group(3)) / units, int(match.group(4)) / units, *sizes[master]))
         elif section == "nets":
             stripped = line.strip()
             if stripped.startswith("- "):
@@ -80,16 +78,39 @@ with open(def_file) as handle:
                         layer_name = token.group(1)
                         last = None
                     elif token.group(4) and last:
-                        top.shapes(layer["via"]).insert(pya.DBox(last[0] - 0.6, last[1] - 0.6, last[0] + 0.6, last[1] + 0.6))
+                        vias.append(last)
                     elif token.group(2):
                         x = last[0] if token.group(2) == "*" else int(token.group(2)) / units
                         y = last[1] if token.group(3) == "*" else int(token.group(3)) / units
                         if last and layer_name in layer:
-                            path = pya.DPath([pya.DPoint(*last), pya.DPoint(x, y)], wire_width, wire_width / 2, wire_width / 2)
-                            top.shapes(layer[layer_name]).insert(path)
+                            wires.append((layer_name, last, (x, y)))
                         last = (x, y)
             if stripped.endswith(";"):
                 net = None
+
+# AREA
+# Without a given area the picture takes the changed flops, the used spares
+# and the new wires with a margin around them.
+if area.strip():
+    x0, y0, x1, y1 = (float(value) for value in area.split())
+else:
+    points = [(x, y) for role, x, y, _, _ in cells if role in ("changed", "used")]
+    points += [point for _, start, end in wires for point in (start, end)]
+    if not points:
+        raise SystemExit(f"eco picture: {def_file} holds none of the patch's cells or wires")
+    margin = 15.0
+    x0, y0 = min(p[0] for p in points) - margin, min(p[1] for p in points) - margin
+    x1, y1 = max(p[0] for p in points) + margin, max(p[1] for p in points) + margin
+
+for role, x, y, width, height in cells:
+    if x + width < x0 or x > x1 or y + height < y0 or y > y1:
+        continue
+    top.shapes(layer[role]).insert(pya.DBox(x + 0.1, y + 0.1, x + width - 0.1, y + height - 0.1))
+for layer_name, start, end in wires:
+    path = pya.DPath([pya.DPoint(*start), pya.DPoint(*end)], wire_width, wire_width / 2, wire_width / 2)
+    top.shapes(layer[layer_name]).insert(path)
+for x, y in vias:
+    top.shapes(layer["via"]).insert(pya.DBox(x - 0.6, y - 0.6, x + 0.6, y + 0.6))
 
 # IMAGE
 colours = {"cell": 0x505050, "tap": 0x3070ff, "spare": 0xe0c020, "used": 0xff3030, "changed": 0xff40ff,
@@ -111,5 +132,6 @@ with tempfile.TemporaryDirectory() as folder:
     view.set_config("background-color", "#000000")
     view.max_hier()
     view.zoom_box(pya.DBox(x0, y0, x1, y1))
-    view.save_image(out, int(pixels), int(int(pixels) * (y1 - y0) / (x1 - x0)))
+    scale = int(pixels) / max(x1 - x0, y1 - y0)
+    view.save_image(out, round(scale * (x1 - x0)), round(scale * (y1 - y0)))
 print(f"eco picture: {out}")
