@@ -1,6 +1,8 @@
 # SYNTHESIS
 SYNTH_TOOL := gatesyn
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+# Log lines with the cell count and the self-check
+SYNTH_SUMMARY := FLOW-040|PROOF-001
 REFERENCE_RUN = $(SYNTH_TOOL) ref --threads $(THREADS)
 
 # LAYOUT
