@@ -69,7 +69,7 @@ $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/cells.rpt &: $(HASH_DIR)/synthesis.settings $(
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) SYNTH_DIR=$(SYNTH_DIR) \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
-	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+	@grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log
 
 # COEFFICIENT WIDTH TRIALS
 # Synthesis of the same RTL at each allowed COEF_W, outside the flow's own folders.
