@@ -13,6 +13,8 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 # keeps slack in hand at endpoints that already meet the margin, which put
 # in 2,035 cells where 237 gave the same hold in every scene.
 export HOLD_REPAIR_OPTIONS := -hold_missed_only
+# The tree builder's option for the slew it aims at on register clock pins.
+export CTS_SLEW_OPTION := -max_slew
 
 # SIMULATION
 SIM_TOOL := poppy
