@@ -59,7 +59,7 @@ $(HASH_DIR)/synthesis.settings: FORCE
 
 $(HASH_DIR)/layout.settings: FORCE
 	@mkdir -p $(@D)
-	@echo "$(LIB_FILES) | $(TECH_LEF) $(CELL_LEFS) | $(RC_FILE) | $(DONT_USE_CELLS) | $(HOLD_REPAIR_OPTIONS) | $(FLOW_SDC)" > $@.new
+	@echo "$(LIB_FILES) | $(TECH_LEF) $(CELL_LEFS) | $(RC_FILE) | $(DONT_USE_CELLS) | $(HOLD_REPAIR_OPTIONS) $(CTS_SLEW_OPTION) | $(FLOW_SDC)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS

@@ -4,6 +4,11 @@ set clock_trunk_span 400.0           ;# longest trunk wire between two buffers
 set clock_trunk_layers Metal3-Metal5
 set clock_hub_offset 20.0            ;# hub west of the array, beside the row gap
 set clock_cluster_size 8             ;# the library's fanout limit
+# Slew at the register clock pins that the tree aims at, at the slow corner.
+# Sign-off allows 150 ps at typical, where this reads about 100 ps. The
+# tree's default aim of 84 ps took a quarter more buffer area and about
+# 1.5 mW more clock power at the tree stage.
+set clock_leaf_slew 0.15
 
 # TIMING REPAIR
 set setup_margin 0.0

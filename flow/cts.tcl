@@ -231,7 +231,7 @@ set_dont_touch [lmap net $trunk_nets { $net getName }]
 # gated branches and the banks' clock pins included, with at most eight
 # sinks a buffer to keep the fanout limit. Listing the tap nets for it
 # instead leaves the gated branches unbalanced.
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none $::env(CTS_SLEW_OPTION) $clock_leaf_slew
 estimate_parasitics -placement
 
 # TAP BALANCE
