@@ -29,6 +29,9 @@ SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3)
 # EQUIVALENCE
 EQUIV_TOOL := eqcheck
 EQUIV_RUN = tools/eqcheck.sh
+# The checker's verdict lines for a difference (exit 1) and for no answer (exit 2)
+EQUIV_DIFFERENCE := Verdict: NOT-EQUIVALENT
+EQUIV_NO_ANSWER := Verdict: INCONCLUSIVE
 
 # VERSIONS
 tool-versions:
