@@ -95,6 +95,17 @@ from = ["u_mbist.busy_q", "u_mbist.log_*"]
 to = ["u_tap.dr_shift"]
 reason = "the MBIST log changes only while BUSY is 1 and the TAP captures it only while its synchronized copy of BUSY is 0; a capture that meets the rise of BUSY takes either the old log or the busy word"
 
+# POWER GOAL
+# Release 1.1 drew 86.16 mW at the workload, 0.80 mW of it in its hold cells
+# and the nets they drive. Delay cells in place of buffer chains keep about
+# 60% of a chain's energy, which saves about 0.24 of the 0.61 mW of the tree
+# stage's cells, and padding only the endpoints below the margin removes
+# most of the routed repair's 0.17 mW. The layout flow note derives the
+# 0.40 mW from the breakdown of release 1.1.
+[[goal]]
+figure = "power_mw"
+max = 85.76
+
 # POWER
 # The sustained workload draws more than an all-macro BIST run (81.8 against
 # 63.1 mW from make gls-power on the routed layout of release 1.1), so it
