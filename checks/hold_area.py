@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 # TARGET
-HOLD_SHARE = 0.10
+HOLD_SHARE = 0.035
 
 # Fill, decap, tap and antenna cells are no logic and count in neither sum.
 # Spare cells are counted apart.
