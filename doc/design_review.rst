@@ -145,7 +145,8 @@ Release 1.2 review
 
 The plan for the metal-only route of release 1.2 was read against the
 sign-off documentation on ``[frozen]``, equivalence and ECOs, and against the
-project as released at 1.1.
+project as released at 1.1. The make targets named in this table are those
+of ``98545b6``, from which releases 1.1 and 1.2 are built.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +215,71 @@ project as released at 1.1.
        fifteen-bit case in a scratch folder before the notes offer it.
      - the views check on the revision's views; the scratch run's record
        (``runs/eco_chip_code.rst``)
+
+Release 1.3 review
+------------------
+
+The plan for release 1.3, the same logic laid out again with fewer hold
+cells and less power, was read against the requirements and the kit's cell
+and bank Liberty, whose figures were worked out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A bank pin's buffer chain replaced by delay cells keeps 37 to 46% of
+       the chain's area but 56 to 63% of its energy per transition, because
+       the last cell still drives the pin net. A shared delay ahead of a
+       row's repeaters saves hold-cell energy but moves the pin nets' energy
+       to the repeaters. A target on the hold cells' power and one on the
+       block's power then pull apart.
+     - high
+     - One target governs: ``power_mw`` at the workload below release 1.1's
+       86.16 mW by 0.40 mW, derived from the breakdown in the layout flow
+       note and set as a goal in ``signoff/icefish_gce.toml``. The hold
+       cells' power with their nets is reported for both releases and has
+       no bar.
+     - sign-off's ``goals`` group (``power_mw`` against its goal); the
+       breakdown tables of ``runs/hold_power_breakdown_1_1.rst`` and
+       ``runs/release_1_3.rst``
+   * - H2
+     - The cell choice was made at the slow corner. The bank's fast address
+       hold is 0.33 to 0.40 ns, and one ``sg13g2_dlygate4sd3_1`` leaves the
+       worst address pin 9 ps short of +0.10 ns at the fast corner.
+     - medium
+     - Hold repair chooses its cells at the fast corner among the buffers
+       and the three delay cells, endpoint by endpoint, and the breakdown
+       gives each endpoint class's need at both corners.
+     - hold in every mode at the fast corner in sign-off; the per-class
+       need in the breakdown of release 1.3
+   * - H3
+     - At the head the normal build is 1.3's layout, so the revision-2
+       start check stops ``make signoff``, and the ``eco/`` patches expect
+       version 1. Pointed at 1.3, the route could write version 2 on 1.3's
+       masks.
+     - medium
+     - The head builds 1.3 alone, and 1.1 and 1.2 build from ``98545b6``.
+       ``make chip-code`` starts from 1.3's layout against the sums in
+       ``eco/start_1_3.sha256``, keeps version 3 unless asked for another,
+       and refuses a code that an earlier release reads.
+     - ``make signoff`` at the head; ``make chip-code-start-bad`` and
+       ``make chip-code-refuse-bad``; the scratch run's record
+       (``runs/eco_chip_code.rst``)
+   * - H4
+     - The hold-cell counts of 1.1 by stage (4,119 + 252 + 2,313) come from
+       two builds and add up to 6,684 against the 6,912 counted.
+     - low
+     - The breakdown counts every hold cell of one build by the stage that
+       put it in, with the test clock padding on its own line. The count of
+       one build of 1.1 is 4,269 + 330 + 2,313 = 6,912. The setup repairs
+       also put in hold cells (97 in 1.1) that no stage listed, and each
+       stage now lists them.
+     - ``make breakdown``, whose step counts must equal the hold-buffer
+       script's total
+
