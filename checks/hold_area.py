@@ -75,7 +75,7 @@ def main():
     share = hold_area / cell_area if cell_area else 1.0
     verdict = "PASS" if share <= HOLD_SHARE and cell_area else "FAIL"
     print(f"{verdict} hold cells {len(kept)} of {len(named)} named, {hold_area:.0f} um2 of {cell_area:.0f} um2 "
-          f"cell area ({share:.1%}, limit {HOLD_SHARE:.0%})")
+          f"cell area ({share:.1%}, limit {HOLD_SHARE:.1%})")
     print(f"FIGURE hold_buffer_area_pct {100 * share:.2f}")
     print(f"FIGURE cells {len(logic)} cell_area_um2 {cell_area:.0f}")
     print(f"FIGURE spare_cells {len(spares)} spare_area_um2 {sum(areas[master] for master in spares.values()):.0f}")
