@@ -424,16 +424,24 @@ The tree builder then works from the clock source with the trunk and taps
 held, at most eight sinks on a buffer (the library's fanout limit). It
 balances the gated branches and the banks' clock pins with the flops under
 every tap, without a skew bound, since that option exists in one layout tool
-only. In the build it put 1,221 buffers on ``clk_core`` (7,077 sinks, 11 to 14
-levels), 38 on ``apb_clk`` (244 sinks) and 34 on ``tck`` (63 sinks).
+only. The leaves aim at 0.15 ns of slew at the register clock pins at the
+slow corner (``clock_leaf_slew``), about 0.10 ns at the typical corner,
+where sign-off allows 0.15 ns. The builder's own aim of 84 ps took 27,094
+um2 of buffers and about 1.5 mW more clock power than this aim's 16,968
+um2 at the tree stage, and its tree grew from 10.1 mW in release 1.1 to
+11.5 mW on the placement of release 1.3 (see the run record Hold cells and
+clock power of release 1.3). In the build of release 1.3 it put 1,297
+buffers on ``clk_core`` (7,077 sinks, up to 12 levels), 39 on ``apb_clk``
+(244 sinks) and 38 on ``tck`` (63 sinks).
 
 Two balancing steps follow. Both measure the mean latency at the slow corner
 on placement estimates, with the 5% derates:
 
 - The taps differ in wire and in the depth of their trees, so each earlier
-  tap is padded at its input up to the latest tap. In the build the west tap
-  was latest at 2.276 ns, and one ``sg13g2_buf_2`` each brought the north
-  tap from 2.154 to 2.296 ns and the south tap from 2.161 to 2.293 ns.
+  tap is padded at its input up to the latest tap. In the build of release
+  1.3 the west tap was latest at 2.281 ns, and one cell each brought the
+  north tap from 2.174 to 2.322 ns and the south tap from 2.197 to
+  2.335 ns.
 - In the test modes ``tck`` reaches every register, the core and APB trees
   through the ``A1`` inputs of their muxes (design review item R6). Each of
   the three trees (core, APB and TAP) is padded at its own input up to the
@@ -454,7 +462,11 @@ In the build of ``9617cfc`` the TAP was latest at 2.390 ns, and the core
 tree at 2.385 ns needed no pad. The APB tree, now fed from the port's net,
 went from 1.026 to 2.356 ns on delay cells, and its last ``sg13g2_buf_2``
 was taken out again because it would have left -0.064 ns against 0.034 ns.
-The three trees then lie within 34 ps of each other on the estimates.
+The three trees then lie within 34 ps of each other on the estimates. In the
+build of release 1.3 the TAP was latest at 2.591 ns, the core tree went from
+2.407 to 2.570 ns, with its last ``sg13g2_buf_2`` taken out again because it
+would have left -0.081 ns against 0.021 ns, and the APB tree went from 1.076
+to 2.605 ns, so the three lie within 35 ps.
 
 ``make test-clocks`` (``flow/test_clocks.tcl``) times the routed layout in
 shift and capture at each corner with that corner's SPEF. It reports the
@@ -482,6 +494,11 @@ mended, timed with the corrected extraction:
      - 2.319
      - 2.440
      - 2.306
+   * - slow
+     - 1.3
+     - 2.497
+     - 2.540
+     - 2.565
    * - fast
      - ``50fd252``
      - 1.051
@@ -492,39 +509,66 @@ mended, timed with the corrected extraction:
      - 0.982
      - 1.062
      - 0.998
+   * - fast
+     - 1.3
+     - 1.069
+     - 1.096
+     - 1.105
 
 After routing the core tree arrives last, by about 0.12 ns at the slow
 corner, because its trunk and branches grow more than the short trees of
 the TAP and the APB. The spread of 0.134 ns lies well inside the 1.0 ns
 window that sign-off's shift mode allows. The worst hold between trees in
 the test modes is 0.161 ns, from the APB into the core tree at the fast
-corner (0.094 ns on ``50fd252``).
+corner (0.094 ns on ``50fd252``). In release 1.3 the three trees lie within
+0.068 ns at the slow corner, the APB tree last, and the worst hold between
+trees is 0.104 ns, from the core into the APB tree at the fast corner.
 
 ``make clock-check`` times ``clk_core`` on the routed design (see Checks).
 With the open extractor's corner files it reads more than it did with the
 router's own extraction, which it read at every corner as nominal. On the
 layout of ``50fd252`` the slow corner went from 2.189 ns of insertion and
 0.175 ns of skew to 2.311 and 0.219 ns, and the fast corner from 0.952 and
-0.085 ns to 1.019 and 0.115 ns. The build of ``9617cfc`` read:
+0.085 ns to 1.019 and 0.115 ns. The builds of ``9617cfc`` and of release 1.3
+read:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
+     - Build
      - Insertion (ns)
      - Skew (ns)
      - Bank clock pins (ns)
      - Margin to 3.0 / 0.6 ns
    * - slow
+     - ``9617cfc``
      - 2.317
      - 0.216
      - 2.151 to 2.242
      - 0.68 / 0.38
+   * - slow
+     - 1.3
+     - 2.327
+     - 0.282
+     - 2.114 to 2.256
+     - 0.67 / 0.32
    * - fast
+     - ``9617cfc``
      - 1.037
      - 0.127
      - 0.947 to 0.983
      - 1.96 / 0.47
+   * - fast
+     - 1.3
+     - 1.037
+     - 0.177
+     - 0.915 to 0.976
+     - 1.96 / 0.42
+
+The looser slew aim of release 1.3 spreads the arrivals more: the skew at
+the slow corner rose from 0.216 to 0.282 ns, with the bank clock pins
+counted, against the 0.6 ns limit.
 
 Timing repair
 -------------
@@ -543,7 +587,9 @@ The hold margin of 0.1 ns covers what routing takes from the estimates. On
 the layout of ``50fd252`` the endpoints that global route estimated below
 0.12 ns of hold lost at most 87 ps by the end, so the margin keeps them above
 zero (see the run record Flow against sign-off timing, section Repair
-margins).
+margins). In the build of release 1.3 the worst fast hold fell from
+0.100 ns on the global routes to 0.032 ns routed, and to 0.023 ns in the
+test modes, which the margin still covers.
 
 Hold is repaired in the test modes too. Behind the tree each stage times two
 more scenes, the fast corner under ``shift.sdc`` and under ``capture.sdc``,
@@ -556,6 +602,41 @@ test modes, and the port budgets taken against the mean ``tck`` arrival. The
 scenes are defined only after the tree and its balance steps. Defined before,
 they changed the tree, and the routed skew at the slow corner rose from 0.17
 to 0.27 ns (see the run record Hold repair in the test modes).
+
+Hold cells
+~~~~~~~~~~
+
+The banks' inputs set the number of hold cells. Their address hold is 0.9 to
+1.0 ns at the slow corner and 0.33 to 0.40 ns at the fast one, against 0.35
+and 0.18 ns from a flop's clock to its output, and the fast corner needs
+the most cells. Release 1.1 fixed them with chains of ``sg13g2_buf_1``,
+which gives 0.04 to 0.08 ns at the fast corner for 7.3 um2. One
+``sg13g2_dlygate4sd3_1`` gives 0.24 to 0.29 ns for 16.3 um2. The delay
+cells have the same output load limit (0.3 pF) and slew limit (2.5 ns) as
+``sg13g2_buf_1`` and a smaller input (1.4 to 1.6 fF against 2.1 to 2.4 fF)
+at all three corners.
+
+- Hold repair may use the three delay cells (``hold_delay_cells`` in
+  ``backend_settings.tcl``). ``repair_hold`` in ``timing.tcl`` lifts their
+  ban for the call and sets it again behind it, so synthesis and setup
+  repair still keep them out. The repair chooses among the buffers and the
+  delay cells endpoint by endpoint, with the fast scenes in view.
+- The repair pads only the endpoints below its margin. By default it also
+  keeps slack in hand at endpoints that already meet the margin, which put
+  in 2,035 routed hold cells where 237 left the same 0.110 ns in every fast
+  scene. The option stands in the tool settings.
+- Setup repair pads hold where its own changes took hold slack. Each stage
+  lists those cells with the hold repair's own, so the hold-buffer check
+  counts every hold cell by the stage that put it in.
+
+In the build of release 1.3 the tree stage put in 1,257 hold cells (508
+``sd3_1``, 94 ``sd2_1``, 149 ``sd1_1``, 491 ``buf_1`` and 15 larger
+buffers), global route 156 and the routed repair 237, where release 1.1
+had put in 4,269, 330 and 2,313. The trials are in the run record Hold
+cells and clock power of release 1.3.
+
+Routed misses
+~~~~~~~~~~~~~
 
 Some routed misses lie where no estimate margin reaches them at a fair cost.
 The fill port inputs (``fill_tdata[40]``, ``fill_tid[2]`` and others) lost up
@@ -580,22 +661,20 @@ the three fast scenes, and repairs setup and then hold:
   0.493 ns (0.909 ns in release 1.0).
 - The hold margin of 0.11 ns keeps the 0.104 ns of release 1.0 in the test
   modes. It was 0.06 ns, which left 0.068 ns in every mode on the layout
-  with spares. The higher margin pads more endpoints: the eco stage put in
-  2,313 hold cells where it had put in 490, and the hold-buffer area rose
-  from 4.6% to 6.1%.
+  with spares. In release 1.1 the higher margin took the eco stage's hold
+  cells from 490 to 2,313, most of them at endpoints that already met it.
 - Cells that the repair left as they were are locked during detailed
   placement, so that only new, resized and moved cells are legalized.
 - Every net whose pins changed, or whose cells changed or moved, loses its
   wires. The stage routes these nets again, globally and then in detail.
 - The hold cells are listed in ``5_3_eco.hold_cells`` for the hold check.
 
-In the build of ``9617cfc`` the stage found 33 setup endpoints below its
-margin and nine hold endpoints. Setup repair put in 185 buffers and resized
-141 cells, and hold repair put in 924 hold cells. The hold repair pads more
-than the nine endpoints, because it keeps slack in hand at endpoints just
-above the margin. In all 1,229 cells were new, resized or moved, and 2,046
-nets were routed again. The first pass of the detailed router left 370
-violations, which the next pass cleared.
+In the build of release 1.3 the stage found 61 setup endpoints below its
+margin and 279 hold endpoints. Setup repair put in 291 buffers and resized
+252 cells, and stopped short of the margin on two bank reads (0.582 and
+0.599 ns at sign-off before the tree's slew aim was set, 0.651 ns after).
+Hold repair put in 237 cells. In all 1,246 cells were new, resized or
+moved, and 1,894 nets were routed again.
 
 .. list-table::
    :header-rows: 1
@@ -607,67 +686,67 @@ violations, which the next pass cleared.
      - Hold WNS fast, shift and capture (ns)
      - Hold cells added
    * - 4_1 cts, tree only
-     - -0.563
-     - -0.543
-     - -0.269
-     - -0.017
+     - -0.366
+     - -0.525
+     - -0.245
+     - -0.022
      -
    * - 4_1 cts
-     - 0.367
-     - 0.212
+     - 0.370
+     - 0.235
      - 0.100
      - 0.100
-     - 4,119
+     - 1,257
    * - 5_1 grt, before repair
-     - 0.519
-     - 0.000
-     - -0.029
-     - 0.040
+     - 0.551
+     - -0.077
+     - -0.044
+     - 0.038
      -
    * - 5_1 grt
-     - 0.381
-     - 0.253
-     - 0.079
-     - 0.072
-     - 252
+     - 0.290
+     - 0.221
+     - 0.100
+     - 0.087
+     - 156
    * - 5_3 eco, routed, before repair
-     - 0.211
-     - 0.238
-     - 0.041
-     - 0.040
+     - 0.202
+     - 0.206
+     - 0.032
+     - 0.023
      -
    * - 6_final, after 5_3 eco
-     - 0.542
-     - 0.292
-     - 0.088
+     - 0.651
+     - 0.267
+     - 0.108
      - 0.104
-     - 924
+     - 237
 
-The figures are those of the build of ``9617cfc``. The last row is the final
+The figures are those of the build of release 1.3. The last row is the final
 timing by mode (see Fill and final views), which reads sign-off's mode
 constraints. These hold ``scan_en`` by case analysis and so leave out the
 ``scan_en`` paths that the flow's constraints time against ``clk_core``.
-Setup at the fast corner never fell below 1.999 ns, and TNS was 0 in every
+Setup at the fast corner never fell below 2.117 ns, and TNS was 0 in every
 repaired stage.
 
 - The worst setup misses of the bare tree start at ``scan_en``, which the
-  flow times against ``clk_core``, and end at the test enables of clock
-  gates. A gate sits high in the tree and takes the clock early (1.46 ns
-  against a mean of 2.28 ns at the slow corner in the build of
-  ``89f89c7``).
-- The worst hold misses of the bare tree end at the banks' inputs. These
-  need 0.27 to 0.34 ns of hold at the fast corner against 0.15 ns from a
-  flop's clock to its output (see the run record First routed design).
-- Global route ended at 0.079 ns of fast hold after its antenna diodes and
-  second routing, and the routed parasitics took that to 0.041 ns before
-  the routed repair. The final setup slack of 0.542 ns is 6.4% of the
+  flow times against ``clk_core``, and end at synchronizers and control
+  registers of ``u_apb_regs``. Sign-off's modes hold ``scan_en`` constant,
+  so these paths do not reach sign-off.
+- The worst hold misses of the bare tree end at the banks' inputs. The
+  bank's address hold at the fast corner is 0.33 to 0.40 ns by its rise
+  tables at clock slews of 0.05 to 0.11 ns, against 0.18 ns from a flop's
+  clock to its output.
+- Global route ended at 0.100 ns of fast hold after its antenna diodes and
+  second routing, and the routed parasitics took that to 0.032 ns before
+  the routed repair. The final setup slack of 0.651 ns is 7.7% of the
   8.5 ns period.
 
-The three hold repairs added 5,295 cells (4,119 at the tree, 252 at global
-route and 924 after routing), or 4.8% of the 839,795 um2 of logic cell area
-against the 10% limit and the 5% that design review item R8 budgets for the
-banks' inputs. The routed repair took that share from 4.0% to 4.8% (see the
-run record Flow against sign-off timing).
+The three hold repairs added 1,650 cells (1,257 at the tree, 156 at global
+route and 237 after routing), or 2.3% of the 816,919 um2 of logic cell area
+against the target of 3.5%. Release 1.1 held 6,912 hold cells, 6.1% of its
+cell area (see the run record Hold cells and power of the release 1.1
+layout).
 
 Routing
 -------
