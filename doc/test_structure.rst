@@ -167,12 +167,16 @@ these targets cover only what it does not measure.
    * - ``gls-power``
      - layout
      - Power of the sustained workload against all-macro BIST (see Power).
-   * - ``eco-idcode``, ``eco-idcode-bad``
-     - release 1.2 final, release 1.1 final
-     - The testbench's ``mbist_pass`` run, which reads the ``IDCODE`` after
-       ``trst_n``, from Test-Logic-Reset, after an instruction load and
-       around Pause-DR, with the package of release 1.2. It must pass on the
-       1.2 netlist and fail on the 1.1 netlist on those reads alone.
+
+The metal-only revision 1.2 had two more targets at ``98545b6``,
+``eco-idcode`` and ``eco-idcode-bad``: the testbench's ``mbist_pass`` run,
+which reads the ``IDCODE`` after ``trst_n``, from Test-Logic-Reset, after an
+instruction load and around Pause-DR, with the package of release 1.2, had
+to pass on the 1.2 netlist and fail on the 1.1 netlist on those reads alone.
+They left the head with the revision's other rules. Release 1.3 is a layout
+of its own RTL, so the testbench reads its ``IDCODE`` on the synthesized and
+final netlists in sign-off, and ``make chip-code`` runs no netlist
+simulation.
 
 The reset check judges an output while its own reset is applied, and after
 it once every domain that the output depends on has been reset:
