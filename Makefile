@@ -33,7 +33,7 @@ HASH_DIR := $(FLOW_DIR)/hash
 export DESIGN THREADS TECH_LEF CELL_LEFS LIB_FILES RC_FILE DONT_USE_CELLS FLOW_SDC SYNTH_PARAMETERS
 export SIGNOFF_SDC_DIR := /opt/signoff
 
-.PHONY: all ci synth coef-trials floorplan place report ci-flow early picture floorplan-check floorplan-check-bad equivalence \
+.PHONY: all ci synth coef-trials floorplan place report ci-flow early picture floorplan-check floorplan-check-bad floorplan-size-bad equivalence \
         clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -169,7 +169,7 @@ early: $(FLOW_DIR)/3_2_detailed.def
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = python3 checks/floorplan_check.py --settings flow/settings.tcl --plan $(FLOW_DIR)/floorplan.json --lef $(TECH_LEF) $(CELL_LEFS)
 
-floorplan-check: floorplan-check-bad $(FLOW_DIR)/3_2_detailed.odb
+floorplan-check: floorplan-check-bad floorplan-size-bad $(FLOW_DIR)/3_2_detailed.odb
 	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/3_2_detailed.def --routing-script flow/global_place.tcl
 
 # The check must fail on a placed DEF with a pin moved to another edge, a bank flipped and a scan flop made plain.
@@ -181,6 +181,25 @@ floorplan-check-bad: $(FLOW_DIR)/3_2_detailed.odb
 	  && grep -q "^FAIL scan flops" $(FLOW_DIR)/bad_check.log || \
 	  (echo "floorplan check missed a fault of the bad DEF"; cat $(FLOW_DIR)/bad_check.log; exit 1)
 	@echo "floorplan check fails the bad DEF as it should"
+
+# A fixed core size must be refused off the site grid and when it is too
+# small for the netlist at the set utilization.
+FLOORPLAN_SIZE_BAD := 2466.00_1644.30:not.a.whole.number 1200.00_801.36:holds.the.start.area
+
+floorplan-size-bad: $(FLOW_DIR)/floorplan.json
+	@mkdir -p $(FLOW_DIR)/size_bad
+	@for case in $(FLOORPLAN_SIZE_BAD); do \
+	  size=$$(echo $${case%%:*} | tr _ ' '); message=$$(echo $${case#*:} | tr . ' '); \
+	  sed "s/^set core_size .*/set core_size {$$size}/" flow/settings.tcl > $(FLOW_DIR)/size_bad/settings.tcl; \
+	  grep -q "^set core_size {$$size}" $(FLOW_DIR)/size_bad/settings.tcl || { echo "floorplan-size-bad: no core_size line to change"; exit 1; }; \
+	  if python3 flow/floorplan.py --settings $(FLOW_DIR)/size_bad/settings.tcl --cells $(SYNTH_DIR)/cells.rpt \
+	    --netlist $(SYNTH_DIR)/synth.v --lef $(TECH_LEF) $(CELL_LEFS) --json $(FLOW_DIR)/size_bad/plan.json \
+	    --tcl $(FLOW_DIR)/size_bad/plan.tcl > $(FLOW_DIR)/size_bad/plan.log 2>&1; then \
+	    echo "floorplan took the bad core size $$size"; exit 1; fi; \
+	  grep -q "$$message" $(FLOW_DIR)/size_bad/plan.log || { echo "floorplan refused $$size for another reason"; \
+	    cat $(FLOW_DIR)/size_bad/plan.log; exit 1; }; \
+	  echo "floorplan refuses core size $$size: $$(tail -1 $(FLOW_DIR)/size_bad/plan.log)"; \
+	done
 
 # PICTURE
 # The routed DEF is drawn by OpenROAD, as the layout tool draws no pictures.

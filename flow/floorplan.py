@@ -118,9 +118,27 @@ def main():
     start_area = cell_area + swap_gain + macro_area
 
     # CORE OUTLINE
+    # The outline follows from the netlist's area unless the settings fix the
+    # core's size, as a later layout of the same logic does to keep the
+    # released outline and pins. A fixed size must lie on the site and row
+    # grid and hold the netlist at the set utilization or below.
     core_area = start_area / settings["core_utilization"]
-    core_h = snap(math.sqrt(core_area / settings["core_aspect"]), row_h)
-    core_w = snap(core_h * settings["core_aspect"], site_w)
+    derived_h = snap(math.sqrt(core_area / settings["core_aspect"]), row_h)
+    derived_w = snap(derived_h * settings["core_aspect"], site_w)
+    if "core_size" in settings:
+        try:
+            core_w, core_h = (float(value) for value in str(settings["core_size"]).split())
+        except ValueError:
+            sys.exit(f"floorplan: core_size must be a width and a height, not '{settings['core_size']}'")
+        for value, step, name in ((core_w, site_w, "width"), (core_h, row_h, "height")):
+            if abs(value / step - round(value / step)) > 1e-6:
+                sys.exit(f"floorplan: core {name} {value:.2f} um is not a whole number of {step:.2f} um steps")
+        if core_w * core_h < core_area:
+            sys.exit(f"floorplan: fixed core {core_w:.2f} x {core_h:.2f} um holds the start area above "
+                     f"{100 * settings['core_utilization']:.0f}% utilization")
+        print(f"floorplan: core fixed at {core_w:.2f} x {core_h:.2f} um (derived {derived_w:.2f} x {derived_h:.2f} um)")
+    else:
+        core_w, core_h = derived_w, derived_h
     margin_x, margin_y = settings["core_margin_x"], settings["core_margin_y"]
     core = (margin_x, margin_y, margin_x + core_w, margin_y + core_h)
     die = (0.0, 0.0, core_w + 2 * margin_x, core_h + 2 * margin_y)

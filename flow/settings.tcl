@@ -1,6 +1,11 @@
 # FLOORPLAN
 set core_utilization 0.53
 set core_aspect 1.5                  ;# width over height
+# Release 1.1's core, 5,138 sites by 435 rows. A layout of the same logic
+# keeps the outline and pins that the chip placed; sized from the netlist,
+# the core lost a row and eleven sites when the IDCODE constant changed the
+# synthesized area.
+set core_size {2466.24 1644.30}
 set core_margin_x 15.36              ;# die edge to core, 32 sites
 set core_margin_y 15.12              ;# die edge to core, four rows
 set north_margin 18.9                ;# above bank row 0, for the fill port logic
