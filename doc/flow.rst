@@ -157,6 +157,17 @@ The banks take 35% of the core, so the standard cells start at about 30% of
 the area left to them. That leaves room for the clock tree, hold buffers
 and repair.
 
+Releases 1.0 to 1.2 were sized this way and came out at a core of
+2,466.24 x 1,644.30 um (die 2,496.96 x 1,674.54 um). From release 1.3 on,
+``core_size`` in ``settings.tcl`` fixes that core, so that a later layout
+of the same logic keeps the outline and pins that the chip has placed. Sized
+from its own netlist, release 1.3, whose ``IDCODE`` constant synthesizes
+into 276 um2 less, would have lost a row and eleven sites. The script
+refuses a fixed size off the site and row grid or one that holds the
+starting area above 53% (``make floorplan-size-bad``), and at 2,144,469
+um2 release 1.3 starts at 52.9%. Its plan (die, core, bank slots, pin
+stretches and supply taps) equals that of release 1.1 line for line.
+
 Banks
 -----
 
@@ -429,19 +440,19 @@ slow corner (``clock_leaf_slew``), about 0.10 ns at the typical corner,
 where sign-off allows 0.15 ns. The builder's own aim of 84 ps took 27,094
 um2 of buffers and about 1.5 mW more clock power than this aim's 16,968
 um2 at the tree stage, and its tree grew from 10.1 mW in release 1.1 to
-11.5 mW on the placement of release 1.3 (see the run record Hold cells and
-clock power of release 1.3). In the build of release 1.3 it put 1,297
-buffers on ``clk_core`` (7,077 sinks, up to 12 levels), 39 on ``apb_clk``
-(244 sinks) and 38 on ``tck`` (63 sinks).
+11.5 mW on a placement of release 1.3's logic (see the run record Hold
+cells and clock power of release 1.3). In the build of release 1.3 it put
+1,321 buffers on ``clk_core`` (7,077 sinks, up to 12 levels), 41 on
+``apb_clk`` (244 sinks) and 36 on ``tck`` (63 sinks).
 
 Two balancing steps follow. Both measure the mean latency at the slow corner
 on placement estimates, with the 5% derates:
 
 - The taps differ in wire and in the depth of their trees, so each earlier
   tap is padded at its input up to the latest tap. In the build of release
-  1.3 the west tap was latest at 2.281 ns, and one cell each brought the
-  north tap from 2.174 to 2.322 ns and the south tap from 2.197 to
-  2.335 ns.
+  1.3 the west tap was latest at 2.238 ns, and one cell each brought the
+  north tap from 2.132 to 2.280 ns and the south tap from 2.160 to
+  2.298 ns.
 - In the test modes ``tck`` reaches every register, the core and APB trees
   through the ``A1`` inputs of their muxes (design review item R6). Each of
   the three trees (core, APB and TAP) is padded at its own input up to the
@@ -463,10 +474,9 @@ tree at 2.385 ns needed no pad. The APB tree, now fed from the port's net,
 went from 1.026 to 2.356 ns on delay cells, and its last ``sg13g2_buf_2``
 was taken out again because it would have left -0.064 ns against 0.034 ns.
 The three trees then lie within 34 ps of each other on the estimates. In the
-build of release 1.3 the TAP was latest at 2.591 ns, the core tree went from
-2.407 to 2.570 ns, with its last ``sg13g2_buf_2`` taken out again because it
-would have left -0.081 ns against 0.021 ns, and the APB tree went from 1.076
-to 2.605 ns, so the three lie within 35 ps.
+build of release 1.3 the core tree was latest at 2.366 ns, the TAP went from
+2.207 to 2.413 ns and the APB tree from 1.025 to 2.345 ns, and the core tree
+then read 2.357 ns, so the three lie within 68 ps.
 
 ``make test-clocks`` (``flow/test_clocks.tcl``) times the routed layout in
 shift and capture at each corner with that corner's SPEF. It reports the
@@ -496,9 +506,9 @@ mended, timed with the corrected extraction:
      - 2.306
    * - slow
      - 1.3
-     - 2.497
-     - 2.540
-     - 2.565
+     - 2.362
+     - 2.382
+     - 2.310
    * - fast
      - ``50fd252``
      - 1.051
@@ -511,9 +521,9 @@ mended, timed with the corrected extraction:
      - 0.998
    * - fast
      - 1.3
-     - 1.069
-     - 1.096
-     - 1.105
+     - 1.013
+     - 1.023
+     - 0.989
 
 After routing the core tree arrives last, by about 0.12 ns at the slow
 corner, because its trunk and branches grow more than the short trees of
@@ -521,8 +531,8 @@ the TAP and the APB. The spread of 0.134 ns lies well inside the 1.0 ns
 window that sign-off's shift mode allows. The worst hold between trees in
 the test modes is 0.161 ns, from the APB into the core tree at the fast
 corner (0.094 ns on ``50fd252``). In release 1.3 the three trees lie within
-0.068 ns at the slow corner, the APB tree last, and the worst hold between
-trees is 0.104 ns, from the core into the APB tree at the fast corner.
+0.072 ns at the slow corner, the core tree last, and the worst hold between
+trees is 0.112 ns, from the APB into the core tree at the fast corner.
 
 ``make clock-check`` times ``clk_core`` on the routed design (see Checks).
 With the open extractor's corner files it reads more than it did with the
@@ -549,10 +559,10 @@ read:
      - 0.68 / 0.38
    * - slow
      - 1.3
-     - 2.327
-     - 0.282
-     - 2.114 to 2.256
-     - 0.67 / 0.32
+     - 2.301
+     - 0.250
+     - 2.090 to 2.240
+     - 0.70 / 0.35
    * - fast
      - ``9617cfc``
      - 1.037
@@ -561,13 +571,13 @@ read:
      - 1.96 / 0.47
    * - fast
      - 1.3
-     - 1.037
-     - 0.177
-     - 0.915 to 0.976
-     - 1.96 / 0.42
+     - 1.001
+     - 0.152
+     - 0.901 to 0.966
+     - 2.00 / 0.45
 
 The looser slew aim of release 1.3 spreads the arrivals more: the skew at
-the slow corner rose from 0.216 to 0.282 ns, with the bank clock pins
+the slow corner rose from 0.216 to 0.250 ns, with the bank clock pins
 counted, against the 0.6 ns limit.
 
 Timing repair
@@ -588,8 +598,8 @@ the layout of ``50fd252`` the endpoints that global route estimated below
 0.12 ns of hold lost at most 87 ps by the end, so the margin keeps them above
 zero (see the run record Flow against sign-off timing, section Repair
 margins). In the build of release 1.3 the worst fast hold fell from
-0.100 ns on the global routes to 0.032 ns routed, and to 0.023 ns in the
-test modes, which the margin still covers.
+0.098 ns on the global routes to 0.037 ns routed, and from 0.082 to
+0.051 ns in the test modes, which the margin still covers.
 
 Hold is repaired in the test modes too. Behind the tree each stage times two
 more scenes, the fast corner under ``shift.sdc`` and under ``capture.sdc``,
@@ -629,11 +639,13 @@ at all three corners.
   lists those cells with the hold repair's own, so the hold-buffer check
   counts every hold cell by the stage that put it in.
 
-In the build of release 1.3 the tree stage put in 1,257 hold cells (508
-``sd3_1``, 94 ``sd2_1``, 149 ``sd1_1``, 491 ``buf_1`` and 15 larger
-buffers), global route 156 and the routed repair 237, where release 1.1
-had put in 4,269, 330 and 2,313. The trials are in the run record Hold
-cells and clock power of release 1.3.
+In the build of release 1.3 the tree stage put in 1,227 hold cells (509
+``sd3_1``, 103 ``sd2_1``, 131 ``sd1_1``, 461 ``buf_1`` and 23 larger
+buffers), global route 152 and the routed repair 228, where release 1.1
+had put in 4,269, 330 and 2,313. Of the 1,607, 761 are delay cells. The
+trials are in the run record Hold cells and clock power of release 1.3,
+made on a placement whose core was one row and eleven sites smaller (see
+Outline).
 
 Routed misses
 ~~~~~~~~~~~~~
@@ -669,12 +681,14 @@ the three fast scenes, and repairs setup and then hold:
   wires. The stage routes these nets again, globally and then in detail.
 - The hold cells are listed in ``5_3_eco.hold_cells`` for the hold check.
 
-In the build of release 1.3 the stage found 61 setup endpoints below its
-margin and 279 hold endpoints. Setup repair put in 291 buffers and resized
-252 cells, and stopped short of the margin on two bank reads (0.582 and
-0.599 ns at sign-off before the tree's slew aim was set, 0.651 ns after).
-Hold repair put in 237 cells. In all 1,246 cells were new, resized or
-moved, and 1,894 nets were routed again.
+In the build of release 1.3 the stage found nine setup endpoints below
+its margin and 287 hold endpoints. Setup repair put in 102 buffers and
+resized 182 cells, and stopped at 0.565 ns on the scan enable of a TAP
+register, a path that the flow's constraints time and sign-off's modes hold
+constant. Hold repair put in 228 cells and resized 66. In all 1,011 cells
+were new, resized or moved, and 1,582 nets were routed again. The first
+pass of the detailed router left 444 violations, which the next pass
+cleared.
 
 .. list-table::
    :header-rows: 1
@@ -686,47 +700,47 @@ moved, and 1,894 nets were routed again.
      - Hold WNS fast, shift and capture (ns)
      - Hold cells added
    * - 4_1 cts, tree only
-     - -0.366
-     - -0.525
-     - -0.245
-     - -0.022
+     - -0.128
+     - -0.505
+     - -0.237
+     - -0.025
      -
    * - 4_1 cts
-     - 0.370
-     - 0.235
+     - 0.347
+     - 0.197
      - 0.100
      - 0.100
-     - 1,257
+     - 1,227
    * - 5_1 grt, before repair
-     - 0.551
-     - -0.077
-     - -0.044
-     - 0.038
+     - 0.699
+     - -0.050
+     - -0.028
+     - 0.026
      -
    * - 5_1 grt
-     - 0.290
-     - 0.221
-     - 0.100
-     - 0.087
-     - 156
+     - 0.747
+     - 0.235
+     - 0.098
+     - 0.082
+     - 152
    * - 5_3 eco, routed, before repair
-     - 0.202
-     - 0.206
-     - 0.032
-     - 0.023
+     - 0.130
+     - 0.188
+     - 0.037
+     - 0.051
      -
    * - 6_final, after 5_3 eco
-     - 0.651
-     - 0.267
+     - 0.670
+     - 0.270
      - 0.108
-     - 0.104
-     - 237
+     - 0.107
+     - 228
 
 The figures are those of the build of release 1.3. The last row is the final
 timing by mode (see Fill and final views), which reads sign-off's mode
 constraints. These hold ``scan_en`` by case analysis and so leave out the
 ``scan_en`` paths that the flow's constraints time against ``clk_core``.
-Setup at the fast corner never fell below 2.117 ns, and TNS was 0 in every
+Setup at the fast corner never fell below 2.178 ns, and TNS was 0 in every
 repaired stage.
 
 - The worst setup misses of the bare tree start at ``scan_en``, which the
@@ -737,13 +751,14 @@ repaired stage.
   bank's address hold at the fast corner is 0.33 to 0.40 ns by its rise
   tables at clock slews of 0.05 to 0.11 ns, against 0.18 ns from a flop's
   clock to its output.
-- Global route ended at 0.100 ns of fast hold after its antenna diodes and
-  second routing, and the routed parasitics took that to 0.032 ns before
-  the routed repair. The final setup slack of 0.651 ns is 7.7% of the
+- Global route ended at 0.098 ns of fast hold after its antenna diodes and
+  second routing, and the routed parasitics took that to 0.037 ns before
+  the routed repair. The final setup slack of 0.670 ns is 7.9% of the
   8.5 ns period.
 
-The three hold repairs added 1,650 cells (1,257 at the tree, 156 at global
-route and 237 after routing), or 2.3% of the 816,919 um2 of logic cell area
+The three hold repairs added 1,607 cells (1,227 at the tree, 152 at global
+route and 228 after routing), 18,204 um2 or 2.2% of the 814,751 um2 of logic
+cell area
 against the target of 3.5%. Release 1.1 held 6,912 hold cells, 6.1% of its
 cell area (see the run record Hold cells and power of the release 1.1
 layout).
