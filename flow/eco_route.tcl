@@ -143,6 +143,98 @@ if {[llength $released]} {
   detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $::env(ECO_TOP_LAYER) \
     -no_timing -output_drc $::env(ECO_DRC_REPORT) -verbose 1
 }
+
+# SHORTED TOUCHED NETS
+# Touched nets that the router still names in a violation lose their new
+# wires and are routed afresh once, with the other touched nets' wires kept,
+# since the router's repair passes can circle round one crossing at a
+# spare's pins. A held wire within a micron of such a violation, on the
+# routing layers, can leave the pins no second way in, so its net is
+# released as a blocking net is.
+set redone {}
+set report [open $::env(ECO_DRC_REPORT)]
+set text [read $report]
+close $report
+foreach name [regexp -all -inline {net:\S+} $text] {
+  set name [string map {\\ ""} [string range $name 4 end]]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net in $touched && $net ni $redone} {
+    lappend redone $net
+  }
+}
+set areas {}
+if {[llength $redone]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend areas [list [expr {round(($x0 - 1.0) * $dbu)}] [expr {round(($y0 - 1.0) * $dbu)}] \
+      [expr {round(($x1 + 1.0) * $dbu)}] [expr {round(($y1 + 1.0) * $dbu)}]]
+  }
+}
+set routing_layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getRoutingLevel] >= [[[[ord::get_db] getTech] findLayer $::env(ECO_BOTTOM_LAYER)] getRoutingLevel]
+      && [$layer getRoutingLevel] <= [[[[ord::get_db] getTech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+      && [$layer getRoutingLevel] > 0} {
+    lappend routing_layers [$layer getName]
+  }
+}
+set near {}
+foreach net $held {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      if {[[$box getTechLayer] getName] ni $routing_layers} {
+        continue
+      }
+      foreach area $areas {
+        lassign $area ax0 ay0 ax1 ay1
+        if {[$box xMin] <= $ax1 && [$box xMax] >= $ax0 && [$box yMin] <= $ay1 && [$box yMax] >= $ay0} {
+          if {$net ni $near} {
+            lappend near $net
+          }
+        }
+      }
+    }
+  }
+}
+foreach net $near {
+  set layers {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+      } else {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  dict set old_layers [$net getName] [lsort -unique $layers]
+  set held [lsearch -all -inline -not -exact $held $net]
+  lappend touched $net
+  lappend released $net
+  puts "eco: released [$net getName] near a short (was on [lsort -unique $layers])"
+}
+foreach net $redone {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  $net clearGuides
+  puts "eco: routing [$net getName] afresh"
+}
+if {[llength $redone]} {
+  global_route -critical_nets_percentage 0 -verbose
+  detailed_route -bottom_routing_layer $::env(ECO_BOTTOM_LAYER) -top_routing_layer $::env(ECO_TOP_LAYER) \
+    -no_timing -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+}
 set antenna_violations [check_antennas]
 
 # REPORT
