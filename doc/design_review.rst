@@ -257,7 +257,7 @@ and bank Liberty, whose figures were worked out again.
        and the three delay cells, endpoint by endpoint, and the breakdown
        gives each endpoint class's need at both corners.
      - hold in every mode at the fast corner in sign-off; the per-class
-       need in the breakdown of release 1.3
+       need in the breakdown of release 1.3 (``runs/release_1_3.rst``)
    * - H3
      - At the head the normal build is 1.3's layout, so the revision-2
        start check stops ``make signoff``, and the ``eco/`` patches expect
@@ -269,8 +269,8 @@ and bank Liberty, whose figures were worked out again.
        ``eco/start_1_3.sha256``, keeps version 3 unless asked for another,
        and refuses a code that an earlier release reads.
      - ``make signoff`` at the head; ``make chip-code-start-bad`` and
-       ``make chip-code-refuse-bad``; the scratch run's record
-       (``runs/eco_chip_code.rst``)
+       ``make chip-code-refuse-bad``; the scratch run's record on 1.3
+       (``runs/eco_chip_code_1_3.rst``)
    * - H4
      - The hold-cell counts of 1.1 by stage (4,119 + 252 + 2,313) come from
        two builds and add up to 6,684 against the 6,912 counted.

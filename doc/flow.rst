@@ -872,6 +872,68 @@ a fifth of the free sites, so the routed repair finds free sites beside the cell
 resizes. The repair locks every cell it does not change, decap included, and
 the fill stage fills the sites that are still free behind it.
 
+Power
+-----
+
+Sign-off computes ``power_mw`` from the workload run's activity on the final
+netlist at the typical corner. Release 1.1 drew 86.16 mW, and its breakdown
+(run record Hold cells and power of the release 1.1 layout) put 0.796 mW in
+its 6,912 hold cells and the nets they drive: 0.607 mW in the tree stage's
+4,269 cells, 0.017 mW in global route's 330 and 0.173 mW in the routed
+repair's 2,313. Release 1.3 aims at the two causes of those cells, and its
+power goal follows from them:
+
+- A bank pin's chain of ``sg13g2_buf_1`` replaced by delay cells keeps about
+  60% of the chain's energy per transition, since the last cell still drives
+  the pin net (design review item H1). On the tree stage's 0.607 mW that
+  saves about 0.24 mW.
+- The routed repair padded endpoints that already met its margin. Padding
+  only those below it put in 237 cells where 2,035 had gone in, on the same
+  routed database, which takes most of that stage's 0.173 mW, about
+  0.16 mW.
+
+Together that is 0.40 mW, so ``power_mw`` has a goal of at most 85.76 mW in
+sign-off's configuration. It is the one power figure with a bar: the hold
+cells' power with their nets is reported for both releases and has none
+(H1), since a shared delay can move energy from the hold cells into other
+cells.
+
+The recorded run of release 1.3 at ``4a91242`` read 83.77 mW (``make
+breakdown`` on its build, parts in mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+     - Release 1.3
+   * - ``power_mw``
+     - 86.162
+     - 83.774
+   * - clock tree (buffers, taps, pads)
+     - 10.138
+     - 8.405
+   * - hold cells with their nets
+     - 0.796
+     - 0.336
+   * - other repair cells
+     - 1.255
+     - 1.187
+   * - banks
+     - 41.907
+     - 41.907
+   * - clock gates
+     - 0.205
+     - 0.194
+   * - decap and spares
+     - 0.022
+     - 0.022
+
+The hold cells gave 0.46 mW, a little above the goal's 0.40 mW. The clock
+tree gave 1.73 mW more, from its slew aim of 0.15 ns at the register clock
+pins (see Clock tree), which was not counted in the goal. The other parts
+differ by the placement and repair of a new layout.
+
 Fill and final views
 --------------------
 
@@ -929,69 +991,61 @@ DEF's blockages and left them out.
 Metal-only revision
 -------------------
 
-Release 1.2 changes the ``IDCODE`` version from 1 to 2 in metal alone, and
-the same route serves any later change of the version or manufacturer
-fields. It starts from release 1.1's final DEF in the normal build folder
-and writes everything into ``build/eco``.
+``make chip-code`` changes the ``IDCODE``'s version or manufacturer fields
+of the head's layout in metal alone, as release 1.2 changed the version of
+release 1.1 (its scripts are those of ``98545b6``). It starts from the final
+DEF and GDS of the normal build folder and writes everything into
+``build/eco-chip``.
 
+- **Target.** ``eco/idcode_target.py`` builds the target from
+  ``CHIP_VERSION`` (3 unless another is asked for), ``CHIP_MANUFACTURER``
+  and the part number, and refuses, before any work, a code that release
+  1.0, 1.1 or 1.2 reads or that the start already reads
+  (``make chip-code-refuse-bad``).
 - **Start.** ``eco/start_check.py`` compares the start DEF and GDS with the
-  sums of the 1.1 release build in ``eco/start_1_1.sha256``. The GDS writer
-  stamps the date into each library and cell header, so the GDS is compared
-  with those dates zeroed. The patch does not run on a start that differs.
-- **Sources.** ``eco/gce_tap.patch`` and ``eco/gce_tb_pkg.patch`` are applied
-  to copies in ``build/eco``, and ``build/eco/design.json`` names the copies.
-  The patched RTL is synthesized by the flow's own rule into
-  ``build/eco/synth``, which is the revision's ``files.synth``.
+  sums of the 1.3 release build in ``eco/start_1_3.sha256``, which ``make
+  chip-code-sums`` writes. The GDS writer stamps the date into each library
+  and cell header, so the GDS is compared with those dates zeroed. The patch
+  does not run on a start that differs, and the check must first fail on a
+  DEF with one Metal2 wire moved (``make chip-code-start-bad``).
 - **Patch.** ``eco/idcode_patch.py`` reads the start netlist, the DEF and the
   cells' Liberty functions. It simulates the fan-in of the 32 ``dr_shift``
   flops with the TAP's state and instruction registers run through all their
-  codes, reads the ``IDCODE`` that the netlist captures (0x11CEF1E3), and
-  finds a net that carries the capture term (Capture-DR with ``IDCODE``
-  loaded), here ``_20385_``. A bit whose captured value falls takes
-  ``D & !capture`` and one that rises ``D | capture``, built from a mux2 or
-  from a nor2 and an inverter of the nearest cluster whose cells are free.
-  The script then simulates the patched cone again and stops unless it
-  captures the target and follows the old D inputs in every other cycle.
+  codes, reads the ``IDCODE`` that the netlist captures, and finds a net
+  that carries the capture term (Capture-DR with ``IDCODE`` loaded). A bit
+  whose captured value falls takes ``D & !capture`` and one that rises
+  ``D | capture``, built from a mux2 or from a nor2 and an inverter of the
+  nearest cluster whose cells are free and whose tie net has no wiring above
+  Metal3. The script then simulates the patched cone again and stops unless
+  it captures the target and follows the old D inputs in every other cycle,
+  and ``make chip-code-patch-bad`` checks that this check fails on a patch
+  whose first gate keeps its capture input on the tie.
 - **Routing.** ``flow/eco_route.tcl`` reads the start DEF, makes the
   connections, and turns every other net into a special net whose wires are
   special wires, so that the router cannot move them. It routes the touched
-  nets on Metal1 to Metal3 without timing, and if a violation names a held
-  net it releases that net and routes once more. ``eco/splice_def.py`` puts
-  the routed nets into the start DEF in place of their old entries and
-  refuses any wire above Metal3.
-- **Final stages.** The spliced DEF is read into ``build/eco/flow/6_1_fill.odb``
-  and a second make runs the flow's final stage, extraction, final timing,
-  GDS, checks, netlist simulations and proofs in ``build/eco/flow``, with
-  ``FILL_GIVEN`` set so that the fill stage is not built there.
+  nets on Metal1 to Metal3 without timing. If a violation names a held net,
+  it releases that net and routes once more. If touched nets are still named
+  in a violation, it releases the held nets with a wire within a micron of
+  it and routes the touched nets afresh. ``eco/splice_def.py`` puts the
+  routed nets into the start DEF in place of their old entries and refuses
+  any new wire above Metal3. A touched or released net that had wiring on
+  Via3 and above loses it, and the patch log and the route table name each
+  such net (``CHIP_HOLD=--hold-upper-layers`` refuses them instead).
+- **Final stages.** The spliced DEF is read into
+  ``build/eco-chip/flow/6_1_fill.odb`` and a second make runs the flow's
+  final stage, extraction, final timing and GDS there, proves the final
+  netlist against a copy of the RTL that carries the new value, and draws a
+  close-up of the changed flops, the used spares and the new wires.
 
-The spare clusters' tie nets were routed with the rest of the design, and
-eight of them (160 tied inputs) took a Metal4 jog. Moving a spare off such a
-tie would change Metal4, so the patch leaves those spares alone. Both mux2
-cells of cluster ``w12``, nearest the TAP, sit on one of them, and the
-revision uses two nor2 and two inverters of ``w12`` instead:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bit
-     - Captured value
-     - Gate
-     - Spares of ``w12``
-   * - 28
-     - 1 to 0
-     - ``D & !capture``
-     - ``inv_2_0`` on ``D``, ``nor2_1_0`` with the capture term
-   * - 29
-     - 0 to 1
-     - ``D | capture``
-     - ``nor2_1_1``, then ``inv_2_1``
-
-Nine nets were routed: the capture term (324 um), the two old D nets (243
-and 242 um), the two new D nets (260 and 247 um), the two nets between the
-gates (11 and 10 um) and the two tie nets (37 and 34 um). Routing took 6 s
-with no violation and no antenna fault, and sign-off's ``frozen`` group
-found no cell added, removed, moved or resized and no change on Via3 or
-above.
+On release 1.3, the fifteen-bit case (version 0xC, manufacturer 0x70E, from
+0x31CEF1E3 to 0xC1CEFE1D) took 21 spares in five clusters and routed 56
+nets: the 46 that the patch touched and ten held nets released beside the
+spares' pins. Five of them lost their wiring on Via3 and Metal4, so a chip
+that asks for such a code changes those two masks as well. Every slack
+stayed within 1 ps of 1.3's, and the final netlist was proved against the
+changed RTL (run record The chip's own code on release 1.3). The route
+signs off nothing itself: a chip's own code needs a sign-off configuration
+and run of its own, as release 1.2 had.
 
 Hand-off views
 --------------
