@@ -158,10 +158,11 @@ or missing file. Sign-off runs the same twelve runs with
 mutant and coverage checks with ``--only design,bench,mutants,coverage``,
 which takes about six minutes on four cores.
 
-Release 1.2 raises the ``IDCODE`` version to 2 through patches to copies of
-``rtl/gce_tap.sv`` and ``tb/gce_tb_pkg.sv`` under ``build/eco``
-(``eco/gce_tap.patch``, ``eco/gce_tb_pkg.patch``). The revision's sign-off
-runs the bench from ``build/eco/design.json``, which names the two copies.
+The package ``tb/gce_tb_pkg.sv`` holds the ``IDCODE`` that the testbench
+expects, 0x31CEF1E3 for release 1.3, so it changes with the TAP at each new
+layout while the rest of the testbench stays as it is. Release 1.2 raised
+the version to 2 through patches to copies of the TAP and the package under
+``build/eco``, at ``98545b6``.
 
 Runs
 ----
@@ -397,7 +398,8 @@ show that the testbench's own checks catch the fault too.
      - ``fill_tready: 1 while the core domain is in reset``
    * - ``gce_tap``: ``IDCODE`` bit 0 cleared
      - ``mbist_pass``
-     - ``tdo: IDCODE selected by Test-Logic-Reset read 0x11cef1e2``
+     - ``tdo: IDCODE selected by Test-Logic-Reset read 0x11cef1e2``, with
+       the version 1 code of that time
    * - ``gce_apb_regs``: no error on unmapped addresses
      - ``apb``
      - ``apb_pslverr: 0 on a read of an unmapped address (0x024)``
