@@ -33,7 +33,7 @@ HASH_DIR := $(FLOW_DIR)/hash
 export DESIGN THREADS TECH_LEF CELL_LEFS LIB_FILES RC_FILE DONT_USE_CELLS FLOW_SDC SYNTH_PARAMETERS
 export SIGNOFF_SDC_DIR := /opt/signoff
 
-.PHONY: all ci synth coef-trials floorplan place report ci-flow early picture floorplan-check floorplan-check-bad floorplan-size-bad equivalence \
+.PHONY: all ci synth coef-trials floorplan place report ci-flow early picture floorplan-check floorplan-check-bad floorplan-size-bad pin-list equivalence \
         clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -115,7 +115,7 @@ $(FLOW_DIR)/2_2_scan.odb: $(FLOW_SCRIPTS) $(call stamps,flow/scan.tcl $(FLOW_DIR
 $(FLOW_DIR)/2_3_macros.odb: $(FLOW_SCRIPTS) $(call stamps,flow/macros.tcl $(PLAN) $(FLOW_DIR)/2_2_scan.odb)
 	$(call stage,macros,2_3_macros,2_2_scan)
 
-$(FLOW_DIR)/2_4_pins.odb: $(FLOW_SCRIPTS) $(call stamps,flow/pins.tcl $(PLAN) $(FLOW_DIR)/2_3_macros.odb)
+$(FLOW_DIR)/2_4_pins.odb: $(FLOW_SCRIPTS) $(call stamps,flow/pins.tcl $(wildcard flow/pins_*.csv) $(PLAN) $(FLOW_DIR)/2_3_macros.odb)
 	$(call stage,pins,2_4_pins,2_3_macros)
 
 $(FLOW_DIR)/2_5_grid.odb: $(FLOW_SCRIPTS) $(call stamps,flow/grid.tcl $(PLAN) $(FLOW_DIR)/2_4_pins.odb)
@@ -172,15 +172,26 @@ FLOORPLAN_CHECK = python3 checks/floorplan_check.py --settings flow/settings.tcl
 floorplan-check: floorplan-check-bad floorplan-size-bad $(FLOW_DIR)/3_2_detailed.odb
 	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/3_2_detailed.def --routing-script flow/global_place.tcl
 
-# The check must fail on a placed DEF with a pin moved to another edge, a bank flipped and a scan flop made plain.
+# The check must fail on a placed DEF with a pin moved to another edge and off its listed place, a bank flipped
+# and a scan flop made plain.
 floorplan-check-bad: $(FLOW_DIR)/3_2_detailed.odb
 	python3 tests/cases/floorplan/make_bad.py --def $(FLOW_DIR)/3_2_detailed.def -o $(FLOW_DIR)/bad.def
 	@if $(FLOORPLAN_CHECK) --def $(FLOW_DIR)/bad.def --routing-script flow/global_place.tcl > $(FLOW_DIR)/bad_check.log 2>&1; then \
 	  echo "floorplan check passed a bad DEF"; exit 1; fi
-	@grep -q "^FAIL pin side" $(FLOW_DIR)/bad_check.log && grep -q "^FAIL macro orientation" $(FLOW_DIR)/bad_check.log \
+	@grep -q "^FAIL pin side" $(FLOW_DIR)/bad_check.log && grep -q "^FAIL pin list" $(FLOW_DIR)/bad_check.log \
+	  && grep -q "^FAIL macro orientation" $(FLOW_DIR)/bad_check.log \
 	  && grep -q "^FAIL scan flops" $(FLOW_DIR)/bad_check.log || \
 	  (echo "floorplan check missed a fault of the bad DEF"; cat $(FLOW_DIR)/bad_check.log; exit 1)
 	@echo "floorplan check fails the bad DEF as it should"
+
+# RELEASED PINS
+# flow/pins_1_1.csv holds the ports of release 1.1's final DEF, which make
+# rebuilds at 98545b6. A later layout of the same logic places every port
+# there.
+pin-list:
+	@test -n "$(PIN_LIST_DEF)" || (echo "pin-list: give PIN_LIST_DEF, the released final DEF"; exit 1)
+	python3 flow/pin_list.py --def $(PIN_LIST_DEF) -o flow/pins_1_1.csv \
+	  --title "Ports of release 1.1's final DEF, written by flow/pin_list.py from the build of 98545b6"
 
 # A fixed core size must be refused off the site grid and when it is too
 # small for the netlist at the set utilization.

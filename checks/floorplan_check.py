@@ -109,9 +109,11 @@ def read_def(path):
         for port in re.split(r"\+ PORT", entry)[1:] or [entry]:
             layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
             place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", port)
+            center = ((int(layer[2]) + int(layer[4])) / 2, (int(layer[3]) + int(layer[5])) / 2) if layer else (0, 0)
             design["pins"].append({
                 "name": name, "special": special, "layer": layer[1] if layer else None,
                 "x": int(place[2]) / scale if place else None, "y": int(place[3]) / scale if place else None,
+                "center": ((int(place[2]) + center[0]) / scale, (int(place[3]) + center[1]) / scale) if place else None,
             })
 
     blockages = re.search(r"^BLOCKAGES\b[^\n]*\n(.*?)^END BLOCKAGES", text, re.S | re.M)
@@ -278,6 +280,26 @@ def main():
           f"south, clk_core and rst_core_n within {reach:g} um of the southwest corner"
           + (f"; {', '.join((unplaced + wrong)[:4])}" if wrong or unplaced else ""))
     judge("pin layers", not layers, "signal pins on Metal2 to Metal5" + (f"; {', '.join(layers[:4])}" if layers else ""))
+
+    # RELEASED PINS
+    if settings.get("pin_list"):
+        listed = {}
+        for line in (Path(args.settings).parent / settings["pin_list"]).read_text().splitlines():
+            if line and not line.startswith("#") and not line.startswith("port,"):
+                port, layer, x, y = line.split(",")[:4]
+                listed[port] = (layer, float(x), float(y))
+        moved = []
+        for pin in signal_pins:
+            want = listed.pop(pin["name"], None)
+            if want is None:
+                moved.append(f"{pin['name']} is not listed")
+            elif pin["center"] is None or pin["layer"] != want[0] or \
+                    abs(pin["center"][0] - want[1]) > 0.0005 or abs(pin["center"][1] - want[2]) > 0.0005:
+                where = f"({pin['center'][0]:.3f}, {pin['center'][1]:.3f})" if pin["center"] else "unplaced"
+                moved.append(f"{pin['name']} on {pin['layer']} at {where}, listed on {want[0]} at ({want[1]:.3f}, {want[2]:.3f})")
+        moved += [f"{port} is listed but not in the DEF" for port in listed]
+        judge("pin list", not moved, f"{len(signal_pins)} signal pins against {settings['pin_list']}"
+              + (f"; {len(moved)} differ, {', '.join(moved[:3])}" if moved else ", every one where it is listed"))
 
     # ROUTING LAYERS
     uses = re.search(r"set_routing_layers\s+-signal\s+\$signal_layers", routing_script)

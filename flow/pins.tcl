@@ -24,6 +24,33 @@ foreach port [get_ports *] {
   }
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+# RELEASED PINS
+# A later layout of the same logic puts every port where the listed release
+# did, so the chip's routes to the block stay as they are. Without a list
+# the pins are placed within their stretches.
+if {$pin_list eq ""} {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+} else {
+  set listed {}
+  set file [open [file join [file dirname [info script]] $pin_list]]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match "port,*" $line]} {
+      continue
+    }
+    lassign [split $line ,] port layer x y width height
+    if {[get_ports -quiet $port] eq ""} {
+      error "pins: $pin_list names $port, which is no port of the design"
+    }
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend listed $port
+  }
+  close $file
+  foreach port [get_ports *] {
+    if {[get_name $port] ni $listed} {
+      error "pins: port [get_name $port] is not in $pin_list"
+    }
+  }
+  puts "pins: [llength $listed] ports placed as in $pin_list"
+}
 
 source [file join [file dirname [info script]] save.tcl]

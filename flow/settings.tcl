@@ -22,6 +22,7 @@ set macro_halo_edge 10.0             ;# above and below a macro
 set pin_layers_horizontal {Metal3 Metal5}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_corner_reach 60.0            ;# clk_core and rst_core_n from the southwest corner
+set pin_list pins_1_1.csv                      ;# placed pins to keep, in flow/
 
 # POWER GRID
 set rail_width 0.44
