@@ -229,7 +229,16 @@ north and south edges and Metal3 and Metal5 at the west and east edges:
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_*``
      - south, east of the corner
 
-A port that falls in no group stops the stage.
+A port that falls in no group stops the stage. Releases 1.0 to 1.2 left
+the order within each stretch to the pin placer. From release 1.3 on, the
+stage places every port where release 1.1's final DEF has it
+(``flow/pins_1_1.csv``, written by ``flow/pin_list.py`` through ``make
+pin-list`` from that DEF, rebuilt at ``98545b6``), so the chip's routes to
+the block stay as they are. Left to the placer, 164 of the 269 ports of
+release 1.3 had moved within their stretches, ``tck`` from x = 599.04 to
+639.36 um among them. The stage stops on a port that the list lacks or on a
+listed name that is no port, and the floorplan check compares every pin's
+layer and centre with the list.
 
 Power grid
 ----------
@@ -442,17 +451,17 @@ um2 of buffers and about 1.5 mW more clock power than this aim's 16,968
 um2 at the tree stage, and its tree grew from 10.1 mW in release 1.1 to
 11.5 mW on a placement of release 1.3's logic (see the run record Hold
 cells and clock power of release 1.3). In the build of release 1.3 it put
-1,321 buffers on ``clk_core`` (7,077 sinks, up to 12 levels), 41 on
-``apb_clk`` (244 sinks) and 36 on ``tck`` (63 sinks).
+1,343 buffers on ``clk_core`` (7,077 sinks, up to 12 levels), 39 on
+``apb_clk`` (244 sinks) and 34 on ``tck`` (63 sinks).
 
 Two balancing steps follow. Both measure the mean latency at the slow corner
 on placement estimates, with the 5% derates:
 
 - The taps differ in wire and in the depth of their trees, so each earlier
   tap is padded at its input up to the latest tap. In the build of release
-  1.3 the west tap was latest at 2.238 ns, and one cell each brought the
-  north tap from 2.132 to 2.280 ns and the south tap from 2.160 to
-  2.298 ns.
+  1.3 the west tap was latest at 2.290 ns, and one cell each brought the
+  north tap from 2.178 to 2.325 ns and the south tap from 2.210 to
+  2.348 ns.
 - In the test modes ``tck`` reaches every register, the core and APB trees
   through the ``A1`` inputs of their muxes (design review item R6). Each of
   the three trees (core, APB and TAP) is padded at its own input up to the
@@ -474,9 +483,10 @@ tree at 2.385 ns needed no pad. The APB tree, now fed from the port's net,
 went from 1.026 to 2.356 ns on delay cells, and its last ``sg13g2_buf_2``
 was taken out again because it would have left -0.064 ns against 0.034 ns.
 The three trees then lie within 34 ps of each other on the estimates. In the
-build of release 1.3 the core tree was latest at 2.366 ns, the TAP went from
-2.207 to 2.413 ns and the APB tree from 1.025 to 2.345 ns, and the core tree
-then read 2.357 ns, so the three lie within 68 ps.
+build of release 1.3 the core tree was latest at 2.401 ns. The TAP went from
+2.270 to 2.368 ns and the APB tree from 1.028 to 2.353 ns, each with its
+last ``sg13g2_buf_2`` taken out again (it would have left -0.065 and
+-0.050 ns against 0.033 and 0.048 ns), so the three lie within 48 ps.
 
 ``make test-clocks`` (``flow/test_clocks.tcl``) times the routed layout in
 shift and capture at each corner with that corner's SPEF. It reports the
@@ -506,9 +516,9 @@ mended, timed with the corrected extraction:
      - 2.306
    * - slow
      - 1.3
-     - 2.362
-     - 2.382
-     - 2.310
+     - 2.308
+     - 2.472
+     - 2.322
    * - fast
      - ``50fd252``
      - 1.051
@@ -521,9 +531,9 @@ mended, timed with the corrected extraction:
      - 0.998
    * - fast
      - 1.3
-     - 1.013
-     - 1.023
-     - 0.989
+     - 0.988
+     - 1.061
+     - 1.003
 
 After routing the core tree arrives last, by about 0.12 ns at the slow
 corner, because its trunk and branches grow more than the short trees of
@@ -531,8 +541,8 @@ the TAP and the APB. The spread of 0.134 ns lies well inside the 1.0 ns
 window that sign-off's shift mode allows. The worst hold between trees in
 the test modes is 0.161 ns, from the APB into the core tree at the fast
 corner (0.094 ns on ``50fd252``). In release 1.3 the three trees lie within
-0.072 ns at the slow corner, the core tree last, and the worst hold between
-trees is 0.112 ns, from the APB into the core tree at the fast corner.
+0.164 ns at the slow corner, the core tree last, and the worst hold between
+trees is 0.110 ns, from the APB into the core tree at the fast corner.
 
 ``make clock-check`` times ``clk_core`` on the routed design (see Checks).
 With the open extractor's corner files it reads more than it did with the
@@ -559,10 +569,10 @@ read:
      - 0.68 / 0.38
    * - slow
      - 1.3
-     - 2.301
-     - 0.250
-     - 2.090 to 2.240
-     - 0.70 / 0.35
+     - 2.387
+     - 0.278
+     - 2.141 to 2.289
+     - 0.61 / 0.32
    * - fast
      - ``9617cfc``
      - 1.037
@@ -571,13 +581,13 @@ read:
      - 1.96 / 0.47
    * - fast
      - 1.3
-     - 1.001
-     - 0.152
-     - 0.901 to 0.966
-     - 2.00 / 0.45
+     - 1.052
+     - 0.181
+     - 0.947 to 0.983
+     - 1.95 / 0.42
 
 The looser slew aim of release 1.3 spreads the arrivals more: the skew at
-the slow corner rose from 0.216 to 0.250 ns, with the bank clock pins
+the slow corner rose from 0.216 to 0.278 ns, with the bank clock pins
 counted, against the 0.6 ns limit.
 
 Timing repair
@@ -598,8 +608,8 @@ the layout of ``50fd252`` the endpoints that global route estimated below
 0.12 ns of hold lost at most 87 ps by the end, so the margin keeps them above
 zero (see the run record Flow against sign-off timing, section Repair
 margins). In the build of release 1.3 the worst fast hold fell from
-0.098 ns on the global routes to 0.037 ns routed, and from 0.082 to
-0.051 ns in the test modes, which the margin still covers.
+0.091 ns on the global routes to 0.043 ns routed, and from 0.100 to
+0.056 ns in the test modes, which the margin still covers.
 
 Hold is repaired in the test modes too. Behind the tree each stage times two
 more scenes, the fast corner under ``shift.sdc`` and under ``capture.sdc``,
@@ -639,13 +649,13 @@ at all three corners.
   lists those cells with the hold repair's own, so the hold-buffer check
   counts every hold cell by the stage that put it in.
 
-In the build of release 1.3 the tree stage put in 1,227 hold cells (509
-``sd3_1``, 103 ``sd2_1``, 131 ``sd1_1``, 461 ``buf_1`` and 23 larger
-buffers), global route 152 and the routed repair 228, where release 1.1
-had put in 4,269, 330 and 2,313. Of the 1,607, 761 are delay cells. The
+In the build of release 1.3 the tree stage put in 1,290 hold cells (549
+``sd3_1``, 110 ``sd2_1``, 90 ``sd1_1``, 522 ``buf_1`` and 19 larger
+buffers), global route 111 and the routed repair 407, where release 1.1
+had put in 4,269, 330 and 2,313. Of the 1,808, 770 are delay cells. The
 trials are in the run record Hold cells and clock power of release 1.3,
-made on a placement whose core was one row and eleven sites smaller (see
-Outline).
+made on a placement whose core was one row and eleven sites smaller and
+whose pins were placed within their stretches (see Outline and Pins).
 
 Routed misses
 ~~~~~~~~~~~~~
@@ -681,14 +691,14 @@ the three fast scenes, and repairs setup and then hold:
   wires. The stage routes these nets again, globally and then in detail.
 - The hold cells are listed in ``5_3_eco.hold_cells`` for the hold check.
 
-In the build of release 1.3 the stage found nine setup endpoints below
-its margin and 287 hold endpoints. Setup repair put in 102 buffers and
-resized 182 cells, and stopped at 0.565 ns on the scan enable of a TAP
-register, a path that the flow's constraints time and sign-off's modes hold
-constant. Hold repair put in 228 cells and resized 66. In all 1,011 cells
-were new, resized or moved, and 1,582 nets were routed again. The first
-pass of the detailed router left 444 violations, which the next pass
-cleared.
+In the build of release 1.3 the stage found 40 setup endpoints below its
+margin and 557 hold endpoints. Setup repair put in 200 buffers and resized
+280 cells, and stopped at 0.549 ns on the scan enable of a register of
+``u_apb_regs``, a path that the flow's constraints time and sign-off's
+modes hold constant. Hold repair put in 407 cells and resized 151. In all
+1,881 cells were new, resized or moved, and 2,623 nets were routed again.
+The first pass of the detailed router left 681 violations, which the next
+pass cleared.
 
 .. list-table::
    :header-rows: 1
@@ -700,47 +710,47 @@ cleared.
      - Hold WNS fast, shift and capture (ns)
      - Hold cells added
    * - 4_1 cts, tree only
-     - -0.128
-     - -0.505
-     - -0.237
-     - -0.025
+     - -0.479
+     - -0.484
+     - -0.250
+     - -0.037
      -
    * - 4_1 cts
-     - 0.347
-     - 0.197
+     - 0.269
+     - 0.216
      - 0.100
      - 0.100
-     - 1,227
+     - 1,290
    * - 5_1 grt, before repair
-     - 0.699
-     - -0.050
-     - -0.028
-     - 0.026
+     - 0.519
+     - 0.078
+     - 0.010
+     - 0.039
      -
    * - 5_1 grt
-     - 0.747
-     - 0.235
-     - 0.098
-     - 0.082
-     - 152
+     - 0.681
+     - 0.224
+     - 0.091
+     - 0.100
+     - 111
    * - 5_3 eco, routed, before repair
-     - 0.130
-     - 0.188
-     - 0.037
-     - 0.051
+     - 0.083
+     - 0.180
+     - 0.043
+     - 0.056
      -
    * - 6_final, after 5_3 eco
-     - 0.670
-     - 0.270
+     - 0.689
+     - 0.248
      - 0.108
-     - 0.107
-     - 228
+     - 0.108
+     - 407
 
 The figures are those of the build of release 1.3. The last row is the final
 timing by mode (see Fill and final views), which reads sign-off's mode
 constraints. These hold ``scan_en`` by case analysis and so leave out the
 ``scan_en`` paths that the flow's constraints time against ``clk_core``.
-Setup at the fast corner never fell below 2.178 ns, and TNS was 0 in every
+Setup at the fast corner never fell below 2.101 ns, and TNS was 0 in every
 repaired stage.
 
 - The worst setup misses of the bare tree start at ``scan_en``, which the
@@ -751,13 +761,13 @@ repaired stage.
   bank's address hold at the fast corner is 0.33 to 0.40 ns by its rise
   tables at clock slews of 0.05 to 0.11 ns, against 0.18 ns from a flop's
   clock to its output.
-- Global route ended at 0.098 ns of fast hold after its antenna diodes and
-  second routing, and the routed parasitics took that to 0.037 ns before
-  the routed repair. The final setup slack of 0.670 ns is 7.9% of the
+- Global route ended at 0.091 ns of fast hold after its antenna diodes and
+  second routing, and the routed parasitics took that to 0.043 ns before
+  the routed repair. The final setup slack of 0.689 ns is 8.1% of the
   8.5 ns period.
 
-The three hold repairs added 1,607 cells (1,227 at the tree, 152 at global
-route and 228 after routing), 18,204 um2 or 2.2% of the 814,751 um2 of logic
+The three hold repairs added 1,808 cells (1,290 at the tree, 111 at global
+route and 407 after routing), 19,848 um2 or 2.4% of the 819,066 um2 of logic
 cell area
 against the target of 3.5%. Release 1.1 held 6,912 hold cells, 6.1% of its
 cell area (see the run record Hold cells and power of the release 1.1
@@ -898,7 +908,7 @@ cells' power with their nets is reported for both releases and has none
 (H1), since a shared delay can move energy from the hold cells into other
 cells.
 
-The recorded run of release 1.3 at ``4a91242`` read 83.77 mW (``make
+The recorded run of release 1.3 at ``a90b73a`` read 83.74 mW (``make
 breakdown`` on its build, parts in mW):
 
 .. list-table::
@@ -909,28 +919,28 @@ breakdown`` on its build, parts in mW):
      - Release 1.3
    * - ``power_mw``
      - 86.162
-     - 83.774
+     - 83.740
    * - clock tree (buffers, taps, pads)
      - 10.138
-     - 8.405
+     - 8.476
    * - hold cells with their nets
      - 0.796
-     - 0.336
+     - 0.337
    * - other repair cells
      - 1.255
-     - 1.187
+     - 1.271
    * - banks
      - 41.907
-     - 41.907
+     - 41.909
    * - clock gates
      - 0.205
-     - 0.194
+     - 0.189
    * - decap and spares
      - 0.022
      - 0.022
 
 The hold cells gave 0.46 mW, a little above the goal's 0.40 mW. The clock
-tree gave 1.73 mW more, from its slew aim of 0.15 ns at the register clock
+tree gave 1.66 mW more, from its slew aim of 0.15 ns at the register clock
 pins (see Clock tree), which was not counted in the goal. The other parts
 differ by the placement and repair of a new layout.
 
@@ -1038,14 +1048,16 @@ DEF and GDS of the normal build folder and writes everything into
   close-up of the changed flops, the used spares and the new wires.
 
 On release 1.3, the fifteen-bit case (version 0xC, manufacturer 0x70E, from
-0x31CEF1E3 to 0xC1CEFE1D) took 21 spares in five clusters and routed 56
-nets: the 46 that the patch touched and ten held nets released beside the
-spares' pins. Five of them lost their wiring on Via3 and Metal4, so a chip
-that asks for such a code changes those two masks as well. Every slack
+0x31CEF1E3 to 0xC1CEFE1D) took 23 spares in four clusters and routed 49
+nets, the 47 that the patch touched and two held nets released by the
+router's violations. One D net lost its wiring on Via3 and Metal4, so a
+chip that asks for such a code changes those two masks as well. Every slack
 stayed within 1 ps of 1.3's, and the final netlist was proved against the
-changed RTL (run record The chip's own code on release 1.3). The route
-signs off nothing itself: a chip's own code needs a sign-off configuration
-and run of its own, as release 1.2 had.
+changed RTL (run record The chip's own code on release 1.3). On an earlier
+layout of the same logic one short stayed at a spare's pins until the held
+nets beside it were released. The route signs off nothing itself: a chip's
+own code needs a sign-off configuration and run of its own, as release 1.2
+had.
 
 Hand-off views
 --------------

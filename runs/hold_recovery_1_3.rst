@@ -212,17 +212,20 @@ against ``7a84960`` and 1.8 mW against release 1.1. At the slow corner the
 build of ``74d4bcf`` has 2.327 ns of insertion and 0.282 ns of skew with
 the bank clock pins counted (0.233 ns in release 1.1).
 
-On release 1.1's outline
-------------------------
+On release 1.1's outline and pins
+---------------------------------
 
-The runs above sized the core from the netlist, as every release had. With
+The runs above sized the core from the netlist, as every release had, and
+left the order of the pins within their stretches to the pin placer. With
 the version 3 constant the synthesized cells came to 276 um2 less than in
 release 1.1, and the core to 2,460.96 x 1,640.52 um, one row and eleven
 sites smaller than 1.1's 2,466.24 x 1,644.30 um. Release 1.3 must keep
 1.1's outline, so the floorplan now fixes the core at 1.1's size
-(``4a91242``, layout flow note, Outline), and the plan then equals that of
-the build of ``98545b6`` line for line. With every setting of ``74d4bcf``
-kept, the full run on that outline gave:
+(``4a91242``), and the plan then equals that of the build of ``98545b6``
+line for line. On that outline 164 of the 269 ports still sat elsewhere in
+their stretches than in release 1.1, so the pin stage now places every port
+where 1.1's final DEF has it (``a90b73a``, layout flow note, Outline and
+Pins). With every setting of ``74d4bcf`` kept, the full runs gave:
 
 .. list-table::
    :header-rows: 1
@@ -230,27 +233,35 @@ kept, the full run on that outline gave:
    * - Figure
      - ``74d4bcf``, smaller core
      - ``4a91242``, 1.1's core
+     - ``a90b73a``, 1.1's core and pins
    * - hold cells, tree / global route / routed
      - 1,257 / 156 / 237
      - 1,227 / 152 / 228
+     - 1,290 / 111 / 407
    * - hold-cell area
      - 18,520 um2, 2.3%
      - 18,204 um2, 2.2%
+     - 19,848 um2, 2.4%
    * - func setup, slow (ns)
      - 0.6508
      - 0.6696
+     - 0.6892
    * - hold, fast, func / test modes (ns)
      - 0.1083 / 0.1038
      - 0.1082 / 0.1072
+     - 0.1080 / 0.1080
    * - insertion and skew, slow (ns)
      - 2.327, 0.282
      - 2.301, 0.250
+     - 2.387, 0.278
    * - ``power_mw``
      - 83.621
      - 83.774
+     - 83.740
 
-The recorded run of ``4a91242`` (``make signoff --record``) gave the same
-figures and passed. Its build is the one of release 1.3.
+The run of ``4a91242`` passed a recorded sign-off, but its pins differed
+from 1.1's, so it was not released. The build of ``a90b73a`` is the one of
+release 1.3 (``closure_1_3.rst``).
 
 Not tried
 ---------
