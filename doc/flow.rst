@@ -878,8 +878,9 @@ capacitance of the model card, as expected for a gate in inversion.
 ``insert_decap`` places the cells where the static drop of VDD is highest,
 after ``analyze_power_grid``, until the typical capacitance reaches the
 target. In the build of ``e0112b5`` that took 29,650 cells and 360,527 um2,
-a fifth of the free sites, so the routed repair finds free sites beside the cells it puts in or
-resizes. The repair locks every cell it does not change, decap included, and
+and in that of release 1.3 29,648 cells and 360,539 um2, a fifth of the
+free sites, so the routed repair finds free sites beside the cells it puts
+in or resizes. The repair locks every cell it does not change, decap included, and
 the fill stage fills the sites that are still free behind it.
 
 Power

@@ -8,27 +8,36 @@ runs on one supply (``VDD``, ``VSS``) and three mutually asynchronous clocks,
 holds sixteen two-port SRAM banks, and carries its own production test: eight
 scan chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-The current release is 1.2. It is the layout of release 1.1 with the
-``IDCODE`` version raised from 1 to 2 in metal alone: four spare cells of
-cluster ``w12`` are connected, nine nets are routed again on Metal1 to
-Metal3, and no cell, base layer or wire on Via3 and above has changed (see
-Metal-only changes). Its release run (``runs/release_1_2.rst``) gave every
-timing, clock, power and drop figure of release 1.1 within 0.1 ps and 0.1
-uW. Unless another source is named, the figures therefore come from the
-release run of release 1.1 at ``0c7259b`` (``runs/release_1_1.rst`` and the
-run's report), from the project's checks in it, and from the views that
-``make views`` wrote and checked in the same build. Figures named as those
-of the sign-off run at ``50fd252`` come from the first layout that passed.
+The current release is 1.3, commit ``e7d9b74`` (``runs/release_1_3.rst``).
+It is a new layout of release 1.1's logic, and the ``IDCODE`` reads
+0x31CEF1E3 (version 3). The outline, the pins with their layers and the
+supply taps are exactly those of releases 1.1 and 1.2, so the chip's routes
+to the block stay as they are. Every cell and wire inside is placed and
+routed anew, so the timing and power views must be taken from release 1.3,
+and the timing, clock, power and drop figures below are new. Hold repair may
+use the kit's delay cells, the routed repair pads only the endpoints below
+its margin, and the clock tree aims at 0.15 ns of slew at the register clock
+pins (see Hold cells and Power).
+
+The figures are those of the release 1.3 build. Unless another source is
+named, they were read from the build of the recorded run at ``a90b73a``
+(``runs/closure_1_3.rst``), whose design and flow files are those of
+``e7d9b74`` and whose final DEF (``d777a1dc...``) the main build
+reproduces byte for byte. They come from its sign-off report, the
+project's checks in it, and the views that ``make views`` wrote and checked
+there. Figures named as those of the sign-off run at ``50fd252``
+come from the first layout that passed.
 
 Views
 -----
 
-It reads the final database and its parasitics without rebuilding them. Before it lists the
-views it runs the abstract check, which compares the abstract's pins with the
-final DEF, and the timing model check (see Timing models). It ends with a
-check that each view holds data, that the abstract's size is the final die
-and that its pins are the ports of the final DEF. The layout flow note
-(Hand-off views) describes how each view is made.
+``make views`` writes the views below from the final database and its
+parasitics without rebuilding them. Before it lists the views it runs the
+abstract check, which compares the abstract's pins with the final DEF, and
+the timing model check (see Timing models). It ends with a check that each
+view holds data, that the abstract's size is the final die and that its
+pins are the ports of the final DEF. The layout flow note (Hand-off views)
+describes how each view is made.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +100,11 @@ of sites (5,202 of 0.48 um) and rows (443 of 3.78 um), so the block can sit
 on the chip's row grid.
 
 The 269 signal pins are 0.72 x 0.20 um shapes on the die edge, grouped by
-interface. The stretches below are read from the final DEF, with x and y from
-the die's lower left corner:
+interface. The pin stage places every port where release 1.1's final DEF
+has it (layout flow note, Pins), and all 271 pins of the release 1.3 final
+DEF, the supply pins included, equal those of release 1.1 in layer and
+position. The stretches below are read from the final DEF, with x and y
+from the die's lower left corner:
 
 .. list-table::
    :header-rows: 1
@@ -139,10 +151,11 @@ the die's lower left corner:
      - Metal2, Metal4
      - 23
 
-The grid port is the densest stretch, with 35 pins in 22.7 um. Ten inputs
-drive nothing inside (``apb_paddr[1:0]`` and ``apb_pwdata[31:24]``), and
-``req_data[31:30]`` are constant 0, as the sign-off configuration lists them.
-The other inputs carry their gate area and partial metal areas in the
+The grid port is the densest stretch, with 35 pins in 22.7 um, its 32 data
+pins set in pairs on Metal3 and Metal5 every 0.84 um. Ten inputs drive
+nothing inside (``apb_paddr[1:0]`` and ``apb_pwdata[31:24]``), and
+``req_data[31:30]`` are constant 0, as the sign-off configuration lists
+them. The other inputs carry their gate area and partial metal areas in the
 abstract, and each output its diffusion area.
 
 The abstract has one obstruction over the whole die on each of Metal1 to
@@ -160,10 +173,9 @@ block's pins. The ring is as wide as the block's own margin between its pins
 and its rows, for these reasons:
 
 - The block's signal wires come to within 0.9 um of the die edge on
-  Metal1 to Metal3 at all four edges, on Metal4 at the west, north and
-  south edges and on Metal5 at the west and north edges (final DEF). Only
-  the east edge on Metal4 and Metal5 (142 um) and the south edge on Metal5
-  (13.4 um) keep clear. The abstract shows them only as the full
+  Metal1 to Metal3 at all four edges and on Metal4 and Metal5 at the west,
+  north and south edges (final DEF). Only the east edge keeps clear on
+  Metal4 and Metal5, by 142 um. The abstract shows them only as the full
   obstruction.
 - The pins can be reached only from outside the die, on their own layer. The
   ring gives the chip's routes the room to fan out that the block's routes
@@ -207,37 +219,78 @@ DEF, are:
      - 1,860.36, 1,248.34
      - 1,890.36, 1,248.34
 
+Power
+~~~~~
+
+Sign-off computes the block's power from the activity of the workload run
+(sustained resampling) on the final netlist, in function at the typical
+corner. Release 1.3 draws 83.74 mW there, below the goal of at most
+85.76 mW that sign-off's configuration sets for it (layout flow note,
+Power). The workload is the worse of the two cases that the requirements
+name. In the netlist power comparison of ``make gls-power`` it read
+79.5 mW against 61.3 mW for all-macro BIST.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Release 1.1
+     - Release 1.3
+   * - power at the workload (``power_mw``)
+     - 86.16
+     - 83.74
+   * - clock network (``clock_power_mw``)
+     - 10.351
+     - 8.673
+   * - banks (``macro_power_mw``)
+     - 41.907
+     - 41.909
+   * - leakage, of it decap
+     - 0.036, 0.022
+     - 0.035, 0.022
+   * - hold cells with the nets they drive (``make breakdown``)
+     - 0.796
+     - 0.337
+   * - netlist comparison, workload against all-macro BIST
+     - 81.8, 63.1
+     - 79.5, 61.3
+
+The clock tree, with its slew aim of 0.15 ns, and the hold cells account
+for most of the difference (layout flow note, Power). The banks read 2 uW
+more than in release 1.1 and the decap the same, and every other figure is
+lower than release 1.1's, which release 1.2 kept. A supply budget set from
+either release therefore still covers the block.
+
 IR drop
 ~~~~~~~
 
 The requirement is a static drop of at most 2% of the supply on each rail at
 1.25 times the power of the worse of sustained resampling and all-macro BIST.
-The workload is the worse, 81.8 against 63.1 mW in the netlist power
-comparison of the release run. Sign-off therefore computes the drop at the
-workload's own power, 86.2 mW at the typical corner, and holds it to 1.6%
-(sign-off limits). That is the same bar, since 2% at 1.25 times the power is
-1.6% at the power itself. Static drop is linear in current, so we scale each
-rail's figure from the release run by 1.25:
+Sign-off computes the drop at the workload's own power, 83.74 mW at the
+typical corner, and holds it to 1.6% (sign-off limits). That is the same
+bar, since 2% at 1.25 times the power is 1.6% at the power itself. Static
+drop is linear in current, so we scale each rail's sign-off figure from the
+recorded run by 1.25:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Release run, 86.2 mW
-     - 1.25 times, 107.7 mW
+     - Sign-off, 83.74 mW
+     - 1.25 times, 104.7 mW
      - Left to the chip of 2% (24 mV)
    * - ``VDD``
-     - 0.475% (5.70 mV)
-     - 0.594% (7.13 mV)
-     - 1.406% (16.9 mV)
+     - 0.4623% (5.55 mV)
+     - 0.578% (6.94 mV)
+     - 1.422% (17.1 mV)
    * - ``VSS``
-     - 0.411% (4.93 mV)
-     - 0.513% (6.16 mV)
+     - 0.4101% (4.92 mV)
+     - 0.513% (6.15 mV)
      - 1.487% (17.8 mV)
 
 The last column is what the chip's grid may drop on each rail from its supply
-down to the block's tap pins. The block draws about 72 mA on each rail at the
-workload (86.2 mW at 1.20 V) and about 90 mA at 1.25 times. The split assumes
+down to the block's tap pins. The block draws about 70 mA on each rail at the
+workload (83.74 mW at 1.20 V) and about 87 mA at 1.25 times. The split assumes
 that the five pins of a rail sit at about the same voltage, as sign-off's
 ideal sources did.
 
@@ -245,16 +298,17 @@ Decoupling
 ~~~~~~~~~~
 
 The block holds its own decap, 1.0 nF at the typical corner (0.95 nF slow,
-1.04 nF fast) in 26,701 ``sg13g2_decap_8`` and 2,949 ``sg13g2_decap_4``
-cells, 360,527 um2 in all. They stand in the standard-cell rows where the
-static drop of ``VDD`` is highest, more than half of them in the west strip,
-and were placed before detailed routing, so that the router
-kept its wires clear of them. At the workload the block draws about 610 pC
-a ``clk_core`` cycle. If the decap alone supplied a tenth of that charge,
-the local droop would be 61 mV (5.1% of the supply). The capacitance per
-cell is an estimate from the kit's transistor netlist and models (layout flow
-note, Decap). The decap leaks 22 uW at the typical corner and 83 uW at the
-fast one.
+1.04 nF fast) in 26,706 ``sg13g2_decap_8`` and 2,942 ``sg13g2_decap_4``
+cells, 29,648 cells and 360,539 um2 in all (final DEF and
+``make hold-check``). They stand in the standard-cell rows where the static
+drop of ``VDD`` is highest, 59% of them in the west strip, and were placed
+before detailed routing, so that the router kept its wires clear of them.
+At the workload the block draws about 593 pC a ``clk_core`` cycle
+(83.74 mW x 8.5 ns / 1.2 V). If the decap alone supplied a tenth of that
+charge, the local droop would be 59 mV (4.9% of the supply). The
+capacitance per cell is an estimate from the kit's transistor netlist and
+models (layout flow note, Decap). The decap leaks 22 uW at the typical
+corner and 83 uW at the fast one.
 
 The chip has no sites inside the block and needs to add no decap over it.
 The kit's decap cells break rule M1.b when they are placed next to routed
@@ -281,7 +335,7 @@ its output in metal, and leaves the base layers as they are.
 The clusters cover these boxes in the final DEF (um). Cluster names start
 with ``w`` in the west strip, ``n`` in the north channel between bank rows 0
 and 1 and ``s`` in the south channel between bank rows 2 and 3. No register
-is more than 228 um from a cluster's centre (``make spare-check``).
+is more than 226 um from a cluster's centre (``make spare-check``).
 
 .. list-table::
    :header-rows: 1
@@ -290,89 +344,92 @@ is more than 228 um from a cluster's centre (``make spare-check``).
      - x (um)
      - y (um)
    * - ``w00``
-     - 155.0 to 208.3
-     - 230.6 to 253.3
+     - 158.9 to 212.6
+     - 211.7 to 238.1
    * - ``w01``
-     - 124.8 to 182.9
-     - 533.0 to 551.9
+     - 133.0 to 181.9
+     - 521.6 to 540.5
    * - ``w02``
-     - 137.8 to 190.1
-     - 877.0 to 899.6
+     - 133.4 to 183.8
+     - 869.4 to 888.3
    * - ``w03``
-     - 164.2 to 214.6
-     - 1,156.7 to 1,175.6
+     - 178.6 to 235.2
+     - 1,171.8 to 1,198.3
    * - ``w10``
-     - 430.6 to 479.0
-     - 211.7 to 230.6
+     - 429.1 to 475.2
+     - 200.3 to 223.0
    * - ``w11``
-     - 444.0 to 496.3
-     - 533.0 to 551.9
+     - 449.8 to 500.2
+     - 521.6 to 548.1
    * - ``w12``
-     - 402.2 to 454.6
-     - 873.2 to 895.9
+     - 412.8 to 464.2
+     - 850.5 to 873.2
    * - ``w13``
-     - 439.2 to 492.0
-     - 1,186.9 to 1,213.4
+     - 444.0 to 493.0
+     - 1,190.7 to 1,213.4
    * - ``n00``
-     - 726.2 to 782.9
-     - 1,202.0 to 1,224.7
+     - 731.5 to 784.3
+     - 1,205.8 to 1,220.9
    * - ``n10``
-     - 1,011.8 to 1,057.4
-     - 1,247.4 to 1,262.5
+     - 990.2 to 1,041.6
+     - 1,255.0 to 1,270.1
    * - ``n20``
-     - 1,306.1 to 1,350.2
-     - 1,217.2 to 1,232.3
+     - 1,294.1 to 1,337.8
+     - 1,220.9 to 1,236.1
    * - ``n30``
-     - 1,553.8 to 1,604.2
-     - 1,243.6 to 1,262.5
+     - 1,549.0 to 1,602.2
+     - 1,243.6 to 1,266.3
    * - ``n40``
-     - 1,838.4 to 1,883.5
-     - 1,243.6 to 1,262.5
+     - 1,831.2 to 1,884.0
+     - 1,236.1 to 1,262.5
    * - ``n50``
-     - 2,126.9 to 2,176.3
-     - 1,202.0 to 1,224.7
+     - 2,112.0 to 2,172.5
+     - 1,202.0 to 1,220.9
    * - ``s00``
-     - 731.5 to 785.3
-     - 434.7 to 461.2
+     - 734.9 to 787.7
+     - 442.3 to 464.9
    * - ``s10``
-     - 1,006.1 to 1,067.5
-     - 442.3 to 468.7
+     - 990.2 to 1,041.6
+     - 453.6 to 472.5
    * - ``s20``
-     - 1,314.2 to 1,358.4
-     - 480.1 to 495.2
+     - 1,309.9 to 1,354.1
+     - 491.4 to 510.3
    * - ``s30``
-     - 1,558.6 to 1,616.2
-     - 457.4 to 487.6
+     - 1,544.2 to 1,591.7
+     - 468.7 to 487.6
    * - ``s40``
-     - 1,811.0 to 1,864.8
+     - 1,805.8 to 1,852.8
      - 457.4 to 480.1
    * - ``s50``
-     - 2,174.4 to 2,218.6
+     - 2,151.8 to 2,196.0
      - 446.0 to 461.2
 
 ``build/flow/reports/spare_clusters.csv`` gives the same boxes for a build.
 
-Release 1.2 uses four spares of ``w12``: ``spare_w12_nor2_1_0``,
-``spare_w12_nor2_1_1``, ``spare_w12_inv_2_0`` and ``spare_w12_inv_2_1``
-(``make spare-check`` lists them as used). Eight tie nets were routed with a
-Metal4 jog, so a spare on one of them can be used only with a change on Via3
-and Metal4. The metal-only patch leaves these spares alone:
+Release 1.3 uses no spare cell, so every cluster is complete. Nine tie nets
+were routed with a Metal4 jog (Via3 and Metal4 wiring in the final DEF), so
+a spare on one of them can be used only with a change on Via3 and Metal4.
+The metal-only patch of ``make chip-code`` leaves these spares alone:
 
 .. list-table::
    :header-rows: 1
 
    * - Tie net
      - Spares on it
-   * - ``spare_n30_low_1``, ``_2``, ``_3``, ``_5``
-     - every nor2, inverter, a21oi, a22oi, buf_4 and mux2 of ``n30``
-   * - ``spare_n50_low_6``
-     - ``spare_n50_dfrbp_1_0`` to ``_2``
-   * - ``spare_w11_low_2``
-     - the inverters and a21oi cells of ``w11``
-   * - ``spare_w12_low_5``
-     - the buf_4 and mux2 cells of ``w12``
-   * - ``spare_w12_low_6``
-     - ``spare_w12_dfrbp_1_0`` to ``_2``
+   * - ``spare_n30_low_1``
+     - the nor2 cells of ``n30``
+   * - ``spare_n30_low_4``
+     - the o21ai cells of ``n30`` and ``spare_n30_a22oi_1_1``
+   * - ``spare_n40_low_1``, ``_2``
+     - the nor2, inverter and a21oi cells of ``n40``
+   * - ``spare_w02_low_6``
+     - ``spare_w02_dfrbp_1_0`` to ``_2``
+   * - ``spare_w10_low_6``
+     - ``spare_w10_dfrbp_1_0`` to ``_2``
+   * - ``spare_w12_low_0``, ``_1``
+     - the nand2 and nor2 cells of ``w12``
+   * - ``spare_w12_low_3``
+     - the a22oi cells of ``w12`` and ``spare_w12_a21oi_1_1``
 
 Clocks
 ------
@@ -404,72 +461,80 @@ delay to balance:
      - Fast (ns)
      - Source
    * - ``clk_core``, mean arrival
-     - 2.19
-     - 1.40
+     - 2.20
+     - 1.41
      - 0.96
-     - sign-off, release run
+     - sign-off, recorded run
    * - ``clk_core``, earliest to latest register
-     - 2.095 to 2.327
+     - 2.108 to 2.387
      -
-     - 0.898 to 1.038
-     - ``make clock-check``, release run
+     - 0.871 to 1.052
+     - ``make clock-check``, recorded run
    * - ``clk_core``, skew
-     - 0.233
+     - 0.278
      -
-     - 0.140
-     - ``make clock-check``, release run
+     - 0.181
+     - ``make clock-check``, recorded run
    * - ``clk_core``, bank clock pins
-     - 2.128 to 2.259
+     - 2.141 to 2.289
      -
-     - 0.930 to 1.003
-     - ``make clock-check``, release run
+     - 0.947 to 0.983
+     - ``make clock-check``, recorded run
    * - ``apb_clk``, mean arrival
-     - 0.87
-     - 0.56
+     - 0.85
+     - 0.55
      - 0.38
-     - sign-off, release run
+     - sign-off, recorded run
    * - ``tck`` in function and memory test, mean arrival
-     - 2.22
-     - 1.42
-     - 0.98
-     - sign-off, release run
+     - 2.20
+     - 1.39
+     - 0.94
+     - sign-off, recorded run
    * - ``tck`` in shift and capture, mean arrival
-     - 2.31
-     - 1.47
-     - 1.00
-     - sign-off, release run
+     - 2.35
+     - 1.49
+     - 1.01
+     - sign-off, recorded run
    * - ``tck`` in shift and capture, mean arrival at the TAP, core and APB
        registers
-     - 2.334, 2.432, 2.315
+     - 2.308, 2.472, 2.322
      -
-     - 1.029, 1.052, 1.000
-     - ``make test-clocks`` in the release run's build
+     - 0.988, 1.061, 1.003
+     - ``make test-clocks`` on the release 1.3 layout
 
-The clock check reads each corner's own parasitics. On the layout of
-``50fd252`` it reads a latest register of 2.311 ns and a skew of 0.219 ns at
-the slow corner, and 1.019 ns and 0.115 ns at the fast one, so the two
-layouts' trees agree within 25 ps.
+The clock check reads each corner's own parasitics. The tree of release 1.3
+is built anew and aims at 0.15 ns of slew at the register clock pins
+(layout flow note, Clock tree). Against release 1.1, whose tree release 1.2
+kept, the mean ``clk_core`` arrival is 10 ps later at the slow corner
+(2.194 to 2.204 ns), 7 ps later at the typical corner and unchanged within
+0.1 ps at the fast one. The latest register moved from 2.327 to 2.387 ns
+and the skew from 0.233 to 0.278 ns at the slow corner, and from 1.038 to
+1.052 ns and 0.140 to 0.181 ns at the fast corner. The mean ``tck`` arrival
+in shift and capture is 34 ps later at the slow corner, and the other mean
+arrivals moved by less than 0.05 ns. A chip tree balanced to the insertion
+of release 1.1 or 1.2 must be checked again against these figures.
 
 The registers on port paths lie close to the mean. At the slow corner of the
-sign-off run at ``50fd252`` the widest spread from it was 0.064 ns for ``clk_core`` (178 port registers),
-0.032 ns for ``tck`` in function and 0.006 ns for ``apb_clk``. The
-``clk_core`` insertion falls to less than half from the slow to the fast
-corner, so a chip tree that matches it at one corner must be checked at the
-other, or the difference comes out of the port budgets.
+recorded run the widest spread from it was 0.085 ns for ``clk_core`` (178
+port registers), 0.018 ns for ``tck`` in function (13) and 0.004 ns for
+``apb_clk`` (105), by sign-off's clock checks. The ``clk_core`` insertion
+falls to less than half from the slow to the fast corner, so a chip tree
+that matches it at one corner must be checked at the other, or the
+difference comes out of the port budgets.
 
 In shift and capture ``tck`` reaches every register through the two test
 clock muxes. These are plain multiplexers (``sg13g2_mux2_2``, architecture
 note, Units), so ``test_mode`` must change only while all three clocks are
-held low. Each test clock tree is padded at its own input. In the release
+held low. Each test clock tree is padded at its own input. In the recorded
 run the clock tree stage brought ``tck`` to the TAP, core and APB trees
-within 9 ps of each other on its placement estimates at the slow corner
-(2.373 to 2.382 ns). Routed, they lie within 0.12 ns of each other at the
-slow corner and 0.05 ns at the fast one (``make test-clocks``, run after
-``make views`` in the release run's build). Every chain link from one tree
-to the next passes through a lockup latch and keeps over 25 ns of hold. The
-worst hold on the other paths between trees in shift and capture is
-0.114 ns, from the APB to the core registers at the fast corner, and no
-hold path of shift and capture has less than 0.109 ns (see Port timing).
+within 48 ps of each other on its placement estimates at the slow corner
+(2.353 to 2.401 ns). Routed, they lie within 0.164 ns of each other at the
+slow corner and 0.073 ns at the fast one, the core tree last
+(``make test-clocks`` on the release 1.3 layout). Every chain link from one
+tree to the next passes through a lockup latch and keeps over 25 ns of
+hold. The worst hold on the other paths between trees in shift and capture
+is 0.110 ns, from the APB to the core registers at the fast corner, and no
+hold path of shift and capture has less than 0.108 ns (see Port timing).
 
 Port timing
 -----------
@@ -533,34 +598,82 @@ derates on cells and nets (early 0.95, late 1.05).
 
 ``tdo`` is launched on the falling edge of ``tck`` and still meets its budget
 to the next rising edge. Hold margins at the inputs are small. In the
-release run the worst hold slack at an input is 0.116 ns at the fast corner,
-on ``grid_tdata[10]`` against ``clk_core`` in function, and 0.109 ns on the
-same input against ``tck`` in shift and capture, the worst of the test
-modes. At ``50fd252`` it was 0.028 ns on ``fill_tdata[40]`` in the test
-modes. The chip logic that drives the block's inputs in test should
+recorded run the worst hold slack at an input is 0.122 ns at the fast
+corner, on ``fill_tdata[63]`` against ``clk_core`` in function, and
+0.114 ns on the same input against ``tck`` in shift and capture, the worst
+of the test modes. At ``50fd252`` it was 0.028 ns on ``fill_tdata[40]`` in
+the test modes. The chip logic that drives the block's inputs in test should
 therefore be clocked by ``tck`` and balanced to the shift-mode arrival
-above. The flow's final timing now runs in the same timer as sign-off and
-equals it on every setup and hold figure (``runs/closure_1_1.rst``):
+above. The flow's final timing runs in the same timer as sign-off and
+agrees with it within 0.05 ps on all sixteen setup and hold figures of
+the recorded run, the flow's report giving four decimals:
 
 .. list-table::
    :header-rows: 1
 
    * - Worst slack
      - Sign-off run at ``50fd252`` (ns)
-     - Sign-off, release run (ns)
-     - Flow's final timing, release run (ns)
+     - Sign-off, recorded run (ns)
+     - Flow's final timing, recorded run (ns)
    * - setup, function, slow
      - 0.343
-     - 0.6209
-     - 0.6209
+     - 0.6892
+     - 0.6892
    * - hold, function, fast
      - 0.045
-     - 0.1132
-     - 0.1132
+     - 0.1080
+     - 0.1080
    * - hold, shift and capture, fast
      - 0.028
-     - 0.1095
-     - 0.1095
+     - 0.1080
+     - 0.1080
+
+Hold cells
+~~~~~~~~~~
+
+Most hold cells sit on the banks' inputs, whose address hold at the fast
+corner is longer than a flop's clock to output (layout flow note, Hold
+cells). In release 1.3 hold repair may use the kit's delay cells
+``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
+``sg13g2_dlygate4sd3_1`` beside buffers, and the routed repair pads only
+the endpoints below its margin. The three repairs put in 1,808 hold cells,
+1,290 at the clock tree stage, 111 at global route and 407 after routing.
+They cover 19,848 um2, 2.4% of the 819,066 um2 of logic cell area
+(``make hold-check``), where release 1.1 had 6,912 hold cells and 6.1%.
+With the nets they drive they draw 0.337 mW at the workload, against
+0.796 mW in release 1.1 (``make breakdown`` on the recorded run's build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Hold cells
+   * - ``sg13g2_buf_1``
+     - 1,005
+   * - ``sg13g2_dlygate4sd3_1``
+     - 549
+   * - ``sg13g2_dlygate4sd2_1``
+     - 116
+   * - ``sg13g2_dlygate4sd1_1``
+     - 105
+   * - ``sg13g2_buf_2``
+     - 18
+   * - ``sg13g2_buf_4``
+     - 15
+
+The delay cells are plain cells of the kit's standard-cell library, with
+their Liberty, LEF, GDS, CDL and Verilog views in the kit, and the kit's
+Liberty files do not mark them ``dont_use``. The netlist view instantiates
+839 of them (601 ``sd3_1``, 131 ``sd2_1`` and 107 ``sd1_1``): the 770 hold
+cells above, two pads of the APB test clock tree, and 67 port buffers and
+other repair cells that the repairs changed into delay cells. Our flow
+keeps them ``dont_use`` outside hold repair (``DONT_USE_CELLS`` in the
+Makefile), and a chip flow may do the same for its own logic, because
+``dont_use`` only limits what an optimizer puts in. Every chip step that
+reads the block's netlist, such as test timing on the netlist and SPEF
+views, netlist simulation or LVS into the block, must load the kit's views
+of these cells as of any other cell, and no chip step may resize or remove
+them.
 
 Timing models
 -------------
@@ -585,9 +698,9 @@ constant outputs.
 ``make model-check`` compares every arc of the three models with the block's
 own timing of the same path at that corner, with the corner's parasitics and
 the constraints that the models were written from. A difference over 10 ps
-fails unless the derates or a port's exception account for it. In the release
-run (``make views``) the check passed with no fault among the 968
-arcs of each corner:
+fails unless the derates or a port's exception account for it. Run by
+``make views`` in the recorded run's build, the check passed with no fault
+among the 968 arcs of each corner:
 
 .. list-table::
    :header-rows: 1
@@ -598,34 +711,43 @@ arcs of each corner:
      - Fast (ns)
    * - 608 setup and hold arcs of the synchronous inputs, largest difference
        between model and block
-     - 0.009
      - 0.008
-     - 0.008
-   * - 356 clock to output arcs, largest difference (``fill_tready``
+     - 0.007
+     - 0.007
+   * - 356 clock to output arcs, largest difference (``apb_pready``
        rising), model / block
-     - 3.389 / 3.556
-     - 2.126 / 2.233
-     - 1.402 / 1.472
+     - 3.560 / 3.734
+     - 2.197 / 2.305
+     - 1.430 / 1.501
+   * - clock to output, ``fill_tready`` rising, model / block
+     - 3.324 / 3.487
+     - 2.094 / 2.199
+     - 1.387 / 1.456
    * - clock to output, ``out_tvalid`` rising, model / block
-     - 2.881 / 3.023
-     - 1.831 / 1.921
-     - 1.230 / 1.291
+     - 2.906 / 3.047
+     - 1.848 / 1.939
+     - 1.238 / 1.300
+   * - clock to output, ``tdo`` rising, from the falling edge of ``tck``,
+       model / block
+     - 3.165 / 3.323
+     - 2.002 / 2.100
+     - 1.326 / 1.391
    * - setup, ``rst_core_n`` to ``clk_core``, model / block
-     - -0.475 / 1.532
-     - -0.329 / 0.937
-     - -0.231 / 0.623
+     - -1.159 / 0.828
+     - -0.736 / 0.505
+     - -0.488 / 0.332
    * - setup, ``rst_core_n`` to ``tck``, model / block
-     - -0.448 / 43.034
-     - -0.334 / 42.438
-     - -0.268 / 42.123
+     - -1.066 / 42.386
+     - -0.706 / 42.047
+     - -0.506 / 41.866
    * - setup, ``apb_rst_n`` to ``apb_clk``, model / block
-     - 0.084 / 0.861
-     - 0.029 / 0.531
-     - 0.010 / 0.356
+     - -0.088 / 0.676
+     - -0.085 / 0.411
+     - -0.073 / 0.271
    * - setup, ``trst_n`` to ``tck``, model / block
-     - -0.975 / 31.005
-     - -0.653 / 30.619
-     - -0.487 / 30.407
+     - -0.754 / 31.174
+     - -0.493 / 30.738
+     - -0.339 / 30.511
 
 The block's figure for a clock to output arc is its late one. The check found
 neither an arc nor a path at 22 ports, which are those named above:
@@ -807,24 +929,27 @@ from ``scan_in`` to ``scan_out`` (test structure note, Test clocking).
    * - Chains
      - Flops
      - Lockup latches
-   * - 0, 1, 3
+   * - 0, 1
      - 913 each
      - 2 each
    * - 2
      - 914
-     - 2
-   * - 4, 6
+     - 1
+   * - 3, 6
      - 913 each
      - 1 each
+   * - 4
+     - 913
+     - 2
    * - 5, 7
      - 914 each
      - 1 each
 
-The lengths and the 12 lockup latches are those of the chain check in the
-release run, and its chain map gives the latches of each chain. Each chain
+The lengths and the 11 lockup latches are those of the chain check in the
+recorded run, and its chain map gives the latches of each chain. Each chain
 begins at a rising-edge TAP register and runs through the TAP tree, then the
-core tree and, in chains 0, 1 and 2, last the APB tree. Chain 2 ends in a
-single APB register behind its second lockup latch. The lockup latches
+core tree and, in chains 0 and 1, last the APB tree. Chain 4 holds the
+falling-edge ``tdo`` register as its second bit. The lockup latches
 (``sg13g2_dllrq_1``) stand where a chain changes tree and after the
 falling-edge ``tdo`` register (test structure note, Scan chains).
 
@@ -842,9 +967,10 @@ take the bank's own address and data inputs, so the logic in front of the
 banks is observed and no unknown value is captured. ATPG treats the banks as
 black boxes, and the memory BIST alone tests them.
 
-The chains and the chain map of release 1.2 are those of 1.1, but in capture
-the ``IDCODE`` bits 28 and 29 of ``u_tap.dr_shift`` load through the new
-spare gates, so patterns made from the 1.1 netlist fail on 1.2.
+Release 1.3 was placed and stitched anew, so its chains and its chain map
+come from its own netlist and differ from those of releases 1.1 and 1.2.
+Patterns made from the 1.1 or the 1.2 netlist do not apply to it, and ATPG
+must take the 1.3 netlist view and chain map.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -878,55 +1004,71 @@ core reset starts with ``DONE`` already 1, so the host should see ``BUSY`` at
 Metal-only changes
 ------------------
 
-Release 1.2 starts from the final DEF of release 1.1, which make rebuilds
-from the same RTL and flow and which must match the SHA-256 sums of the 1.1
-release build (``eco/start_1_1.sha256``).
+Release 1.3 is not a metal-only revision. Its ``IDCODE`` constant is set in
+the RTL (interface specification, Test access port), and every mask of the
+block is new. Release 1.2 was the metal-only revision of release 1.1 at
+``98545b6``, which connected four spares of ``w12`` and read its own
+``IDCODE``, 0x21CEF1E3. The chip receives release 1.3, which contains none
+of 1.2's metal changes.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Release 1.2
-   * - ``IDCODE``
-     - 0x21CEF1E3 (1.1: 0x11CEF1E3)
-   * - Captured bits changed
-     - 28 (1 to 0), 29 (0 to 1)
-   * - Spares used
-     - ``w12``: two ``sg13g2_nor2_1``, two ``sg13g2_inv_2``
-   * - Nets routed
-     - 9, of them 4 new, 1,408 um of wire on Metal1 to Metal3
-   * - Masks changed
-     - Metal1, Via1, Metal2, Via2, Metal3
-   * - Cells added, removed, moved or resized
-     - none
-   * - Sign-off
-     - ``signoff/icefish_gce_rev2.toml``, ``[frozen]`` against the 1.1 DEF
+   * - Release
+     - Layout
+     - ``IDCODE``
+   * - 1.0 (``a624050``), 1.1 (``0c7259b``)
+     - laid out from the RTL
+     - 0x11CEF1E3
+   * - 1.2 (``98545b6``)
+     - 1.1 with four spares of ``w12`` connected in metal
+     - 0x21CEF1E3
+   * - 1.3 (``e7d9b74``)
+     - new layout of 1.1's logic in 1.1's outline and pins
+     - 0x31CEF1E3
 
-The chip's own ``IDCODE`` follows the same route (see Left to the chip).
+Every spare cluster of release 1.3 is complete (see Spare cells), and the
+chip's own ``IDCODE`` can be given on it in metal alone (see Left to the
+chip).
 
 Left to the chip
 ----------------
 
-- The chip's own ``IDCODE``. Release 1.2 reads 0x21CEF1E3, with version 2,
+- The chip's own ``IDCODE``. Release 1.3 reads 0x31CEF1E3, with version 3,
   part number 0x1CEF and the placeholder manufacturer code 0x0F1. The chip
-  gives its code in metal, on the release 1.2 build, with
+  gives its code in metal, on the release 1.3 build, with
 
-      make chip-code CHIP_MANUFACTURER=0xNNN CHIP_VERSION=3
+      make chip-code CHIP_MANUFACTURER=0xNNN
 
   where ``CHIP_MANUFACTURER`` is the 11-bit manufacturer identity of
-  ``IDCODE`` bits 11 to 1 and the version counts the layout revision. The
-  command patches spare cells of the nearest clusters, routes the changed
-  nets on Metal1 to Metal3 with every other wire held, and runs the flow's
-  final timing and a proof against a copy of the RTL that carries the new
-  value, in ``build/eco-chip``. The masks that change are Metal1, Via1,
-  Metal2, Via2 and Metal3. A touched net that had a Metal4 jog loses it,
-  which changes Via3 and Metal4 there too, and the patch log names each
-  such net. The worst case, all fifteen version and code bits changed, took
-  24 spares in four clusters, a longest new net of 1,141 um, one net with a
-  Metal4 jog, and 10.5 minutes, with every slack within 2.1 ps of 1.2
-  (``runs/eco_chip_code.rst``). The result is a new layout revision, which
-  needs its own sign-off configuration and run as release 1.2 had, and scan
-  patterns generated again from its netlist.
+  ``IDCODE`` bits 11 to 1. The version counts the layout revision and stays
+  3 unless ``CHIP_VERSION`` asks for another. The command refuses a code
+  that release 1.0, 1.1 or 1.2 reads, or that the start already reads, and
+  it starts only from release 1.3's final DEF and GDS, which must match the
+  sums in ``eco/start_1_3.sha256``. It patches spare cells of the nearest
+  clusters, routes the changed nets on Metal1 to Metal3 with every other
+  wire held, and runs the flow's final timing and a proof against a copy of
+  the RTL that carries the new value, in ``build/eco-chip`` (layout flow
+  note, Metal-only revision). The masks that change are Metal1, Via1,
+  Metal2, Via2 and Metal3, and Via3 and Metal4 where a rerouted net had
+  wiring there, since it loses that wiring. The patch log and the route
+  table name each such net, and ``CHIP_HOLD=--hold-upper-layers`` refuses
+  such a patch instead.
+
+  The worst case, all fifteen version and code bits changed
+  (``CHIP_VERSION=0xC CHIP_MANUFACTURER=0x70E``, 0x31CEF1E3 to 0xC1CEFE1D),
+  took 23 spares in clusters ``w13``, ``n00``, ``w12`` and ``w03``. It
+  routed 49 nets on Metal1 to Metal3 alone, the 47 that the patch touched
+  and two held nets that the first route's violations named, and the
+  second route ended with no violation and no antenna fault. One rerouted
+  net, the D input ``_25361_``, lost its Via3 and Metal4 wiring, so such a
+  code changes the Via3 and Metal4 masks too. Every slack stayed within
+  1 ps of 1.3's, the final netlist was proved equivalent to the changed RTL
+  copy, and the run took 12 minutes on four threads (run record The chip's
+  own code on release 1.3, ``runs/eco_chip_code_1_3.rst``).
+  The result is a new layout revision, which needs its own sign-off
+  configuration and run, and scan patterns generated again from its
+  netlist.
 - Boundary scan. The block has no boundary-scan register, and ``EXTEST`` and
   ``SAMPLE/PRELOAD`` select bypass, so the chip treats it as having none.
 - Metal fill and density on each layer over the block's area, on the merged
@@ -955,6 +1097,8 @@ Not checked
   input slews other than zero and loads other than 10 fF.
 - The GDS against the abstract.
 - The density rules on the block's GDS, and ATPG patterns and their fault
-  coverage. The kit's extra DRC rules are not part of the release run, and
-  ran once on the same layout with no marker
-  (``runs/drc_extra_rules_1_1.rst``).
+  coverage.
+- The kit's extra DRC rules on the release 1.3 layout. They are not part of
+  the release run. They ran with no marker on the layouts of releases 1.1
+  and 1.2 (``runs/drc_extra_rules_1_1.rst``,
+  ``runs/drc_extra_rules_1_2.rst``), which are not the layout handed over.
