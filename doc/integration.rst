@@ -1098,7 +1098,6 @@ Not checked
 - The GDS against the abstract.
 - The density rules on the block's GDS, and ATPG patterns and their fault
   coverage.
-- The kit's extra DRC rules on the release 1.3 layout. They are not part of
-  the release run. They ran with no marker on the layouts of releases 1.1
-  and 1.2 (``runs/drc_extra_rules_1_1.rst``,
-  ``runs/drc_extra_rules_1_2.rst``), which are not the layout handed over.
+- The kit's extra DRC rules within the release run. They ran on their own
+  on the release 1.3 GDS, 862 rules with no marker
+  (``runs/drc_extra_rules_1_3.rst``).

@@ -29,3 +29,4 @@ drc_extra_rules_1_2,2026-12-21,98545b6,drc with the extra rules on the 1.2 layou
 recorded_1_3_placer_pins,2026-12-21,4a91242,sign-off PASS (recorded) with pins left to the placer; not released,0.670,0.000,0.107,0,0,824451,41791,closure_1_3.rst
 closing_1_3,2026-12-21,a90b73a,sign-off PASS (recorded) with release 1.1's pins,0.689,0.000,0.108,0,0,828776,42286,closure_1_3.rst
 eco_chip_code_1_3,2026-12-21,36f4006,fifteen-bit IDCODE patch from 1.3 (scratch),0.689,0.000,0.108,0,0,,,eco_chip_code_1_3.rst
+drc_extra_rules_1_3,2026-12-21,a90b73a,drc with the extra rules on the 1.3 layout,,,,,0,,,drc_extra_rules_1_3.rst
