@@ -306,6 +306,7 @@ varies by about a third with the load on the machine.
      - registers
      - pass
      - 0.21
+
 All runs together take 6.1 s of CPU time.
 
 Readings of the specification

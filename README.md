@@ -14,35 +14,77 @@ one flat block, `icefish_gce`, in IHP SG13G2 at 118 MHz.
 
 ## Targets and results
 
-Figures marked *sign-off* come from the release run of release 1.2 at
-`98545b6` (runs/release_1_2.rst). It gave every slack, clock, power and
-drop figure of release 1.1's release run at `0c7259b` within 0.1 ps and
-0.1 uW, and the recorded runs of both (runs/closure_1_1.rst,
-runs/closure_1_2.rst) gave the same figures as their release runs.
+Figures marked *sign-off* come from the release run of release 1.3 at
+`e7d9b74` (runs/release_1_3.rst), whose final DEF equals that of the
+recorded run before it byte for byte. Release 1.1's figures, where the
+release 1.3 targets are set against them, come from its release run at
+`0c7259b` (runs/release_1_1.rst).
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Sign-off, all four modes | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 groups passed (record 18 of 18, frozen 15 of 15) | sign-off |
-| Metal-only revision (1.2) | no cell added, removed, moved or resized, Via3 and above as in 1.1 | 0, 0, 0, 0; 9 nets rerouted on Metal1 to Metal3; `frozen` passed on all 15 items | sign-off |
-| Die | goal at most 4,181,300 um2 | 4,181,259 um2 (2,496.96 x 1,674.54 um), core 2,466.24 x 1,644.30 um | sign-off |
+| Sign-off, all four modes | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 groups passed (record 18 of 18) | sign-off |
+| Die | goal at most 4,181,300 um2; release 1.3 in release 1.1's outline | 4,181,259 um2 (2,496.96 x 1,674.54 um), core 2,466.24 x 1,644.30 um; die, core, banks, supply taps and every pin as in 1.1 | sign-off; `make floorplan-check`; layout flow note, Outline and Pins |
 | Sustained resampling | at least 67.2 Mpixel/s | 117.01 Mpixel/s | sign-off, bench run `workload` |
 | Resampling with all tiles resident | at least 117 Mpixel/s | 117.65 Mpixel/s | sign-off, bench run `resident` |
 | Latency, coordinate to output pixel | 12 cycles | 12 cycles, assertion `latency_bound` on every bench run | `make bench` |
-| Clock `clk_core` | 8.5 ns | setup +0.621 ns (worst of every mode and corner), hold +0.113 ns in `func` and `mbist` and +0.109 ns in `shift` and `capture` | sign-off |
-| Cells | about 32,000 (limit 64,000) | 31,105 from synthesis of the frozen RTL (31,040 for 1.2's patched RTL), 29,738 logic cells routed, `COEF_W` = 10 | sign-off; runs/coef_trials.rst |
+| Clock `clk_core` | 8.5 ns; release 1.3: setup at least +0.60 ns and hold at least +0.10 ns in every mode at both corners | setup +0.689 ns in `func` and `mbist` and +2.655 ns in `shift` and `capture` at the slow corner (+2.686 and +3.868 ns fast); hold +0.108 ns in every mode at the fast corner (+0.248 ns in `func` and `mbist` and +0.234 ns in `shift` and `capture` slow) | sign-off |
+| Cells | about 32,000 (limit 64,000) | 31,145 from synthesis, 29,746 logic cells routed, `COEF_W` = 10 | sign-off; runs/coef_trials.rst |
 | Placed setup slack, `func`, slow corner | no worse than -0.43 ns | +0.73 ns | `make report` at `a4e6932` |
-| `clk_core` insertion delay and skew | 3.0 ns and 0.6 ns | 2.33 and 0.23 ns slow, 1.04 and 0.14 ns fast (latest register, spread); sign-off's mean arrival 2.19 ns, skew 0.25 ns | `make clock-check` in `make signoff`; sign-off |
-| Hold-buffer area | under 10% of cell area | 6.1% (spares, decap and fill left out) | `make hold-check` in `make signoff` |
-| Static IR drop | 2% per rail at 1.25 times the worse of sustained resampling and all-macro BIST (sign-off: 1.6% at the workload's power) | VDD 0.594%, VSS 0.513% at 107.7 mW (sign-off: 0.475% and 0.411% at 86.2 mW) | sign-off, scaled by 1.25 |
-| Power, sustained workload | worse of workload and all-macro BIST | 86.2 mW, of it 0.036 mW leakage with decap and spares (workload 81.8 against BIST 63.1 mW in the project's comparison) | sign-off; `make gls-power` in `make signoff` |
-| Decap | sized in the layout flow note | 1.0 nF typical in 29,650 cells, 360,527 um2, 22 uW leakage | `make hold-check`; layout flow note, Decap |
-| Spare cells | about 1% of logic area, clusters over the logic | 20 clusters of 26 cells and 8 ties, 9,580 um2 (1.1%), farthest register 228 um from a cluster; 4 used by release 1.2 | `make spare-check` in `make signoff` and `make signoff-rev2` |
-| Equivalence of the final netlist | complete proof against the RTL | proved (`scan_en` and `test_mode` at 0), no point left to random cycles; 1.2's netlist proved against its patched RTL, and different from 1.1's RTL at exactly `u_tap.dr_shift[28]` and `[29]` | `make equivalence-final` in `make signoff` and `make signoff-rev2`; `make eco-checks` |
-| Flow against sign-off timing | within about 5 ps | 0.0 ps on all sixteen setup and hold figures | runs/closure_1_1.rst, runs/tdo_budget_correlation.rst |
-| DRC, kit's extra rules | no marker | 0 markers over 862 rules (main and extra decks), decap included, on the 1.1 and the 1.2 layout | `make drc-extra`; runs/drc_extra_rules_1_1.rst, runs/drc_extra_rules_1_2.rst |
+| `clk_core` insertion delay and skew | 3.0 ns and 0.6 ns, bank clock pins counted | 2.39 and 0.28 ns slow, 1.05 and 0.18 ns fast (latest register, spread); sign-off's mean arrival 2.20 ns and its `clock_skew_ns` 0.36 ns | `make clock-check` in `make signoff`; sign-off |
+| Hold-buffer area | release 1.3: at most 3.5% of cell area (10% before) | 1,808 cells, 19,848 um2, 2.4% (release 1.1: 6,912 cells, 6.1%) | `make hold-check` in `make signoff` |
+| Power, sustained workload | worse of workload and all-macro BIST; release 1.3: goal at most 85.76 mW, 0.40 mW below release 1.1's 86.16 mW | 83.74 mW, of it 0.035 mW leakage with decap and spares (workload 79.5 against BIST 61.3 mW in the project's comparison) | sign-off, `goals`; `make gls-power` in `make signoff` |
+| Hold cells' power with their nets | reported, no bar | 0.337 mW (release 1.1: 0.796 mW) | `make breakdown`; runs/release_1_3.rst |
+| Static IR drop | 2% per rail at 1.25 times the worse of sustained resampling and all-macro BIST (sign-off: 1.6% at the workload's power) | VDD 0.578%, VSS 0.513% at 104.7 mW (sign-off: 0.462% and 0.410% at 83.7 mW) | sign-off, scaled by 1.25 |
+| Decap | sized in the layout flow note | 1.0 nF typical in 29,648 cells, 360,539 um2, 22 uW leakage | layout flow note, Decap; `make breakdown` |
+| Spare cells | about 1% of logic area, clusters over the logic | 20 clusters of 26 cells and 8 ties, 9,580 um2 (1.1%), farthest register 226 um from a cluster; none used | `make spare-check` in `make signoff` |
+| Scan chains | eight, balanced within 1% | 913 or 914 flops each, 11 lockup latches, 0 wrong bits in shift on the final netlist | `make scan-check` and `make gls` in `make signoff` |
+| `IDCODE` | a new revision for each layout | 0x31CEF1E3 (version 3) | sign-off's netlist runs; interface specification, TAP |
+| Equivalence of the final netlist | complete proof against the RTL | proved (`scan_en` and `test_mode` at 0), no point left to random cycles | `make equivalence-final` in `make signoff` |
+| Flow against sign-off timing | within about 5 ps | within 0.05 ps on all sixteen setup and hold figures | runs/release_1_3.rst |
+| DRC, kit's extra rules | no marker, once on the 1.3 GDS | 0 markers over 862 rules (main and extra decks), decap included, on the 1.3 layout (and on 1.1 and 1.2 before) | `make drc-extra`; runs/drc_extra_rules_1_3.rst |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off |
 | Line and branch coverage | 90% | 100%, 99.8% | sign-off |
 | MBIST run length | under 8,000 cycles | 5,673 cycles | architecture note, Memory BIST |
+
+## Release 1.3
+
+Release 1.3 is commit `e7d9b74`. It lays out the logic of release 1.1 again,
+in the same outline and with the same locked limits, with the TAP's
+`IDCODE` at version 3 (0x31CEF1E3, `b884c55`), the only RTL change. It
+removes hold cells and power at their cause (runs/hold_power_breakdown_1_1.rst,
+runs/hold_recovery_1_3.rst, layout flow note, Hold cells and Power):
+
+- hold repair may use the kit's delay cells, which synthesis and setup
+  repair still keep out, and chooses its cells at the fast corner endpoint
+  by endpoint,
+- the routed repair pads only the endpoints below its margin,
+- setup repair's own hold cells are listed with the stage's, so the
+  hold-buffer check counts every hold cell,
+- the clock tree aims at 0.15 ns of slew at the register clock pins at the
+  slow corner, where the tree builder's own aim took more buffers and power,
+- the floorplan fixes release 1.1's core, which sizing from the netlist
+  would have cut by a row and eleven sites, and places every port where
+  release 1.1 has it, where the pin placer had moved 164 of 269.
+
+The hold cells fell from 6,912 (6.1% of cell area) to 1,808 (2.4%), their
+power with their nets from 0.796 to 0.337 mW, and the block's power from
+86.16 to 83.74 mW. From a clean checkout and an empty build folder,
+`make signoff SIGNOFF_ARGS="--release -j 8"` ended
+
+    SIGNOFF PASS icefish_gce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 32 minutes, and `make views` then wrote and checked the hand-off
+views in the same build (runs/release_1_3.rst, which sets 1.3 against 1.1
+group by group). The recorded run before it is runs/closure_1_3.rst. The
+kit's extra DRC rules ran once on the same layout with no marker
+(runs/drc_extra_rules_1_3.rst). Release 1.3 builds at the head:
+
+    make signoff SIGNOFF_ARGS="--release -j 8"
+    make views
+
+Release 1.1's final DEF, from which the pin list comes, was built again at
+`98545b6` with `make final` and equals that of 1.1's release build
+(`de118b54...`).
 
 ## Release 1.2
 
@@ -132,15 +174,15 @@ Release 1.0 is commit `a624050` and builds from that commit
 
 ## Status
 
-The design is signed off and released at `98545b6` (release 1.2), a
-metal-only revision of release 1.1 whose recorded run at `138bbd4` passed
-before it. Release 1.1 was signed off and released at `0c7259b`, and the
-recorded run at `e0112b5` passed before it on the same layout: the whole
-sign-off passed on the layout that `make signoff` built from an empty build
-folder, in `func`, `shift`, `capture` and `mbist`, at the slow, typical and
-fast corners, with the outline goal in the locked limits. Release 1.0
-(`a624050`) and its closing run (`0741e54`, runs/closure_signoff.rst) came
-before, and the first pass was at `50fd252` (runs/signoff_pass.rst).
+The design is signed off and released at `e7d9b74` (release 1.3), a new
+layout of release 1.1's logic in its outline and pins, whose recorded run
+at `a90b73a` passed before it on the same final DEF: the whole sign-off passed
+on the layout that `make signoff` built from an empty build folder, in
+`func`, `shift`, `capture` and `mbist`, at the slow, typical and fast
+corners, with the outline and power goals in the configuration. Release 1.2
+(`98545b6`), a metal-only revision of release 1.1 (`0c7259b`), and release
+1.0 (`a624050`) came before, and the first pass was at `50fd252`
+(runs/signoff_pass.rst).
 
 The routed stages are timed with sign-off's own extraction, and a routed
 repair stage closes the last setup and hold misses on it
@@ -148,21 +190,33 @@ repair stage closes the last setup and hold misses on it
 timer as sign-off (runs/tdo_budget_correlation.rst). The test clock trees
 are padded at their own inputs (runs/test_clock_balance.rst).
 
-The RTL is frozen at `8910bac`. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL was frozen at `8910bac`. Its one change since is the `IDCODE`
+version of release 1.3 (`b884c55`), which the interface specification asks
+of every new layout. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 Open and weak points:
 
 - The density rules are not run, since fill is left to the chip, and the
   kit's extra DRC rules stay out of the sign-off run as at a release for a
-  block of this size. They ran on their own on the 1.1 and 1.2 layouts
-  (runs/drc_extra_rules_1_1.rst, runs/drc_extra_rules_1_2.rst).
-- The routed repair margins that won back setup and hold after the spares
-  came in cost hold cells: the hold-buffer area rose from 4.8% in release
-  1.0 to 6.1%.
-- Test-mode setup at the slow corner is 3.19 ns, 0.27 ns below release 1.0,
-  on the `trst_n` recovery check at the falling-edge `tdo` register. No
-  repair times the test modes for setup.
+  block of this size. They ran on their own on the 1.1, 1.2 and 1.3
+  layouts (runs/drc_extra_rules_1_1.rst, runs/drc_extra_rules_1_2.rst,
+  runs/drc_extra_rules_1_3.rst).
+- Of release 1.3's measures against hold cells and power, two were not
+  tried: the launch registers of the bank inputs were neither moved nor
+  resized, and no shared delay was put ahead of a fanout
+  (runs/hold_recovery_1_3.rst, Not tried). The bank functional inputs
+  still hold 1,035 of the 1,808 hold cells and 0.317 of their 0.337 mW.
+- The hold slack at the fast corner, +0.108 ns in every mode, lies 8 ps
+  above the +0.10 ns target.
+- Test-mode setup at the slow corner is 2.66 ns (3.19 ns in release 1.1).
+  No repair times the test modes for setup, and sign-off asks for no more
+  than the +0.60 ns of every mode.
+- The project's bad case for the final netlist's proof (a NAND turned into
+  a NOR) ends in the checker's no-answer verdict on the 1.3 netlist, not in
+  a difference. Both fail the proof, and the case accepts either by its
+  verdict line, so it no longer shows that the checker finds that
+  difference.
 - Sign-off's own RTL check leaves 143 of 24,956 compare points on random
   cycles. The project's proof of the final netlist (`make
   equivalence-final`) is complete.
@@ -176,15 +230,12 @@ Open and weak points:
   note.
 - The timing models leave out the reset pins' bounds and the derates, which
   the integration notes state for the chip.
-- Eight spare tie nets were routed with a Metal4 jog, so their spares (the
-  mux2 and buf_4 cells of `w12`, nearest the TAP, among them) can be used
-  only with a change on Via3 and Metal4. The metal-only patch leaves them.
-- The proof of 1.2's netlist against 1.1's RTL leaves points undecided from
-  run to run. A complete proof of a copy with the two changed registers put
-  back settles them (`make eco-checks` at `98545b6`).
-- The patch script derives capture terms of constant register loads only.
-  In the fifteen-bit case one touched net lost a Metal4 jog, so a chip's
-  own code can change Via3 and Metal4 as well (runs/eco_chip_code.rst).
+- The metal-only route to a chip's own `IDCODE` (`make chip-code`) routes
+  the touched nets on Metal1 to Metal3 only. In the fifteen-bit case on
+  release 1.3 one touched net lost its Via3 and Metal4 wiring, so such a
+  code changes those masks as well, and on an earlier layout of the same
+  logic a short at a spare's pins stayed until the held nets beside it were
+  released (runs/eco_chip_code_1_3.rst).
 
 ## Using the repository
 
@@ -194,8 +245,8 @@ and in the four-state simulator, checks the two protocol models, runs the
 function group of the sign-off (lock, design, bench, mutants, coverage),
 builds the layout through placement with its constraint, macro and supply
 checks and the early sign-off, checks the floorplan and scan targets, and
-proves the placed netlist equal to the RTL. From a clean clone of `e50f179`
-it passed in 7 minutes on 15 cores.
+proves the placed netlist equal to the RTL. From a clean clone of `fc18d52`
+it passed in 6 minutes on 15 cores.
 
 `make signoff` builds release 1.3's layout to GDS from the committed files,
 runs the project's scan, clock-tree, hold-area and spare-cell checks, the
@@ -215,8 +266,10 @@ layout's version unless `CHIP_VERSION` asks for another. It first checks that
 layout against the sums of the 1.3 release build in `eco/start_1_3.sha256`,
 which `make chip-code-sums` writes from that build, and it refuses a code
 that an earlier release or the layout itself already reads
-(`make chip-code-refuse-bad`). Releases 1.1 and 1.2 build from `98545b6`
-and release 1.0 from `a624050` (see their sections). `make model-bad`,
+(`make chip-code-refuse-bad`). The pin stage places every port where
+`flow/pins_1_1.csv` has it, which `make pin-list PIN_LIST_DEF=...` writes
+from release 1.1's final DEF (built at `98545b6`). Releases 1.1 and 1.2
+build from `98545b6` and release 1.0 from `a624050` (see their sections). `make model-bad`,
 `make coef-trials` and `make gls` run on their own. The integration notes
 (doc/integration.rst) describe the views for the chip.
 
