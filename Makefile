@@ -231,11 +231,11 @@ $(EQUIV_DIR)/proved: $(HASH_DIR)/synthesis.settings $(call stamps,$(RTL_FILES) $
 	@touch $@
 
 # The final netlist against the RTL, in functional mode, for the hand-off.
-# The proof must first fail on a copy with one NAND turned into a NOR. On
-# the layout of release 1.3 the checker ends that copy with no answer (exit
-# 2) where it used to name the difference (exit 1). Either fails the proof,
-# so both count here with the checker's own verdict, and the log line says
-# which it was.
+# The proof must first find a difference in a copy with a fault in the
+# buffers that take the synchronized APB reset out to apb_pready. A NAND made
+# into a NOR ahead of a register left the checker with no answer on release
+# 1.3, so the fault now sits where a port shows it at once. No answer on the
+# copy fails the rule.
 EQUIV_FINAL_DIR := $(FLOW_DIR)/equivalence_final
 FINAL_CONSTANTS := scan_en: 0, test_mode: 0
 
@@ -251,15 +251,16 @@ $(EQUIV_FINAL_DIR)/proved: $(HASH_DIR)/synthesis.settings $(call stamps,$(RTL_FI
 
 equivalence-final-bad: $(FLOW_DIR)/6_final.v
 	@mkdir -p $(EQUIV_FINAL_DIR)_bad
-	python3 tests/cases/equivalence/make_bad.py $(FLOW_DIR)/6_final.v -o $(EQUIV_FINAL_DIR)_bad/net.v
+	python3 tests/cases/equivalence/make_bad.py $(FLOW_DIR)/6_final.v --port apb_pready -o $(EQUIV_FINAL_DIR)_bad/net.v
 	@EQUIV_CONSTANTS="$(FINAL_CONSTANTS)" $(EQUIV_RUN) $(EQUIV_FINAL_DIR)_bad/proof $(EQUIV_FINAL_DIR)_bad/net.v \
 	  $(SYNTH_DIR)/stages $(RTL_FILES) > $(EQUIV_FINAL_DIR)_bad/proof.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q "$(EQUIV_DIFFERENCE)" $(EQUIV_FINAL_DIR)_bad/proof.log; then \
-	    echo "equivalence fails the netlist with a NOR as it should: a difference"; \
+	    echo "equivalence fails the netlist with a fault on apb_pready as it should: a difference"; \
 	  elif [ $$status -eq 2 ] && grep -q "$(EQUIV_NO_ANSWER)" $(EQUIV_FINAL_DIR)_bad/proof.log; then \
-	    echo "equivalence fails the netlist with a NOR as it should, but with no answer, not a difference"; \
+	    echo "equivalence: no answer on the netlist with a fault on apb_pready, not a difference"; \
+	    tail -5 $(EQUIV_FINAL_DIR)_bad/proof.log; exit 1; \
 	  else \
-	    echo "equivalence: exit $$status on the netlist with a NOR, and no verdict of the checker"; \
+	    echo "equivalence: exit $$status on the netlist with a fault on apb_pready, and no verdict of the checker"; \
 	    tail -5 $(EQUIV_FINAL_DIR)_bad/proof.log; exit 1; \
 	  fi
 
