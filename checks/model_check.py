@@ -7,8 +7,8 @@ import sys
 LIMIT = 0.010  # ns
 CHECK_TYPES = {"setup_rising": "setup_rise", "setup_falling": "setup_fall",
                "hold_rising": "hold_rise", "hold_falling": "hold_fall",
-               "recovery_rising": "setup_rise", "recovery_falling": "setup_fall",
-               "removal_rising": "hold_rise", "removal_falling": "hold_fall"}
+               "recovery_rising": "recovery_rise", "recovery_falling": "recovery_fall",
+               "removal_rising": "removal_rise", "removal_falling": "removal_fall"}
 EDGE_TYPES = {"rising_edge": "rise", "falling_edge": "fall"}
 CLOCK_TYPES = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 
@@ -116,12 +116,13 @@ def model_arcs(path, slews, loads):
     for pin in pins:
         port = pin.args[0]
         ports[port] = pin.attrs.get("clock") == "true"
-        # Two groups of an edge arc hold late and early times, and the early
-        # one carries an sdf_cond. A group alone serves both.
-        edge_groups = {}
+        # Two groups of an edge or combinational arc hold late and early
+        # times, and the early one carries an sdf_cond. A group alone serves
+        # both.
+        delay_groups = {}
         for timing in pin.find("timing"):
             kind = timing.attrs.get("timing_type", "combinational")
-            clock = timing.attrs.get("related_pin")
+            related = timing.attrs.get("related_pin")
             if kind in CLOCK_TYPES:
                 continue
             if kind in CHECK_TYPES:
@@ -130,35 +131,47 @@ def model_arcs(path, slews, loads):
                     rf = {"rise_constraint": "rise", "fall_constraint": "fall"}.get(table.kind)
                     if rf is None:
                         raise ValueError(f"{path}: {port} {kind} has a table {table.kind}")
-                    point = {"related_pin_transition": slews[clock][edge == "fall"],
+                    point = {"related_pin_transition": slews[related][edge == "fall"],
                              "constrained_pin_transition": slews[port][rf == "fall"]}
-                    arcs[(port, clock, CHECK_TYPES[kind], rf)] = lookup(table, templates, point)
+                    arcs[(port, related, CHECK_TYPES[kind], rf)] = lookup(table, templates, point)
             elif kind in EDGE_TYPES:
-                edge_groups.setdefault((clock, EDGE_TYPES[kind]), []).append(timing)
+                delay_groups.setdefault((related, EDGE_TYPES[kind]), []).append(timing)
+            elif kind == "combinational":
+                delay_groups.setdefault((related, "comb"), []).append(timing)
             else:
                 raise ValueError(f"{path}: {port} has an arc of type {kind}")
-        for (clock, edge), groups in edge_groups.items():
+        for (related, edge), groups in delay_groups.items():
             if len(groups) > 2 or (len(groups) == 2 and sum("sdf_cond" in group.attrs for group in groups) != 1):
-                raise ValueError(f"{path}: {port} has {len(groups)} {edge} arcs from {clock} that cannot be told apart")
+                raise ValueError(f"{path}: {port} has {len(groups)} {edge} arcs from {related} that cannot be told apart")
             for group in groups:
                 early = "sdf_cond" in group.attrs
                 sides = ["min", "max"] if len(groups) == 1 else ["min" if early else "max"]
+                sense = group.attrs.get("timing_sense", "positive_unate")
+                if edge == "comb" and sense == "non_unate":
+                    raise ValueError(f"{path}: {port} has a non-unate arc from {related}")
                 for table in group.groups:
                     rf = {"cell_rise": "rise", "cell_fall": "fall"}.get(table.kind)
                     if rf is None:
                         continue
+                    # An edge arc starts at the clock's edge. A combinational
+                    # arc starts at the related input's own edge, the same as
+                    # the output's or, for a negative-unate arc, the other.
+                    if edge == "comb":
+                        falling = (rf == "fall") != (sense == "negative_unate")
+                    else:
+                        falling = edge == "fall"
                     # The timer counts the model pin's own capacitance into its load.
                     capacitance = float(pin.attrs.get(f"{rf}_capacitance", pin.attrs.get("capacitance", 0.0)))
-                    point = {"input_net_transition": slews[clock][edge == "fall"],
+                    point = {"input_net_transition": slews[related][falling],
                              "total_output_net_capacitance": loads.get(port, 0.0) + capacitance}
                     for side in sides:
-                        arcs[(port, clock, f"{side}_{edge}", rf)] = lookup(table, templates, point)
+                        arcs[(port, related, f"{side}_{edge}", rf)] = lookup(table, templates, point)
     return arcs, ports
 
 
 # BLOCK
 def block_times(path):
-    slews, times = {}, {"sdc": {}, "plain": {}, "underated": {}}
+    slews, times = {}, {"sdc": {}, "underated": {}}
     for line in open(path):
         fields = line.split()
         if fields[0] == "slew":
@@ -167,7 +180,7 @@ def block_times(path):
             times[fields[0]][tuple(fields[1:5])] = float(fields[5])
         else:
             raise ValueError(f"{path}: cannot read line '{line.strip()}'")
-    if not slews or not all(times.values()):
+    if not slews or not times["sdc"]:
         raise ValueError(f"{path}: no slews or no times")
     return slews, times
 
@@ -177,9 +190,9 @@ def names(command, text):
 
 
 def constraints(path):
-    """Port loads, the clocks that each port is timed against, the exceptions from ports and the derates."""
+    """Port loads, the clocks that each port is timed against and the derates."""
     text = open(path).read().replace("\\\n", " ")
-    loads, port_clocks, exceptions, derates = {}, {}, {}, []
+    loads, port_clocks, derates = {}, {}, []
     for line in text.splitlines():
         words = line.split()
         if not words:
@@ -189,91 +202,137 @@ def constraints(path):
             for port in ports:
                 loads[port] = float(words[-3])
         elif words[0] in ("set_input_delay", "set_output_delay"):
+            clocks = names("get_clocks", line)
+            if not clocks:
+                raise ValueError(f"{path}: port delay without a clock: {line.strip()}")
             for port in ports:
-                port_clocks.setdefault(port, set()).update(names("get_clocks", line) or ["none"])
-        elif words[0] in ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path"):
-            start = re.search(r"-from (.*?)(?: -to | -through |$)", line)
-            options = [word for word in words[1:] if word.startswith("-") and word not in ("-from", "-to", "-through")]
-            value = words[-1] if re.fullmatch(r"[0-9.]+", words[-1]) else ""
-            for port in names("get_ports", start.group(1) if start else ""):
-                exceptions.setdefault(port, []).append(" ".join([words[0], *options, value]).strip())
+                port_clocks.setdefault(port, set()).update(clocks)
         elif words[0] == "set_timing_derate":
             derates.append(f"{words[1][1:]} {float(words[-1]):g}")
-    return loads, port_clocks, exceptions, " and ".join(derates) or "none"
+    return loads, port_clocks, " and ".join(derates) or "none"
+
+
+def bounded(key, port_clocks):
+    """Whether the mode's constraints time the path of an arc: a check or an
+    edge arc only against the port's own clocks, an input to an output only
+    where both ports have a clock."""
+    port, related, arc, _ = key
+    if arc.endswith("_comb"):
+        return bool(port_clocks.get(port)) and bool(port_clocks.get(related))
+    return related in port_clocks.get(port, ())
 
 
 # COMPARISON
-# A difference is explained where the model meets the block's timing without
-# the derates (delay arcs only, as the top level derates them again) or
-# without the exceptions that start at the port.
-def cause(key, model, times, sdc):
-    loads, port_clocks, exceptions, derates = sdc
-    port, clock, arc, rf = key
-    hint = ""
-    if port_clocks.get(port) and clock not in port_clocks[port]:
-        hint = f"; port timed against {' and '.join(sorted(port_clocks[port]))} in the constraints"
-    underated, plain = times["underated"].get(key), times["plain"].get(key)
-    if arc[:3] in ("max", "min") and underated is not None and abs(model - underated) <= LIMIT:
-        return True, f"delay arc without the derates ({derates}), which the top level applies" + hint
-    if plain is not None and abs(model - plain) <= LIMIT:
-        other_side = "-hold" if arc.startswith("setup") else "-setup"
-        named = " and ".join(item for item in exceptions.get(port, []) if other_side not in item) or "an exception"
-        return True, f"{named} from the port, which the model leaves out" + hint
-    return False, hint[2:]
-
-
-def compare(corner, model_path, block_path, sdc, report):
+# A delay arc may also meet the block's timing without the derates, which
+# the chip applies again. Nothing excuses a check arc.
+def compare(label, model_path, block_path, sdc, rules, report):
+    loads, port_clocks, derates = sdc
     slews, times = block_times(block_path)
-    model, clock_ports = model_arcs(model_path, slews, sdc[0])
+    model, clock_ports = model_arcs(model_path, slews, loads)
+    block = {key: value for key, value in times["sdc"].items() if bounded(key, port_clocks)}
+    unbounded = len(times["sdc"]) - len(block)
     faults, lines, notes = [], [], {}
     for port in sorted(set(slews) ^ set(clock_ports)):
-        faults.append(f"FAIL {corner} {port} is a port of only one of the model and the block")
-    report.write(f"\n{corner.upper()}\n{'port':24} {'clock':9} {'arc':10} {'rf':4} "
+        faults.append(f"FAIL {label} {port} is a port of only one of the model and the block")
+
+    # RESET PINS
+    for port in rules["no_arcs"]:
+        if port not in clock_ports:
+            faults.append(f"FAIL {label} {port} is no port of the model")
+        for key in sorted(key for key in model if port in (key[0], key[1])):
+            faults.append(f"FAIL {label} {' '.join(key)} the mode times nothing from the reset pin, and the model has this arc")
+    for port in rules["recovery"]:
+        kinds = {key[2].split("_")[0] for key in model if key[0] == port}
+        if not {"recovery", "removal"} <= kinds:
+            faults.append(f"FAIL {label} {port} has no recovery and removal arcs in the model ({' '.join(sorted(kinds)) or 'no arcs'})")
+        for key in sorted(key for key in model if key[0] == port and key[2].split("_")[0] in ("setup", "hold")):
+            faults.append(f"FAIL {label} {' '.join(key)} a reset pin's check is typed {key[2].split('_')[0]}")
+
+    # ARCS
+    report.write(f"\n{label.upper()}\n{'port':24} {'related':12} {'arc':14} {'rf':4} "
                  f"{'model':>9} {'block':>9} {'diff':>9}  cause\n")
-    for key in sorted(set(model) | set(times["sdc"])):
-        port, clock, arc, rf = key
-        model_value, block_value = model.get(key), times["sdc"].get(key)
+    for key in sorted(set(model) | set(block)):
+        port, related, arc, rf = key
+        model_value, block_value = model.get(key), block.get(key)
         if model_value is None or block_value is None:
-            reason = "no arc in the model" if model_value is None else "no path in the block"
+            if model_value is None:
+                reason = "no arc in the model"
+            elif key in times["sdc"]:
+                reason = f"no path in the block under the mode's clocks for the port ({' '.join(sorted(port_clocks.get(port, ()))) or 'none'})"
+            else:
+                reason = "no path in the block"
             shown = [f"{'-':>9}" if value is None else f"{value:9.3f}" for value in (model_value, block_value)]
-            report.write(f"{port:24} {clock:9} {arc:10} {rf:4} {shown[0]} {shown[1]} {'-':>9}  {reason}\n")
-            faults.append(f"FAIL {corner} {port} {clock} {arc} {rf} {reason}")
+            report.write(f"{port:24} {related:12} {arc:14} {rf:4} {shown[0]} {shown[1]} {'-':>9}  {reason}\n")
+            faults.append(f"FAIL {label} {port} {related} {arc} {rf} {reason}")
             continue
         diff = model_value - block_value
-        explained, reason = cause(key, model_value, times, sdc) if abs(diff) > LIMIT else (True, "")
-        report.write(f"{port:24} {clock:9} {arc:10} {rf:4} {model_value:9.3f} {block_value:9.3f} {diff:9.3f}  {reason}\n")
-        line = f"{corner} {port} {clock} {arc} {rf} model {model_value:.3f} block {block_value:.3f} diff {diff:+.3f}"
-        if not explained:
-            faults.append(f"FAIL {line}  {reason or 'unexplained'}")
+        reason = ""
+        if abs(diff) > LIMIT:
+            underated = times["underated"].get(key)
+            if arc.split("_")[0] in ("max", "min") and underated is not None and abs(model_value - underated) <= LIMIT:
+                reason = f"delay arc without the derates ({derates}), which the chip applies"
+        report.write(f"{port:24} {related:12} {arc:14} {rf:4} {model_value:9.3f} {block_value:9.3f} {diff:9.3f}  {reason}\n")
+        line = f"{label} {port} {related} {arc} {rf} model {model_value:.3f} block {block_value:.3f} diff {diff:+.3f}"
+        if abs(diff) > LIMIT and not reason:
+            underated = times["underated"].get(key)
+            if arc.split("_")[0] in ("max", "min") and underated is not None:
+                line += f", without the derates block {underated:.3f} diff {model_value - underated:+.3f}"
+            faults.append(f"FAIL {line}")
         elif reason:
             notes.setdefault(reason, []).append((abs(diff), line))
+    timed = {key[0] for key in block} | {key[1] for key in block if key[2].endswith("_comb")}
+    carried = {key[0] for key in model} | {key[1] for key in model if key[2].endswith("_comb")}
+    for port in sorted(timed - carried):
+        faults.append(f"FAIL {label} {port} is timed by the mode and has no arc in the model")
+
+    # SUMMARY
     for reason, arcs in notes.items():
         worst = max(arcs)[1].split(" model ")
-        lines.append(f"NOTE {corner} {len(arcs)} arcs, largest at {worst[0][len(corner) + 1:]} (model {worst[1]}): {reason}")
+        lines.append(f"NOTE {label} {len(arcs)} arcs, largest at {worst[0][len(label) + 1:]} (model {worst[1]}): {reason}")
+    checks = [abs(model[key] - block[key]) for key in model if key in block and key[2].split("_")[0] not in ("max", "min")]
+    delays = [min(abs(model[key] - block[key]), abs(model[key] - times["underated"].get(key, block[key])))
+              for key in model if key in block and key[2].split("_")[0] in ("max", "min")]
+    types = {}
+    for key in model:
+        kind = key[2].split("_")[0]
+        kind = "combinational" if key[2].endswith("_comb") else "clock-to-output" if kind in ("max", "min") else kind
+        types[kind] = types.get(kind, 0) + 1
     silent = sorted(port for port, is_clock in clock_ports.items() if not is_clock
-                    and not any(key[0] == port for key in model) and not any(key[0] == port for key in times["sdc"]))
-    lines.append(f"{corner}: {len(model)} model arcs, {len(times['sdc'])} block paths, {len(faults)} faults, "
-                 f"{sum(map(len, notes.values()))} explained; no arc and no path at {len(silent)} ports: {' '.join(silent)}")
+                    and port not in carried and port not in timed)
+    lines.append(f"{label}: {len(model)} model arcs ({', '.join(f'{count} {kind}' for kind, count in sorted(types.items()))}), "
+                 f"{len(block)} block paths, largest difference {max(checks, default=0) * 1000:.1f} ps on checks and "
+                 f"{max(delays, default=0) * 1000:.1f} ps on delays, {len(faults)} faults; "
+                 f"{unbounded} block paths to clocks that the mode does not give the port left out; "
+                 f"no arc and no path at {len(silent)} ports: {' '.join(silent)}")
     return faults, faults + lines
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare timing models with the block's own timing")
+    parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "MODEL", "TIMES"))
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--no-arcs", nargs="*", default=[], help="ports that must carry no arc")
+    parser.add_argument("--recovery", nargs="*", default=[], help="ports whose checks must be recovery and removal")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    rules = {"no_arcs": args.no_arcs, "recovery": args.recovery}
     faults = 0
     with open(args.report, "w") as report:
-        sdc = constraints(args.sdc)
+        try:
+            sdc = constraints(args.sdc)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {args.mode} cannot read the constraints: {error}")
+            return 1
         for corner, model_path, block_path in args.corner:
+            label = f"{args.mode} {corner}"
             try:
-                found, lines = compare(corner, model_path, block_path, sdc, report)
+                found, lines = compare(label, model_path, block_path, sdc, rules, report)
             except Exception as error:
-                found, lines = [error], [f"FAIL {corner} cannot compare: {type(error).__name__} {error}"]
+                found, lines = [error], [f"FAIL {label} cannot compare: {type(error).__name__} {error}"]
             faults += len(found)
             print("\n".join(lines))
-    print("FAIL" if faults else "PASS", f"timing models against the block: {faults} faults over {LIMIT * 1000:.0f} ps")
+    print("FAIL" if faults else "PASS", f"{args.mode} timing models against the block: {faults} faults over {LIMIT * 1000:.0f} ps")
     return 1 if faults else 0
 
 

@@ -1,6 +1,6 @@
 # DESIGN
 # One corner a session, with the constraints that the timing models were
-# written from.
+# written from, the views' own files included.
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
@@ -12,6 +12,9 @@ read_db $::env(STAGE_IN)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
+foreach sdc [split [string trim $::env(VIEW_EXTRA_SDC)]] {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # The model's checks hold no clock uncertainty, which the integrator's own
@@ -47,12 +50,29 @@ foreach clock [all_clocks] {
   }
 }
 
-proc worst_slack {args} {
-  set worst ""
-  foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+# CHECK TYPES
+# Each end's own check, so that a reset's recovery is not taken for a
+# setup. Ends at output ports belong to the combinational arcs below.
+set check_types {
+  max {setup setup recovery recovery {latch setup} setup {gated clock setup} setup}
+  min {hold hold removal removal {latch hold} hold {gated clock hold} hold}
+}
+
+proc worst_slacks {min_max args} {
+  global check_types
+  set worst {}
+  foreach path [find_timing_paths {*}$args -path_delay $min_max -group_path_count 1000000 -endpoint_path_count 1] {
+    set role [$path check_role]
+    if {[string match "output *" $role]} {
+      continue
+    }
+    if {![dict exists $check_types $min_max $role]} {
+      error "end [get_full_name [get_property $path endpoint]] has a check of type '$role'"
+    }
+    set type [dict get $check_types $min_max $role]
     set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+    if {![dict exists $worst $type] || $slack < [dict get $worst $type]} {
+      dict set worst $type $slack
     }
   }
   return $worst
@@ -81,7 +101,8 @@ proc clear_port_delays {ports} {
 }
 
 # Every port is timed against every clock in turn, from or to the clock
-# port's rising edge with a port delay of 0.
+# port's rising edge with a port delay of 0. The check then keeps only the
+# clocks that the mode's constraints give each port.
 proc time_ports {timing} {
   global out inputs outputs edges
   foreach clock [all_clocks] {
@@ -97,21 +118,22 @@ proc time_ports {timing} {
       }
       foreach edge {rise fall} {
         foreach rf {rise fall} {
-          set slack [worst_slack -${rf}_from $port -${edge}_to $clock -path_delay max]
-          if {$slack ne ""} {
+          dict for {type slack} [worst_slacks max -${rf}_from $port -${edge}_to $clock] {
             set value [expr {[dict get $edges $name setup $edge] - $slack}]
-            puts $out [format "%s %s %s setup_%s %s %.5f" $timing [get_full_name $port] $name $edge $rf $value]
+            puts $out [format "%s %s %s %s_%s %s %.5f" $timing [get_full_name $port] $name $type $edge $rf $value]
           }
-          set slack [worst_slack -${rf}_from $port -${edge}_to $clock -path_delay min]
-          if {$slack ne ""} {
+          dict for {type slack} [worst_slacks min -${rf}_from $port -${edge}_to $clock] {
             set value [expr {-$slack - [dict get $edges $name hold $edge]}]
-            puts $out [format "%s %s %s hold_%s %s %.5f" $timing [get_full_name $port] $name $edge $rf $value]
+            puts $out [format "%s %s %s %s_%s %s %.5f" $timing [get_full_name $port] $name $type $edge $rf $value]
           }
         }
       }
     }
 
     # CLOCK TO OUTPUT
+    # Inputs timed against the clock would start paths from the clock too,
+    # so they are left without a delay here.
+    clear_port_delays $inputs
     foreach port $outputs {
       if {![llength [find_timing_paths -from $clock -to $port -path_delay min_max]]} {
         continue
@@ -129,14 +151,34 @@ proc time_ports {timing} {
       }
     }
   }
+
+  # INPUT TO OUTPUT
+  # Every port stands at 0 against the last clock, so an input's arrival
+  # at an output is the path's delay. The related pin takes the place of
+  # the clock.
+  set_input_delay 0 -clock $clock $inputs
+  foreach port $inputs {
+    set reached {}
+    foreach path [find_timing_paths -from $port -to $outputs -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] {
+      dict set reached [get_full_name [get_property $path endpoint]] 1
+    }
+    foreach output [dict keys $reached] {
+      foreach rf {rise fall} {
+        foreach min_max {max min} {
+          set arrival [worst_arrival $min_max -from $port -${rf}_to [get_ports $output]]
+          if {$arrival ne ""} {
+            puts $out [format "%s %s %s %s_comb %s %.5f" $timing $output [get_full_name $port] $min_max $rf $arrival]
+          }
+        }
+      }
+    }
+  }
 }
 
 time_ports sdc
 
-# The same paths without the exceptions that start at a port, then also
-# without the derates, to tell what the model leaves out.
-unset_path_exceptions -from [all_inputs]
-time_ports plain
+# The same paths without the derates, which a delay arc of the model leaves
+# to the chip.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 time_ports underated

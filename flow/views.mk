@@ -6,35 +6,79 @@ VIEW_CORNERS := slow typ fast
 VIEW_LIBS_slow := $(SLOW_LIB_FILES)
 VIEW_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(MACRO)_typ_1p20V_25C.lib
 VIEW_LIBS_fast := $(FAST_LIB_FILES)
-VIEW_FILES := $(VIEW_STEM).gds $(VIEW_STEM).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(corner).lib) \
-              $(VIEW_STEM).v $(VIEW_STEM).spef $(VIEW_STEM).sdc $(VIEW_STEM)_scan_chains.csv
+
+# MODES
+# Each sign-off mode has its flat constraints and its models. The views'
+# own files are read after the mode's constraints in the model and check
+# sessions alone. They stay out of constraints/*.sdc, which synthesis and
+# every layout stage stamp, so the layout does not change with them.
+VIEW_MODES := func shift capture mbist
+VIEW_MODEL_MODES := func shift capture mbist
+RESET_PORTS := rst_core_n apb_rst_n trst_n
+VIEW_EXTRA_func := constraints/views/resets.sdc
+VIEW_EXTRA_mbist := constraints/views/resets.sdc
+VIEW_EXTRA_shift := constraints/views/scan_enable.sdc
+VIEW_EXTRA_capture :=
+
+# In the test modes the reset synchronizers are bypassed, so the writer's
+# setup and hold on the reset pins are their recovery and removal.
+VIEW_RETYPED_MODES := shift capture
+
+# The memory test's models equal the functional ones table for table, so
+# they stay in the work folder and the chip uses func's (model-same below).
+VIEW_SHARED_MODES := mbist
+model_file = $(if $(filter $(1),$(VIEW_SHARED_MODES)),$(VIEW_WORK)/$(DESIGN),$(VIEW_STEM))_$(1)_$(2).lib
+
+VIEW_MODELS := $(foreach mode,$(filter-out $(VIEW_SHARED_MODES),$(VIEW_MODEL_MODES)),$(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(mode)_$(corner).lib))
+VIEW_ALL_MODELS := $(foreach mode,$(VIEW_MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(call model_file,$(mode),$(corner))))
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_STEM)_$(mode).sdc)
+VIEW_FILES := $(VIEW_STEM).gds $(VIEW_STEM).lef $(VIEW_MODELS) $(VIEW_SDCS) \
+              $(VIEW_STEM).v $(VIEW_STEM).spef $(VIEW_STEM)_scan_chains.csv
 
 $(HASH_DIR)/views.settings: FORCE
 	@mkdir -p $(@D)
-	@echo "$(foreach corner,$(VIEW_CORNERS),$(corner): $(VIEW_LIBS_$(corner)) |) $(TECH_LEF) $(CELL_LEFS) | $(MODE_SDC)" > $@.new
+	@echo "$(foreach corner,$(VIEW_CORNERS),$(corner): $(VIEW_LIBS_$(corner)) |) $(TECH_LEF) $(CELL_LEFS) | $(MODE_SDC) |\
+	  $(foreach mode,$(VIEW_MODEL_MODES),$(mode): $(VIEW_EXTRA_$(mode)) |) $(RESET_PORTS) | $(VIEW_RETYPED_MODES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 VIEW_INPUTS := $(HASH_DIR)/views.settings $(call stamps,flow/views.tcl $(FLOW_DIR)/6_final.odb $(FINAL_SPEF))
 VIEW_RUN = STAGE_IN=$(FLOW_DIR)/6_final.odb $(LAYOUT_RUN) flow/views.tcl
 
-# ABSTRACT AND CONSTRAINTS
-$(VIEW_STEM).lef $(VIEW_STEM).sdc &: $(VIEW_INPUTS) $(call stamps,$(SDC_FILES))
+# ABSTRACT
+$(VIEW_STEM).lef: $(VIEW_INPUTS) $(call stamps,$(SDC_FILES))
 	@mkdir -p $(VIEWS_DIR)/logs
-	CORNER=slow CORNER_LIB_FILES="$(VIEW_LIBS_slow)" SPEF=$(SPEF_slow) VIEW_SDC=$(MODE_SDC) LEF_OUT=$(VIEW_STEM).lef SDC_OUT=$(VIEW_STEM).sdc \
+	CORNER=slow CORNER_LIB_FILES="$(VIEW_LIBS_slow)" SPEF=$(SPEF_slow) VIEW_SDC=$(MODE_SDC) LEF_OUT=$@ \
 	  $(VIEW_RUN) > $(VIEWS_DIR)/logs/abstract.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1)
 
-# TIMING MODELS
-# The models read the written constraints without the inputs' driving cells,
-# which the model would add to every arc from a clock port. Each corner takes
-# its own parasitics.
-$(VIEW_WORK)/model.sdc: $(call stamps,$(VIEW_STEM).sdc)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(VIEW_STEM).sdc > $@
-
-$(VIEW_STEM)_%.lib: $(VIEW_INPUTS) $(call stamps,$(VIEW_WORK)/model.sdc $(SPEF_slow) $(SPEF_fast))
+# CONSTRAINTS
+# The models read each mode's written constraints without the inputs'
+# driving cells, which the model would add to every arc from a clock port.
+# $(1) is the mode.
+define mode_constraints
+$(VIEW_STEM)_$(1).sdc: $(VIEW_INPUTS) $(call stamps,$(SDC_FILES))
 	@mkdir -p $(VIEWS_DIR)/logs
-	CORNER=$* CORNER_LIB_FILES="$(VIEW_LIBS_$*)" SPEF=$(SPEF_$*) VIEW_SDC=$(VIEW_WORK)/model.sdc LIB_OUT=$@ \
-	  $(VIEW_RUN) > $(VIEWS_DIR)/logs/model_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/model_$*.log; exit 1)
+	CORNER=slow CORNER_LIB_FILES="$(VIEW_LIBS_slow)" SPEF=$(SPEF_slow) VIEW_SDC=constraints/$(1).sdc SDC_OUT=$$@ \
+	  $$(VIEW_RUN) > $(VIEWS_DIR)/logs/sdc_$(1).log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/sdc_$(1).log; exit 1)
+
+$(VIEW_WORK)/model_$(1).sdc: $(call stamps,$(VIEW_STEM)_$(1).sdc)
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $(VIEW_STEM)_$(1).sdc > $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,$(mode))))
+
+# TIMING MODELS
+# Each corner takes its own parasitics. $(1) is the mode, $(2) the corner.
+define mode_model
+$(call model_file,$(1),$(2)): $(VIEW_INPUTS) \
+  $(call stamps,$(VIEW_WORK)/model_$(1).sdc $(VIEW_EXTRA_$(1)) $(SPEF_slow) $(SPEF_fast) flow/retype_resets.py)
+	@mkdir -p $(VIEWS_DIR)/logs
+	CORNER=$(2) CORNER_LIB_FILES="$(VIEW_LIBS_$(2))" SPEF=$(SPEF_$(2)) VIEW_SDC=$(VIEW_WORK)/model_$(1).sdc \
+	  VIEW_EXTRA_SDC="$(VIEW_EXTRA_$(1))" LIBRARY_NAME=$(DESIGN)_$(1)_$(2) LIB_OUT=$(VIEW_WORK)/written_$(1)_$(2).lib \
+	  $$(VIEW_RUN) > $(VIEWS_DIR)/logs/model_$(1)_$(2).log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/model_$(1)_$(2).log; exit 1)
+	$(if $(filter $(1),$(VIEW_RETYPED_MODES)),python3 flow/retype_resets.py --pins $(RESET_PORTS) -o $$@ \
+	  $(VIEW_WORK)/written_$(1)_$(2).lib,cp $(VIEW_WORK)/written_$(1)_$(2).lib $$@)
+endef
+$(foreach mode,$(VIEW_MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode_model,$(mode),$(corner)))))
 
 # COPIES OF THE FINAL STAGE
 $(VIEW_STEM).gds: $(call stamps,$(FLOW_DIR)/6_final.gds)

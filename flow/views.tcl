@@ -16,16 +16,23 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# ABSTRACT AND CONSTRAINTS
+# ABSTRACT
 if {[info exists ::env(LEF_OUT)]} {
-  write_sdc -map_hpins $::env(SDC_OUT)
   write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
+}
+
+# CONSTRAINTS
+if {[info exists ::env(SDC_OUT)]} {
+  write_sdc -map_hpins $::env(SDC_OUT)
 }
 
 # TIMING MODEL
 # The constraints read here carry no driving cell on the inputs. The model
 # would otherwise count the driving cell's delay into every arc from the
-# clock port.
+# clock port. The views' own files come last, after the mode's constraints.
 if {[info exists ::env(LIB_OUT)]} {
-  write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) -cell_name $::env(DESIGN) $::env(LIB_OUT)
+  foreach sdc [split [string trim $::env(VIEW_EXTRA_SDC)]] {
+    read_sdc $sdc
+  }
+  write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $::env(DESIGN) $::env(LIB_OUT)
 }
