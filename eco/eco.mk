@@ -40,31 +40,43 @@ $(CHIP_DIR)/target.settings: FORCE
 
 # START CHECK
 # The start must be the release build's final layout, byte for byte in its
-# DEF and in its GDS but for the writing dates. The check must first fail on
-# a DEF with one wire moved.
+# DEF, its netlist and its GDS but for the writing dates. The check must
+# first fail on a DEF with one wire moved and on a netlist with one cell
+# renamed.
 CHIP_SUMS := eco/start_1_3.sha256
 CHIP_START_CHECK = python3 eco/start_check.py --sums $(CHIP_SUMS) --gds $(CHIP_START).gds
 
-$(CHIP_DIR)/start.ok: $(call stamps,eco/start_check.py $(CHIP_SUMS) $(CHIP_START).def $(CHIP_START).gds)
+$(CHIP_DIR)/start.ok: $(call stamps,eco/start_check.py $(CHIP_SUMS) $(CHIP_START).def $(CHIP_START).gds $(CHIP_START).v)
 	@rm -f $@
 	@mkdir -p $(@D)
 	@$(MAKE) --no-print-directory chip-code-start-bad
-	$(CHIP_START_CHECK) --def $(CHIP_START).def
+	$(CHIP_START_CHECK) --def $(CHIP_START).def --netlist $(CHIP_START).v
 	@touch $@
 
-chip-code-start-bad: $(CHIP_START).def $(CHIP_START).gds
+start-check: $(CHIP_DIR)/start.ok
+
+chip-code-start-bad: $(CHIP_START).def $(CHIP_START).gds $(CHIP_START).v
 	@mkdir -p $(CHIP_DIR)
 	@awk '!done && /^ *\+ ROUTED Metal2 / { sub(/\( [0-9]+ /, "( 480 "); done = 1 } { print }' $(CHIP_START).def > $(CHIP_DIR)/start_bad.def
 	@if cmp -s $(CHIP_START).def $(CHIP_DIR)/start_bad.def; then echo "chip-code: no Metal2 wire was moved in the bad DEF"; exit 1; fi
-	@if $(CHIP_START_CHECK) --def $(CHIP_DIR)/start_bad.def > $(CHIP_DIR)/start_bad.log 2>&1; then \
+	@if $(CHIP_START_CHECK) --def $(CHIP_DIR)/start_bad.def --netlist $(CHIP_START).v > $(CHIP_DIR)/start_bad.log 2>&1; then \
 	  echo "start check passed a changed DEF"; exit 1; fi
-	@grep -q "^FAIL start def" $(CHIP_DIR)/start_bad.log || (cat $(CHIP_DIR)/start_bad.log; exit 1)
+	@grep -q "^FAIL start def" $(CHIP_DIR)/start_bad.log && ! grep -q "^FAIL start netlist" $(CHIP_DIR)/start_bad.log || \
+	  (cat $(CHIP_DIR)/start_bad.log; exit 1)
 	@echo "start check fails the changed DEF as it should"
+	@sed '0,/sg13g2_nand2_1 /s//sg13g2_nand2_2 /' $(CHIP_START).v > $(CHIP_DIR)/start_bad.v
+	@if cmp -s $(CHIP_START).v $(CHIP_DIR)/start_bad.v; then echo "chip-code: no cell was changed in the bad netlist"; exit 1; fi
+	@if $(CHIP_START_CHECK) --def $(CHIP_START).def --netlist $(CHIP_DIR)/start_bad.v > $(CHIP_DIR)/start_bad_netlist.log 2>&1; then \
+	  echo "start check passed a changed netlist"; exit 1; fi
+	@grep -q "^FAIL start netlist" $(CHIP_DIR)/start_bad_netlist.log && ! grep -q "^FAIL start def" $(CHIP_DIR)/start_bad_netlist.log || \
+	  (cat $(CHIP_DIR)/start_bad_netlist.log; exit 1)
+	@echo "start check fails the changed netlist as it should"
 
 # The committed sums come from the release build, which writes them here.
-chip-code-sums: $(CHIP_START).def $(CHIP_START).gds
+CHIP_SUMS_TITLE ?= Final layout of release 1.3 at $$(git describe --always --dirty --abbrev=7)
+chip-code-sums: $(CHIP_START).def $(CHIP_START).gds $(CHIP_START).v
 	python3 eco/start_check.py --write --sums $(CHIP_SUMS) --def $(CHIP_START).def --gds $(CHIP_START).gds \
-	  --title "Final layout of release 1.3 at $$(git describe --always --dirty --abbrev=7), written by make chip-code-sums"
+	  --netlist $(CHIP_START).v --title "$(CHIP_SUMS_TITLE), written by make chip-code-sums"
 
 # PATCH
 # The TAP captures the IDCODE in Capture-DR (state code 3) with the IDCODE
@@ -176,4 +188,4 @@ chip-code-refuse-bad:
 	@rm -f $(CHIP_REFUSE_DIR).log
 	@echo "chip-code refuses release 1.2's code and the start's own as it should"
 
-.PHONY: chip-code chip-code-run chip-code-sums chip-code-start-bad chip-code-patch-bad chip-code-refuse-bad
+.PHONY: chip-code chip-code-run chip-code-sums start-check chip-code-start-bad chip-code-patch-bad chip-code-refuse-bad

@@ -6,8 +6,8 @@ import sys
 
 # GDS records that carry the date and time of writing
 DATED_RECORDS = {0x0102, 0x0502}
-KINDS = ("def", "gds", "gds-content")
-CHECKED = ("def", "gds-content")
+KINDS = ("def", "gds", "gds-content", "netlist")
+CHECKED = ("def", "gds-content", "netlist")
 
 
 def gds_content_hash(path):
@@ -57,19 +57,21 @@ def main():
     parser.add_argument("--sums", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
+    parser.add_argument("--netlist", required=True)
     parser.add_argument("--write", action="store_true", help="write the sums of this layout instead of checking it")
     parser.add_argument("--title", default="", help="first comment line of a written file")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.gds):
+    for path in (args.def_file, args.gds, args.netlist):
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             print(f"FAIL start check: {path} is missing or empty")
             return 1
-    found = {"def": file_hash(args.def_file), "gds": file_hash(args.gds), "gds-content": gds_content_hash(args.gds)}
+    found = {"def": file_hash(args.def_file), "gds": file_hash(args.gds), "gds-content": gds_content_hash(args.gds),
+             "netlist": file_hash(args.netlist)}
 
     # WRITE
     if args.write:
-        files = {"def": args.def_file, "gds": args.gds, "gds-content": args.gds}
+        files = {"def": args.def_file, "gds": args.gds, "gds-content": args.gds, "netlist": args.netlist}
         with open(args.sums, "w") as handle:
             if args.title:
                 handle.write(f"# {args.title}\n")
