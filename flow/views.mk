@@ -132,7 +132,9 @@ views-check-bad: $(VIEW_STEM).lef
 	  (echo "view check missed a fault of the bad views"; cat $(VIEW_WORK)/bad_check.log; exit 1)
 	@echo "view check fails the bad views as it should"
 
-views: views-check-bad abstract-check model-check $(VIEW_FILES)
+# The views are written from release 1.3's layout, which the start check
+# holds to its sums first.
+views: start-check views-check-bad abstract-check model-check $(VIEW_FILES)
 	@$(call check_views,$(VIEW_FILES),$(VIEW_STEM).lef)
 	@ls -l $(VIEW_FILES) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
 
