@@ -283,3 +283,74 @@ and bank Liberty, whose figures were worked out again.
      - ``make breakdown``, whose step counts must equal the hold-buffer
        script's total
 
+
+Release 1.3.1 review
+--------------------
+
+The plan for release 1.3.1, release 1.3's layout with timing models and
+constraints for each mode, was read against the requirements, the
+project's constraints, view scripts, model check and notes. Three faults
+were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The flow's hold repair reads ``shift.sdc`` and ``capture.sdc`` after
+       the tree, and every constraint file is stamped into synthesis and
+       the layout stages. Leaving ``scan_en`` free in ``shift.sdc`` rebuilds
+       the layout, hold repair then sees some 7,300 scan-enable ends on
+       ``tck``, the final DEF leaves release 1.3's sums, and ``make
+       chip-code`` stops at its start check. The sums had no netlist line.
+     - high
+     - Nothing that the flow reads changes. The free ``scan_en`` exists
+       only in the views' own constraints (``constraints/views/``, outside
+       the stamped files), read by the model and check sessions. The sums
+       gain the netlist's line, and ``make views`` runs the start check
+       first. Timing ``scan_en`` against ``tck`` in sign-off waits for the
+       next layout and is listed as open.
+     - ``make start-check`` in ``make views`` on the release build (DEF,
+       GDS content and netlist equal to 1.3's); ``runs/release_1_3_1.rst``
+   * - T2
+     - Each ``scan_out[k]`` is the chain's last bit gated with ``scan_en``,
+       so a free ``scan_en`` gives the shift model combinational arcs to
+       ``scan_out[7:0]``. The model check stopped on any arc that was
+       neither a check nor a clock edge, and its block side timed only
+       input to clock and clock to output.
+     - high
+     - The check reads combinational arcs, times input to output on the
+       block side with every port at 0, and times clock to output with the
+       inputs left without a delay. Its bad models include a ``shift`` model
+       with the arc from ``scan_en`` to ``scan_out[0]`` 100 ps slow.
+     - ``make model-check`` in ``make views`` (36 combinational arcs in
+       each ``shift`` model, 4 in each ``capture`` model, within 4.6 ps of
+       the block without derates)
+   * - T3
+     - Written from ``func.sdc``, the models repeat release 1.3's reset
+       arcs (``rst_core_n`` setup of -1.159 ns to ``clk_core`` and
+       -1.066 ns to ``tck`` at slow), and the check accepted a check arc
+       once the port's exceptions were set aside. In the test modes the
+       writer types recovery and removal as setup and hold.
+     - high
+     - In the model and check sessions alone, timing from the reset pins is
+       cut in ``func`` and ``mbist`` (by a false path, since the writer
+       ignores ``set_disable_timing`` on a port), and the check fails on any
+       arc of those pins there. In ``shift`` and ``capture``
+       ``flow/retype_resets.py`` retypes the reset pins' arcs as recovery
+       and removal, and the check compares arc types. No exception excuses
+       a check arc. Bad models: a ``func`` model with a setup arc on
+       ``rst_core_n`` and a ``shift`` model whose reset arc is typed setup.
+     - ``make model-check`` in ``make views`` (no reset arc in ``func``,
+       four recovery and four removal arcs in each test model, equal to the
+       block's checks)
+
+The review found no failing case in the hold at the fast corner of the
+scan-enable paths on ``tck``, the falling-edge ``tdo`` register's enable,
+the port-register window at 50 ns, sign-off's rules on inserted enables
+and crossings, or the lockup latches, which have no enable pin.

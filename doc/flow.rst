@@ -1066,8 +1066,11 @@ Hand-off views
 The chip takes the routed block as a hard macro. ``make views`` writes its
 views into ``views/`` beside the final stage (``flow/views.mk``), with the
 same content stamps as the stages, and reads ``6_final.odb`` and the three
-SPEF files of the final extraction without rebuilding them. The make file is
-included by the Makefile with ``include flow/views.mk``.
+SPEF files of the final extraction without rebuilding them. It first holds
+the final DEF, GDS content and netlist to release 1.3's sums
+(``make start-check``, ``eco/start_1_3.sha256``), since the views of 1.3.1
+are those of 1.3's layout. The make file is included by the Makefile with
+``include flow/views.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -1079,35 +1082,30 @@ included by the Makefile with ``include flow/views.mk``.
    * - layout
      - ``icefish_gce.gds``
      - copy of ``6_final.gds``
-     - 61.2 MB
+     - 61.4 MB
    * - abstract
      - ``icefish_gce.lef``
      - ``write_abstract_lef -bloat_occupied_layers``, slow corner session
      - 130 kB
-   * - timing, slow (1.08 V, 125 C)
-     - ``icefish_gce_slow.lib``
-     - ``write_timing_model``, a session of its own
-     - 838 kB
-   * - timing, typical (1.20 V, 25 C)
-     - ``icefish_gce_typ.lib``
-     - ``write_timing_model``, a session of its own
-     - 840 kB
-   * - timing, fast (1.32 V, -40 C)
-     - ``icefish_gce_fast.lib``
-     - ``write_timing_model``, a session of its own
-     - 837 kB
+   * - timing models
+     - ``icefish_gce_MODE_CORNER.lib`` for ``func``, ``shift`` and
+       ``capture`` at ``slow``, ``typ`` and ``fast``
+     - ``write_timing_model``, a session of its own for each mode and
+       corner, then ``flow/retype_resets.py`` in the test modes
+     - 840 to 894 kB
+   * - constraints
+     - ``icefish_gce_MODE.sdc`` for ``func``, ``shift``, ``capture`` and
+       ``mbist``
+     - ``write_sdc`` after ``constraints/MODE.sdc``, slow corner session
+     - 116 to 122 kB
    * - netlist
      - ``icefish_gce.v``
      - copy of ``6_final.v`` (no fillers, no supply pins)
-     - 5.8 MB
+     - 6.7 MB
    * - parasitics
      - ``icefish_gce.spef``
      - copy of ``6_final.spef`` (typical)
-     - 62.7 MB
-   * - constraints
-     - ``icefish_gce.sdc``
-     - ``write_sdc`` after ``constraints/func.sdc``, slow corner session
-     - 117 kB
+     - 47.9 MB
    * - scan chains
      - ``icefish_gce_scan_chains.csv``
      - copy of ``scan_chains.csv`` (``make scan-map``)
@@ -1115,88 +1113,96 @@ included by the Makefile with ``include flow/views.mk``.
 
 Every session of ``flow/views.tcl`` reads the final database, the SPEF of
 one corner and the Liberty of that corner alone, the cells' and the bank's.
-The abstract and the SDC are written at the slow corner. With
-several corners loaded, a timing model takes the slow corner's
-clock-to-output at every corner. The constraints are read with
-``clock_tree_built`` set and propagated clocks, as in the final stage, so
-the port budgets keep their reference pins on the routed tree.
+The abstract and the SDC files are written at the slow corner. With several
+corners loaded, a timing model takes the slow corner's clock-to-output at
+every corner. The constraints are read with ``clock_tree_built`` set and
+propagated clocks, as in the final stage, so the port budgets keep their
+reference pins on the routed tree.
 
-The first session reads the functional constraints and writes the flattened
-SDC and the abstract. The timing models read that SDC again without its
-``set_driving_cell`` lines (``views/work/model.sdc``). The model would otherwise
-count the input driver's delay into every arc from a clock port. Note that
-the handed-off SDC still holds those lines, which name ``sg13g2_buf_4``
-from whatever library is loaded.
+Each mode's first session reads its sign-off constraints and writes them
+flat. Its models read that SDC again without its ``set_driving_cell`` lines
+(``views/work/model_MODE.sdc``), since the model would otherwise count the
+input driver's delay into every arc from a clock port. Note that the
+handed-off SDC files still hold those lines, which name ``sg13g2_buf_4``
+from whatever library is loaded. The model sessions then read the views'
+own constraints in ``constraints/views/``:
+
+- ``resets.sdc`` for ``func`` and ``mbist`` puts a false path on the three
+  reset pins, so the models carry no arc on them. The model writer ignores
+  ``set_disable_timing`` on a port and wrote the arcs all the same.
+- ``scan_enable.sdc`` for ``shift`` removes the case setting of ``scan_en``,
+  which then stands at the 20 ns budget against ``tck`` that ``test.sdc``
+  gives every input.
+
+These files lie outside ``constraints/*.sdc``, which synthesis and every
+layout stage stamp, so they change nothing that the flow reads. Sign-off
+never reads them.
+
+In ``shift`` and ``capture`` the writer types the reset pins' checks as
+setup and hold. ``flow/retype_resets.py`` retypes them as recovery and
+removal. It stops if a reset pin has another kind of arc, or no setup or
+no hold to retype. The ``mbist`` models are written into ``views/work``
+and compared with ``func``'s table by table (``make model-same``). They were
+equal, so the chip uses ``func``'s, and only their SDC is handed off.
 
 The abstract has one obstruction over the whole die on each of Metal1 to
 TopMetal1. Its pins carry the antenna areas of the routed nets. The supply
-pins are the TopMetal1 tap shapes of the power grid.
-
-The run read the final stage of the current layout, whose die is
-2,496.96 x 1,674.54 um. The four sessions and the copies took 16 s on four
-threads. That run read the nominal SPEF at every corner.
+pins are the TopMetal1 taps of the power grid.
 
 ``make model-check`` (``checks/model_check.tcl`` and ``.py``) compares every
-arc of the three models with the block's own timing of the same paths at
-that corner, from the same database, SPEF and model constraints, at the
-ports' slews and the model pin's load. A difference over 10 ps fails unless
-the block without derates, or without the port's exceptions, meets the
-model. An unreadable file, a port missing from either side and an arc
-without a path fail as well. In the build of ``9617cfc`` each model had 968
-arcs. At each corner 356 of them differed by the 5% derates, which the
-models leave to the top level, and four by the ``set_max_delay
--ignore_clock_latency`` bounds from ``trst_n`` and ``rst_core_n``, which
-the models leave out. No other arc differed by more than 9 ps. The
-clock-to-output of ``out_tvalid`` from ``clk_core`` in that run, off the late
-tables:
+arc of each mode's three models with the block's own timing at that corner,
+from the same database, SPEF, model constraints and views' own constraints,
+at the ports' slews and the model pin's load. The block is timed against
+every clock, with each port delay set to 0, and each path end keeps its own
+check type, so recovery and removal stay apart from setup and hold. Clock to
+output is timed with the inputs left without a delay, since an input timed
+against a clock would otherwise start a path from that clock. Input to
+output is timed with every port at 0, and the arrival at the output is the
+arc's delay. The check then keeps, for each port, only the clocks that the
+mode's constraints give it. A difference over 10 ps fails unless a clock to
+output or combinational arc meets the block without derates. An unreadable
+file, a port missing from either side, a model arc without a path, a timed
+port without an arc, any arc on a reset pin in ``func`` or ``mbist``, and a
+reset check in ``shift`` or ``capture`` that is not recovery or removal
+fail as well. The figures of the release 1.3.1 build are in the integration
+notes (Timing models) and in ``runs/release_1_3_1.rst``.
 
-.. list-table::
-   :header-rows: 1
+The layout tool warns that the models leave out path exceptions with
+``-through`` or ``-to``, which here are the bounds and hold exceptions
+between the three clocks. No arc of the model check differed beyond 7.8 ps,
+so these exceptions change no port's arc by more than that.
 
-   * - Corner
-     - Rise, model (ns)
-     - Rise, block (ns)
-     - Fall, model (ns)
-     - Fall, block (ns)
-   * - slow
-     - 2.911
-     - 3.053
-     - 2.847
-     - 2.987
-   * - typical
-     - 1.859
-     - 1.951
-     - 1.811
-     - 1.902
-   * - fast
-     - 1.257
-     - 1.320
-     - 1.233
-     - 1.295
-
-The block's figures carry the late derate of 5%. The layout tool warned
-that the models leave out path exceptions with ``-through`` or ``-to``,
-which here are the bounds and hold exceptions between the three clocks.
-No arc of the model check differed beyond 10 ps for another cause, so
-these exceptions change no port's arc by more than that.
+``make model-read`` reads each of the twelve models (the ``mbist`` ones
+included) in the open timer and fails on any warning or error, or on a file
+that does not give the one cell ``icefish_gce``.
 
 ``make abstract-check`` (``checks/abstract_check.py``) holds the LEF to the
 final DEF. Every signal pin must have its port's layer and rectangle, and
 every supply pin exactly the TopMetal1 taps of the grid, each on a strap of
 its net and with a sign-off supply source on it, within one DEF unit.
 
-``make views`` runs both checks, each after its bad-input case, and ends
+``make views`` runs these checks, each after its bad-input case, and ends
 with a check of the views. Every file must exist and hold data, the LEF's
 ``SIZE`` must equal the final DEF's die, and the LEF's pins must be exactly
 the DEF's ports (271 in the run, ``VDD`` and ``VSS`` included). Each check
 first runs on its bad input, and the target stops unless it fails there:
 
+- the start check on a DEF with one Metal2 wire moved and on a netlist with
+  one cell resized, each failing on its own sum alone.
 - the view check on a copy of the LEF without ``out_tvalid`` and on an
   empty view. It was also seen to fail on a LEF whose height was changed.
 - the abstract check on a LEF with ``tdo`` moved to Metal3 and on one
   without a ``VSS`` tap, naming only that pin.
-- the model check on a typical model whose rising setup of ``apb_psel`` is
-  100 ps late, on exactly that one arc.
+- the model check on four bad models, each failing on its own arc alone: a
+  slow ``func`` model with a setup arc on ``rst_core_n`` copied from
+  ``fill_tvalid``, a slow ``shift`` model whose recovery arc of
+  ``rst_core_n`` is typed setup, a slow ``shift`` model whose late rising
+  arc from ``scan_en`` to ``scan_out[0]`` is 100 ps slow, and a typical
+  ``func`` model whose rising setup of ``apb_psel`` is 100 ps late.
+- the model comparison on a copy of the slow ``mbist`` model with one table
+  raised by 1 ps.
+- the read check on a slow ``shift`` model with one arc related to a pin
+  that does not exist.
 
 The GDS is not checked against the LEF.
 
@@ -1222,6 +1228,8 @@ The constraints are written by mode and share their body by ``source``:
      - case analysis, then ``test.sdc``
    * - ``flow.sdc``
      - what synthesis and the layout stages read
+   * - ``views/resets.sdc``, ``views/scan_enable.sdc``
+     - read by the timing models and their check alone (see Hand-off views)
 
 Crossings between the three asynchronous clocks are bounded to the period of
 the faster clock with ``set_max_delay -ignore_clock_latency`` and have no
@@ -1315,8 +1323,9 @@ there:
   NOR and a spare flop's clock pin on a real clock net.
 - ``equivalence-final`` proves ``6_final.v`` equal to the RTL with
   ``scan_en`` and ``test_mode`` at 0, so the proof covers the netlist that
-  is handed over. The spoiled netlist has one NAND turned into a NOR, and
-  the proof must end with a difference (exit 1).
+  is handed over. In the spoiled netlist the output buffer of
+  ``apb_pready`` is an inverter, and the proof must end with a difference
+  (exit 1). The checker's no-answer verdict on it fails the check as well.
 
 .. list-table::
    :header-rows: 1

@@ -8,16 +8,20 @@ runs on one supply (``VDD``, ``VSS``) and three mutually asynchronous clocks,
 holds sixteen two-port SRAM banks, and carries its own production test: eight
 scan chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-The current release is 1.3, commit ``e7d9b74`` (``runs/release_1_3.rst``).
-It is a new layout of release 1.1's logic, and the ``IDCODE`` reads
-0x31CEF1E3 (version 3). The outline, the pins with their layers and the
-supply taps are exactly those of releases 1.1 and 1.2, so the chip's routes
-to the block stay as they are. Every cell and wire inside is placed and
-routed anew, so the timing and power views must be taken from release 1.3,
-and the timing, clock, power and drop figures below are new. Hold repair may
-use the kit's delay cells, the routed repair pads only the endpoints below
-its margin, and the clock tree aims at 0.15 ns of slew at the register clock
-pins (see Hold cells and Power).
+The current release is 1.3.1 (``runs/release_1_3_1.rst``). It is release
+1.3's layout, unchanged, with new hand-off views: timing models and flat
+constraints for each test mode as well as for function. Its final DEF, GDS
+and netlist are those of release 1.3, commit ``e7d9b74``
+(``runs/release_1_3.rst``), and the ``IDCODE`` still reads 0x31CEF1E3
+(version 3). Release 1.3 was a new layout of release 1.1's logic. The
+outline, the pins with their layers and the supply taps are exactly those of
+releases 1.1 and 1.2, so the chip's routes to the block stay as they are.
+Every cell and wire inside was placed and routed anew in 1.3, so the timing
+and power views must be taken from release 1.3.1, and the timing, clock,
+power and drop figures below are those of 1.3. Hold repair may use the kit's
+delay cells, the routed repair pads only the endpoints below its margin, and
+the clock tree aims at 0.15 ns of slew at the register clock pins (see Hold
+cells and Power).
 
 The figures are those of the release 1.3 build. Unless another source is
 named, they were read from the build of the recorded run at ``a90b73a``
@@ -25,19 +29,22 @@ named, they were read from the build of the recorded run at ``a90b73a``
 ``e7d9b74`` and whose final DEF (``d777a1dc...``) the main build
 reproduces byte for byte. They come from its sign-off report, the
 project's checks in it, and the views that ``make views`` wrote and checked
-there. Figures named as those of the sign-off run at ``50fd252``
-come from the first layout that passed.
+there. The figures of the views by mode and their check (Views, Timing
+models) come from the release 1.3.1 build of ``75978ca``, whose final DEF,
+GDS content and netlist are those of 1.3. Figures named as those of the
+sign-off run at ``50fd252`` come from the first layout that passed.
 
 Views
 -----
 
 ``make views`` writes the views below from the final database and its
-parasitics without rebuilding them. Before it lists the views it runs the
-abstract check, which compares the abstract's pins with the final DEF, and
-the timing model check (see Timing models). It ends with a check that each
-view holds data, that the abstract's size is the final die and that its
-pins are the ports of the final DEF. The layout flow note (Hand-off views)
-describes how each view is made.
+parasitics without rebuilding them. It first holds the final DEF, GDS and
+netlist to release 1.3's sums (``make start-check``). Before it lists the
+views it runs the abstract check, which compares the abstract's pins with
+the final DEF, and the timing model checks (see Timing models). It ends with
+a check that each view holds data, that the abstract's size is the final die
+and that its pins are the ports of the final DEF. The layout flow note
+(Hand-off views) describes how each view is made.
 
 .. list-table::
    :header-rows: 1
@@ -52,24 +59,21 @@ describes how each view is made.
    * - abstract
      - ``icefish_gce.lef``
      - outline, pins with antenna data, obstructions
-   * - timing, slow corner (1.08 V, 125 C)
-     - ``icefish_gce_slow.lib``
-     - Liberty model of the ports, functional mode
-   * - timing, typical corner (1.20 V, 25 C)
-     - ``icefish_gce_typ.lib``
-     - the same
-   * - timing, fast corner (1.32 V, -40 C)
-     - ``icefish_gce_fast.lib``
-     - the same
+   * - timing models
+     - ``icefish_gce_MODE_CORNER.lib``
+     - Liberty model of the ports for ``func``, ``shift`` and ``capture`` at
+       ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast``
+       (1.32 V, -40 C), nine files. ``mbist`` uses the ``func`` files
+   * - constraints
+     - ``icefish_gce_MODE.sdc``
+     - each sign-off mode's constraints written out flat, for ``func``,
+       ``shift``, ``capture`` and ``mbist``
    * - netlist
      - ``icefish_gce.v``
      - final netlist, without filler cells and supply pins
    * - parasitics
      - ``icefish_gce.spef``
      - nominal extraction of the final layout
-   * - constraints
-     - ``icefish_gce.sdc``
-     - the functional constraints written out flat
    * - scan chains
      - ``icefish_gce_scan_chains.csv``
      - chain map, made by ``make scan-map``
@@ -83,9 +87,10 @@ corners, or extract the block again at each corner.
 
 Each timing model is written in a session that loads the Liberty and the
 parasitics of its own corner alone (the nominal file for the typical model),
-from the functional constraints without the driving cells of the inputs. The
-written SDC still holds those lines (``sg13g2_buf_4`` on each input), and the
-chip replaces them with its own drivers. The netlist view has no supply pins.
+from its mode's constraints without the driving cells of the inputs and with
+a small file of the views' own (see Timing models). The written SDC still
+holds the driving cells (``sg13g2_buf_4`` on each input), and the chip
+replaces them with its own drivers. The netlist view has no supply pins.
 The final stage also writes one with them (``6_final.powered.v``), which the
 views leave out, so a chip-level LVS that descends into the block takes it
 from the flow's build folder.
@@ -678,106 +683,256 @@ them.
 Timing models
 -------------
 
-The three Liberty models hold the same checks at their corners:
-
-- setup and hold of each synchronous input to its clock (the grid, fill and
-  output ports and ``req_ready`` to ``clk_core``, the APB inputs to
-  ``apb_clk``, and ``tms``, ``tdi`` and ``scan_in`` to ``tck``)
-- clock to output of each output on the rising edge of its clock, and of
-  ``tdo`` on the falling edge of ``tck``
-- minimum period and pulse width of the three clocks
-- setup alone from each reset pin (``rst_core_n`` to ``clk_core`` and
-  ``tck``, ``apb_rst_n`` to ``apb_clk``, ``trst_n`` to ``tck``)
-
-The arcs start at the block's clock pins, so they contain the insertion delay
-above. ``test_mode``, ``scan_en`` and ``scan_out`` have no arcs, because the
-functional constraints hold ``test_mode`` and ``scan_en`` at 0 and
-``scan_out`` is then constant. Nor have the inputs that drive nothing and the
-constant outputs.
-
-``make model-check`` compares every arc of the three models with the block's
-own timing of the same path at that corner, with the corner's parasitics and
-the constraints that the models were written from. A difference over 10 ps
-fails unless the derates or a port's exception account for it. Run by
-``make views`` in the recorded run's build, the check passed with no fault
-among the 968 arcs of each corner:
+The chip times each mode of the block with that mode's library. Every file
+holds one cell, ``icefish_gce``, in a library of the file's name
+(``icefish_gce_func_slow`` and so on), so the chip swaps libraries by mode
+and keeps its netlist. Each model is written from the sign-off mode's own
+constraints and a small file of the views' own, which the model and check
+sessions read after them and sign-off never reads:
 
 .. list-table::
    :header-rows: 1
 
-   * - Arcs of each corner
-     - Slow (ns)
-     - Typical (ns)
-     - Fast (ns)
-   * - 608 setup and hold arcs of the synchronous inputs, largest difference
-       between model and block
-     - 0.008
-     - 0.007
-     - 0.007
-   * - 356 clock to output arcs, largest difference (``apb_pready``
-       rising), model / block
-     - 3.560 / 3.734
-     - 2.197 / 2.305
-     - 1.430 / 1.501
-   * - clock to output, ``fill_tready`` rising, model / block
-     - 3.324 / 3.487
-     - 2.094 / 2.199
-     - 1.387 / 1.456
-   * - clock to output, ``out_tvalid`` rising, model / block
-     - 2.906 / 3.047
-     - 1.848 / 1.939
-     - 1.238 / 1.300
-   * - clock to output, ``tdo`` rising, from the falling edge of ``tck``,
-       model / block
-     - 3.165 / 3.323
-     - 2.002 / 2.100
-     - 1.326 / 1.391
-   * - setup, ``rst_core_n`` to ``clk_core``, model / block
-     - -1.159 / 0.828
-     - -0.736 / 0.505
-     - -0.488 / 0.332
-   * - setup, ``rst_core_n`` to ``tck``, model / block
-     - -1.066 / 42.386
-     - -0.706 / 42.047
-     - -0.506 / 41.866
-   * - setup, ``apb_rst_n`` to ``apb_clk``, model / block
-     - -0.088 / 0.676
-     - -0.085 / 0.411
-     - -0.073 / 0.271
-   * - setup, ``trst_n`` to ``tck``, model / block
-     - -0.754 / 31.174
-     - -0.493 / 30.738
-     - -0.339 / 30.511
+   * - Mode
+     - Models
+     - Views' own constraints
+     - Arcs at each corner
+   * - ``func``
+     - ``icefish_gce_func_*``
+     - false path from ``rst_core_n``, ``apb_rst_n`` and ``trst_n``
+     - 304 setup, 304 hold, 356 clock to output
+   * - ``mbist``
+     - ``icefish_gce_func_*``
+     - as ``func``
+     - the ``func`` arcs, table for table
+   * - ``shift``
+     - ``icefish_gce_shift_*``
+     - ``scan_en`` free, at 20 ns against ``tck``
+     - 308 setup, 308 hold, 4 recovery, 4 removal, 384 clock to output,
+       36 combinational
+   * - ``capture``
+     - ``icefish_gce_capture_*``
+     - none
+     - 304 setup, 304 hold, 4 recovery, 4 removal, 352 clock to output,
+       4 combinational
 
-The block's figure for a clock to output arc is its late one. The check found
-neither an arc nor a path at 22 ports, which are those named above:
-``apb_paddr[1:0]``, ``apb_pwdata[31:24]``, ``req_data[31:30]``,
-``scan_out[7:0]``, ``scan_en`` and ``test_mode``. It compares each table at
-one point, at zero input slew and the 10 fF load of the constraints. Before
-each run it must fail on a typical model whose rising setup of ``apb_psel``
-is 100 ps late, and there it failed on that arc alone.
+In ``func`` the synchronous inputs have setup and hold to their own clock
+(the grid, fill and output ports and ``req_ready`` to ``clk_core``, the APB
+inputs to ``apb_clk``, and ``tms``, ``tdi`` and ``scan_in`` to ``tck``), and
+each output has its clock to output on the rising edge of its clock, ``tdo``
+on the falling edge of ``tck``. In ``shift`` and ``capture`` every port is
+timed against ``tck``. The arcs start at the block's clock pins, so they
+contain the insertion delay. Every model also holds the minimum period and
+pulse width of its clocks.
 
-The setup and hold arcs can be taken as they stand. The clock to output arcs
-leave out the derates that the block's own sign-off applies, 5% early and
-late on cells and nets, so each reads about 5% below the block's late delay
-and 5% above its early one. The chip's timer must apply its own 5% early and
-late derates to these arcs.
+We write ``mbist`` models too, and ``make model-same`` compares them with the
+``func`` models table by table at each corner. They were equal to the last
+printed digit (1,347 tables at each corner), because the memory test's case
+settings on the banks' ``BIST_EN`` pins touch no path from or to a port. So
+``mbist`` has no files of its own, and the chip uses ``func``'s.
 
-The arcs on the reset pins do not carry the block's bounds. The block's
-constraints bound each reset from its port to the synchronizers with
-``set_max_delay -ignore_clock_latency`` (8.5 ns for ``rst_core_n``, 20 ns for
-``apb_rst_n`` and ``trst_n``), and the model writer leaves these out. The
-model's arcs therefore come from the 0 ns input delay alone and have no hold
-arc beside them. The block's constraints time ``rst_core_n`` against
-``clk_core``, so its arc to ``tck`` has no matching bound in the block. The
-chip must do one of these:
+Some ports have no arc in a mode. ``test_mode`` has none in any mode, and
+``scan_en`` none in ``func`` and ``capture``, because sign-off holds them by
+case analysis. ``scan_out[7:0]`` is then constant at 0 (``func``,
+``capture``). The unused inputs ``apb_paddr[1:0]`` and ``apb_pwdata[31:24]``
+and the constant outputs ``req_data[31:30]`` have none in any mode, nor do
+``clk_core`` and ``apb_clk`` in the test modes, where the test clock muxes
+select ``tck``.
 
-- Bound its own paths from its reset sources to the pins with
-  ``set_max_delay -ignore_clock_latency``, 8.5 ns to ``rst_core_n`` and
-  20 ns to ``apb_rst_n`` and ``trst_n``, as the block's constraints do
-  inside.
-- Treat the resets as asynchronous and false-path its reset sources to the
-  pins. Each reset pin must then be driven from a source free of glitches.
+Model check
+~~~~~~~~~~~
+
+``make model-check`` compares every arc of every model (checks, clock to
+output and combinational) with the block's own timing of the same path
+under the same constraints, at the model's corner with its parasitics. The
+block is timed by arc type, so a recovery arc is compared with the
+recovery check of the block and never with a setup. An arc fails when it
+differs by more than 10 ps. A clock to output or combinational arc may
+instead meet the block's timing without the derates, which the chip applies
+(see Derates). No exception excuses a check arc. The check also fails on a
+model arc that the mode's constraints do not time (a port against a clock
+that its port delay does not name), on a port that the mode times without
+an arc in the model, on any arc of a reset pin in ``func`` and ``mbist``,
+and on a reset pin in ``shift`` or ``capture`` whose checks are not
+recovery and removal. It compares each table at one point, at zero input
+slew and the 10 fF load of the constraints. Each model must also read in the
+open timer without a warning (``make model-read``).
+
+Run by ``make views`` in the release 1.3.1 build, every mode passed with no
+fault, and the block timed every arc of the models and no path without one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Largest difference, model against block (ps)
+     - Slow
+     - Typical
+     - Fast
+   * - checks, every mode
+     - 7.8
+     - 6.9
+     - 7.2
+   * - clock to output and combinational without derates, ``func``
+     - 3.9
+     - 1.8
+     - 1.5
+   * - the same, ``shift``
+     - 4.6
+     - 3.4
+     - 2.4
+   * - the same, ``capture``
+     - 4.4
+     - 3.4
+     - 2.4
+
+Before each run the check must fail on four bad models, each on its own
+fault alone: a ``func`` model that keeps a setup arc on ``rst_core_n``, a
+``shift`` model whose recovery arc of ``rst_core_n`` is typed setup, a
+``shift`` model with the late rising arc from ``scan_en`` to ``scan_out[0]``
+100 ps slow, and a typical ``func`` model whose rising setup of ``apb_psel``
+is 100 ps late. The comparison of ``mbist`` with ``func`` must fail on a
+table raised by 1 ps, and the read check on a model with an arc from a pin
+that does not exist.
+
+Resets in function
+~~~~~~~~~~~~~~~~~~
+
+In ``func`` and ``mbist`` each reset is asserted asynchronously and released
+through its domain's two-stage synchronizer, so the chip times nothing to
+the pin, and the models carry no arc on ``rst_core_n``, ``apb_rst_n`` or
+``trst_n``. Timing from the pins is cut in the model and check sessions
+alone, by a false path, since the model writer ignores
+``set_disable_timing`` on a port. Sign-off keeps its bounds. The chip must
+provide the following:
+
+- A source free of glitches for each reset pin, since any low pulse resets
+  the domain.
+- The assertion length of the interface specification (section Clocks and
+  resets): each reset held low for at least two rising edges of its
+  domain's clock.
+- Nothing for the paths inside. Sign-off bounds each pin to its synchronizer
+  with ``set_max_delay -ignore_clock_latency``, 8.5 ns for ``rst_core_n``
+  and 20 ns for ``apb_rst_n`` and ``trst_n``, with no hold check, and times
+  the synchronizers' outputs to every register as ordinary paths of their
+  clocks.
+
+``apb_pready`` falls as soon as ``apb_rst_n`` is asserted, through the
+synchronizer's asynchronous clear. The ``func`` model has no arc for this
+either, and the chip's APB fabric must not sample ``apb_pready`` while
+``apb_rst_n`` is low.
+
+Resets in test
+~~~~~~~~~~~~~~
+
+In ``shift`` and ``capture`` the synchronizers are bypassed and each reset
+pin reaches its registers directly, so it carries recovery and removal to
+``tck``. The model writer types every check as setup or hold, so a project
+script (``flow/retype_resets.py``) retypes the reset pins' arcs after
+writing, and the check compares them with the block's own recovery and
+removal. The arcs are equal in the two modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset pin, arc to ``tck`` (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``rst_core_n`` recovery, rising edge
+     - 3.650
+     - 2.134
+     - 1.306
+   * - ``rst_core_n`` removal, rising edge
+     - 1.478
+     - 0.942
+     - 0.674
+   * - ``apb_rst_n`` recovery, rising edge
+     - 1.154
+     - 0.617
+     - 0.332
+   * - ``apb_rst_n`` removal, rising edge
+     - 1.618
+     - 1.055
+     - 0.743
+   * - ``trst_n`` recovery, rising edge
+     - -0.232
+     - -0.171
+     - -0.119
+   * - ``trst_n`` removal, rising edge
+     - 1.079
+     - 0.701
+     - 0.482
+   * - ``trst_n`` recovery, falling edge
+     - -0.297
+     - -0.235
+     - -0.158
+   * - ``trst_n`` removal, falling edge
+     - 0.675
+     - 0.477
+     - 0.323
+
+``apb_rst_n`` also reaches ``apb_pready`` through the bypass, as a
+combinational arc of 2.78 ns at slow (1.08 ns at fast). A tester changes
+the resets only while ``tck`` is held low, as the interface specification
+asks, which meets these arcs with a wide margin at the 50 ns period.
+
+Scan enable
+~~~~~~~~~~~
+
+The ``shift`` models are written with ``scan_en`` free against ``tck`` at
+the scan pins' budget of 20 ns, so they carry its setup and hold to ``tck``
+and its combinational arcs to ``scan_out[7:0]``, since each scan output is
+the chain's last bit gated with ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en`` arc (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - setup to ``tck`` rising, worse edge of the data
+     - 0.940
+     - 0.570
+     - 0.351
+   * - hold to ``tck`` rising, worse edge of the data
+     - 1.518
+     - 1.019
+     - 0.733
+   * - setup to ``tck`` falling (the ``tdo`` register)
+     - -0.788
+     - -0.490
+     - -0.313
+   * - hold to ``tck`` falling
+     - 1.212
+     - 0.766
+     - 0.494
+   * - to ``scan_out[7:0]``, shortest and longest
+     - 1.081 to 3.604
+     - 0.623 to 2.089
+     - 0.389 to 1.230
+
+The chip takes ``scan_en``'s transitions between shift and capture from the
+``shift`` models. The ``capture`` models hold it at 0, as sign-off does.
+Sign-off's own modes keep ``scan_en`` constant, and the flow times its
+transition against ``clk_core`` (4.25 ns in ``flow.sdc``, layout flow
+note, Constraints), so the block's timing of it against ``tck`` rests on these models
+and their check alone. The flat ``shift`` constraints hold ``scan_en`` at 1,
+as sign-off did.
+
+Derates
+~~~~~~~
+
+The check arcs carry the derates that the block's own sign-off applies, 5%
+early and late on cells and nets, and match the block within 7.8 ps. The
+clock to output and combinational arcs leave them out, so each reads about
+5% below the block's late delay and 5% above its early one (for example
+``apb_pready`` rising at slow, 3.560 ns in the model against 3.734 ns in
+the block). The chip's timer must apply its own 5% early and late derates to
+these arcs.
+
+Exceptions and case settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model writer leaves out every path exception with ``-through`` or
 ``-to`` (layout flow note, Hand-off views), and the models carry no relation
@@ -826,7 +981,7 @@ settings between clocks and on the reset and test ports:
      - ``scan_en``
      -
      -
-     - shift, capture
+     - shift, capture (free in the ``shift`` models)
 
 No constraint sets clock groups. No exception is set between ``apb_clk`` and
 ``tck`` either, because no path joins them. The crossing report of the
@@ -839,12 +994,11 @@ views nor sign-off. The chip must constrain these itself:
 - The three clocks as asynchronous to each other, since the models give the
   chip's timer no relation.
 - ``test_mode`` and ``scan_en`` as 0 in function, by case analysis, driven
-  from a static source, because the models do not time them. ``scan_in`` is
-  best held at 0 in function too, although its arcs to ``tck`` are timed.
-- The resets, in one of the two ways above.
-- Shift and capture, which the models do not cover. Chip-level test timing
-  takes the netlist and SPEF views with every port at 20 ns against ``tck``,
-  and the SPEF view's capacitance scaled at each corner (see Views).
+  from a static source, because the ``func`` models do not time them.
+  ``scan_in`` is best held at 0 in function too, although its arcs to
+  ``tck`` are timed.
+- The resets, as above.
+- ``test_mode`` as 1 in shift and capture, and ``scan_en`` as 0 in capture.
 
 Resets
 ------
@@ -853,7 +1007,8 @@ The rules are those of the interface specification, sections Clocks and
 resets, Test access port and Resets of one domain:
 
 - At power-on all three resets must be asserted together. They may then be
-  released in any order. Each is released through a two-stage synchronizer,
+  released in any order. Each must be held low for at least two rising
+  edges of its domain's clock. Each is released through a two-stage synchronizer,
   so a domain leaves reset on the second rising edge of its clock after its
   pin rises.
 - The TAP has no power-on reset of its own. A core released before the TAP
@@ -1082,8 +1237,9 @@ Left to the chip
   pad cells.
 - Static test control. ``test_mode`` and ``scan_en`` must be held at 0 in
   function by the chip's test controller or pads.
-- The derates on the models' clock to output arcs, and the bounds or false
-  paths on the reset pins (see Timing models).
+- The derates on the models' clock to output and combinational arcs, the
+  resets' sources and lengths, and the choice of model by mode (see Timing
+  models).
 - The reset of the fetch DMA with ``rst_core_n``, and the grid node spacing
   limit of the interface specification (section Grid packets) in the
   software that writes the grid.

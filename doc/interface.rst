@@ -33,7 +33,9 @@ Clocks and resets
 
 The three clocks are mutually asynchronous. Each reset is released through a
 two-stage synchronizer in its own domain, so a domain leaves reset on the
-second rising edge of its clock after the reset pin rises. While
+second rising edge of its clock after the reset pin rises. A reset must be
+held low for at least two rising edges of its domain's clock and must be
+free of glitches, since any low pulse resets the domain. While
 ``test_mode`` is 1 the synchronizers are bypassed and ``tck`` clocks every
 register. The reset pins then reach the registers directly, so a tester must
 change them only while ``tck`` is held low.
