@@ -31,3 +31,4 @@ closing_1_3,2026-12-21,a90b73a,sign-off PASS (recorded) with release 1.1's pins,
 eco_chip_code_1_3,2026-12-21,36f4006,fifteen-bit IDCODE patch from 1.3 (scratch),0.689,0.000,0.108,0,0,,,eco_chip_code_1_3.rst
 drc_extra_rules_1_3,2026-12-21,a90b73a,drc with the extra rules on the 1.3 layout,,,,,0,,,drc_extra_rules_1_3.rst
 release_1_3,2026-12-21,e7d9b74,sign-off PASS with the release bars and views,0.689,0.000,0.108,0,0,828776,42286,release_1_3.rst
+release_1_3_1,2026-12-21,75978ca,sign-off PASS with the release bars and views by mode,0.689,0.000,0.108,0,0,828776,42286,release_1_3_1.rst

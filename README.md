@@ -14,11 +14,12 @@ one flat block, `icefish_gce`, in IHP SG13G2 at 118 MHz.
 
 ## Targets and results
 
-Figures marked *sign-off* come from the release run of release 1.3 at
-`e7d9b74` (runs/release_1_3.rst), whose final DEF equals that of the
-recorded run before it byte for byte. Release 1.1's figures, where the
-release 1.3 targets are set against them, come from its release run at
-`0c7259b` (runs/release_1_1.rst).
+Figures marked *sign-off* come from the release run of release 1.3.1 at
+`75978ca` (runs/release_1_3_1.rst). Its final DEF, GDS content and netlist
+equal those of release 1.3's release run at `e7d9b74` (runs/release_1_3.rst)
+and of the recorded run before it, and every recorded figure is 1.3's.
+Release 1.1's figures, where the release 1.3 targets are set against them,
+come from its release run at `0c7259b` (runs/release_1_1.rst).
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -45,6 +46,47 @@ release 1.3 targets are set against them, come from its release run at
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off |
 | Line and branch coverage | 90% | 100%, 99.8% | sign-off |
 | MBIST run length | under 8,000 cycles | 5,673 cycles | architecture note, Memory BIST |
+| Layout of release 1.3.1 | release 1.3's, unchanged | final DEF `d777a1dc...`, GDS content `128454f5...` and netlist `47ec4e78...` equal to 1.3's sums | `make start-check` in `make views`, release 1.3.1 build |
+| Timing models by mode | every arc within 10 ps of the block's own timing, the derates aside | `func`, `shift` and `capture` at three corners, `mbist` equal to `func` table for table; largest difference 7.8 ps on checks, 4.6 ps on delays without derates, no fault | `make model-check` in `make views`, release 1.3.1 build |
+
+## Release 1.3.1
+
+Release 1.3.1 is commit `75978ca`. It is release 1.3's layout, unchanged,
+with hand-off views for the chip's test modes as well as its function
+(integration notes, Views and Timing models; layout flow note, Hand-off
+views):
+
+- Liberty models at the slow, typical and fast corners for `func`, `shift`
+  and `capture`, each written from its sign-off mode's constraints and a
+  small file of the views' own in `constraints/views/`, which nothing in the
+  flow or sign-off reads. The `mbist` models equal `func`'s table for table,
+  so the chip uses `func`'s.
+- Flat constraints for each of the four modes, `icefish_gce_MODE.sdc`.
+- No arc on the reset pins in `func` and `mbist`, where each reset is
+  asserted asynchronously and released through its synchronizer, and
+  recovery and removal to `tck` in `shift` and `capture`, where the
+  synchronizers are bypassed.
+- `scan_en` free in the `shift` models, with its setup and hold to `tck`
+  and its arcs to `scan_out[7:0]`.
+- A model check that compares every arc by type, combinational arcs
+  included, under the port's own clocks, lets no exception excuse a check,
+  and fails on four bad models.
+
+The sums of release 1.3's layout (`eco/start_1_3.sha256`) gained the final
+netlist's line, and `make views` holds the build to them first. The final
+netlist's proof now fails its bad case with a difference, where it ended in
+the checker's no-answer verdict in 1.3. From a clean checkout and an empty
+build folder, `make signoff SIGNOFF_ARGS="--release -j 8"` ended
+
+    SIGNOFF PASS icefish_gce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 28 minutes, with the record group at 18 of 18 against 1.3's
+figures, and `make views` then wrote and checked every view in the same
+build in 4 minutes (runs/release_1_3_1.rst). It builds at the
+head:
+
+    make signoff SIGNOFF_ARGS="--release -j 8"
+    make views
 
 ## Release 1.3
 
@@ -77,8 +119,11 @@ in 32 minutes, and `make views` then wrote and checked the hand-off
 views in the same build (runs/release_1_3.rst, which sets 1.3 against 1.1
 group by group). The recorded run before it is runs/closure_1_3.rst. The
 kit's extra DRC rules ran once on the same layout with no marker
-(runs/drc_extra_rules_1_3.rst). Release 1.3 builds at the head:
+(runs/drc_extra_rules_1_3.rst). The head builds the same layout, with
+release 1.3.1's views. Release 1.3's own views, functional alone, build
+from its commit:
 
+    git checkout e7d9b74
     make signoff SIGNOFF_ARGS="--release -j 8"
     make views
 
@@ -174,7 +219,8 @@ Release 1.0 is commit `a624050` and builds from that commit
 
 ## Status
 
-The design is signed off and released at `e7d9b74` (release 1.3), a new
+The design is signed off and released at `75978ca` (release 1.3.1), release
+1.3's layout with hand-off views by mode. Release 1.3 (`e7d9b74`) is a new
 layout of release 1.1's logic in its outline and pins, whose recorded run
 at `a90b73a` passed before it on the same final DEF: the whole sign-off passed
 on the layout that `make signoff` built from an empty build folder, in
@@ -212,11 +258,6 @@ Open and weak points:
 - Test-mode setup at the slow corner is 2.66 ns (3.19 ns in release 1.1).
   No repair times the test modes for setup, and sign-off asks for no more
   than the +0.60 ns of every mode.
-- The project's bad case for the final netlist's proof (a NAND turned into
-  a NOR) ends in the checker's no-answer verdict on the 1.3 netlist, not in
-  a difference. Both fail the proof, and the case accepts either by its
-  verdict line, so it no longer shows that the checker finds that
-  difference.
 - Sign-off's own RTL check leaves 143 of 24,956 compare points on random
   cycles. The project's proof of the final netlist (`make
   equivalence-final`) is complete.
@@ -228,8 +269,18 @@ Open and weak points:
   reset check keeps that order as a listed miss.
 - Three control mutants survive, each with its reason in the verification
   note.
-- The timing models leave out the reset pins' bounds and the derates, which
-  the integration notes state for the chip.
+- Sign-off's own modes hold `scan_en` constant, and the flow times its
+  transition against `clk_core`. Its setup and hold against `tck` and its
+  arcs to `scan_out` rest on the shift models and their check alone.
+  Timing it in sign-off's shift mode changes the flow's hold scenes and so
+  the layout, so it waits for the next layout.
+- The timing models leave out the derates on their clock to output and
+  combinational arcs, which the integration notes state for the chip, and
+  the model check compares each table at one point (zero input slew and
+  10 fF).
+- The interface specification's assertion length of a reset (two rising
+  edges of its clock) is the shortest that the testbench applies. No
+  shorter pulse was simulated or timed.
 - The metal-only route to a chip's own `IDCODE` (`make chip-code`) routes
   the touched nets on Metal1 to Metal3 only. In the fifteen-bit case on
   release 1.3 one touched net lost its Via3 and Metal4 wiring, so such a
@@ -252,10 +303,14 @@ it passed in 6 minutes on 15 cores.
 runs the project's scan, clock-tree, hold-area and spare-cell checks, the
 equivalence proof of the final netlist and the netlist simulations on the
 final netlist, and then the whole sign-off. `make views` writes the
-hand-off views of the routed block (GDS, abstract LEF, Liberty at the slow,
-typical and fast corners, netlist, SPEF, SDC and the scan chain map) to
-`build/flow/views`, and checks the abstract against the final DEF and each
-timing model against the block's own timing. `make drc-extra` runs the
+hand-off views of the routed block (GDS, abstract LEF, Liberty for `func`,
+`shift` and `capture` at the slow, typical and fast corners, flat SDC for
+all four modes, netlist, SPEF and the scan chain map) to
+`build/flow/views`. It first holds the layout to release 1.3's sums
+(`make start-check`), and checks the abstract against the final DEF, each
+timing model against the block's own timing (`make model-check`), the
+`mbist` models against `func`'s (`make model-same`) and each model in the
+open timer (`make model-read`). `make drc-extra` runs the
 kit's extra DRC rules once on the final GDS (over an hour), and
 `make test-clocks` reports `tck` arrival per tree. `make decap-capacitance`
 estimates the decap cells' capacitance in ngspice.
@@ -263,8 +318,9 @@ estimates the decap cells' capacitance in ngspice.
 `make chip-code CHIP_MANUFACTURER=0xNNN` routes and proves a chip's own
 manufacturer code on the head's final layout in `build/eco-chip`, keeping the
 layout's version unless `CHIP_VERSION` asks for another. It first checks that
-layout against the sums of the 1.3 release build in `eco/start_1_3.sha256`,
-which `make chip-code-sums` writes from that build, and it refuses a code
+layout's DEF, GDS content and netlist against the sums of the 1.3 release
+build in `eco/start_1_3.sha256`, which `make chip-code-sums` writes from
+that build, and it refuses a code
 that an earlier release or the layout itself already reads
 (`make chip-code-refuse-bad`). The pin stage places every port where
 `flow/pins_1_1.csv` has it, which `make pin-list PIN_LIST_DEF=...` writes
@@ -279,6 +335,7 @@ The project needs:
 - the synthesis, layout, simulation and equivalence tools listed with their
   versions and steps in [tools/README.rst](tools/README.rst)
 - OpenROAD (extraction of the routed stages, final timing, pictures),
+  OpenSTA (reading the timing models),
   KLayout (GDS merge), Verilator (bench), rumur (protocol models), ngspice
   (decap capacitance) and Python 3
 - the IHP SG13G2 PDK and its flow platform
