@@ -727,9 +727,10 @@ pulse width of its clocks.
 
 We write ``mbist`` models too, and ``make model-same`` compares them with the
 ``func`` models table by table at each corner. They were equal to the last
-printed digit (1,347 tables at each corner), because the memory test's case
-settings on the banks' ``BIST_EN`` pins touch no path from or to a port. So
-``mbist`` has no files of its own, and the chip uses ``func``'s.
+printed digit (1,347 tables at each corner), so the memory test's case
+settings on the banks' ``BIST_EN`` pins change no arc at a port. ``mbist``
+therefore has no models of its own. The chip uses ``func``'s, with
+``icefish_gce_mbist.sdc`` as the mode's constraints.
 
 Some ports have no arc in a mode. ``test_mode`` has none in any mode, and
 ``scan_en`` none in ``func`` and ``capture``, because sign-off holds them by
