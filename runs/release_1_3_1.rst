@@ -2,8 +2,7 @@ Release 1.3.1
 =============
 
 Release 1.3.1 is release 1.3's layout with hand-off views for every mode.
-From a fresh clone of ``75978ca`` beside the project's shared folder and an
-empty build folder, ``make signoff SIGNOFF_ARGS="--release -j 8"``
+From a fresh clone of ``75978ca`` and an empty build folder, ``make signoff SIGNOFF_ARGS="--release -j 8"``
 synthesized the RTL, laid out the block and ran the whole sign-off, and
 ``make views`` then wrote and checked the views in the same build:
 
@@ -18,9 +17,10 @@ synthesized the RTL, laid out the block and ran the whole sign-off, and
 
 Wall time on 8 threads: 28 minutes for ``make signoff`` and 4 minutes for
 ``make views``. ``signoff/pending`` does not exist, so nothing was open. An
-earlier run of the same commit in a clone without the shared folder beside
-it ended ``SIGNOFF PASS`` with 29 groups, the ``lock`` group not applicable,
-and is not the release run. Its views were byte for byte those below.
+earlier run of the same commit, from a clone in a folder where the sign-off
+command found no lock to compare with, ended ``SIGNOFF PASS`` with 29
+groups and the ``lock`` group not applicable, so it is not the release run.
+Its views were byte for byte those below.
 
 Layout and netlist
 ------------------
