@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import itertools
 import re
 import sys
 
@@ -83,27 +84,39 @@ def interpolate(axis, point):
     return index, index + 1, (point - axis[index]) / (axis[index + 1] - axis[index])
 
 
-def lookup(table, templates, point):
-    """Bi- or linear interpolation of a table at the values of its variables."""
+def table_axes(table, templates):
+    """The variables of a table with their index values."""
     template = templates.get(table.args[0], {})
     variables = [template.get(f"variable_{axis}") for axis in (1, 2) if template.get(f"variable_{axis}")]
-    axes = [numbers(table.complex.get(f"index_{axis}") or template[f"index_{axis}"])[0]
-            for axis in range(1, len(variables) + 1)]
+    return [(variable, numbers(table.complex.get(f"index_{axis}") or template[f"index_{axis}"])[0])
+            for axis, variable in enumerate(variables, 1)]
+
+
+def lookup(table, templates, point):
+    """Bi- or linear interpolation of a table at the values of its variables."""
+    axes = table_axes(table, templates)
     rows = numbers(table.complex["values"])
-    if not variables:
+    if not axes:
         return rows[0][0]
-    low1, high1, weight1 = interpolate(axes[0], point[variables[0]])
-    if len(variables) == 1:
+    low1, high1, weight1 = interpolate(axes[0][1], point[axes[0][0]])
+    if len(axes) == 1:
         row = rows[0]
         return row[low1] + weight1 * (row[high1] - row[low1])
-    low2, high2, weight2 = interpolate(axes[1], point[variables[1]])
+    low2, high2, weight2 = interpolate(axes[1][1], point[axes[1][0]])
     low = rows[low1][low2] + weight2 * (rows[low1][high2] - rows[low1][low2])
     high = rows[high1][low2] + weight2 * (rows[high1][high2] - rows[high1][low2])
     return low + weight1 * (high - low)
 
 
-def model_arcs(path, slews, loads):
-    """Arcs of the model at the block's port slews and loads, keyed (port, clock, arc, rf)."""
+def corner_points(table, templates):
+    """Each combination of the ends of the table's own index."""
+    ends = [[(variable, axis[0]), (variable, axis[-1])] for variable, axis in table_axes(table, templates)]
+    return [dict(corner) for corner in itertools.product(*ends)]
+
+
+def arc_tables(path):
+    """Each delay and check table of the model, keyed (port, clock, arc, rf), with
+    the port and edge that each of its variables stands for."""
     library = parse_liberty(path).groups[0]
     if library.attrs.get("time_unit") != "1ns" or library.complex.get("capacitive_load_unit") != ["1", "pF"]:
         raise ValueError(f"{path}: units other than ns and pF")
@@ -112,7 +125,7 @@ def model_arcs(path, slews, loads):
     if len(cells) != 1:
         raise ValueError(f"{path}: {len(cells)} cells")
     pins = cells[0].find("pin") + [pin for bus in cells[0].find("bus") for pin in bus.find("pin")]
-    arcs, ports = {}, {}
+    tables, ports = [], {}
     for pin in pins:
         port = pin.args[0]
         ports[port] = pin.attrs.get("clock") == "true"
@@ -131,9 +144,9 @@ def model_arcs(path, slews, loads):
                     rf = {"rise_constraint": "rise", "fall_constraint": "fall"}.get(table.kind)
                     if rf is None:
                         raise ValueError(f"{path}: {port} {kind} has a table {table.kind}")
-                    point = {"related_pin_transition": slews[related][edge == "fall"],
-                             "constrained_pin_transition": slews[port][rf == "fall"]}
-                    arcs[(port, related, CHECK_TYPES[kind], rf)] = lookup(table, templates, point)
+                    sources = {"related_pin_transition": ("slew", related, edge == "fall"),
+                               "constrained_pin_transition": ("slew", port, rf == "fall")}
+                    tables.append(((port, related, CHECK_TYPES[kind], rf), table, sources))
             elif kind in EDGE_TYPES:
                 delay_groups.setdefault((related, EDGE_TYPES[kind]), []).append(timing)
             elif kind == "combinational":
@@ -162,10 +175,28 @@ def model_arcs(path, slews, loads):
                         falling = edge == "fall"
                     # The timer counts the model pin's own capacitance into its load.
                     capacitance = float(pin.attrs.get(f"{rf}_capacitance", pin.attrs.get("capacitance", 0.0)))
-                    point = {"input_net_transition": slews[related][falling],
-                             "total_output_net_capacitance": loads.get(port, 0.0) + capacitance}
+                    sources = {"input_net_transition": ("slew", related, falling),
+                               "total_output_net_capacitance": ("load", port, capacitance)}
                     for side in sides:
-                        arcs[(port, related, f"{side}_{edge}", rf)] = lookup(table, templates, point)
+                        tables.append(((port, related, f"{side}_{edge}", rf), table, sources))
+    return tables, templates, ports
+
+
+def point_value(source, slews, loads):
+    """A table variable's value at the block's port slews and loads."""
+    kind, port, extra = source
+    if kind == "slew":
+        return slews[port][extra]
+    return loads.get(port, 0.0) + extra
+
+
+def model_arcs(path, slews, loads):
+    """Arcs of the model at the block's port slews and loads, keyed (port, clock, arc, rf)."""
+    tables, templates, ports = arc_tables(path)
+    arcs = {}
+    for key, table, sources in tables:
+        point = {variable: point_value(source, slews, loads) for variable, source in sources.items()}
+        arcs[key] = lookup(table, templates, point)
     return arcs, ports
 
 
@@ -183,6 +214,28 @@ def block_times(path):
     if not slews or not times["sdc"]:
         raise ValueError(f"{path}: no slews or no times")
     return slews, times
+
+
+def corner_times(path):
+    """The block at each point of the table corners: port slews and loads, and times."""
+    points = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) < 2:
+            raise ValueError(f"{path}: cannot read line '{line.strip()}'")
+        point = points.setdefault(fields[0], {"slews": {}, "loads": {}, "sdc": {}, "underated": {}})
+        if fields[1] == "slew" and len(fields) == 5:
+            point["slews"][fields[2]] = (float(fields[3]), float(fields[4]))
+        elif fields[1] == "load" and len(fields) == 4:
+            point["loads"][fields[2]] = float(fields[3])
+        elif fields[1] in ("sdc", "underated") and len(fields) == 7:
+            point[fields[1]][tuple(fields[2:6])] = float(fields[6])
+        else:
+            raise ValueError(f"{path}: cannot read line '{line.strip()}'")
+    if not points or any(not point["slews"] or not point["loads"] or not point["sdc"] or not point["underated"]
+                         for point in points.values()):
+        raise ValueError(f"{path}: no points, or a point without slews, loads or times")
+    return points
 
 
 def names(command, text):
@@ -222,10 +275,74 @@ def bounded(key, port_clocks):
     return related in port_clocks.get(port, ())
 
 
+def arc_type(key):
+    kind = key[2].split("_")[0]
+    if key[2].endswith("_comb"):
+        return "combinational"
+    return "clock-to-output" if kind in ("max", "min") else kind
+
+
+VARIABLE_NAMES = {"related_pin_transition": "related slew", "constrained_pin_transition": "slew",
+                  "input_net_transition": "input slew", "total_output_net_capacitance": "load"}
+TOLERANCE = 1e-5  # ns and pF
+
+
+def compare_corners(label, model_path, points, keys, derates, report):
+    """Each table of the arcs in keys at the ends of its own index, against the
+    block timed at the point that has the same slews and load. A table that
+    lacks a variable is compared at every point that matches the others."""
+    tables, templates, _ = arc_tables(model_path)
+    faults, largest, compared, corners = [], {}, 0, 0
+    report.write(f"\n{label.upper()} AT THE TABLE CORNERS\n{'port':24} {'related':12} {'arc':14} {'rf':4} "
+                 f"{'corner':34} {'point':5} {'model':>9} {'block':>9} {'diff':>9}  cause\n")
+    for key, table, sources in tables:
+        if key not in keys:
+            continue
+        port, related, arc, rf = key
+        for corner in corner_points(table, templates):
+            corners += 1
+            where = " ".join(f"{VARIABLE_NAMES[variable]} {value:g}" for variable, value in corner.items()) or "scalar"
+            matched = [name for name, point in sorted(points.items())
+                       if all(abs(point_value(sources[variable], point["slews"], point["loads"]) - value) <= TOLERANCE
+                              for variable, value in corner.items())]
+            if not matched:
+                faults.append(f"FAIL {label} {' '.join(key)} at {where}: the block was timed at no point of this corner")
+                continue
+            model_value = lookup(table, templates, corner)
+            for name in matched:
+                block_value = points[name]["sdc"].get(key)
+                if block_value is None:
+                    faults.append(f"FAIL {label} {' '.join(key)} at {where}: no path in the block at point {name}")
+                    continue
+                compared += 1
+                diff = model_value - block_value
+                underated = points[name]["underated"].get(key)
+                delay = arc_type(key) in ("clock-to-output", "combinational")
+                excused = abs(diff) > LIMIT and delay and underated is not None and abs(model_value - underated) <= LIMIT
+                size = min(abs(diff), abs(model_value - underated)) if delay and underated is not None else abs(diff)
+                largest[arc_type(key)] = max(largest.get(arc_type(key), (0.0, "")), (size, f"{' '.join(key)} at {where}"))
+                cause = f"delay arc without the derates ({derates})" if excused else ""
+                report.write(f"{port:24} {related:12} {arc:14} {rf:4} {where:34} {name:5} "
+                             f"{model_value:9.3f} {block_value:9.3f} {diff:9.3f}  {cause}\n")
+                if abs(diff) > LIMIT and not excused:
+                    line = (f"FAIL {label} {' '.join(key)} at {where} (point {name}) model {model_value:.3f} "
+                            f"block {block_value:.3f} diff {diff:+.3f}")
+                    if delay and underated is not None:
+                        line += f", without the derates block {underated:.3f} diff {model_value - underated:+.3f}"
+                    faults.append(line)
+    summary = ", ".join(f"{kind} {size * 1000:.1f} ps" for kind, (size, _) in sorted(largest.items()))
+    worst = max(largest.items(), key=lambda item: item[1][0], default=None)
+    line = (f"{label} corners: {corners} table corners of {len(keys)} arcs, {compared} comparisons at "
+            f"{len(points)} points; largest difference by arc type: {summary or 'none'}; {len(faults)} faults")
+    if worst:
+        line += f"; largest at {worst[1][1]}"
+    return faults, [line]
+
+
 # COMPARISON
 # A delay arc may also meet the block's timing without the derates, which
 # the chip applies again. Nothing excuses a check arc.
-def compare(label, model_path, block_path, sdc, rules, report):
+def compare(label, model_path, block_path, corners_path, sdc, rules, report):
     loads, port_clocks, derates = sdc
     slews, times = block_times(block_path)
     model, clock_ports = model_arcs(model_path, slews, loads)
@@ -304,13 +421,20 @@ def compare(label, model_path, block_path, sdc, rules, report):
                  f"{max(delays, default=0) * 1000:.1f} ps on delays, {len(faults)} faults; "
                  f"{unbounded} block paths to clocks that the mode does not give the port left out; "
                  f"no arc and no path at {len(silent)} ports: {' '.join(silent)}")
+    if corners_path is not None:
+        keys = {key for key in model if key in block}
+        corner_faults, corner_lines = compare_corners(label, model_path, corner_times(corners_path), keys, derates, report)
+        faults += corner_faults
+        lines += corner_lines
     return faults, faults + lines
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare timing models with the block's own timing")
     parser.add_argument("--mode", required=True)
-    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "MODEL", "TIMES"))
+    parser.add_argument("--corner", nargs=4, action="append", required=True, metavar=("NAME", "MODEL", "TIMES", "CORNERS"),
+                        help="a corner's model, the block's times at the constraints' slews and loads, and at the table corners")
+    parser.add_argument("--present-only", action="store_true", help="compare at the constraints' slews and loads alone")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--no-arcs", nargs="*", default=[], help="ports that must carry no arc")
     parser.add_argument("--recovery", nargs="*", default=[], help="ports whose checks must be recovery and removal")
@@ -324,15 +448,18 @@ def main():
         except (OSError, ValueError) as error:
             print(f"FAIL {args.mode} cannot read the constraints: {error}")
             return 1
-        for corner, model_path, block_path in args.corner:
+        for corner, model_path, block_path, corners_path in args.corner:
             label = f"{args.mode} {corner}"
             try:
-                found, lines = compare(label, model_path, block_path, sdc, rules, report)
+                found, lines = compare(label, model_path, block_path, None if args.present_only else corners_path,
+                                       sdc, rules, report)
             except Exception as error:
                 found, lines = [error], [f"FAIL {label} cannot compare: {type(error).__name__} {error}"]
             faults += len(found)
             print("\n".join(lines))
-    print("FAIL" if faults else "PASS", f"{args.mode} timing models against the block: {faults} faults over {LIMIT * 1000:.0f} ps")
+    where = "at the constraints' slews and loads" + ("" if args.present_only else " and at each table's corners")
+    print("FAIL" if faults else "PASS", f"{args.mode} timing models against the block {where}: "
+          f"{faults} faults over {LIMIT * 1000:.0f} ps")
     return 1 if faults else 0
 
 

@@ -29,9 +29,12 @@ set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
 # PORT SLEWS
-foreach port [concat [all_inputs] $outputs] {
-  puts $out [format "slew %s %.5f %.5f" [get_full_name $port] \
-    [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+proc write_slews {label} {
+  global out outputs
+  foreach port [concat [all_inputs] $outputs] {
+    puts $out [format "%s %s %.7f %.7f" $label [get_full_name $port] \
+      [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+  }
 }
 
 # CLOCK EDGES
@@ -175,6 +178,68 @@ proc time_ports {timing} {
   }
 }
 
+# TABLE CORNERS
+# A session with CORNER_POINTS times the block at the ends of the models'
+# table indexes instead of the constraints' own slews and loads. Clock
+# slew, data slew and load each take their low or high end, and the four
+# points below hold every pair of ends, which is all that one table with
+# two variables needs. An output's load is the table's total capacitance
+# less the model pin's own.
+set points {p1 {0 0 0} p2 {0 1 1} p3 {1 0 1} p4 {1 1 0}}
+if {[info exists ::env(CORNER_POINTS)]} {
+  set ends [dict create slew {} load {}]
+  set file [open $::env(CORNER_POINTS)]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 4 || [lindex $line 0] ni {slew load}} {
+      error "cannot read the corner point line '$line'"
+    }
+    lassign $line kind port low high
+    dict set ends $kind $port [list $low $high]
+  }
+  close $file
+  if {![dict size [dict get $ends slew]] || ![dict size [dict get $ends load]]} {
+    error "no slew or no load in $::env(CORNER_POINTS)"
+  }
+
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+
+  proc set_point {choice} {
+    global ends clock_ports
+    lassign $choice clock_end data_end load_end
+    dict for {port range} [dict get $ends slew] {
+      set end [expr {$port in $clock_ports ? $clock_end : $data_end}]
+      set_input_transition [lindex $range $end] [get_ports $port]
+    }
+    dict for {port range} [dict get $ends load] {
+      set_load -pin_load [lindex $range $load_end] [get_ports $port]
+    }
+  }
+
+  foreach {name choice} $points {
+    set_point $choice
+    write_slews "$name slew"
+    dict for {port range} [dict get $ends load] {
+      puts $out [format "%s load %s %.7f" $name $port [lindex $range [lindex $choice 2]]]
+    }
+    time_ports "$name sdc"
+  }
+
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  foreach {name choice} $points {
+    set_point $choice
+    time_ports "$name underated"
+  }
+  close $out
+  exit
+}
+
+write_slews slew
 time_ports sdc
 
 # The same paths without the derates, which a delay arc of the model leaves

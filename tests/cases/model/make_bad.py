@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--late", action="store_true", help="the arc's late group, the one without an sdf_cond")
     parser.add_argument("--table", help="table group, such as rise_constraint")
     parser.add_argument("--add", type=float, help="ns added to every value of the table")
+    parser.add_argument("--last", action="store_true", help="add to the table's last value alone, at the end of every index")
     parser.add_argument("--retype", help="new timing_type of the arc")
     parser.add_argument("--copy-from", help="pin whose arc of this type is copied to --pin")
     parser.add_argument("-o", "--output", required=True)
@@ -88,11 +89,16 @@ def main():
     table_start = arc_start + table.start()
     table_end = group_end(text, table_start)
     values = re.search(r"values\s*\((.*?)\)\s*;", text[table_start:table_end], re.S)
-    shifted = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", lambda number: f"{float(number[0]) + args.add:.5f}",
-                     values[1])
+    number = r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+    if args.last:
+        last = list(re.finditer(number, values[1]))[-1]
+        shifted = values[1][:last.start()] + f"{float(last[0]) + args.add:.5f}" + values[1][last.end():]
+    else:
+        shifted = re.sub(number, lambda found: f"{float(found[0]) + args.add:.5f}", values[1])
     start = table_start + values.start(1)
     Path(args.output).write_text(text[:start] + shifted + text[table_start + values.end(1):])
-    print(f"make_bad: {args.pin} {args.type} {args.table} from {args.related} raised by {args.add} ns in {args.output}")
+    print(f"make_bad: {args.pin} {args.type} {args.table} from {args.related} raised by {args.add} ns"
+          f"{' at its last value' if args.last else ''} in {args.output}")
 
 
 if __name__ == "__main__":
