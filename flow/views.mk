@@ -67,16 +67,30 @@ endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,$(mode))))
 
 # TIMING MODELS
-# Each corner takes its own parasitics. $(1) is the mode, $(2) the corner.
+# Each corner takes its own parasitics. The writer keeps the zero-slew
+# delay of each input's own wire at every slew of its tables, where the
+# block's late wire delay grows with the slew (up to 40 ps on scan_in[0]
+# at the slow corner). A second session measures that growth at each slew
+# of the tables, and the tables take it before the reset arcs are retyped.
+# $(1) is the mode, $(2) the corner.
+MODEL_RUN = CORNER_LIB_FILES="$(VIEW_LIBS_$(2))" SPEF=$(SPEF_$(2)) VIEW_SDC=$(VIEW_WORK)/model_$(1).sdc \
+  VIEW_EXTRA_SDC="$(VIEW_EXTRA_$(1))" STAGE_IN=$(FLOW_DIR)/6_final.odb $(LAYOUT_RUN)
+
 define mode_model
 $(call model_file,$(1),$(2)): $(VIEW_INPUTS) \
-  $(call stamps,$(VIEW_WORK)/model_$(1).sdc $(VIEW_EXTRA_$(1)) $(SPEF_slow) $(SPEF_fast) flow/retype_resets.py)
+  $(call stamps,$(VIEW_WORK)/model_$(1).sdc $(VIEW_EXTRA_$(1)) $(SPEF_slow) $(SPEF_fast) flow/retype_resets.py \
+  flow/model_slews.py flow/model_slews.tcl)
 	@mkdir -p $(VIEWS_DIR)/logs
 	CORNER=$(2) CORNER_LIB_FILES="$(VIEW_LIBS_$(2))" SPEF=$(SPEF_$(2)) VIEW_SDC=$(VIEW_WORK)/model_$(1).sdc \
 	  VIEW_EXTRA_SDC="$(VIEW_EXTRA_$(1))" LIBRARY_NAME=$(DESIGN)_$(1)_$(2) LIB_OUT=$(VIEW_WORK)/written_$(1)_$(2).lib \
 	  $$(VIEW_RUN) > $(VIEWS_DIR)/logs/model_$(1)_$(2).log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/model_$(1)_$(2).log; exit 1)
+	python3 flow/model_slews.py --lib $(VIEW_WORK)/written_$(1)_$(2).lib --ports $(VIEW_WORK)/slews_$(1)_$(2).txt
+	PORT_SLEWS=$(VIEW_WORK)/slews_$(1)_$(2).txt SLEW_SHIFTS=$(VIEW_WORK)/shifts_$(1)_$(2).txt $$(call MODEL_RUN,$(1),$(2)) \
+	  flow/model_slews.tcl > $(VIEWS_DIR)/logs/slews_$(1)_$(2).log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/slews_$(1)_$(2).log; exit 1)
+	python3 flow/model_slews.py --lib $(VIEW_WORK)/written_$(1)_$(2).lib --shifts $(VIEW_WORK)/shifts_$(1)_$(2).txt \
+	  -o $(VIEW_WORK)/corrected_$(1)_$(2).lib
 	$(if $(filter $(1),$(VIEW_RETYPED_MODES)),python3 flow/retype_resets.py --pins $(RESET_PORTS) -o $$@ \
-	  $(VIEW_WORK)/written_$(1)_$(2).lib,cp $(VIEW_WORK)/written_$(1)_$(2).lib $$@)
+	  $(VIEW_WORK)/corrected_$(1)_$(2).lib,cp $(VIEW_WORK)/corrected_$(1)_$(2).lib $$@)
 endef
 $(foreach mode,$(VIEW_MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode_model,$(mode),$(corner)))))
 
