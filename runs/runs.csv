@@ -32,3 +32,5 @@ eco_chip_code_1_3,2026-12-21,36f4006,fifteen-bit IDCODE patch from 1.3 (scratch)
 drc_extra_rules_1_3,2026-12-21,a90b73a,drc with the extra rules on the 1.3 layout,,,,,0,,,drc_extra_rules_1_3.rst
 release_1_3,2026-12-21,e7d9b74,sign-off PASS with the release bars and views,0.689,0.000,0.108,0,0,828776,42286,release_1_3.rst
 release_1_3_1,2026-12-21,75978ca,sign-off PASS with the release bars and views by mode,0.689,0.000,0.108,0,0,828776,42286,release_1_3_1.rst
+model_check_tables,2026-12-21,45f54e4,timing model check at each table's corners (release 1.3.1's models failed 156 per mode),,,,,,,,model_check_tables.rst
+release_1_3_2,2026-12-21,45f54e4,sign-off PASS with the release bars and corrected timing models,0.689,0.000,0.108,0,0,828776,42286,release_1_3_2.rst
