@@ -6,8 +6,8 @@ Icefish-GCE is laid out flat from one netlist, synthesized at the slow corner
 reads the database of the stage before, does one job and saves an ``.odb`` for
 the next stage and a DEF for pictures and for the early sign-off run. The
 floorplan's numbers are computed in Python (``flow/floorplan.py``) and handed
-to the stages as a Tcl file, because the layout tool runs no Python. The tools
-behind each step are listed in ``tools/README.rst``.
+to the stages as a Tcl file, because the layout tool runs no Python. The tool
+notes in ``tools/`` (Steps) name the tool behind each step.
 
 .. list-table::
    :header-rows: 1
@@ -94,13 +94,12 @@ and writes the slack report of each stage, and ``backend_settings.tcl``
 holds the settings of these stages. The extraction and the final timing run
 apart from the stages, in sessions of their own.
 
-The figures in the sections on these stages come from a full build of the
-committed scripts at ``89f89c7``, made with ``make final scan-check
-clock-check hold-check FLOW_DIR=build/flow_b``, unless another build or a
-run record is named. They are read from its logs and reports. The routed
-repair, the extraction and the final timing by mode came later. Their
-figures, and those of the ``tck`` balance, the timing repair and the routed
-checks, come from a full build of the scripts at ``9617cfc`` and name it.
+The figures below name the build or run that gave them. "The build of
+release 1.3" is the build of ``a90b73a`` (runs/closure_1_3.rst), whose
+final DEF the release builds of 1.3 and 1.3.1 reproduced byte for byte
+(runs/release_1_3.rst, runs/release_1_3_1.rst). Its figures are therefore
+those of the layout that the flow builds now. Figures of earlier layouts
+stay where they explain a setting.
 
 Synthesis
 ---------
@@ -108,14 +107,17 @@ Synthesis
 Synthesis reads ``constraints/flow.sdc``, the slow Liberty of the cells and
 of the bank, and the technology LEF for its wire estimate. Registers keep
 their RTL names, so that the equivalence proof and the sign-off checks can
-pair them.
+pair them. The kit's clock gates, probe cells, delay cells and scan flops are
+kept out (``DONT_USE_CELLS`` in the Makefile), so that the RTL alone places
+clock gates, the scan swap meets only flops that it knows, and the delay
+cells are left to hold repair.
 
 The resampler's coefficient width ``COEF_W`` moves the cell count most.
 ``make coef-trials`` synthesizes the RTL at every allowed width (8 to 12)
 into ``build/trials`` and prints the cell count and area of each, without
 touching the flow's own netlist. A width for the flow is set on the top
 module, or for one run with ``SYNTH_PARAMETERS=COEF_W=N`` on make's command
-line. The results are kept in runs/.
+line. The flow keeps 10 (runs/coef_trials.rst).
 
 Outline
 -------
@@ -131,7 +133,8 @@ starts:
 - H = sqrt(A\ :sub:`core` / 1.5), rounded to whole rows of 3.78 um, and
   W = 1.5 H, rounded to whole sites of 0.48 um
 
-At ``COEF_W`` = 10 the first synthesis of the full RTL gave:
+At ``COEF_W`` = 10 the first synthesis of the full RTL gave the figures
+below. Its cell area and flip-flop count are those of runs/coef_trials.rst.
 
 .. list-table::
    :header-rows: 1
@@ -157,16 +160,17 @@ The banks take 35% of the core, so the standard cells start at about 30% of
 the area left to them. That leaves room for the clock tree, hold buffers
 and repair.
 
-Releases 1.0 to 1.2 were sized this way and came out at a core of
-2,466.24 x 1,644.30 um (die 2,496.96 x 1,674.54 um). From release 1.3 on,
-``core_size`` in ``settings.tcl`` fixes that core, so that a later layout
-of the same logic keeps the outline and pins that the chip has placed. Sized
-from its own netlist, release 1.3, whose ``IDCODE`` constant synthesizes
-into 276 um2 less, would have lost a row and eleven sites. The script
-refuses a fixed size off the site and row grid or one that holds the
-starting area above 53% (``make floorplan-size-bad``), and at 2,144,469
-um2 release 1.3 starts at 52.9%. Its plan (die, core, bank slots, pin
-stretches and supply taps) equals that of release 1.1 line for line.
+Releases 1.0 to 1.2 were sized by this rule and came out at a core of
+2,466.24 x 1,644.30 um (die 2,496.96 x 1,674.54 um). ``core_size`` in
+``settings.tcl`` now fixes that core, so that a later layout of the same
+logic keeps the outline and pins that the chip has placed. Sized from its
+own netlist, release 1.3, whose ``IDCODE`` constant synthesizes into
+276 um2 less, would have lost a row and eleven sites
+(runs/hold_recovery_1_3.rst). The script refuses a fixed size off the site
+and row grid or one that holds the starting area above 53% (``make
+floorplan-size-bad``). At 2,144,469 um2 release 1.3 starts at 52.9%, and
+its plan (die, core, bank slots, pin stretches and supply taps) equals that
+of release 1.1 line for line.
 
 Banks
 -----
@@ -195,13 +199,15 @@ The room left around the array is shared out as follows:
   clock muxes, which are placed next to the southwest corner where
   ``clk_core`` enters;
 - a north margin of 18.9 um above row 0 for the fill port's registers;
-- the two channels, which split the remaining height equally (327.8 um
-  each);
+- the two channels, which split the remaining height equally;
 - the west strip (node buffer, interpolator, tracker, tile fill, APB,
   MBIST) and the east strip (vertical filter, output), which split the
   remaining width by the flip-flop count of their units, within 30% to 80%
-  for the west. The node buffer alone holds 3,027 flip-flops, so the west
-  share is at its bound and the strips are 584.6 um and 145.9 um wide.
+  for the west.
+
+In the plan of the first synthesis (see Outline) each channel was 327.8 um
+high. The node buffer alone held 3,027 flip-flops, so the west share was at
+its bound and the strips were 584.6 um and 145.9 um wide.
 
 Pins
 ----
@@ -229,16 +235,17 @@ north and south edges and Metal3 and Metal5 at the west and east edges:
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``, ``scan_*``
      - south, east of the corner
 
-A port that falls in no group stops the stage. Releases 1.0 to 1.2 left
-the order within each stretch to the pin placer. From release 1.3 on, the
-stage places every port where release 1.1's final DEF has it
-(``flow/pins_1_1.csv``, written by ``flow/pin_list.py`` through ``make
-pin-list`` from that DEF, rebuilt at ``98545b6``), so the chip's routes to
-the block stay as they are. Left to the placer, 164 of the 269 ports of
-release 1.3 had moved within their stretches, ``tck`` from x = 599.04 to
-639.36 um among them. The stage stops on a port that the list lacks or on a
-listed name that is no port, and the floorplan check compares every pin's
-layer and centre with the list.
+A port that falls in no group stops the stage. The stage then places every
+port where release 1.1's final DEF has it (``flow/pins_1_1.csv``, written by
+``flow/pin_list.py`` through ``make pin-list`` from that DEF, rebuilt at
+``98545b6``), so the chip's routes to the block stay as they are. Left to the
+pin placer, as up to release 1.2, 164 of the 269 ports of release 1.3's
+logic had moved within their stretches in the layout of ``4a91242``,
+``tck`` from x = 599.04 to 639.36 um among them (runs/closure_1_3.rst). The
+stage stops on a port that the list lacks or on a listed name that is no
+port, and the floorplan check compares every pin's layer and centre with
+the list. With ``pin_list`` empty in ``settings.tcl`` the placer places the
+ports within their stretches again.
 
 Power grid
 ----------
@@ -254,8 +261,9 @@ of the other net would block that rail's stacks. The nets are ``VDD`` and
 
 The bank's supply pins are 47 um long, so every pin lies under at least one
 full Metal5 strap. Where a strap only touches the end of a pin in row 1 or
-row 3, no via fits and the grid generator warns (PDN-0110, 128 times). Those
-pins are joined by the next strap.
+row 3, no via fits and the grid generator warns (128 times on the first
+placements, runs/first_placement.rst). Those pins are joined by the next
+strap.
 
 The block's supply pins are TopMetal1 shapes, 10 um long, on the nearest
 strap of the net at five tap sites per rail, where the chip's TopMetal2
@@ -272,17 +280,18 @@ Every ``sg13g2_dfrbp_*`` becomes an ``sg13g2_sdfrbp_1`` of the same name
 after the floorplan, before the grid is built. ``SCE`` joins ``scan_en`` and
 ``SCD`` a tie-low net until the chains are stitched in placement order after
 a first global placement. After global placement each scan data pin gets a
-tie cell of its own next to it (about 7,300 ``sg13g2_tielo``, 53,000 um2),
-which the stitching removes. The clock gates keep the test enable that the
-RTL gives them (``scan_en``); a gate without one stops the stage.
+tie cell of its own next to it, which the stitching removes. The clock gates
+keep the test enable that the RTL gives them (``scan_en``). A gate without
+one stops the stage.
 
 The scan data pin of ``sg13g2_sdfrbp_1`` has setup and hold checks that do
 not depend on ``SCE``. In functional mode a path from ``scan_in`` to a core
 flip-flop would therefore be timed as a crossing from ``tck`` to
 ``clk_core``, which its 20 ns input delay cannot meet. Each chain must
 therefore begin at a rising-edge ``tck`` register of the TAP, so that
-``scan_in`` is timed within ``tck`` and needs no exception. Until the chains
-are stitched, ``scan_in`` drives nothing.
+``scan_in`` is timed within ``tck`` and needs no exception
+(runs/scan_chain_heads.rst). Until the chains are stitched, ``scan_in``
+drives nothing.
 
 Placement
 ---------
@@ -292,9 +301,8 @@ of 0.62, with signals on Metal1 to Metal5. The scan data tie net is kept out
 of the placer's buffering. After global placement every port that switches
 gets a buffer, and the design is repaired for slew, capacitance and fanout,
 and then for setup with 0.1 ns kept in hand for the clock tree and the
-routes. Hold is left to the stages after the clock
-tree. Detailed placement then legalizes, and the stage fails on any fault of
-``check_placement``.
+routes. Hold is left to the stages after the clock tree. Detailed placement
+then legalizes, and the stage fails on any fault of ``check_placement``.
 
 The report stage times the placed design in functional mode at the slow
 corner with ideal clocks (``constraints/func.sdc``: 5% derates on cells and
@@ -343,10 +351,10 @@ The ties add 160 cells and 1,161 um2. The flip-flops are held in reset.
 The clusters sit where the registers are. The west strip is cut into two
 columns of four tiles and each channel into six tiles along its length,
 each over the extent of the registers of its region, and a cluster is placed
-at the centre of the registers of its tile. The tiles are about 290 by 410
-um in the west strip and 280 by 330 um in the channels, so no register is
-far from a cluster: the stage reports the farthest, and ``make spare-check``
-measures it again on the final DEF.
+at the centre of the registers of its tile. The stage reports the farthest
+register from a cluster, and ``make spare-check`` measures it again on the
+final DEF against its limit of 300 um. In the build of release 1.3 it was
+226 um.
 
 Every spare is named ``spare_CLUSTER_CELL_INDEX`` (``spare_w01_nand2_1_3``
 for the fourth NAND of the cluster in column 0, row 1 of the west strip), so
@@ -382,13 +390,12 @@ it a falling-edge flop. The chains are then built as follows:
   constraints already bound.
 - A synchronizer's first stage must feed its second stage and nothing else.
   It is moved to the place right before its second stage, in whatever chain
-  that lies. The build moved 11 first stages.
+  that lies.
 - An ``sg13g2_dllrq_1`` lockup latch goes between two flops on different
   trees, and between a falling-edge flop and the rising-edge flop after it.
   Its ``GATE_N`` takes the sending flop's clock net and its ``RESET_B`` a
-  tie-high cell of its own, and it is placed at the sender. The build has
-  11: eight from the TAP into the core tree, two from the core into the APB
-  tree and one after ``tdo``.
+  tie-high cell of its own, and it is placed at the sender. The build of
+  release 1.3 has 11.
 - Each ``scan_in[k]`` drives an ``sg13g2_buf_2`` placed beside the head.
   Placement buffered every other input port, but ``scan_in`` drove nothing
   at that time.
@@ -396,29 +403,27 @@ it a falling-edge flop. The chains are then built as follows:
   ``sg13g2_and2_1`` placed at the last flop, so the port stays at 0 outside
   shift. The output buffer that placement gave the port is kept behind the
   gate.
-- Ties whose loads are all stitched are removed with their nets (7,307 in
-  the build).
+- Ties whose loads are all stitched are removed with their nets.
 
 The eight gates add loads to ``scan_en`` at its port, so the design is
-repaired again for slew, capacitance and fanout. The ``scan_en`` tree of the
-build then held 1,421 buffers with at most eight loads on a net. The stage
-ends with legal placement, mirroring to shorten wires, and
-``check_placement``.
+repaired again for slew, capacitance and fanout. The stage ends with legal
+placement, mirroring to shorten wires, and ``check_placement``.
 
 Clock tree
 ----------
 
 ``clk_core`` enters at the southwest corner and must reach 7,011 flops and
 the 64 clock pins of the banks within 3.0 ns of insertion delay and 0.6 ns of
-skew, with the banks balanced with the flops (design review item R8). The
+skew, with the banks balanced with the flops (plan review, item R8). The
 clock tree stage builds a trunk and taps of its own, holds them, and leaves
 the tree below them to the tree builder. The trials behind this structure are
-in the run record Clock tree structure.
+in runs/clock_tree_structure.rst.
 
-The trunk starts at the core test clock mux (``u_clk_mux_core``, at
-x = 29.28 um, y = 15.12 um), runs up the west edge to the middle of the gap
-between bank rows 1 and 2 (y = 856.4 um), and then east to a hub 20 um west of
-the array (x = 583.8 um):
+The trunk starts at the core test clock mux (``u_clk_mux_core``), runs up the
+west edge to the middle of the gap between bank rows 1 and 2, and then east
+to a hub 20 um west of the array. In the build of ``89f89c7`` the mux stood
+at x = 29.28 um, y = 15.12 um, the gap's middle at y = 856.4 um and the hub
+at x = 583.8 um:
 
 - rise = 856.4 - 15.1 = 841.3 um
 - run = 583.8 - 29.3 = 554.6 um
@@ -431,14 +436,12 @@ middle, because the banks and their halos leave no row inside the array.
 
 Every load of the hub's net goes to the tap of its region (west strip,
 channel N, channel S or east strip). A tap is an ``sg13g2_buf_16`` at the
-mean position of its loads. In the build the west tap took 1,028 loads, the
-north tap 698 and the south tap 272. No clock load lay in the east strip, so
-it has no tap.
+mean position of its loads, and a region without clock loads gets none.
 
 The trunk, the hub's net and the branches to the taps have a rule of double
 width and double spacing. Inserting a buffer after a driver leaves the sinks
-on the original net, so the rule is set on each buffer's input net. Eight nets
-carry it in the build.
+on the original net, so the rule is set on each buffer's input net
+(runs/first_routed_design.rst, Trunk rule).
 
 The tree builder then works from the clock source with the trunk and taps
 held, at most eight sinks on a buffer (the library's fanout limit). It
@@ -449,21 +452,18 @@ slow corner (``clock_leaf_slew``), about 0.10 ns at the typical corner,
 where sign-off allows 0.15 ns. The builder's own aim of 84 ps took 27,094
 um2 of buffers and about 1.5 mW more clock power than this aim's 16,968
 um2 at the tree stage, and its tree grew from 10.1 mW in release 1.1 to
-11.5 mW on a placement of release 1.3's logic (see the run record Hold
-cells and clock power of release 1.3). In the build of release 1.3 it put
-1,343 buffers on ``clk_core`` (7,077 sinks, up to 12 levels), 39 on
-``apb_clk`` (244 sinks) and 34 on ``tck`` (63 sinks).
+11.5 mW on a placement of release 1.3's logic (runs/hold_recovery_1_3.rst).
+In the build of release 1.3 it put 1,343 buffers on ``clk_core`` (7,077
+sinks, up to 12 levels), 39 on ``apb_clk`` (244 sinks) and 34 on ``tck``
+(63 sinks).
 
 Two balancing steps follow. Both measure the mean latency at the slow corner
 on placement estimates, with the 5% derates:
 
 - The taps differ in wire and in the depth of their trees, so each earlier
-  tap is padded at its input up to the latest tap. In the build of release
-  1.3 the west tap was latest at 2.290 ns, and one cell each brought the
-  north tap from 2.178 to 2.325 ns and the south tap from 2.210 to
-  2.348 ns.
+  tap is padded at its input up to the latest tap.
 - In the test modes ``tck`` reaches every register, the core and APB trees
-  through the ``A1`` inputs of their muxes (design review item R6). Each of
+  through the ``A1`` inputs of their muxes (plan review, item R6). Each of
   the three trees (core, APB and TAP) is padded at its own input up to the
   latest of the three.
 
@@ -475,17 +475,14 @@ is placed at the centre of its loads, because one that the tool placed by
 itself stood 0.25 ns of wire away. A pad that overshoots by more than it gains
 is taken out by hand, with its loads joined to its input net, and the stage
 stops unless the latency returns to its value before the pad.
-``remove_buffers`` had left such a pad in place without a message (see the
-run record Test clock balance).
+``remove_buffers`` had left such a pad in place without a message
+(runs/test_clock_balance.rst).
 
-In the build of ``9617cfc`` the TAP was latest at 2.390 ns, and the core
-tree at 2.385 ns needed no pad. The APB tree, now fed from the port's net,
-went from 1.026 to 2.356 ns on delay cells, and its last ``sg13g2_buf_2``
-was taken out again because it would have left -0.064 ns against 0.034 ns.
-The three trees then lie within 34 ps of each other on the estimates. In the
-build of release 1.3 the core tree was latest at 2.401 ns. The TAP went from
-2.270 to 2.368 ns and the APB tree from 1.028 to 2.353 ns, each with its
-last ``sg13g2_buf_2`` taken out again (it would have left -0.065 and
+In the build of release 1.3 the west tap was latest at 2.290 ns, and one cell
+each brought the north tap from 2.178 to 2.325 ns and the south tap from
+2.210 to 2.348 ns. For ``tck`` the core tree was latest at 2.401 ns. The TAP
+went from 2.270 to 2.368 ns and the APB tree from 1.028 to 2.353 ns, each with
+its last ``sg13g2_buf_2`` taken out again (it would have left -0.065 and
 -0.050 ns against 0.033 and 0.048 ns), so the three lie within 48 ps.
 
 ``make test-clocks`` (``flow/test_clocks.tcl``) times the routed layout in
@@ -493,102 +490,56 @@ shift and capture at each corner with that corner's SPEF. It reports the
 mean ``tck`` arrival at the rising-edge scan flops of each tree, the slack of
 every chain link between trees and the worst paths between trees
 (``reports/test_clocks_MODE_CORNER.rpt``). Shift and capture read the same
-arrivals. The ``50fd252`` rows are that layout, before the balance was
-mended, timed with the corrected extraction:
+arrivals. The build of release 1.3 read:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Layout
      - TAP (ns)
      - Core (ns)
      - APB (ns)
    * - slow
-     - ``50fd252``
-     - 2.520
-     - 2.681
-     - 2.578
-   * - slow
-     - ``9617cfc``
-     - 2.319
-     - 2.440
-     - 2.306
-   * - slow
-     - 1.3
      - 2.308
      - 2.472
      - 2.322
    * - fast
-     - ``50fd252``
-     - 1.051
-     - 1.150
-     - 1.096
-   * - fast
-     - ``9617cfc``
-     - 0.982
-     - 1.062
-     - 0.998
-   * - fast
-     - 1.3
      - 0.988
      - 1.061
      - 1.003
 
-After routing the core tree arrives last, by about 0.12 ns at the slow
-corner, because its trunk and branches grow more than the short trees of
-the TAP and the APB. The spread of 0.134 ns lies well inside the 1.0 ns
-window that sign-off's shift mode allows. The worst hold between trees in
-the test modes is 0.161 ns, from the APB into the core tree at the fast
-corner (0.094 ns on ``50fd252``). In release 1.3 the three trees lie within
-0.164 ns at the slow corner, the core tree last, and the worst hold between
+After routing the core tree arrives last, because its trunk and branches
+grow more than the short trees of the TAP and the APB, which the balance on
+placement estimates does not see (runs/test_clock_balance.rst). In the
+build of release 1.3 the three trees lie within 0.164 ns at the slow corner, well inside the
+1.0 ns window that sign-off's shift mode allows, and the worst hold between
 trees is 0.110 ns, from the APB into the core tree at the fast corner.
 
-``make clock-check`` times ``clk_core`` on the routed design (see Checks).
-With the open extractor's corner files it reads more than it did with the
-router's own extraction, which it read at every corner as nominal. On the
-layout of ``50fd252`` the slow corner went from 2.189 ns of insertion and
-0.175 ns of skew to 2.311 and 0.219 ns, and the fast corner from 0.952 and
-0.085 ns to 1.019 and 0.115 ns. The builds of ``9617cfc`` and of release 1.3
-read:
+``make clock-check`` times ``clk_core`` on the routed design with each
+corner's own SPEF (see Checks). The build of release 1.3 read:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Build
      - Insertion (ns)
      - Skew (ns)
      - Bank clock pins (ns)
      - Margin to 3.0 / 0.6 ns
    * - slow
-     - ``9617cfc``
-     - 2.317
-     - 0.216
-     - 2.151 to 2.242
-     - 0.68 / 0.38
-   * - slow
-     - 1.3
      - 2.387
      - 0.278
      - 2.141 to 2.289
      - 0.61 / 0.32
    * - fast
-     - ``9617cfc``
-     - 1.037
-     - 0.127
-     - 0.947 to 0.983
-     - 1.96 / 0.47
-   * - fast
-     - 1.3
      - 1.052
      - 0.181
      - 0.947 to 0.983
      - 1.95 / 0.42
 
-The looser slew aim of release 1.3 spreads the arrivals more: the skew at
-the slow corner rose from 0.216 to 0.278 ns, with the bank clock pins
-counted, against the 0.6 ns limit.
+The looser slew aim spreads the arrivals more. The skew at the slow corner
+is 0.278 ns, with the bank clock pins counted, against 0.216 ns in the
+build of ``9617cfc``, whose tree had the builder's own aim.
 
 Timing repair
 -------------
@@ -598,18 +549,19 @@ budgets count from the mean clock arrival at the registers. Setup is then
 repaired without a margin and hold with 0.1 ns in hand. Global route repairs
 slew, load, fanout, setup and hold again on the global routes, with the same
 margins. After detailed routing the 5_3 eco stage repairs setup to 0.6 ns
-and hold to 0.11 ns on the routed parasitics. The margins are
-``hold_margin``, ``eco_setup_margin`` and ``eco_hold_margin`` in
-``backend_settings.tcl``. The constraints carry 0.25 ns of setup and 0.05 ns
-of hold uncertainty and the 5% derates, so every slack below is beyond them.
+and hold to 0.11 ns on the routed parasitics (see Routed repair). The
+margins are ``hold_margin``, ``eco_setup_margin`` and ``eco_hold_margin`` in
+``backend_settings.tcl``. The constraints carry 0.25 ns of setup and
+0.05 ns of hold uncertainty and the 5% derates, so every slack below is
+beyond them.
 
 The hold margin of 0.1 ns covers what routing takes from the estimates. On
 the layout of ``50fd252`` the endpoints that global route estimated below
 0.12 ns of hold lost at most 87 ps by the end, so the margin keeps them above
-zero (see the run record Flow against sign-off timing, section Repair
-margins). In the build of release 1.3 the worst fast hold fell from
-0.091 ns on the global routes to 0.043 ns routed, and from 0.100 to
-0.056 ns in the test modes, which the margin still covers.
+zero (runs/flow_signoff_correlation.rst, Repair margins). In the build of
+release 1.3 the worst fast hold fell from 0.091 ns on the global routes to
+0.043 ns routed, and from 0.100 to 0.056 ns in the test modes, which the
+margin still covers.
 
 Hold is repaired in the test modes too. Behind the tree each stage times two
 more scenes, the fast corner under ``shift.sdc`` and under ``capture.sdc``,
@@ -621,84 +573,9 @@ between ``tck`` and ``clk_core``, which are synchronous on ``tck`` in the
 test modes, and the port budgets taken against the mean ``tck`` arrival. The
 scenes are defined only after the tree and its balance steps. Defined before,
 they changed the tree, and the routed skew at the slow corner rose from 0.17
-to 0.27 ns (see the run record Hold repair in the test modes).
+to 0.27 ns (runs/test_mode_hold.rst).
 
-Hold cells
-~~~~~~~~~~
-
-The banks' inputs set the number of hold cells. Their address hold is 0.9 to
-1.0 ns at the slow corner and 0.33 to 0.40 ns at the fast one, against 0.35
-and 0.18 ns from a flop's clock to its output, and the fast corner needs
-the most cells. Release 1.1 fixed them with chains of ``sg13g2_buf_1``,
-which gives 0.04 to 0.08 ns at the fast corner for 7.3 um2. One
-``sg13g2_dlygate4sd3_1`` gives 0.24 to 0.29 ns for 16.3 um2. The delay
-cells have the same output load limit (0.3 pF) and slew limit (2.5 ns) as
-``sg13g2_buf_1`` and a smaller input (1.4 to 1.6 fF against 2.1 to 2.4 fF)
-at all three corners.
-
-- Hold repair may use the three delay cells (``hold_delay_cells`` in
-  ``backend_settings.tcl``). ``repair_hold`` in ``timing.tcl`` lifts their
-  ban for the call and sets it again behind it, so synthesis and setup
-  repair still keep them out. The repair chooses among the buffers and the
-  delay cells endpoint by endpoint, with the fast scenes in view.
-- The repair pads only the endpoints below its margin. By default it also
-  keeps slack in hand at endpoints that already meet the margin, which put
-  in 2,035 routed hold cells where 237 left the same 0.110 ns in every fast
-  scene. The option stands in the tool settings.
-- Setup repair pads hold where its own changes took hold slack. Each stage
-  lists those cells with the hold repair's own, so the hold-buffer check
-  counts every hold cell by the stage that put it in.
-
-In the build of release 1.3 the tree stage put in 1,290 hold cells (549
-``sd3_1``, 110 ``sd2_1``, 90 ``sd1_1``, 522 ``buf_1`` and 19 larger
-buffers), global route 111 and the routed repair 407, where release 1.1
-had put in 4,269, 330 and 2,313. Of the 1,808, 770 are delay cells. The
-trials are in the run record Hold cells and clock power of release 1.3,
-made on a placement whose core was one row and eleven sites smaller and
-whose pins were placed within their stretches (see Outline and Pins).
-
-Routed misses
-~~~~~~~~~~~~~
-
-Some routed misses lie where no estimate margin reaches them at a fair cost.
-The fill port inputs (``fill_tdata[40]``, ``fill_tid[2]`` and others) lost up
-to 0.16 ns of hold between the global route estimate and the routed layout
-of ``50fd252``. Their budgets count from a reference register's clock, so
-their hold rests on the skew between that register and the capturing one,
-which the estimates place differently. An estimate margin of about 0.2 ns
-would reach them, but it would pad thousands of endpoints. Setup moves as
-well. In the build of ``9617cfc`` the slow corner fell from 0.381 ns on the
-global routes to 0.211 ns routed.
-
-The 5_3 eco stage (``flow/eco.tcl``) therefore repairs the routed layout
-where its slack is known. It times the four scenes with the open extractor's
-parasitics of 5_2 drt, the slow file at the slow scene and the fast file at
-the three fast scenes, and repairs setup and then hold:
-
-- The setup margin of 0.6 ns keeps the 0.543 ns that release 1.0 had at
-  sign-off, with about 50 ps for the nets that are routed again. It was
-  0.37 ns until the spare cells came in. Their legalization moved 13,024
-  cells, 1,378 of them by more than 5 um, the tree and the repairs then
-  took other choices, and at 0.37 ns a logic path of ``u_grid_in`` ended at
-  0.493 ns (0.909 ns in release 1.0).
-- The hold margin of 0.11 ns keeps the 0.104 ns of release 1.0 in the test
-  modes. It was 0.06 ns, which left 0.068 ns in every mode on the layout
-  with spares. In release 1.1 the higher margin took the eco stage's hold
-  cells from 490 to 2,313, most of them at endpoints that already met it.
-- Cells that the repair left as they were are locked during detailed
-  placement, so that only new, resized and moved cells are legalized.
-- Every net whose pins changed, or whose cells changed or moved, loses its
-  wires. The stage routes these nets again, globally and then in detail.
-- The hold cells are listed in ``5_3_eco.hold_cells`` for the hold check.
-
-In the build of release 1.3 the stage found 40 setup endpoints below its
-margin and 557 hold endpoints. Setup repair put in 200 buffers and resized
-280 cells, and stopped at 0.549 ns on the scan enable of a register of
-``u_apb_regs``, a path that the flow's constraints time and sign-off's
-modes hold constant. Hold repair put in 407 cells and resized 151. In all
-1,881 cells were new, resized or moved, and 2,623 nets were routed again.
-The first pass of the detailed router left 681 violations, which the next
-pass cleared.
+The stages of the build of release 1.3 ended as follows:
 
 .. list-table::
    :header-rows: 1
@@ -746,32 +623,54 @@ pass cleared.
      - 0.108
      - 407
 
-The figures are those of the build of release 1.3. The last row is the final
-timing by mode (see Fill and final views), which reads sign-off's mode
-constraints. These hold ``scan_en`` by case analysis and so leave out the
-``scan_en`` paths that the flow's constraints time against ``clk_core``.
-Setup at the fast corner never fell below 2.101 ns, and TNS was 0 in every
-repaired stage.
+The last row is the final timing by mode (see Fill and final views), which
+reads sign-off's mode constraints. These hold ``scan_en`` by case analysis
+and so leave out the ``scan_en`` paths that the flow's constraints time
+against ``clk_core``. Setup at the fast corner never fell below 2.101 ns,
+and TNS was 0 in every repaired stage.
 
 - The worst setup misses of the bare tree start at ``scan_en``, which the
   flow times against ``clk_core``, and end at synchronizers and control
   registers of ``u_apb_regs``. Sign-off's modes hold ``scan_en`` constant,
   so these paths do not reach sign-off.
-- The worst hold misses of the bare tree end at the banks' inputs. The
-  bank's address hold at the fast corner is 0.33 to 0.40 ns by its rise
-  tables at clock slews of 0.05 to 0.11 ns, against 0.18 ns from a flop's
-  clock to its output.
-- Global route ended at 0.091 ns of fast hold after its antenna diodes and
-  second routing, and the routed parasitics took that to 0.043 ns before
-  the routed repair. The final setup slack of 0.689 ns is 8.1% of the
-  8.5 ns period.
+- The worst hold misses of the bare tree end at the banks' inputs (see
+  Hold cells).
+- The final setup slack of 0.689 ns is 8.1% of the 8.5 ns period.
 
-The three hold repairs added 1,808 cells (1,290 at the tree, 111 at global
-route and 407 after routing), 19,848 um2 or 2.4% of the 819,066 um2 of logic
-cell area
-against the target of 3.5%. Release 1.1 held 6,912 hold cells, 6.1% of its
-cell area (see the run record Hold cells and power of the release 1.1
-layout).
+The three hold repairs added 1,808 cells, 19,848 um2 or 2.4% of the
+819,066 um2 of logic cell area, against the limit of 3.5%.
+
+Hold cells
+~~~~~~~~~~
+
+The banks' inputs set the number of hold cells. Their address hold is 0.9 to
+1.0 ns at the slow corner and 0.33 to 0.40 ns at the fast one (rise tables
+at clock slews of 0.05 to 0.11 ns), against 0.35 and 0.18 ns from a flop's
+clock to its output, and the fast corner needs the most cells. A chain of ``sg13g2_buf_1``, as release 1.1 used, gives 0.04
+to 0.08 ns a cell at the fast corner for 7.3 um2. One
+``sg13g2_dlygate4sd3_1`` gives 0.24 to 0.29 ns for 16.3 um2. The delay
+cells have the same output load limit (0.3 pF) and slew limit (2.5 ns) as
+``sg13g2_buf_1`` and a smaller input (1.4 to 1.6 fF against 2.1 to 2.4 fF)
+at all three corners.
+
+- Hold repair may use the three delay cells (``hold_delay_cells`` in
+  ``backend_settings.tcl``). ``repair_hold`` in ``timing.tcl`` lifts their
+  ban for the call and sets it again behind it, so synthesis and setup
+  repair still keep them out. The repair chooses among the buffers and the
+  delay cells endpoint by endpoint, with the fast scenes in view.
+- The repair pads only the endpoints below its margin. By default it also
+  keeps slack in hand at endpoints that already meet the margin, which put
+  in 2,035 routed hold cells where 237 left the same 0.110 ns in every fast
+  scene (runs/hold_recovery_1_3.rst). The option stands in the tool
+  settings.
+- Setup repair pads hold where its own changes took hold slack. Each stage
+  lists those cells with the hold repair's own, so the hold-buffer check
+  counts every hold cell by the stage that put it in.
+
+In the build of release 1.3 the tree stage put in 1,290 hold cells (549
+``sd3_1``, 110 ``sd2_1``, 90 ``sd1_1``, 522 ``buf_1`` and 19 larger
+buffers), global route 111 and the routed repair 407. Of the 1,808, 770 are
+delay cells. Release 1.1's counts by stage are in Power.
 
 Routing
 -------
@@ -782,51 +681,12 @@ share of each layer's tracks to the detailed router: 65% on Metal1 and
 Metal2, which carry the cells' pins and rails, 50% on Metal3 and 15% on
 Metal4 and Metal5.
 
-In the build, global routing took 45,939 nets over 3.50 m, and its most
-crowded area reached 90% of what the detailed router can fill. After the last
-incremental route eight gcell edges stood one track over the adjusted
-capacity, each with free tracks.
-
 Antennas are repaired on the global routes, where diodes
 (``sg13g2_antennanp``) are put beside the gates whose wires come within 10%
-of the ratios. The displaced cells are legalized and routed again. In the
-build this put 21 diodes on 28 nets, and five nets still broke a ratio on
-their global routes. The detailed router checks its own wires and mended 143
-nets, with jumpers through a higher layer and eight more diodes. The antenna
-check after detailed routing found no violation, and the design holds 29
-diodes.
-
-Detailed routing ended with no violation. Its first pass left 17,018
-violations, most of them Metal2 shorts, which the first repair pass cleared.
-The routes are 2.58 m long (Metal1 84 mm, Metal2 624 mm, Metal3 973 mm, Metal4
-485 mm, Metal5 415 mm) with 329,597 vias. In the build of ``9617cfc`` the
-routed repair then rerouted 2,046 nets, mended two antenna violations with
-jumpers and left the routes at 2.59 m with 335,741 vias, without a
-violation.
-
-The routed stages take their parasitics from the open extractor that
-sign-off runs, not from the router's own extractor. With the same rules the
-router's extractor read 6% more capacitance on signal nets and 9% more on
-clock nets, and the flow read its nominal file at every corner. Together
-these left the flow's hold slack about 19 ps and its slow setup slack about
-74 ps better than sign-off's (see the run record Flow against sign-off
-timing). ``flow/extract.tcl`` (the make function ``extract`` in
-``flow/backend.mk``) now extracts a stage from its DEF, as sign-off does:
-
-- The technology LEF gives Via3 no resistance, which would extract every
-  Via3 as a short. The script sets it to 20 ohms, the value of Via2 and
-  Via4.
-- The nominal SPEF is written with the kit's rules and coupling
-  capacitances.
-- The slow and fast files are the nominal one with its capacitance unit
-  scaled by 1.12 and 0.88.
-
-Stage 5_2 drt is extracted into ``5_2_drt.spef``, ``5_2_drt_slow.spef`` and
-``5_2_drt_fast.spef`` for the routed repair, and 6_final into
-``6_final.spef`` (typical), ``6_final_slow.spef`` and ``6_final_fast.spef``.
-On the layout of ``50fd252`` the extraction is byte for byte sign-off's after
-the header. In the build of ``9617cfc`` it took 46,579 nets at 5_2 drt and
-47,688 at 6_final (RCX-0045).
+of the ratios. The displaced cells are legalized and routed again. The
+detailed router checks its own wires and mends the nets that still break a
+ratio, with jumpers through a higher layer or more diodes. The antenna check
+runs after detailed routing and after the routed repair's routes.
 
 Decap
 -----
@@ -877,26 +737,124 @@ capacitance of the model card, as expected for a gate in inversion.
 
 ``insert_decap`` places the cells where the static drop of VDD is highest,
 after ``analyze_power_grid``, until the typical capacitance reaches the
-target. In the build of ``e0112b5`` that took 29,650 cells and 360,527 um2,
-and in that of release 1.3 29,648 cells and 360,539 um2, a fifth of the
-free sites, so the routed repair finds free sites beside the cells it puts
-in or resizes. The repair locks every cell it does not change, decap included, and
-the fill stage fills the sites that are still free behind it.
+target. In the build of release 1.3 that took 29,648 cells and 360,539 um2,
+a fifth of the free sites, so the routed repair finds free sites beside the
+cells it puts in or resizes. The repair locks every cell it does not change,
+decap included, and the fill stage fills the sites that are still free
+behind it.
+
+Extraction
+----------
+
+The routed stages take their parasitics from the open extractor that
+sign-off runs, not from the router's own extractor. With the same rules the
+router's extractor read 6% more capacitance on signal nets and 9% more on
+clock nets, and the flow read its nominal file at every corner. Together
+these left the flow's hold slack about 19 ps and its slow setup slack about
+74 ps better than sign-off's (runs/flow_signoff_correlation.rst).
+``flow/extract.tcl`` (the make function ``extract`` in
+``flow/backend.mk``) extracts a stage from its DEF, as sign-off does:
+
+- The technology LEF gives Via3 no resistance, which would extract every
+  Via3 as a short. The script sets it to 20 ohms, the value of Via2 and
+  Via4.
+- The nominal SPEF is written with the kit's rules and coupling
+  capacitances.
+- The slow and fast files are the nominal one with its capacitance unit
+  scaled by 1.12 and 0.88.
+
+Stage 5_2 drt is extracted into ``5_2_drt.spef``, ``5_2_drt_slow.spef`` and
+``5_2_drt_fast.spef`` for the routed repair, and 6_final into
+``6_final.spef`` (typical), ``6_final_slow.spef`` and ``6_final_fast.spef``.
+On the layout of ``50fd252`` the extraction is byte for byte sign-off's after
+the header.
+
+Routed repair
+-------------
+
+Some routed misses lie where no estimate margin reaches them at a fair cost.
+The fill port inputs (``fill_tdata[40]``, ``fill_tid[2]`` and others) lost up
+to 0.16 ns of hold between the global route estimate and the routed layout
+of ``50fd252``. Their budgets count from a reference register's clock, so
+their hold rests on the skew between that register and the capturing one,
+which the estimates place differently. An estimate margin of about 0.2 ns
+would reach them, but it would pad thousands of endpoints
+(runs/flow_signoff_correlation.rst). Setup moves as well, as the table in
+Timing repair shows between global route and the routed layout.
+
+The 5_3 eco stage (``flow/eco.tcl``) therefore repairs the routed layout
+where its slack is known. It times the four scenes with the open extractor's
+parasitics of 5_2 drt, the slow file at the slow scene and the fast file at
+the three fast scenes, and repairs setup and then hold:
+
+- The setup margin of 0.6 ns keeps the 0.543 ns that release 1.0 had at
+  sign-off, with about 50 ps for the nets that are routed again. It was
+  0.37 ns until the spare cells came in. Their legalization moved 13,024
+  cells, 1,378 of them by more than 5 um, the tree and the repairs then
+  took other choices, and at 0.37 ns a logic path of ``u_grid_in`` ended at
+  0.493 ns (0.909 ns in release 1.0, runs/closure_1_1.rst).
+- The hold margin of 0.11 ns keeps the 0.104 ns of release 1.0 in the test
+  modes. It was 0.06 ns, which left 0.068 ns in every mode on the layout
+  with spares.
+- Cells that the repair left as they were are locked during detailed
+  placement, so that only new, resized and moved cells are legalized.
+- Every net whose pins changed, or whose cells changed or moved, loses its
+  wires. The stage routes these nets again, globally and then in detail.
+- The hold cells are listed in ``5_3_eco.hold_cells`` for the hold check.
+
+In the build of release 1.3 the stage found 40 setup endpoints below its
+margin and 557 hold endpoints. Setup repair put in 200 buffers and resized
+280 cells, and stopped at 0.549 ns on the scan enable of a register of
+``u_apb_regs``, a path that the flow's constraints time and sign-off's
+modes hold constant. Hold repair put in 407 cells and resized 151. In all
+1,881 cells were new, resized or moved, and 2,623 nets were routed again.
+The first pass of the detailed router left 681 violations, which the next
+pass cleared.
+
+Fill and final views
+--------------------
+
+The fill stage reads the routed repair's database and places plain filler
+cells (``sg13g2_fill_8`` to ``sg13g2_fill_1``) in every site left free.
+
+The final stage saves the filled design and writes ``6_final.v`` without
+fillers and ``6_final.powered.v`` with supply pins. Its parasitics come from
+the extraction of the final DEF (see Extraction).
+
+The final timing (``flow/report_final.tcl``) times every mode (func, shift,
+capture and mbist) at the slow and the fast corner, one session each, with
+the mode's sign-off constraints (``constraints/MODE.sdc``) and the corner's
+SPEF. It runs in OpenROAD on the final DEF, as sign-off does. The layout
+tool's timer counted the ``tdo`` budget from the early clock arrival at its
+reference register and read test-mode setup 65 ps short
+(runs/tdo_budget_correlation.rst). Each session writes
+``reports/6_final_MODE_CORNER.rpt``, and ``reports/6_final.rpt`` gathers the
+worst slack and the count of failing endpoints of all sixteen checks.
+``make final`` builds it. ``flow/correlation.py`` sets this table against
+the ``report.json`` of a sign-off run and prints the difference of every
+figure in picoseconds.
+
+The GDS is streamed by KLayout from the final DEF, the technology and cell
+LEF files and the kit's GDS of the cells and the bank
+(``flow/gds_merge.py``). Every path is made absolute, because KLayout would
+otherwise look for the LEF files beside the DEF and drop the vias. The merge
+fails on a cell that finds no layout, unless the kit's own file leaves it
+empty, as it does some of the bank's bit-cell frames. KLayout warns that it
+has no layer for the DEF's blockages and leaves them out.
 
 Power
 -----
 
 Sign-off computes ``power_mw`` from the workload run's activity on the final
 netlist at the typical corner. Release 1.1 drew 86.16 mW, and its breakdown
-(run record Hold cells and power of the release 1.1 layout) put 0.796 mW in
-its 6,912 hold cells and the nets they drive: 0.607 mW in the tree stage's
-4,269 cells, 0.017 mW in global route's 330 and 0.173 mW in the routed
-repair's 2,313. Release 1.3 aims at the two causes of those cells, and its
-power goal follows from them:
+(runs/hold_power_breakdown_1_1.rst) put 0.796 mW in its 6,912 hold cells and
+the nets they drive: 0.607 mW in the tree stage's 4,269 cells, 0.017 mW in
+global route's 330 and 0.173 mW in the routed repair's 2,313. Release 1.3
+aims at the two causes of those cells, and its power goal follows from them:
 
 - A bank pin's chain of ``sg13g2_buf_1`` replaced by delay cells keeps about
   60% of the chain's energy per transition, since the last cell still drives
-  the pin net (design review item H1). On the tree stage's 0.607 mW that
+  the pin net (plan review, item H1). On the tree stage's 0.607 mW that
   saves about 0.24 mW.
 - The routed repair padded endpoints that already met its margin. Padding
   only those below it put in 237 cells where 2,035 had gone in, on the same
@@ -944,60 +902,6 @@ The hold cells gave 0.46 mW, a little above the goal's 0.40 mW. The clock
 tree gave 1.66 mW more, from its slew aim of 0.15 ns at the register clock
 pins (see Clock tree), which was not counted in the goal. The other parts
 differ by the placement and repair of a new layout.
-
-Fill and final views
---------------------
-
-The fill stage reads the routed repair's database and places plain filler
-cells (``sg13g2_fill_8`` to ``sg13g2_fill_1``) in every site left free,
-123,362 in the build of ``9617cfc``, before the decap was added.
-
-The final stage saves the filled design and writes ``6_final.v`` without
-fillers and ``6_final.powered.v`` with supply pins. Its parasitics come from
-the extraction of the final DEF (see Routing).
-
-The final timing (``flow/report_final.tcl``) times every mode (func, shift,
-capture and mbist) at the slow and the fast corner, one session each, with
-the mode's sign-off constraints (``constraints/MODE.sdc``) and the corner's
-SPEF. It runs in OpenROAD on the final DEF, as sign-off does. The layout
-tool's timer counted the ``tdo`` budget from the early clock arrival at its
-reference register and read test-mode setup 65 ps short (run record Test
-port budget correlation). In the build of ``e0112b5`` all sixteen figures
-equal sign-off's. Each session writes ``reports/6_final_MODE_CORNER.rpt``, and
-``reports/6_final.rpt`` gathers the worst slack and the count of failing
-endpoints of all sixteen checks. ``make final`` builds it. The build of
-``9617cfc`` read no failing endpoint and:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Setup slow (ns)
-     - Hold slow (ns)
-     - Setup fast (ns)
-     - Hold fast (ns)
-   * - func, mbist
-     - 0.5423
-     - 0.2923
-     - 2.6156
-     - 0.0875
-   * - shift, capture
-     - 3.4046
-     - 0.2923
-     - 4.1926
-     - 0.1038
-
-``flow/correlation.py`` sets this table against the ``report.json`` of a
-sign-off run and prints the difference of every figure in picoseconds.
-
-The GDS is streamed by KLayout from the final DEF, the technology and cell
-LEF files and the kit's GDS of the cells and the bank
-(``flow/gds_merge.py``). Every path is made absolute, because KLayout would
-otherwise look for the LEF files beside the DEF and drop the vias. The merge
-fails on a cell that finds no layout, unless the kit's own file leaves it
-empty, as it does some of the bank's bit-cell frames. The build wrote
-``icefish_gce`` with 248 cells. KLayout warned that it has no layer for the
-DEF's blockages and left them out.
 
 Metal-only revision
 -------------------
@@ -1054,7 +958,7 @@ nets, the 47 that the patch touched and two held nets released by the
 router's violations. One D net lost its wiring on Via3 and Metal4, so a
 chip that asks for such a code changes those two masks as well. Every slack
 stayed within 1 ps of 1.3's, and the final netlist was proved against the
-changed RTL (run record The chip's own code on release 1.3). On an earlier
+changed RTL (runs/eco_chip_code_1_3.rst). On an earlier
 layout of the same logic one short stayed at a spare's pins until the held
 nets beside it were released. The route signs off nothing itself: a chip's
 own code needs a sign-off configuration and run of its own, as release 1.2
@@ -1069,7 +973,7 @@ same content stamps as the stages, and reads ``6_final.odb`` and the three
 SPEF files of the final extraction without rebuilding them. It first holds
 the final DEF, GDS content and netlist to release 1.3's sums
 (``make start-check``, ``eco/start_1_3.sha256``), since the views of 1.3.1
-are those of 1.3's layout. The make file is included by the Makefile with
+and 1.3.2 are those of 1.3's layout. The make file is included by the Makefile with
 ``include flow/views.mk``.
 
 .. list-table::
@@ -1078,7 +982,7 @@ are those of 1.3's layout. The make file is included by the Makefile with
    * - View
      - File
      - Made by
-     - Size in the run
+     - Size in the release 1.3.2 build
    * - layout
      - ``icefish_gce.gds``
      - copy of ``6_final.gds``
@@ -1091,7 +995,8 @@ are those of 1.3's layout. The make file is included by the Makefile with
      - ``icefish_gce_MODE_CORNER.lib`` for ``func``, ``shift`` and
        ``capture`` at ``slow``, ``typ`` and ``fast``
      - ``write_timing_model``, a session of its own for each mode and
-       corner, then ``flow/retype_resets.py`` in the test modes
+       corner, then ``flow/model_slews.tcl`` and ``.py`` (input wires),
+       then ``flow/retype_resets.py`` in the test modes
      - 840 to 894 kB
    * - constraints
      - ``icefish_gce_MODE.sdc`` for ``func``, ``shift``, ``capture`` and
@@ -1145,6 +1050,25 @@ no hold to retype. The ``mbist`` models are written into ``views/work``
 and compared with ``func``'s table by table (``make model-same``). They were
 equal, so the chip uses ``func``'s, and only their SDC is handed off.
 
+The writer keeps each input port's own wire delay at its zero-slew value in
+every table. The same session, timing the block flat, lets the late delay
+of that wire grow with the port's slew, by up to 40.0 ps at the slow corner
+(``scan_in[0]``), while the early delay stays. The written setup tables of
+release 1.3.1 were therefore optimistic at every slew above zero, which the
+model check at the table corners found (``runs/model_check_tables.rst``).
+Since release 1.3.2 a second session for each model
+(``flow/model_slews.tcl``) reads, for each input and each slew of its
+tables, the change of the late and early arrival at the loads of the
+input's wire against zero slew: the largest late change and the smallest
+early one, by edge, with the derates for checks and without them for delay
+arcs. ``flow/model_slews.py`` adds the late change to the setup, recovery
+and late delay tables, and takes the early change from the hold and
+removal tables, row by row or column by column of the input's slew. The
+zero-slew entries stay the writer's, so the check at the constraints' point
+still compares the writer's own figures. The step runs before the reset
+arcs are retyped. It stops on a table whose slew has no measured change and
+on a single delay table that serves early and late with different changes.
+
 The abstract has one obstruction over the whole die on each of Metal1 to
 TopMetal1. Its pins carry the antenna areas of the routed nets. The supply
 pins are the TopMetal1 taps of the power grid.
@@ -1164,8 +1088,46 @@ output or combinational arc meets the block without derates. An unreadable
 file, a port missing from either side, a model arc without a path, a timed
 port without an arc, any arc on a reset pin in ``func`` or ``mbist``, and a
 reset check in ``shift`` or ``capture`` that is not recovery or removal
-fail as well. The figures of the release 1.3.1 build are in the integration
-notes (Timing models) and in ``runs/release_1_3_1.rst``.
+fail as well.
+
+Each table is compared again at the ends of its own index, its smallest and
+largest input slew by its smallest and largest load, or related-pin slew for
+a check (``checks/model_points.py``, and ``checks/model_check.tcl`` with
+``CORNER_POINTS``). The block is timed in a session of its own at four
+points, in which the clock ports, the data inputs and the outputs take the
+low or high end of their own tables' indexes, so that the four points hold
+every pair of ends of clock slew, data slew and load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Clock slew
+     - Data slew
+     - Load
+   * - ``p1``
+     - low
+     - low
+     - low
+   * - ``p2``
+     - low
+     - high
+     - high
+   * - ``p3``
+     - high
+     - low
+     - high
+   * - ``p4``
+     - high
+     - high
+     - low
+
+An output's load is the table's capacitance less the model pin's own, so
+the low end is no load on the port. Each table corner is compared with each
+point whose slews and load match it within 0.00001 ns or pF, by the same
+10 ps rule and with the same derates. A table corner that no point matches
+fails. The figures of the release 1.3.2 build are in the integration notes
+(Timing models) and in ``runs/model_check_tables.rst``.
 
 The layout tool warns that the models leave out path exceptions with
 ``-through`` or ``-to``, which here are the bounds and hold exceptions
@@ -1193,12 +1155,16 @@ first runs on its bad input, and the target stops unless it fails there:
   empty view. It was also seen to fail on a LEF whose height was changed.
 - the abstract check on a LEF with ``tdo`` moved to Metal3 and on one
   without a ``VSS`` tap, naming only that pin.
-- the model check on four bad models, each failing on its own arc alone: a
+- the model check on five bad models, each failing on its own arc alone: a
   slow ``func`` model with a setup arc on ``rst_core_n`` copied from
   ``fill_tvalid``, a slow ``shift`` model whose recovery arc of
   ``rst_core_n`` is typed setup, a slow ``shift`` model whose late rising
-  arc from ``scan_en`` to ``scan_out[0]`` is 100 ps slow, and a typical
-  ``func`` model whose rising setup of ``apb_psel`` is 100 ps late.
+  arc from ``scan_en`` to ``scan_out[0]`` is 100 ps slow, a typical
+  ``func`` model whose rising setup of ``apb_psel`` is 100 ps late, and a
+  slow ``func`` model whose late rising clock to ``out_tvalid`` is 100 ps
+  late in the last entry of its table alone, at the largest clock slew and
+  load. The last must pass the check at the constraints' point
+  (``--present-only``).
 - the model comparison on a copy of the slow ``mbist`` model with one table
   raised by 1 ps.
 - the read check on a slow ``shift`` model with one arc related to a pin
@@ -1242,11 +1208,12 @@ banks are held at 1, so that only the BIST arcs of the banks are timed.
 
 The flow reads ``flow.sdc``: the functional constraints with ``test_mode``
 at 0 and ``scan_en`` left free. ``scan_en`` then reaches the scan flops and
-clock gates on the core clock, so its budget is taken against that clock,
-and the placer builds its tree like any other net's. Sign-off's own modes
-hold ``scan_en`` and ``test_mode`` by case analysis. Behind the clock tree
-the layout stages read ``shift.sdc`` and ``capture.sdc`` as well, each into
-a mode of its own, for hold repair (see Timing repair).
+clock gates on the core clock, so its budget is taken against that clock
+(4.25 ns of input delay, half the period), and the placer builds its tree
+like any other net's. Sign-off's own modes hold ``scan_en`` and
+``test_mode`` by case analysis. Behind the clock tree the layout stages read
+``shift.sdc`` and ``capture.sdc`` as well, each into a mode of its own, for
+hold repair (see Timing repair).
 
 From the clock tree on, the stages also read ``flow/scan_paths.sdc``, which
 false-paths the ``scan_out`` ports in the flow alone. The flow leaves
@@ -1259,10 +1226,8 @@ Checks
 ------
 
 CI runs ``make ci-flow``, ``make floorplan-check`` and ``make equivalence``.
-From a clean build folder they take about 2 minutes on 8 threads, half of it
-in the early sign-off run, when the equivalence proof closes. A proof that
-stays open runs to its budget (``EQUIV_BUDGET_S``, 30 minutes) or gives up
-earlier:
+A proof that stays open runs to its budget (``EQUIV_BUDGET_S``, 30 minutes)
+or gives up earlier:
 
 - ``ci-flow`` runs the flow through global placement and reads the flow's
   constraints and those of each sign-off mode on the result. It fails on a
@@ -1271,21 +1236,19 @@ earlier:
   flops aside, whose clock pins are tied), and on a macro that is not
   fixed, off the manufacturing grid, outside the core or overlapping
   another, a cell supply pin on no net, and a supply net that is not one
-  piece. With the spares exempt, it was seen to fail on the placed database
-  of ``868386c`` with the clock pin of ``u_tap.tdo`` cut: 81 unclocked
-  pins, ``u_tap.tdo`` among them, and three unconstrained endpoints.
+  piece. Its spoiled inputs are in runs/ci_checks.rst.
 - ``ci-flow`` then runs ``signoff run --early`` on the placed DEF
   (``make early``, into ``build/signoff-early``). ``checks/early_verdict.py``
   reads its ``report.json`` and passes only a PARTIAL verdict whose failed
   items are all listed in ``signoff/pending``.
 - ``floorplan-check`` holds the placed DEF and the settings to the
   floorplan and scan targets: outline and starting utilization, bank halos
-  and blockages, bank orientation, pin edges and layers, routing and supply
-  layers, the supply tap sites, every flip-flop but the spares a scan flop
-  and every test enable reached from ``scan_en``. The chains are judged on the final DEF by
-  ``checks/scan_check.py``. It first sees the check fail on a DEF with a
-  fill pin on the west edge, bank (0, 0) flipped and one scan flop made
-  plain.
+  and blockages, bank orientation, pin edges, layers and listed places,
+  routing and supply layers, the supply tap sites, every flip-flop but the
+  spares a scan flop and every test enable reached from ``scan_en``. The
+  chains are judged on the final DEF by ``checks/scan_check.py``. It first
+  sees the check fail on a DEF with a fill pin on the west edge and off its
+  listed place, bank (0, 0) flipped and one scan flop made plain.
 - ``equivalence`` proves the netlist after global placement equal to the RTL,
   with ``scan_en`` at 0 and ``scan_out`` off both sides. Only exit 0 passes.
 
@@ -1311,10 +1274,10 @@ there:
   on an insertion delay over 3.0 ns or a skew over 0.6 ns. The spoiled
   design clocks bank (0, 0) 2 ns late.
 - ``hold-check`` (``checks/hold_area.py``) adds up the area of the cells that
-  the three hold repairs list and holds it against 10% of the logic cell area
-  of the final DEF, fillers, decaps, diodes and spares left out. The spoiled
-  list names every cell of the design. It also counts the spare and decap
-  cells and their area.
+  the three hold repairs list and holds it against 3.5% of the logic cell
+  area of the final DEF, fillers, decaps, diodes and spares left out. The
+  spoiled list names every cell of the design. It also counts the spare and
+  decap cells and their area.
 - ``spare-check`` (``checks/spare_check.py``) holds the final DEF to the
   twenty clusters of the settings' mix, every spare input on a spare tie and
   every spare output open, and fails if a register lies more than 300 um from
@@ -1327,75 +1290,22 @@ there:
   ``apb_pready`` is an inverter, and the proof must end with a difference
   (exit 1). The checker's no-answer verdict on it fails the check as well.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Layout
-     - Result
-     - On the spoiled input
-   * - ``scan-check``
-     - ``9617cfc``
-     - pass, 8 chains of 913 or 914 flops, 11 lockup latches
-     - fails at ``89f89c7``: 100 flops on no chain, lengths 813 to 914,
-       chain 0 from TAP to core through no lockup latch
-   * - ``clock-check``
-     - ``9617cfc``
-     - pass (see Clock tree)
-     - fails: slow insertion 3.862 ns, skew 1.761 ns
-   * - ``hold-check``
-     - ``9617cfc``
-     - pass, 5,295 cells, 4.8%
-     - fails at ``dfa48c4``: 100%
-
-The spoiled results of the scan and hold checks are those of the earlier
-layouts named in the table. The clock check ran on the spoiled design in the
-build of ``9617cfc``.
+The results of these checks in the release build of 1.3 are listed in
+runs/release_1_3.rst (Project checks).
 
 Sign-off run
 ------------
 
-A sign-off run of the slack, electrical, structure and crossings groups
-alone passed on the final DEF of ``89f89c7``. In that build the flow timed
-functional operation alone, and the worst shift hold, from
-``u_tap.bist_start_toggle`` to the first stage of the MBIST start
-synchronizer, was left with 2 ps. In functional mode that path is a crossing
-without a hold check. With the test-mode scenes (``ead5be3``) the slack,
-electrical, structure, crossings and clocks groups passed again:
+``make signoff`` builds the layout through ``make final``, runs the routed
+checks above and the netlist simulations on the final netlist and its chain
+map, and then the whole sign-off on the final DEF. The release records under
+``runs/`` hold its figures.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Setup WNS slow (ns), ``89f89c7``
-     - Hold WNS fast (ns), ``89f89c7``
-     - Setup WNS slow (ns), ``ead5be3``
-     - Hold WNS fast (ns), ``ead5be3``
-   * - functional, memory test
-     - 0.319
-     - 0.033
-     - 0.343
-     - 0.045
-   * - shift, capture
-     - 2.851
-     - 0.002
-     - 3.389
-     - 0.028
-
-The whole sign-off run passed on the layouts of ``187d1dd`` and
-``50fd252`` (see the run record Whole sign-off run on the routed layout).
-The worst test-mode hold there was the input ``fill_tdata[40]``, which is
-timed against the mean ``tck`` arrival.
-
-In these runs sign-off read hold about 19 ps lower than the flow's routed
-timing and slow setup about 74 ps lower, because the flow extracted with the
-router's own extractor and read the nominal file at every corner. With
-sign-off's extraction the flow's final timing agrees with sign-off within
-1.5 ps on slow setup and fast hold on the layout of ``50fd252``. Hold at the
-slow corner stays 7 ps high, which is the two timers' own delay calculation
-on one clock net and leaves 0.18 ns of slack (see the run record Flow
-against sign-off timing). ``flow/correlation.py`` makes the same comparison
-for any build and sign-off run.
+The flow's final timing reads what sign-off reads, because both take the
+open extractor's parasitics (see Extraction) and the open timer on the final
+DEF. In the release build of 1.3 its sixteen figures agreed with sign-off's
+within 0.05 ps (runs/release_1_3.rst). ``flow/correlation.py`` makes the
+same comparison for any build and sign-off run.
 
 The sign-off configuration leaves the kit's extra DRC rules out, as a
 release does for a block of this size. ``make drc-extra`` runs the drc group
@@ -1410,18 +1320,15 @@ Not checked
   estimates, and the routed core tree arrives last (see Clock tree).
 - Test-mode setup in the repairs. No stage times shift or capture at the slow
   corner, so the ``trst_n`` recovery check at ``u_tap.tdo`` took what the
-  repairs left it (3.19 ns in release 1.1, 3.47 ns in 1.0).
+  repairs left it (+2.655 ns in release 1.3, runs/release_1_3.rst).
+- Test-mode hold at the slow corner in the repairs, which time the test
+  modes at the fast corner alone.
 - A metal-only patch of a function other than the ``IDCODE``. The patch
   script derives only capture terms of constant register loads.
 - The decap's effect on dynamic droop, which is estimated (see Decap) and
   not simulated.
 
-The whole sign-off, the kit's extra DRC rules and the netlist simulations of
-the current chains have run on the layout of the current scripts (run
-records Release 1.1 layout: recorded sign-off run, The kit's extra DRC rules
-on the release 1.1 layout, and Release 1.1).
-
-One fault of the scripts is known and not yet mended. The hold lists leave
-out the hold buffers that setup repair puts in by itself (in the build of
-``9617cfc`` 56 at the clock tree stage and up to 37 at global route), so the
-hold-buffer area is low by at most 93 cells, about 0.1% of cell area.
+The whole sign-off with the netlist simulations ran on the layout of the
+current scripts in the release builds of 1.3 and 1.3.1 (runs/release_1_3.rst,
+runs/release_1_3_1.rst), and the kit's extra DRC rules ran once on it
+(runs/drc_extra_rules_1_3.rst).

@@ -8,31 +8,25 @@ runs on one supply (``VDD``, ``VSS``) and three mutually asynchronous clocks,
 holds sixteen two-port SRAM banks, and carries its own production test: eight
 scan chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-The current release is 1.3.1 (``runs/release_1_3_1.rst``). It is release
-1.3's layout, unchanged, with new hand-off views: timing models and flat
-constraints for each test mode as well as for function. Its final DEF, GDS
-and netlist are those of release 1.3, commit ``e7d9b74``
-(``runs/release_1_3.rst``), and the ``IDCODE`` still reads 0x31CEF1E3
-(version 3). Release 1.3 was a new layout of release 1.1's logic. The
-outline, the pins with their layers and the supply taps are exactly those of
-releases 1.1 and 1.2, so the chip's routes to the block stay as they are.
-Every cell and wire inside was placed and routed anew in 1.3, so the timing
-and power views must be taken from release 1.3.1, and the timing, clock,
-power and drop figures below are those of 1.3. Hold repair may use the kit's
-delay cells, the routed repair pads only the endpoints below its margin, and
-the clock tree aims at 0.15 ns of slew at the register clock pins (see Hold
-cells and Power).
+The block as released is release 1.3.2 (``45f54e4``,
+``runs/release_1_3_2.rst``). It is the layout of release 1.3 (``e7d9b74``,
+``runs/release_1_3.rst``), unchanged, with timing models and flat
+constraints for each test mode as well as for function, and its ``IDCODE``
+reads 0x31CEF1E3. Its views are those of release 1.3.1 but for the timing
+models, whose tables now hold each input wire's delay at every slew (see
+Model check). Release 1.3 laid out release 1.1's logic anew in release
+1.1's outline. Its pins and supply taps lie exactly where releases 1.1 and
+1.2 have them, so the chip's routes to the block stay as they are. Every
+cell and wire inside is new, so the timing and power views must be taken
+from release 1.3.2.
 
-The figures are those of the release 1.3 build. Unless another source is
-named, they were read from the build of the recorded run at ``a90b73a``
-(``runs/closure_1_3.rst``), whose design and flow files are those of
-``e7d9b74`` and whose final DEF (``d777a1dc...``) the main build
-reproduces byte for byte. They come from its sign-off report, the
-project's checks in it, and the views that ``make views`` wrote and checked
-there. The figures of the views by mode and their check (Views, Timing
-models) come from the release 1.3.1 build of ``75978ca``, whose final DEF,
-GDS content and netlist are those of 1.3. Figures named as those of the
-sign-off run at ``50fd252`` come from the first layout that passed.
+Unless another source is named, the figures were read from the build of the
+recorded run at ``a90b73a`` (``runs/closure_1_3.rst``), from its sign-off
+report, the project's checks and the views that ``make views`` wrote there.
+Its final DEF (``d777a1dc...``) is the one that the release builds of 1.3,
+1.3.1 and 1.3.2 reproduce. The figures of the views by mode (Views, Timing
+models) come from the release 1.3.1 build, and those of the model check
+from the release 1.3.2 build.
 
 Views
 -----
@@ -89,27 +83,26 @@ Each timing model is written in a session that loads the Liberty and the
 parasitics of its own corner alone (the nominal file for the typical model),
 from its mode's constraints without the driving cells of the inputs and with
 a small file of the views' own (see Timing models). The written SDC still
-holds the driving cells (``sg13g2_buf_4`` on each input), and the chip
-replaces them with its own drivers. The netlist view has no supply pins.
-The final stage also writes one with them (``6_final.powered.v``), which the
-views leave out, so a chip-level LVS that descends into the block takes it
-from the flow's build folder.
+holds the driving cells (see Port timing), and the chip replaces them with
+its own drivers. The netlist view has no supply pins. The final stage also
+writes one with them (``6_final.powered.v``), which the views leave out, so
+a chip-level LVS that descends into the block takes it from the flow's
+build folder.
 
 Outline and pins
 ----------------
 
-The die is 2,496.96 x 1,674.54 um and the core 2,466.24 x 1,644.30 um. The
-core is inset by 15.36 um (32 sites) at the west and east edges and by
-15.12 um (four rows) at the north and south edges. The die is a whole number
-of sites (5,202 of 0.48 um) and rows (443 of 3.78 um), so the block can sit
-on the chip's row grid.
+The die is 2,496.96 x 1,674.54 um and the core 2,466.24 x 1,644.30 um,
+centred in it with the margins given under Keep-out. The die is a whole
+number of sites (5,202 of 0.48 um) and rows (443 of 3.78 um), so the block
+can sit on the chip's row grid.
 
 The 269 signal pins are 0.72 x 0.20 um shapes on the die edge, grouped by
 interface. The pin stage places every port where release 1.1's final DEF
-has it (layout flow note, Pins), and all 271 pins of the release 1.3 final
-DEF, the supply pins included, equal those of release 1.1 in layer and
-position. The stretches below are read from the final DEF, with x and y
-from the die's lower left corner:
+has it (layout flow note, Pins), and all 271 pins of the final DEF, the
+supply pins included, equal those of release 1.1 in layer and position. The
+stretches below are read from the final DEF, with x and y from the die's
+lower left corner:
 
 .. list-table::
    :header-rows: 1
@@ -172,10 +165,10 @@ Keep-out
 ~~~~~~~~
 
 The chip keeps its cells, filler and decap cells included, at least 15.36 um
-from the west and east edges of the block and 15.12 um from the north and
-south edges. In that ring it uses Metal1 to TopMetal1 only for routes to the
-block's pins. The ring is as wide as the block's own margin between its pins
-and its rows, for these reasons:
+(32 sites) from the west and east edges of the block and 15.12 um (four
+rows) from the north and south edges. In that ring it uses Metal1 to
+TopMetal1 only for routes to the block's pins. The ring is as wide as the
+block's own margin between its pins and its rows, for these reasons:
 
 - The block's signal wires come to within 0.9 um of the die edge on
   Metal1 to Metal3 at all four edges and on Metal4 and Metal5 at the west,
@@ -229,59 +222,47 @@ Power
 
 Sign-off computes the block's power from the activity of the workload run
 (sustained resampling) on the final netlist, in function at the typical
-corner. Release 1.3 draws 83.74 mW there, below the goal of at most
-85.76 mW that sign-off's configuration sets for it (layout flow note,
+corner, and holds it to the goal of its configuration (layout flow note,
 Power). The workload is the worse of the two cases that the requirements
-name. In the netlist power comparison of ``make gls-power`` it read
-79.5 mW against 61.3 mW for all-macro BIST.
+name, as the netlist power comparison of ``make gls-power`` in the last row
+shows:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (mW)
-     - Release 1.1
-     - Release 1.3
+   * - Figure
+     - mW
    * - power at the workload (``power_mw``)
-     - 86.16
      - 83.74
    * - clock network (``clock_power_mw``)
-     - 10.351
      - 8.673
    * - banks (``macro_power_mw``)
-     - 41.907
      - 41.909
    * - leakage, of it decap
-     - 0.036, 0.022
      - 0.035, 0.022
-   * - hold cells with the nets they drive (``make breakdown``)
-     - 0.796
-     - 0.337
    * - netlist comparison, workload against all-macro BIST
-     - 81.8, 63.1
      - 79.5, 61.3
 
-The clock tree, with its slew aim of 0.15 ns, and the hold cells account
-for most of the difference (layout flow note, Power). The banks read 2 uW
-more than in release 1.1 and the decap the same, and every other figure is
-lower than release 1.1's, which release 1.2 kept. A supply budget set from
-either release therefore still covers the block.
+Against release 1.1, whose layout release 1.2 kept, only the banks' figure of
+sign-off reads higher, by 2 uW (``runs/release_1_3.rst`` sets the two
+releases side by side), so a supply budget set from either release still
+covers the block.
 
 IR drop
 ~~~~~~~
 
 The requirement is a static drop of at most 2% of the supply on each rail at
 1.25 times the power of the worse of sustained resampling and all-macro BIST.
-Sign-off computes the drop at the workload's own power, 83.74 mW at the
-typical corner, and holds it to 1.6% (sign-off limits). That is the same
-bar, since 2% at 1.25 times the power is 1.6% at the power itself. Static
-drop is linear in current, so we scale each rail's sign-off figure from the
-recorded run by 1.25:
+Sign-off computes the drop at the workload's own power (see Power) and holds
+it to 1.6% (sign-off limits). That is the same bar, since 2% at 1.25 times
+the power is 1.6% at the power itself. Static drop is linear in current, so
+we scale each rail's sign-off figure from the recorded run by 1.25:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Sign-off, 83.74 mW
+     - Sign-off, at the workload
      - 1.25 times, 104.7 mW
      - Left to the chip of 2% (24 mV)
    * - ``VDD``
@@ -295,9 +276,9 @@ recorded run by 1.25:
 
 The last column is what the chip's grid may drop on each rail from its supply
 down to the block's tap pins. The block draws about 70 mA on each rail at the
-workload (83.74 mW at 1.20 V) and about 87 mA at 1.25 times. The split assumes
-that the five pins of a rail sit at about the same voltage, as sign-off's
-ideal sources did.
+workload (at 1.20 V) and about 87 mA at 1.25 times. The split assumes that
+the five pins of a rail sit at about the same voltage, as sign-off's ideal
+sources did.
 
 Decoupling
 ~~~~~~~~~~
@@ -308,22 +289,716 @@ cells, 29,648 cells and 360,539 um2 in all (final DEF and
 ``make hold-check``). They stand in the standard-cell rows where the static
 drop of ``VDD`` is highest, 59% of them in the west strip, and were placed
 before detailed routing, so that the router kept its wires clear of them.
-At the workload the block draws about 593 pC a ``clk_core`` cycle
-(83.74 mW x 8.5 ns / 1.2 V). If the decap alone supplied a tenth of that
-charge, the local droop would be 59 mV (4.9% of the supply). The
-capacitance per cell is an estimate from the kit's transistor netlist and
-models (layout flow note, Decap). The decap leaks 22 uW at the typical
-corner and 83 uW at the fast one.
+At the workload the block draws about 593 pC a ``clk_core`` cycle (the
+workload's power times 8.5 ns over 1.2 V). If the decap alone supplied a
+tenth of that charge, the local droop would be 59 mV (4.9% of the supply).
+The capacitance per cell is an estimate from the kit's transistor netlist
+and models (layout flow note, Decap). The decap's leakage at the typical
+corner is given under Power, and at the fast corner it is 83 uW.
 
 The chip has no sites inside the block and needs to add no decap over it.
-The kit's decap cells break rule M1.b when they are placed next to routed
-wires, so the chip's own decap must keep the distance of the keep-out ring
-from the block's edges (see Keep-out). The block holds no metal fill, and
-the density rules were not run at its sign-off, so fill and density over its
-area are left to the chip.
+The chip's own decap stays out of the keep-out ring, for the reason given
+under Keep-out. The block holds no metal fill, and the density rules were
+not run at its sign-off, so fill and density over its area are left to the
+chip.
+
+Clocks
+------
+
+The three clocks ``clk_core``, ``apb_clk`` and ``tck``, their periods and
+their resets are those of the interface specification (Clocks and resets).
+They are mutually asynchronous, and the chip must assume no phase or
+frequency relation between them. Every crossing is synchronized inside the
+block, by a two-stage synchronizer or as a held word qualified by a
+synchronized toggle, so the chip needs no synchronizer of its own for the
+block's sake. The block was signed off at the specified periods with
+0.25 ns of setup and 0.05 ns of hold uncertainty. A clock may run slower,
+but none was timed faster.
+
+``clk_core`` enters at the southwest corner, where its tree starts at the
+core test clock mux (layout flow note, Clock tree). ``apb_clk`` enters on
+the west edge at y = 136.08 um and ``tck`` on the south edge
+at x = 599.04 um. The chip's clock tree must balance the block's insertion
+delay with its own registers on the same clock. The port budgets count from
+the mean clock arrival at the block's registers, so that arrival is the
+insertion delay to balance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Source
+   * - ``clk_core``, mean arrival
+     - 2.20
+     - 1.41
+     - 0.96
+     - sign-off, recorded run
+   * - ``clk_core``, earliest to latest register
+     - 2.108 to 2.387
+     -
+     - 0.871 to 1.052
+     - ``make clock-check``, recorded run
+   * - ``clk_core``, skew
+     - 0.278
+     -
+     - 0.181
+     - ``make clock-check``, recorded run
+   * - ``clk_core``, bank clock pins
+     - 2.141 to 2.289
+     -
+     - 0.947 to 0.983
+     - ``make clock-check``, recorded run
+   * - ``apb_clk``, mean arrival
+     - 0.85
+     - 0.55
+     - 0.38
+     - sign-off, recorded run
+   * - ``tck`` in function and memory test, mean arrival
+     - 2.20
+     - 1.39
+     - 0.94
+     - sign-off, recorded run
+   * - ``tck`` in shift and capture, mean arrival
+     - 2.35
+     - 1.49
+     - 1.01
+     - sign-off, recorded run
+   * - ``tck`` in shift and capture, mean arrival at the TAP, core and APB
+       registers
+     - 2.308, 2.472, 2.322
+     -
+     - 0.988, 1.061, 1.003
+     - ``make test-clocks`` on the release 1.3 layout
+
+The clock check reads each corner's own parasitics. Release 1.3's clock
+trees were built anew, so a chip tree balanced to the insertion of release
+1.1 or 1.2 must be checked again against these figures
+(``runs/release_1_3.rst`` sets the two releases side by side).
+
+The registers on port paths lie close to the mean. At the slow corner of the
+recorded run the widest spread from it was 0.085 ns for ``clk_core`` (178
+port registers), 0.018 ns for ``tck`` in function (13) and 0.004 ns for
+``apb_clk`` (105), by sign-off's clock checks. The ``clk_core`` insertion
+falls to less than half from the slow to the fast corner, so a chip tree
+that matches it at one corner must be checked at the other, or the
+difference comes out of the port budgets.
+
+In shift and capture ``tck`` reaches every register through the two test
+clock muxes. These are plain multiplexers (``sg13g2_mux2_2``, architecture
+note, Units), so ``test_mode`` must change only while all three clocks are
+held low. Each test clock tree is padded at its own input (layout flow note,
+Clock tree). Routed, the three trees lie within 0.164 ns of each other at
+the slow corner and 0.073 ns at the fast one, the core tree last
+(``make test-clocks`` on the release 1.3 layout). Every chain link from one
+tree to the next passes through a lockup latch and keeps over 25 ns of
+hold. The worst hold on the other paths between trees in shift and capture
+is 0.110 ns, from the APB to the core registers at the fast corner, and no
+hold path of shift and capture has less than 0.108 ns (see Port timing).
+
+Port timing
+-----------
+
+The block was closed to the budgets below, which the functional constraints
+give by interface. An input budget is the time the chip may take from the
+clock edge at the block's registers to valid data at the pin, and the data
+must not change before that edge (minimum input delay 0). An output budget
+is the time left to the chip after the pin. The block's output is then valid
+no later than the period, less the budget and the setup uncertainty (see
+Clocks), after that edge, and it does not change before the edge. The block
+was timed with a ``sg13g2_buf_4`` driving each input, 10 fF on each output
+and 5% derates on cells and nets (early 0.95, late 1.05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Inputs
+     - Outputs
+     - Clock
+     - Chip's share, in and out
+   * - tile request and fill
+     - ``fill_tdata``, ``fill_tvalid``, ``fill_tlast``, ``fill_tid``,
+       ``req_ready``
+     - ``fill_tready``, ``req_data``, ``req_valid``
+     - ``clk_core``
+     - 3.4 ns (40%)
+   * - grid nodes
+     - ``grid_tdata``, ``grid_tvalid``, ``grid_tlast``
+     - ``grid_tready``
+     - ``clk_core``
+     - 4.3 ns (51%)
+   * - output pixels
+     - ``out_tready``
+     - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tuser``,
+       ``out_tdest``
+     - ``clk_core``
+     - 4.6 ns (54%)
+   * - APB
+     - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata``
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk``
+     - 9.0 ns (45%)
+   * - TAP and scan
+     - ``tms``, ``tdi``, ``test_mode``, ``scan_en``, ``scan_in``
+     - ``tdo``, ``scan_out``
+     - ``tck``
+     - 20.0 ns (40%)
+   * - resets
+     - ``rst_core_n``, ``apb_rst_n``, ``trst_n``
+     -
+     - own clock
+     - see Timing models
+   * - shift and capture, every port
+     - all
+     - all
+     - ``tck``
+     - 20.0 ns (40%)
+
+``tdo`` is launched on the falling edge of ``tck`` and still meets its budget
+to the next rising edge. Sign-off's worst slacks in the recorded run are
+0.6892 ns of setup in function at the slow corner, and 0.1080 ns of hold at
+the fast corner both in function and in shift and capture. Hold margins at
+the inputs are small. The worst hold slack at an input is 0.122 ns at the
+fast corner, on ``fill_tdata[63]`` against ``clk_core`` in function, and
+0.114 ns on the same input against ``tck`` in shift and capture, the worst
+of the test modes. The chip logic that drives the block's inputs in test
+should therefore be clocked by ``tck`` and balanced to the shift-mode
+arrival (see Clocks).
+
+Hold cells
+~~~~~~~~~~
+
+Most hold cells sit on the banks' inputs, whose address hold at the fast
+corner is longer than a flop's clock to output (layout flow note, Hold
+cells). Hold repair may use the kit's delay cells ``sg13g2_dlygate4sd1_1``,
+``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1`` beside buffers. The
+count of hold cells by step and master is given in ``runs/release_1_3.rst``.
+
+The delay cells are plain cells of the kit's standard-cell library, with
+their Liberty, LEF, GDS, CDL and Verilog views in the kit, and the kit's
+Liberty files do not mark them ``dont_use``. The netlist view instantiates
+839 of them (601 ``sd3_1``, 131 ``sd2_1`` and 107 ``sd1_1``): 770 of the
+1,808 hold cells, two pads of the APB test clock tree, and 67 port buffers
+and other repair cells that the repairs changed into delay cells. Our flow
+keeps them ``dont_use`` outside hold repair (``DONT_USE_CELLS`` in the
+Makefile), and a chip flow may do the same for its own logic, because
+``dont_use`` only limits what an optimizer puts in. Every chip step that
+reads the block's netlist, such as test timing on the netlist and SPEF
+views, netlist simulation or LVS into the block, must load the kit's views
+of these cells as of any other cell, and no chip step may resize or remove
+them.
+
+Timing models
+-------------
+
+The chip times each mode of the block with that mode's library. Every file
+holds one cell, ``icefish_gce``, in a library of the file's name
+(``icefish_gce_func_slow`` and so on), so the chip swaps libraries by mode
+and keeps its netlist. Each model is written from the sign-off mode's own
+constraints and a small file of the views' own, which the model and check
+sessions read after them and sign-off never reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Models
+     - Views' own constraints
+     - Arcs at each corner
+   * - ``func``
+     - ``icefish_gce_func_*``
+     - false path from ``rst_core_n``, ``apb_rst_n`` and ``trst_n``
+     - 304 setup, 304 hold, 356 clock to output
+   * - ``mbist``
+     - ``icefish_gce_func_*``
+     - as ``func``
+     - the ``func`` arcs, table for table
+   * - ``shift``
+     - ``icefish_gce_shift_*``
+     - ``scan_en`` free, at its port budget against ``tck``
+     - 308 setup, 308 hold, 4 recovery, 4 removal, 384 clock to output,
+       36 combinational
+   * - ``capture``
+     - ``icefish_gce_capture_*``
+     - none
+     - 304 setup, 304 hold, 4 recovery, 4 removal, 352 clock to output,
+       4 combinational
+
+In ``func`` the synchronous inputs have setup and hold to their own clock
+(the grid, fill and output ports and ``req_ready`` to ``clk_core``, the APB
+inputs to ``apb_clk``, and ``tms``, ``tdi`` and ``scan_in`` to ``tck``), and
+each output has its clock to output on the rising edge of its clock, ``tdo``
+on the falling edge of ``tck``. In ``shift`` and ``capture`` every port is
+timed against ``tck``. The arcs start at the block's clock pins, so they
+contain the insertion delay. Every model also holds the minimum period and
+pulse width of its clocks.
+
+We write ``mbist`` models too, and ``make model-same`` compares them with the
+``func`` models table by table at each corner. They were equal to the last
+printed digit (1,347 tables at each corner), so the memory test's case
+settings on the banks' ``BIST_EN`` pins change no arc at a port. ``mbist``
+therefore has no models of its own. The chip uses ``func``'s, with
+``icefish_gce_mbist.sdc`` as the mode's constraints.
+
+Some ports have no arc in a mode. ``test_mode`` has none in any mode, and
+``scan_en`` none in ``func`` and ``capture``, because sign-off holds them by
+case analysis. ``scan_out[7:0]`` is then constant at 0 (``func``,
+``capture``). The unused inputs ``apb_paddr[1:0]`` and ``apb_pwdata[31:24]``
+and the constant outputs ``req_data[31:30]`` have none in any mode, nor do
+``clk_core`` and ``apb_clk`` in the test modes, where the test clock muxes
+select ``tck``.
+
+Model check
+~~~~~~~~~~~
+
+``make model-check`` compares every arc of every model (checks, clock to
+output and combinational) with the block's own timing of the same path
+under the same constraints, at the model's corner with its parasitics. The
+block is timed by arc type, so a recovery arc is compared with the
+recovery check of the block and never with a setup. An arc fails when it
+differs by more than 10 ps. A clock to output or combinational arc may
+instead meet the block's timing without the derates, which the chip applies
+(see Derates). No exception excuses a check arc. The check also fails on a
+model arc that the mode's constraints do not time (a port against a clock
+that its port delay does not name), on a port that the mode times without
+an arc in the model, on any arc of a reset pin in ``func`` and ``mbist``,
+and on a reset pin in ``shift`` or ``capture`` whose checks are not
+recovery and removal. Each model must also read in the open timer without a
+warning (``make model-read``).
+
+Each table is compared at two kinds of point:
+
+- the constraints' own, zero input slew and the 10 fF load of every output,
+  where the table is interpolated;
+- the ends of the table's own index, that is its smallest and largest input
+  slew by its smallest and largest load, or for a check its smallest and
+  largest related-pin slew by its smallest and largest slew of the
+  constrained pin. The block is timed at four points that hold every pair of
+  ends of clock slew, data slew and load, and each table corner is compared
+  with the point that matches it. The smallest load of a table is the model
+  pin's own capacitance, so the block's port then carries no load.
+
+Run by ``make views`` in the release 1.3.2 build, every mode passed with no
+fault at either kind of point. The largest differences, model against
+block, at the table corners were (ps; clock to output and combinational
+without derates where that is the closer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Recovery, removal
+     - Clock to output
+     - Combinational
+   * - ``func``
+     - slow, typ, fast
+     - 7.8, 6.8, 7.2
+     - 5.8, 6.2, 4.7
+     - none
+     - 5.6, 2.1, 1.6
+     - none
+   * - ``shift``
+     - slow, typ, fast
+     - 7.8, 6.9, 7.2
+     - 5.8, 6.2, 4.7
+     - 0.0 at each
+     - 6.4, 3.4, 2.4
+     - 3.6, 1.0, 1.0
+   * - ``capture``
+     - slow, typ, fast
+     - 7.8, 6.9, 7.2
+     - 5.8, 6.2, 4.7
+     - 0.0 at each
+     - 5.8, 3.4, 2.4
+     - 0.9, 0.5, 0.6
+
+At the constraints' point the largest differences were those of release
+1.3.1 (``runs/release_1_3_1.rst``), 7.8 ps on checks and 4.6 ps on delays
+without derates. ``runs/model_check_tables.rst`` gives every figure.
+
+The models of release 1.3.1 fail the table corners. Their setup tables are
+up to 40.0 ps optimistic at the largest slew of the constrained pin (slow
+corner, ``scan_in[0]``), 156 comparisons in each mode, because the writer
+keeps an input's own wire delay at its zero-slew value at every slew, while
+the block's late wire delay grows with the slew (layout flow note, Hand-off
+views). Since release 1.3.2 every table whose variable is an input's slew
+holds that growth, as the block times it. A chip that timed the block with
+the 1.3.1 models must time it again with those of 1.3.2. Hold, clock slew
+and load dependence were within the rule in 1.3.1 already.
+
+Before each run the check must fail on five bad models, each on its own
+fault alone: a ``func`` model that keeps a setup arc on ``rst_core_n``, a
+``shift`` model whose recovery arc of ``rst_core_n`` is typed setup, a
+``shift`` model with the late rising arc from ``scan_en`` to ``scan_out[0]``
+100 ps slow, a typical ``func`` model whose rising setup of ``apb_psel``
+is 100 ps late, and a slow ``func`` model whose late rising clock to
+``out_tvalid`` is 100 ps late at the largest clock slew and load alone. The
+last must pass the comparison at the constraints' point. The comparison of
+``mbist`` with ``func`` must fail on a table raised by 1 ps, and the read
+check on a model with an arc from a pin that does not exist.
+
+Resets in function
+~~~~~~~~~~~~~~~~~~
+
+In ``func`` and ``mbist`` each reset is asserted asynchronously and released
+through its domain's two-stage synchronizer, so the chip times nothing to
+the pin, and the models carry no arc on ``rst_core_n``, ``apb_rst_n`` or
+``trst_n``. Timing from the pins is cut in the model and check sessions
+alone, by a false path, since the model writer ignores
+``set_disable_timing`` on a port. Sign-off keeps its bounds. The chip must
+provide the following:
+
+- A source free of glitches for each reset pin, since any low pulse resets
+  the domain.
+- The assertion length of the interface specification (Clocks and resets).
+- Nothing for the paths inside. Sign-off bounds each pin to its synchronizer
+  with ``set_max_delay -ignore_clock_latency`` and no hold check (see
+  Exceptions and case settings), and times the synchronizers' outputs to
+  every register as ordinary paths of their clocks.
+
+``apb_pready`` falls as soon as ``apb_rst_n`` is asserted, through the
+synchronizer's asynchronous clear. The ``func`` model has no arc for this
+either, and the chip's APB fabric must not sample ``apb_pready`` while
+``apb_rst_n`` is low.
+
+Resets in test
+~~~~~~~~~~~~~~
+
+In ``shift`` and ``capture`` the synchronizers are bypassed and each reset
+pin reaches its registers directly, so it carries recovery and removal to
+``tck``. The model writer types every check as setup or hold, so a project
+script (``flow/retype_resets.py``) retypes the reset pins' arcs after
+writing, and the check compares them with the block's own recovery and
+removal. The arcs are equal in the two modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset pin, arc to ``tck`` (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``rst_core_n`` recovery, rising edge
+     - 3.650
+     - 2.134
+     - 1.306
+   * - ``rst_core_n`` removal, rising edge
+     - 1.478
+     - 0.942
+     - 0.674
+   * - ``apb_rst_n`` recovery, rising edge
+     - 1.154
+     - 0.617
+     - 0.332
+   * - ``apb_rst_n`` removal, rising edge
+     - 1.618
+     - 1.055
+     - 0.743
+   * - ``trst_n`` recovery, rising edge
+     - -0.232
+     - -0.171
+     - -0.119
+   * - ``trst_n`` removal, rising edge
+     - 1.079
+     - 0.701
+     - 0.482
+   * - ``trst_n`` recovery, falling edge
+     - -0.297
+     - -0.235
+     - -0.158
+   * - ``trst_n`` removal, falling edge
+     - 0.675
+     - 0.477
+     - 0.323
+
+``apb_rst_n`` also reaches ``apb_pready`` through the bypass, as a
+combinational arc of 2.78 ns at slow (1.08 ns at fast). A tester changes
+the resets only while ``tck`` is held low, as the interface specification
+asks, which meets these arcs with a wide margin at the ``tck`` period.
+
+Scan enable
+~~~~~~~~~~~
+
+The ``shift`` models are written with ``scan_en`` free against ``tck`` at
+the scan pins' budget (see Port timing), so they carry its setup and hold to
+``tck`` and its combinational arcs to ``scan_out[7:0]``, since each scan
+output is the chain's last bit gated with ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en`` arc (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - setup to ``tck`` rising, worse edge of the data
+     - 0.940
+     - 0.570
+     - 0.351
+   * - hold to ``tck`` rising, worse edge of the data
+     - 1.518
+     - 1.019
+     - 0.733
+   * - setup to ``tck`` falling (the ``tdo`` register)
+     - -0.788
+     - -0.490
+     - -0.313
+   * - hold to ``tck`` falling
+     - 1.212
+     - 0.766
+     - 0.494
+   * - to ``scan_out[7:0]``, shortest and longest
+     - 1.081 to 3.604
+     - 0.623 to 2.089
+     - 0.389 to 1.230
+
+The chip takes ``scan_en``'s transitions between shift and capture from the
+``shift`` models. The ``capture`` models hold it at 0, as sign-off does.
+Sign-off's own modes keep ``scan_en`` constant, and the flow times its
+transition against ``clk_core`` (4.25 ns in ``flow.sdc``, layout flow note,
+Constraints), so the block's timing of it against ``tck`` rests on these
+models and their check alone. The flat ``shift`` constraints hold
+``scan_en`` at 1, as sign-off did.
+
+Derates
+~~~~~~~
+
+The check arcs carry the derates that the block's own sign-off applies (see
+Port timing) and match the block within the figures of Model check. The
+clock to output and combinational arcs leave them out, so each reads below
+the block's late delay and above its early one by the derate (for example
+``apb_pready`` rising at slow, 3.560 ns in the model against 3.734 ns in
+the block). The chip's timer must apply the same early and late derates to
+these arcs.
+
+Exceptions and case settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer leaves out every path exception with ``-through`` or
+``-to`` (layout flow note, Hand-off views), and the models carry no relation
+between the clocks. The block's constraints set these exceptions and case
+settings between clocks and on the reset and test ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - From
+     - To
+     - Bound
+     - Modes
+   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - ``clk_core``
+     - ``apb_clk``, ``tck``
+     - 8.5 ns
+     - function, memory test
+   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - ``apb_clk``, ``tck``
+     - ``clk_core``
+     - 8.5 ns
+     - function, memory test
+   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - ``rst_core_n``
+     - its synchronizers
+     - 8.5 ns
+     - function, memory test
+   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
+     - ``apb_rst_n``, ``trst_n``
+     - their synchronizers
+     - 20 ns
+     - function, memory test
+   * - ``set_case_analysis 0``
+     - ``test_mode``, ``scan_en``
+     -
+     -
+     - function, memory test
+   * - ``set_case_analysis 1``
+     - ``test_mode``
+     -
+     -
+     - shift, capture
+   * - ``set_case_analysis``, 1 in shift and 0 in capture
+     - ``scan_en``
+     -
+     -
+     - shift, capture (free in the ``shift`` models)
+
+No constraint sets clock groups. No exception is set between ``apb_clk`` and
+``tck`` either, because no path joins them. The crossing report of the
+sign-off run lists crossings of ``clk_core`` with each of the other two, and
+of the resets, alone. The crossings inside are closed with bounds that ignore
+clock latency, so they do not depend on the chip's clocks. The flow's own
+false path to ``scan_out`` serves its repair alone and is part of neither the
+views nor sign-off. The chip must constrain these itself:
+
+- The three clocks as asynchronous to each other, since the models give the
+  chip's timer no relation.
+- ``test_mode`` and ``scan_en`` as 0 in function, by case analysis, driven
+  from a static source, because the ``func`` models do not time them.
+  ``scan_in`` is best held at 0 in function too, although its arcs to
+  ``tck`` are timed.
+- The resets, as above.
+- ``test_mode`` as 1 in shift and capture, and ``scan_en`` as 0 in capture.
+
+Resets
+------
+
+The reset rules are those of the interface specification (Clocks and
+resets, Test access port, and Resets of one domain). For the chip they come
+to the following:
+
+- At power-on all three resets are asserted together, and they may then be
+  released in any order. The TAP has no power-on reset of its own, and a
+  core released before the TAP has been reset can take an unknown TAP state
+  as a start request and run MBIST once. The netlist reset check keeps this
+  order as a listed miss (test structure note, Reset order).
+- After power-on each reset may be applied alone. The fetch DMA must be
+  reset with ``rst_core_n``, and a started MBIST run goes on through a
+  ``trst_n``.
+- After ``trst_n`` rises, the host holds ``tms`` at 1 for the ``tck`` edges
+  that the specification asks (Test access port).
+- While ``test_mode`` is 1 the synchronizers are bypassed and the reset pins
+  reach the registers directly, so a tester changes them only while ``tck``
+  is held low.
+
+After a scan test the registers, the TAP's included, hold pattern data, so
+the chip returns to function as from power-on, with all three resets
+asserted together.
+
+Production test
+---------------
+
+Scan
+~~~~
+
+Each of the 7,307 flip-flops is a scan flop in one of eight chains. A tester
+or ATPG sets the test ports as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Shift
+     - Capture
+     - Function and memory test
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``tck``
+     - clock
+     - clock
+     - TAP clock
+   * - ``scan_in[k]``
+     - data of chain k
+     - any
+     - 0
+   * - ``scan_out[k]``
+     - last bit of chain k
+     - 0
+     - 0
+   * - resets
+     - held high
+     - held high, changed only with ``tck`` low
+     - functional
+
+The test modes were timed with ``tck`` at its period in the interface
+specification (Clocks and resets). While ``test_mode`` is 1 the test clock
+muxes take ``tck`` to every register, so ``clk_core`` and ``apb_clk`` are
+ignored and may keep running. The test enable of each clock gate is
+``scan_en``, and ``scan_out[k]`` is the last bit of chain k gated with
+``scan_en``. A chain takes one ``tck`` cycle per flop from ``scan_in`` to
+``scan_out`` (test structure note, Test clocking).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Lockup latches
+   * - 0, 1
+     - 913 each
+     - 2 each
+   * - 2
+     - 914
+     - 1
+   * - 3, 6
+     - 913 each
+     - 1 each
+   * - 4
+     - 913
+     - 2
+   * - 5, 7
+     - 914 each
+     - 1 each
+
+The lengths and the 11 lockup latches are those of the chain check in the
+recorded run, and its chain map gives the latches of each chain. Each chain
+begins at a rising-edge TAP register and runs through the TAP tree, then the
+core tree and, in chains 0 and 1, last the APB tree. Chain 4 holds the
+falling-edge ``tdo`` register as its second bit. The lockup latches
+(``sg13g2_dllrq_1``) stand where a chain changes tree and after the
+falling-edge ``tdo`` register (test structure note, Scan chains).
+
+``icefish_gce_scan_chains.csv`` lists the elements of each chain in shift
+order, with the columns ``chain``, ``bit``, ``instance``, ``cell``,
+``tree``, ``edge``, ``inverted`` and ``reset_driver``. Bit 0 is the head next
+to ``scan_in``, and the lockup latches have no bit number. ``make scan-map``
+traces the map from the final DEF, so it follows any buffer that timing
+repair put on a scan path, and ``make views`` copies it. No data is inverted
+along a chain.
+
+The SRAM banks take no part in scan. While ``test_mode`` is 1 their ``MEN``
+and ``BIST_MEN`` pins are held at 0, and in capture the read data registers
+take the bank's own address and data inputs, so the logic in front of the
+banks is observed and no unknown value is captured. ATPG treats the banks as
+black boxes, and the memory BIST alone tests them.
+
+Release 1.3 was placed and stitched anew, so its chains and its chain map
+come from its own netlist and differ from those of releases 1.1 and 1.2.
+Patterns made from the 1.1 or the 1.2 netlist do not apply to it, and ATPG
+must take the netlist view and chain map of release 1.3.2, which equal
+those of 1.3.1.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST runs March C- on all sixteen banks at once, at speed on
+``clk_core`` in function (``test_mode`` and ``scan_en`` at 0). It is started
+and read through the TAP:
+
+1. Assert all three resets together and release them, with ``clk_core`` and
+   ``tck`` running, and hold ``tms`` at 1 after ``trst_n`` rises (see
+   Resets).
+2. Shift ``MBIST_START`` into the instruction register, then 1 into its
+   one-bit data register. Update-DR issues the start request.
+3. Shift ``MBIST_LOG`` into the instruction register and read the 32-bit log
+   by Capture-DR and Shift-DR until ``BUSY`` is 0 and ``DONE`` is 1.
+4. ``FAIL`` at 0 is a pass, so a passing log reads 0x00000001. A failing log
+   gives the first failing macro, address, bit and march element.
+
+The instructions and the log's fields are given in the interface
+specification, section Test access port, and the start sequence with its
+drain of the traffic and the bound on a run's length in section Memory
+BIST. The same log can be read over APB at ``MBIST_LOG`` (section APB
+registers). The architecture note (Memory BIST) derives a run's length in
+``clk_core`` cycles. A second run in the same core reset starts with
+``DONE`` already 1, so the host should see ``BUSY`` at 1 before it takes a
+log as final. A run leaves every slot FREE and ``STORE_CLEARED`` set.
 
 Spare cells
-~~~~~~~~~~~
+-----------
 
 Twenty clusters of spare cells are spread over the logic areas for
 metal-only fixes. Each holds four ``sg13g2_nand2_1``, four ``sg13g2_nor2_1``,
@@ -436,800 +1111,76 @@ The metal-only patch of ``make chip-code`` leaves these spares alone:
    * - ``spare_w12_low_3``
      - the a22oi cells of ``w12`` and ``spare_w12_a21oi_1_1``
 
-Clocks
-------
-
-The three clocks are ``clk_core`` (8.5 ns, 118 MHz), ``apb_clk`` (20 ns) and
-``tck`` (50 ns), with the resets ``rst_core_n``, ``apb_rst_n`` and
-``trst_n`` (interface specification, Clocks and resets). They are mutually
-asynchronous, and the chip must assume no phase or frequency relation between
-them. Every crossing is synchronized inside the block, by a two-stage
-synchronizer or as a held word qualified by a synchronized toggle, so the
-chip needs no synchronizer of its own for the block's sake. The block was
-signed off at these periods with 0.25 ns of setup and 0.05 ns of hold
-uncertainty. A clock may run slower, but none was timed faster.
-
-``clk_core`` enters at the southwest corner, where its tree starts at the
-core test clock mux (layout flow note, Clock tree). ``apb_clk`` enters on
-the west edge at y = 136.08 um and ``tck`` on the south edge at
-x = 599.04 um. The chip's clock tree must balance the block's insertion delay
-with its own registers on the same clock. The port budgets count from the
-mean clock arrival at the block's registers, so that arrival is the insertion
-delay to balance:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Slow (ns)
-     - Typical (ns)
-     - Fast (ns)
-     - Source
-   * - ``clk_core``, mean arrival
-     - 2.20
-     - 1.41
-     - 0.96
-     - sign-off, recorded run
-   * - ``clk_core``, earliest to latest register
-     - 2.108 to 2.387
-     -
-     - 0.871 to 1.052
-     - ``make clock-check``, recorded run
-   * - ``clk_core``, skew
-     - 0.278
-     -
-     - 0.181
-     - ``make clock-check``, recorded run
-   * - ``clk_core``, bank clock pins
-     - 2.141 to 2.289
-     -
-     - 0.947 to 0.983
-     - ``make clock-check``, recorded run
-   * - ``apb_clk``, mean arrival
-     - 0.85
-     - 0.55
-     - 0.38
-     - sign-off, recorded run
-   * - ``tck`` in function and memory test, mean arrival
-     - 2.20
-     - 1.39
-     - 0.94
-     - sign-off, recorded run
-   * - ``tck`` in shift and capture, mean arrival
-     - 2.35
-     - 1.49
-     - 1.01
-     - sign-off, recorded run
-   * - ``tck`` in shift and capture, mean arrival at the TAP, core and APB
-       registers
-     - 2.308, 2.472, 2.322
-     -
-     - 0.988, 1.061, 1.003
-     - ``make test-clocks`` on the release 1.3 layout
-
-The clock check reads each corner's own parasitics. The tree of release 1.3
-is built anew and aims at 0.15 ns of slew at the register clock pins
-(layout flow note, Clock tree). Against release 1.1, whose tree release 1.2
-kept, the mean ``clk_core`` arrival is 10 ps later at the slow corner
-(2.194 to 2.204 ns), 7 ps later at the typical corner and unchanged within
-0.1 ps at the fast one. The latest register moved from 2.327 to 2.387 ns
-and the skew from 0.233 to 0.278 ns at the slow corner, and from 1.038 to
-1.052 ns and 0.140 to 0.181 ns at the fast corner. The mean ``tck`` arrival
-in shift and capture is 34 ps later at the slow corner, and the other mean
-arrivals moved by less than 0.05 ns. A chip tree balanced to the insertion
-of release 1.1 or 1.2 must be checked again against these figures.
-
-The registers on port paths lie close to the mean. At the slow corner of the
-recorded run the widest spread from it was 0.085 ns for ``clk_core`` (178
-port registers), 0.018 ns for ``tck`` in function (13) and 0.004 ns for
-``apb_clk`` (105), by sign-off's clock checks. The ``clk_core`` insertion
-falls to less than half from the slow to the fast corner, so a chip tree
-that matches it at one corner must be checked at the other, or the
-difference comes out of the port budgets.
-
-In shift and capture ``tck`` reaches every register through the two test
-clock muxes. These are plain multiplexers (``sg13g2_mux2_2``, architecture
-note, Units), so ``test_mode`` must change only while all three clocks are
-held low. Each test clock tree is padded at its own input. In the recorded
-run the clock tree stage brought ``tck`` to the TAP, core and APB trees
-within 48 ps of each other on its placement estimates at the slow corner
-(2.353 to 2.401 ns). Routed, they lie within 0.164 ns of each other at the
-slow corner and 0.073 ns at the fast one, the core tree last
-(``make test-clocks`` on the release 1.3 layout). Every chain link from one
-tree to the next passes through a lockup latch and keeps over 25 ns of
-hold. The worst hold on the other paths between trees in shift and capture
-is 0.110 ns, from the APB to the core registers at the fast corner, and no
-hold path of shift and capture has less than 0.108 ns (see Port timing).
-
-Port timing
------------
-
-The block was closed to the budgets below, which the functional constraints
-give by interface. An input budget is the time the chip may take from the
-clock edge at the block's registers to valid data at the pin, and the data
-must not change before that edge (minimum input delay 0). An output budget
-is the time left to the chip after the pin. The block's output is then valid
-no later than the period, less the budget and 0.25 ns of setup uncertainty,
-after that edge, and it does not change before the edge. The block was timed
-with a ``sg13g2_buf_4`` driving each input, 10 fF on each output and 5%
-derates on cells and nets (early 0.95, late 1.05).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Inputs
-     - Outputs
-     - Clock
-     - Chip's share, in and out
-   * - tile request and fill
-     - ``fill_tdata``, ``fill_tvalid``, ``fill_tlast``, ``fill_tid``,
-       ``req_ready``
-     - ``fill_tready``, ``req_data``, ``req_valid``
-     - ``clk_core``
-     - 3.4 ns (40%)
-   * - grid nodes
-     - ``grid_tdata``, ``grid_tvalid``, ``grid_tlast``
-     - ``grid_tready``
-     - ``clk_core``
-     - 4.3 ns (51%)
-   * - output pixels
-     - ``out_tready``
-     - ``out_tdata``, ``out_tvalid``, ``out_tlast``, ``out_tuser``,
-       ``out_tdest``
-     - ``clk_core``
-     - 4.6 ns (54%)
-   * - APB
-     - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
-       ``apb_pwdata``
-     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
-     - ``apb_clk``
-     - 9.0 ns (45%)
-   * - TAP and scan
-     - ``tms``, ``tdi``, ``test_mode``, ``scan_en``, ``scan_in``
-     - ``tdo``, ``scan_out``
-     - ``tck``
-     - 20.0 ns (40%)
-   * - resets
-     - ``rst_core_n``, ``apb_rst_n``, ``trst_n``
-     -
-     - own clock
-     - see Timing models
-   * - shift and capture, every port
-     - all
-     - all
-     - ``tck``
-     - 20.0 ns (40%)
-
-``tdo`` is launched on the falling edge of ``tck`` and still meets its budget
-to the next rising edge. Hold margins at the inputs are small. In the
-recorded run the worst hold slack at an input is 0.122 ns at the fast
-corner, on ``fill_tdata[63]`` against ``clk_core`` in function, and
-0.114 ns on the same input against ``tck`` in shift and capture, the worst
-of the test modes. At ``50fd252`` it was 0.028 ns on ``fill_tdata[40]`` in
-the test modes. The chip logic that drives the block's inputs in test should
-therefore be clocked by ``tck`` and balanced to the shift-mode arrival
-above. The flow's final timing runs in the same timer as sign-off and
-agrees with it within 0.05 ps on all sixteen setup and hold figures of
-the recorded run, the flow's report giving four decimals:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Worst slack
-     - Sign-off run at ``50fd252`` (ns)
-     - Sign-off, recorded run (ns)
-     - Flow's final timing, recorded run (ns)
-   * - setup, function, slow
-     - 0.343
-     - 0.6892
-     - 0.6892
-   * - hold, function, fast
-     - 0.045
-     - 0.1080
-     - 0.1080
-   * - hold, shift and capture, fast
-     - 0.028
-     - 0.1080
-     - 0.1080
-
-Hold cells
-~~~~~~~~~~
-
-Most hold cells sit on the banks' inputs, whose address hold at the fast
-corner is longer than a flop's clock to output (layout flow note, Hold
-cells). In release 1.3 hold repair may use the kit's delay cells
-``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
-``sg13g2_dlygate4sd3_1`` beside buffers, and the routed repair pads only
-the endpoints below its margin. The three repairs put in 1,808 hold cells,
-1,290 at the clock tree stage, 111 at global route and 407 after routing.
-They cover 19,848 um2, 2.4% of the 819,066 um2 of logic cell area
-(``make hold-check``), where release 1.1 had 6,912 hold cells and 6.1%.
-With the nets they drive they draw 0.337 mW at the workload, against
-0.796 mW in release 1.1 (``make breakdown`` on the recorded run's build).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Master
-     - Hold cells
-   * - ``sg13g2_buf_1``
-     - 1,005
-   * - ``sg13g2_dlygate4sd3_1``
-     - 549
-   * - ``sg13g2_dlygate4sd2_1``
-     - 116
-   * - ``sg13g2_dlygate4sd1_1``
-     - 105
-   * - ``sg13g2_buf_2``
-     - 18
-   * - ``sg13g2_buf_4``
-     - 15
-
-The delay cells are plain cells of the kit's standard-cell library, with
-their Liberty, LEF, GDS, CDL and Verilog views in the kit, and the kit's
-Liberty files do not mark them ``dont_use``. The netlist view instantiates
-839 of them (601 ``sd3_1``, 131 ``sd2_1`` and 107 ``sd1_1``): the 770 hold
-cells above, two pads of the APB test clock tree, and 67 port buffers and
-other repair cells that the repairs changed into delay cells. Our flow
-keeps them ``dont_use`` outside hold repair (``DONT_USE_CELLS`` in the
-Makefile), and a chip flow may do the same for its own logic, because
-``dont_use`` only limits what an optimizer puts in. Every chip step that
-reads the block's netlist, such as test timing on the netlist and SPEF
-views, netlist simulation or LVS into the block, must load the kit's views
-of these cells as of any other cell, and no chip step may resize or remove
-them.
-
-Timing models
--------------
-
-The chip times each mode of the block with that mode's library. Every file
-holds one cell, ``icefish_gce``, in a library of the file's name
-(``icefish_gce_func_slow`` and so on), so the chip swaps libraries by mode
-and keeps its netlist. Each model is written from the sign-off mode's own
-constraints and a small file of the views' own, which the model and check
-sessions read after them and sign-off never reads:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Models
-     - Views' own constraints
-     - Arcs at each corner
-   * - ``func``
-     - ``icefish_gce_func_*``
-     - false path from ``rst_core_n``, ``apb_rst_n`` and ``trst_n``
-     - 304 setup, 304 hold, 356 clock to output
-   * - ``mbist``
-     - ``icefish_gce_func_*``
-     - as ``func``
-     - the ``func`` arcs, table for table
-   * - ``shift``
-     - ``icefish_gce_shift_*``
-     - ``scan_en`` free, at 20 ns against ``tck``
-     - 308 setup, 308 hold, 4 recovery, 4 removal, 384 clock to output,
-       36 combinational
-   * - ``capture``
-     - ``icefish_gce_capture_*``
-     - none
-     - 304 setup, 304 hold, 4 recovery, 4 removal, 352 clock to output,
-       4 combinational
-
-In ``func`` the synchronous inputs have setup and hold to their own clock
-(the grid, fill and output ports and ``req_ready`` to ``clk_core``, the APB
-inputs to ``apb_clk``, and ``tms``, ``tdi`` and ``scan_in`` to ``tck``), and
-each output has its clock to output on the rising edge of its clock, ``tdo``
-on the falling edge of ``tck``. In ``shift`` and ``capture`` every port is
-timed against ``tck``. The arcs start at the block's clock pins, so they
-contain the insertion delay. Every model also holds the minimum period and
-pulse width of its clocks.
-
-We write ``mbist`` models too, and ``make model-same`` compares them with the
-``func`` models table by table at each corner. They were equal to the last
-printed digit (1,347 tables at each corner), so the memory test's case
-settings on the banks' ``BIST_EN`` pins change no arc at a port. ``mbist``
-therefore has no models of its own. The chip uses ``func``'s, with
-``icefish_gce_mbist.sdc`` as the mode's constraints.
-
-Some ports have no arc in a mode. ``test_mode`` has none in any mode, and
-``scan_en`` none in ``func`` and ``capture``, because sign-off holds them by
-case analysis. ``scan_out[7:0]`` is then constant at 0 (``func``,
-``capture``). The unused inputs ``apb_paddr[1:0]`` and ``apb_pwdata[31:24]``
-and the constant outputs ``req_data[31:30]`` have none in any mode, nor do
-``clk_core`` and ``apb_clk`` in the test modes, where the test clock muxes
-select ``tck``.
-
-Model check
-~~~~~~~~~~~
-
-``make model-check`` compares every arc of every model (checks, clock to
-output and combinational) with the block's own timing of the same path
-under the same constraints, at the model's corner with its parasitics. The
-block is timed by arc type, so a recovery arc is compared with the
-recovery check of the block and never with a setup. An arc fails when it
-differs by more than 10 ps. A clock to output or combinational arc may
-instead meet the block's timing without the derates, which the chip applies
-(see Derates). No exception excuses a check arc. The check also fails on a
-model arc that the mode's constraints do not time (a port against a clock
-that its port delay does not name), on a port that the mode times without
-an arc in the model, on any arc of a reset pin in ``func`` and ``mbist``,
-and on a reset pin in ``shift`` or ``capture`` whose checks are not
-recovery and removal. It compares each table at one point, at zero input
-slew and the 10 fF load of the constraints. Each model must also read in the
-open timer without a warning (``make model-read``).
-
-Run by ``make views`` in the release 1.3.1 build, every mode passed with no
-fault, and the block timed every arc of the models and no path without one:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Largest difference, model against block (ps)
-     - Slow
-     - Typical
-     - Fast
-   * - checks, every mode
-     - 7.8
-     - 6.9
-     - 7.2
-   * - clock to output and combinational without derates, ``func``
-     - 3.9
-     - 1.8
-     - 1.5
-   * - the same, ``shift``
-     - 4.6
-     - 3.4
-     - 2.4
-   * - the same, ``capture``
-     - 4.4
-     - 3.4
-     - 2.4
-
-Before each run the check must fail on four bad models, each on its own
-fault alone: a ``func`` model that keeps a setup arc on ``rst_core_n``, a
-``shift`` model whose recovery arc of ``rst_core_n`` is typed setup, a
-``shift`` model with the late rising arc from ``scan_en`` to ``scan_out[0]``
-100 ps slow, and a typical ``func`` model whose rising setup of ``apb_psel``
-is 100 ps late. The comparison of ``mbist`` with ``func`` must fail on a
-table raised by 1 ps, and the read check on a model with an arc from a pin
-that does not exist.
-
-Resets in function
-~~~~~~~~~~~~~~~~~~
-
-In ``func`` and ``mbist`` each reset is asserted asynchronously and released
-through its domain's two-stage synchronizer, so the chip times nothing to
-the pin, and the models carry no arc on ``rst_core_n``, ``apb_rst_n`` or
-``trst_n``. Timing from the pins is cut in the model and check sessions
-alone, by a false path, since the model writer ignores
-``set_disable_timing`` on a port. Sign-off keeps its bounds. The chip must
-provide the following:
-
-- A source free of glitches for each reset pin, since any low pulse resets
-  the domain.
-- The assertion length of the interface specification (section Clocks and
-  resets): each reset held low for at least two rising edges of its
-  domain's clock.
-- Nothing for the paths inside. Sign-off bounds each pin to its synchronizer
-  with ``set_max_delay -ignore_clock_latency``, 8.5 ns for ``rst_core_n``
-  and 20 ns for ``apb_rst_n`` and ``trst_n``, with no hold check, and times
-  the synchronizers' outputs to every register as ordinary paths of their
-  clocks.
-
-``apb_pready`` falls as soon as ``apb_rst_n`` is asserted, through the
-synchronizer's asynchronous clear. The ``func`` model has no arc for this
-either, and the chip's APB fabric must not sample ``apb_pready`` while
-``apb_rst_n`` is low.
-
-Resets in test
-~~~~~~~~~~~~~~
-
-In ``shift`` and ``capture`` the synchronizers are bypassed and each reset
-pin reaches its registers directly, so it carries recovery and removal to
-``tck``. The model writer types every check as setup or hold, so a project
-script (``flow/retype_resets.py``) retypes the reset pins' arcs after
-writing, and the check compares them with the block's own recovery and
-removal. The arcs are equal in the two modes:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset pin, arc to ``tck`` (ns)
-     - Slow
-     - Typical
-     - Fast
-   * - ``rst_core_n`` recovery, rising edge
-     - 3.650
-     - 2.134
-     - 1.306
-   * - ``rst_core_n`` removal, rising edge
-     - 1.478
-     - 0.942
-     - 0.674
-   * - ``apb_rst_n`` recovery, rising edge
-     - 1.154
-     - 0.617
-     - 0.332
-   * - ``apb_rst_n`` removal, rising edge
-     - 1.618
-     - 1.055
-     - 0.743
-   * - ``trst_n`` recovery, rising edge
-     - -0.232
-     - -0.171
-     - -0.119
-   * - ``trst_n`` removal, rising edge
-     - 1.079
-     - 0.701
-     - 0.482
-   * - ``trst_n`` recovery, falling edge
-     - -0.297
-     - -0.235
-     - -0.158
-   * - ``trst_n`` removal, falling edge
-     - 0.675
-     - 0.477
-     - 0.323
-
-``apb_rst_n`` also reaches ``apb_pready`` through the bypass, as a
-combinational arc of 2.78 ns at slow (1.08 ns at fast). A tester changes
-the resets only while ``tck`` is held low, as the interface specification
-asks, which meets these arcs with a wide margin at the 50 ns period.
-
-Scan enable
-~~~~~~~~~~~
-
-The ``shift`` models are written with ``scan_en`` free against ``tck`` at
-the scan pins' budget of 20 ns, so they carry its setup and hold to ``tck``
-and its combinational arcs to ``scan_out[7:0]``, since each scan output is
-the chain's last bit gated with ``scan_en``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``scan_en`` arc (ns)
-     - Slow
-     - Typical
-     - Fast
-   * - setup to ``tck`` rising, worse edge of the data
-     - 0.940
-     - 0.570
-     - 0.351
-   * - hold to ``tck`` rising, worse edge of the data
-     - 1.518
-     - 1.019
-     - 0.733
-   * - setup to ``tck`` falling (the ``tdo`` register)
-     - -0.788
-     - -0.490
-     - -0.313
-   * - hold to ``tck`` falling
-     - 1.212
-     - 0.766
-     - 0.494
-   * - to ``scan_out[7:0]``, shortest and longest
-     - 1.081 to 3.604
-     - 0.623 to 2.089
-     - 0.389 to 1.230
-
-The chip takes ``scan_en``'s transitions between shift and capture from the
-``shift`` models. The ``capture`` models hold it at 0, as sign-off does.
-Sign-off's own modes keep ``scan_en`` constant, and the flow times its
-transition against ``clk_core`` (4.25 ns in ``flow.sdc``, layout flow
-note, Constraints), so the block's timing of it against ``tck`` rests on these models
-and their check alone. The flat ``shift`` constraints hold ``scan_en`` at 1,
-as sign-off did.
-
-Derates
-~~~~~~~
-
-The check arcs carry the derates that the block's own sign-off applies, 5%
-early and late on cells and nets, and match the block within 7.8 ps. The
-clock to output and combinational arcs leave them out, so each reads about
-5% below the block's late delay and 5% above its early one (for example
-``apb_pready`` rising at slow, 3.560 ns in the model against 3.734 ns in
-the block). The chip's timer must apply its own 5% early and late derates to
-these arcs.
-
-Exceptions and case settings
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The model writer leaves out every path exception with ``-through`` or
-``-to`` (layout flow note, Hand-off views), and the models carry no relation
-between the clocks. The block's constraints set these exceptions and case
-settings between clocks and on the reset and test ports:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Constraint
-     - From
-     - To
-     - Bound
-     - Modes
-   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
-     - ``clk_core``
-     - ``apb_clk``, ``tck``
-     - 8.5 ns
-     - function, memory test
-   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
-     - ``apb_clk``, ``tck``
-     - ``clk_core``
-     - 8.5 ns
-     - function, memory test
-   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
-     - ``rst_core_n``
-     - its synchronizers
-     - 8.5 ns
-     - function, memory test
-   * - ``set_max_delay -ignore_clock_latency``, ``set_false_path -hold``
-     - ``apb_rst_n``, ``trst_n``
-     - their synchronizers
-     - 20 ns
-     - function, memory test
-   * - ``set_case_analysis 0``
-     - ``test_mode``, ``scan_en``
-     -
-     -
-     - function, memory test
-   * - ``set_case_analysis 1``
-     - ``test_mode``
-     -
-     -
-     - shift, capture
-   * - ``set_case_analysis``, 1 in shift and 0 in capture
-     - ``scan_en``
-     -
-     -
-     - shift, capture (free in the ``shift`` models)
-
-No constraint sets clock groups. No exception is set between ``apb_clk`` and
-``tck`` either, because no path joins them. The crossing report of the
-sign-off run lists crossings of ``clk_core`` with each of the other two, and
-of the resets, alone. The crossings inside are closed with bounds that ignore
-clock latency, so they do not depend on the chip's clocks. The flow's own
-false path to ``scan_out`` serves its repair alone and is part of neither the
-views nor sign-off. The chip must constrain these itself:
-
-- The three clocks as asynchronous to each other, since the models give the
-  chip's timer no relation.
-- ``test_mode`` and ``scan_en`` as 0 in function, by case analysis, driven
-  from a static source, because the ``func`` models do not time them.
-  ``scan_in`` is best held at 0 in function too, although its arcs to
-  ``tck`` are timed.
-- The resets, as above.
-- ``test_mode`` as 1 in shift and capture, and ``scan_en`` as 0 in capture.
-
-Resets
-------
-
-The rules are those of the interface specification, sections Clocks and
-resets, Test access port and Resets of one domain:
-
-- At power-on all three resets must be asserted together. They may then be
-  released in any order. Each must be held low for at least two rising
-  edges of its domain's clock. Each is released through a two-stage synchronizer,
-  so a domain leaves reset on the second rising edge of its clock after its
-  pin rises.
-- The TAP has no power-on reset of its own. A core released before the TAP
-  has been reset can take an unknown TAP state as a start request and run
-  MBIST once. The netlist reset check keeps this order as a listed miss (test
-  structure note, Reset order).
-- After power-on each reset may be applied alone. ``rst_core_n`` clears the
-  core's traffic, slots, status, MBIST log and any MBIST request or run, and
-  the fetch DMA must be reset with it. ``apb_rst_n`` returns the registers to
-  their reset values without disturbing the core. ``trst_n`` puts the TAP in
-  Test-Logic-Reset with ``IDCODE`` selected, and a started MBIST run goes on.
-- After ``trst_n`` rises, the host holds ``tms`` at 1 for at least two rising
-  edges of ``tck``. Five edges with ``tms`` at 1 also reach Test-Logic-Reset
-  without ``trst_n``.
-- While ``test_mode`` is 1 the synchronizers are bypassed and the reset pins
-  reach the registers directly, so a tester changes them only while ``tck``
-  is held low.
-
-After a scan test the registers, the TAP's included, hold pattern data, so
-the chip returns to function as from power-on, with all three resets
-asserted together.
-
-Production test
----------------
-
-Scan
-~~~~
-
-Each of the 7,307 flip-flops is a scan flop in one of eight chains. A tester
-or ATPG sets the test ports as follows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Shift
-     - Capture
-     - Function and memory test
-   * - ``test_mode``
-     - 1
-     - 1
-     - 0
-   * - ``scan_en``
-     - 1
-     - 0
-     - 0
-   * - ``tck``
-     - 50 ns clock (20 MHz)
-     - 50 ns clock
-     - TAP clock
-   * - ``scan_in[k]``
-     - data of chain k
-     - any
-     - 0
-   * - ``scan_out[k]``
-     - last bit of chain k
-     - 0
-     - 0
-   * - resets
-     - held high
-     - held high, changed only with ``tck`` low
-     - functional
-
-While ``test_mode`` is 1 the test clock muxes take ``tck`` to every register,
-so ``clk_core`` and ``apb_clk`` are ignored and may keep running. The test
-enable of each clock gate is ``scan_en``, and ``scan_out[k]`` is the last bit
-of chain k gated with ``scan_en``. A chain takes one ``tck`` cycle per flop
-from ``scan_in`` to ``scan_out`` (test structure note, Test clocking).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Flops
-     - Lockup latches
-   * - 0, 1
-     - 913 each
-     - 2 each
-   * - 2
-     - 914
-     - 1
-   * - 3, 6
-     - 913 each
-     - 1 each
-   * - 4
-     - 913
-     - 2
-   * - 5, 7
-     - 914 each
-     - 1 each
-
-The lengths and the 11 lockup latches are those of the chain check in the
-recorded run, and its chain map gives the latches of each chain. Each chain
-begins at a rising-edge TAP register and runs through the TAP tree, then the
-core tree and, in chains 0 and 1, last the APB tree. Chain 4 holds the
-falling-edge ``tdo`` register as its second bit. The lockup latches
-(``sg13g2_dllrq_1``) stand where a chain changes tree and after the
-falling-edge ``tdo`` register (test structure note, Scan chains).
-
-``icefish_gce_scan_chains.csv`` lists the elements of each chain in shift
-order, with the columns ``chain``, ``bit``, ``instance``, ``cell``,
-``tree``, ``edge``, ``inverted`` and ``reset_driver``. Bit 0 is the head next
-to ``scan_in``, and the lockup latches have no bit number. ``make scan-map``
-traces the map from the final DEF, so it follows any buffer that timing
-repair put on a scan path, and ``make views`` copies it. No data is inverted
-along a chain.
-
-The SRAM banks take no part in scan. While ``test_mode`` is 1 their ``MEN``
-and ``BIST_MEN`` pins are held at 0, and in capture the read data registers
-take the bank's own address and data inputs, so the logic in front of the
-banks is observed and no unknown value is captured. ATPG treats the banks as
-black boxes, and the memory BIST alone tests them.
-
-Release 1.3 was placed and stitched anew, so its chains and its chain map
-come from its own netlist and differ from those of releases 1.1 and 1.2.
-Patterns made from the 1.1 or the 1.2 netlist do not apply to it, and ATPG
-must take the 1.3 netlist view and chain map.
-
-Memory BIST
-~~~~~~~~~~~
-
-The BIST runs March C- on all sixteen banks at once, at speed on
-``clk_core`` in function (``test_mode`` and ``scan_en`` at 0). It is started
-and read through the TAP at up to 20 MHz:
-
-1. Assert all three resets together and release them, with ``clk_core`` and
-   ``tck`` running, and hold ``tms`` at 1 for at least two rising edges of
-   ``tck`` after ``trst_n`` rises.
-2. Shift ``MBIST_START`` (0x8) into the instruction register, then 1 into its
-   one-bit data register. Update-DR issues the start request.
-3. Shift ``MBIST_LOG`` (0x9) into the instruction register and read the
-   32-bit log by Capture-DR and Shift-DR until ``BUSY`` (bit 2) is 0 and
-   ``DONE`` (bit 0) is 1. While a run is pending or active the log reads
-   0x00000004.
-4. ``FAIL`` (bit 1) at 0 is a pass, so a passing log reads 0x00000001. A
-   failing log gives the first failing macro, address, bit and march element.
-
-The instructions and the log's fields are given in the interface
-specification, section Test access port, and the start sequence with its
-drain of the traffic in section Memory BIST. The same log can be read over
-APB at ``MBIST_LOG`` (0x01C). A run takes 5,673 ``clk_core`` cycles from the
-hold to the end, 48 us at 118 MHz (architecture note, Memory BIST), against
-the 8,000 cycles that the specification allows. A second run in the same
-core reset starts with ``DONE`` already 1, so the host should see ``BUSY`` at
-1 before it takes a log as final. A run leaves every slot FREE and
-``STORE_CLEARED`` set.
-
 Metal-only changes
 ------------------
 
 Release 1.3 is not a metal-only revision. Its ``IDCODE`` constant is set in
-the RTL (interface specification, Test access port), and every mask of the
-block is new. Release 1.2 was the metal-only revision of release 1.1 at
-``98545b6``, which connected four spares of ``w12`` and read its own
-``IDCODE``, 0x21CEF1E3. The chip receives release 1.3, which contains none
-of 1.2's metal changes.
+the RTL, and every mask of the block is new. Release 1.2 was the metal-only
+revision of release 1.1, which connected four spares of ``w12`` to raise the
+``IDCODE`` version. The chip receives the layout of release 1.3, which
+contains none of 1.2's metal changes. The ``IDCODE`` of each release is
+listed in the interface specification (Test access port).
 
 .. list-table::
    :header-rows: 1
 
    * - Release
+     - Commit
      - Layout
-     - ``IDCODE``
-   * - 1.0 (``a624050``), 1.1 (``0c7259b``)
+   * - 1.0, 1.1
+     - ``a624050``, ``0c7259b``
      - laid out from the RTL
-     - 0x11CEF1E3
-   * - 1.2 (``98545b6``)
+   * - 1.2
+     - ``98545b6``
      - 1.1 with four spares of ``w12`` connected in metal
-     - 0x21CEF1E3
-   * - 1.3 (``e7d9b74``)
+   * - 1.3, 1.3.1, 1.3.2
+     - ``e7d9b74``, ``75978ca``, ``45f54e4``
      - new layout of 1.1's logic in 1.1's outline and pins
-     - 0x31CEF1E3
 
-Every spare cluster of release 1.3 is complete (see Spare cells), and the
-chip's own ``IDCODE`` can be given on it in metal alone (see Left to the
-chip).
+The chip's own code
+~~~~~~~~~~~~~~~~~~~
+
+The chip gives its own manufacturer code in metal, on the build of the
+head, whose final DEF and GDS are release 1.3's, with
+
+    make chip-code CHIP_MANUFACTURER=0xNNN
+
+where ``CHIP_MANUFACTURER`` is the 11-bit manufacturer identity of
+``IDCODE`` bits 11 to 1, in place of the placeholder of the interface
+specification (Test access port). The version counts the layout revision
+and stays 3 unless ``CHIP_VERSION`` asks for another. The command refuses a
+code that release 1.0, 1.1 or 1.2 reads, or that the start already reads,
+and it starts only from release 1.3's final DEF and GDS, which must match
+the sums in ``eco/start_1_3.sha256``. It patches spare cells of the nearest
+clusters, routes the changed nets on Metal1 to Metal3 with every other wire
+held, and runs the flow's final timing and a proof against a copy of the
+RTL that carries the new value, in ``build/eco-chip`` (layout flow note,
+Metal-only revision). The masks that change are Metal1, Via1, Metal2, Via2
+and Metal3, and Via3 and Metal4 where a rerouted net had wiring there, since
+it loses that wiring. The patch log and the route table name each such net,
+and ``CHIP_HOLD=--hold-upper-layers`` refuses such a patch instead.
+
+The worst case, all fifteen version and code bits changed
+(``CHIP_VERSION=0xC CHIP_MANUFACTURER=0x70E``, to 0xC1CEFE1D), was run once
+on release 1.3's layout (``runs/eco_chip_code_1_3.rst``). It took 23 spares
+in clusters ``w13``, ``n00``, ``w12`` and ``w03``. It routed 49 nets on
+Metal1 to Metal3 alone, the 47 that the patch touched and two held nets that
+the first route's violations named, and the second route ended with no
+violation and no antenna fault. One rerouted net, the D input ``_25361_``,
+lost its Via3 and Metal4 wiring, so such a code changes the Via3 and Metal4
+masks too. Every slack stayed within 1 ps of 1.3's, and the final netlist
+was proved equivalent to the changed RTL copy. The result is a new layout
+revision, which needs its own sign-off configuration and run, and scan
+patterns generated again from its netlist.
 
 Left to the chip
 ----------------
 
-- The chip's own ``IDCODE``. Release 1.3 reads 0x31CEF1E3, with version 3,
-  part number 0x1CEF and the placeholder manufacturer code 0x0F1. The chip
-  gives its code in metal, on the release 1.3 build, with
-
-      make chip-code CHIP_MANUFACTURER=0xNNN
-
-  where ``CHIP_MANUFACTURER`` is the 11-bit manufacturer identity of
-  ``IDCODE`` bits 11 to 1. The version counts the layout revision and stays
-  3 unless ``CHIP_VERSION`` asks for another. The command refuses a code
-  that release 1.0, 1.1 or 1.2 reads, or that the start already reads, and
-  it starts only from release 1.3's final DEF and GDS, which must match the
-  sums in ``eco/start_1_3.sha256``. It patches spare cells of the nearest
-  clusters, routes the changed nets on Metal1 to Metal3 with every other
-  wire held, and runs the flow's final timing and a proof against a copy of
-  the RTL that carries the new value, in ``build/eco-chip`` (layout flow
-  note, Metal-only revision). The masks that change are Metal1, Via1,
-  Metal2, Via2 and Metal3, and Via3 and Metal4 where a rerouted net had
-  wiring there, since it loses that wiring. The patch log and the route
-  table name each such net, and ``CHIP_HOLD=--hold-upper-layers`` refuses
-  such a patch instead.
-
-  The worst case, all fifteen version and code bits changed
-  (``CHIP_VERSION=0xC CHIP_MANUFACTURER=0x70E``, 0x31CEF1E3 to 0xC1CEFE1D),
-  took 23 spares in clusters ``w13``, ``n00``, ``w12`` and ``w03``. It
-  routed 49 nets on Metal1 to Metal3 alone, the 47 that the patch touched
-  and two held nets that the first route's violations named, and the
-  second route ended with no violation and no antenna fault. One rerouted
-  net, the D input ``_25361_``, lost its Via3 and Metal4 wiring, so such a
-  code changes the Via3 and Metal4 masks too. Every slack stayed within
-  1 ps of 1.3's, the final netlist was proved equivalent to the changed RTL
-  copy, and the run took 12 minutes on four threads (run record The chip's
-  own code on release 1.3, ``runs/eco_chip_code_1_3.rst``).
-  The result is a new layout revision, which needs its own sign-off
-  configuration and run, and scan patterns generated again from its
-  netlist.
+- The chip's own ``IDCODE``, given in metal (see The chip's own code).
 - Boundary scan. The block has no boundary-scan register, and ``EXTEST`` and
   ``SAMPLE/PRELOAD`` select bypass, so the chip treats it as having none.
 - Metal fill and density on each layer over the block's area, on the merged
-  GDS, since the block holds no fill and its sign-off left the density rules
-  out.
+  GDS (see Decoupling).
 - Antenna protection of the chip's nets into the block's inputs. The abstract
   gives each input's gate area and the metal inside, and the chip places any
   diode on its own side.
@@ -1242,16 +1193,17 @@ Left to the chip
   resets' sources and lengths, and the choice of model by mode (see Timing
   models).
 - The reset of the fetch DMA with ``rst_core_n``, and the grid node spacing
-  limit of the interface specification (section Grid packets) in the
-  software that writes the grid.
+  limit of the interface specification (Grid packets) in the software that
+  writes the grid.
 
 Not checked
 -----------
 
 - Dynamic supply drop and current density at the tap pins. Sign-off computed
   the static drop alone, with ideal sources.
-- The models away from the point that the model check compares, that is at
-  input slews other than zero and loads other than 10 fF.
+- The models' tables inside their indexes, away from the constraints'
+  point and the table corners that the model check compares, their output
+  transition tables, and their pin capacitances (see Model check).
 - The GDS against the abstract.
 - The density rules on the block's GDS, and ATPG patterns and their fault
   coverage.
