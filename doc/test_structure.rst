@@ -97,8 +97,8 @@ captures on ``tck`` (50 ns). The reset synchronizers pass their reset pins
 through, and the test enable of every clock gate is ``scan_en``, so that
 shift reaches the registers behind the gates. Every ``MEN`` and
 ``BIST_MEN`` is held at 0, and in capture the read data registers take the
-bank's own address and data inputs instead of the macro outputs (design
-review item R7).
+bank's own address and data inputs instead of the macro outputs (plan
+review, item R7).
 
 The latency of a chain follows from the latch rule. A lockup latch is open
 while its ``GATE_N`` pin, the clock net of the flop in front of it, is low:

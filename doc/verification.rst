@@ -598,7 +598,7 @@ input can reach, so no ``[[coverage.exclude]]`` entry is proposed.
 Protocol models
 ---------------
 
-Each broken variant of the slot protocol models (see the protocol note) is
+Each broken variant of the slot protocol models (Broken variants) is
 matched below to the testbench run whose scenario produces it at the ports,
 and to the check that fails there. Where the variant breaks a rule of the
 design, the same fault was put into a copy of the RTL, as listed under
@@ -659,7 +659,7 @@ design, the same fault was put into a copy of the RTL, as listed under
        the node spacing check now takes as the settled outcome.
 
 The prefetch victim row of the specification now names the current and the
-next tile's footprints, as the protocol note proposed, and the prefetch
+next tile's footprints, as the slot protocol models proposed under Findings, and the prefetch
 check covers both.
 
 Not tested
