@@ -41,7 +41,7 @@ banks and an IEEE 1149.1 TAP. It is hardened as one flat block,
 | Line and branch coverage | 90% | 100%, 99.8% | sign-off |
 | MBIST run length | under 8,000 cycles | 5,673 cycles | architecture note, Memory BIST |
 | Layout of release 1.3.2 | release 1.3's | DEF `d777a1dc...`, GDS content `128454f5...`, netlist `47ec4e78...` as in 1.3 | `start-check`, 1.3.2 build |
-| Timing models by mode | every table within 10 ps of the block at 10 fF and zero slew and at its index ends, derates aside | 7.8 ps on checks, 6.4 ps on delays | `model-check`, 1.3.2 build |
+| Timing models by mode | every table within 10 ps of the block at 10 fF and zero slew and at its index ends, derates aside | 7.8 ps on checks, 6.4 ps on delays, no fault | `model-check`, runs/model_check_tables.rst |
 
 ## Status
 
@@ -79,8 +79,8 @@ Release 1.3.2 at `45f54e4` is signed off and released. Its release run
 `make ci` is the test command, and `.ci/run` calls it from a clean clone. It
 runs the twelve bench runs in Verilator and the four-state simulator, the
 two protocol models and sign-off's function group, and lays out, checks and
-proves the block through placement. From a clean clone of `fc18d52` it
-passed in 6 minutes on 15 cores.
+proves the block through placement. From a clean clone of `350bd2e` it
+passed in 4.6 minutes on 15 cores.
 
 `make signoff` builds the layout and runs the project's checks and sign-off.
 `make views` runs `start-check`, writes the hand-off views to
