@@ -74,8 +74,8 @@ model-same: $(VIEW_ALL_MODELS) $(call stamps,checks/model_same.py)
 # Each must fail on its own fault and on nothing else: a functional model
 # that keeps a setup arc on rst_core_n, a shift model whose reset check is
 # typed setup, a shift model with one scan_en to scan_out arc 100 ps slow,
-# a typical model whose rising setup of apb_psel is 100 ps late, and one
-# table late at its far corner alone.
+# a typical model whose rising setup of apb_psel is 100 ps late, one
+# table late at its far corner alone, and one output slew table too slow.
 MODEL_BAD = python3 tests/cases/model/make_bad.py
 
 # $(1) is the case, $(2) the mode, $(3) the corner, $(4) the arguments of
@@ -116,7 +116,11 @@ $(MODEL_CHECK_DIR)/bad_corner_present.ok: $(MODEL_CHECK_DIR)/bad_corner_late.ok
 	@grep "^PASS" $(MODEL_CHECK_DIR)/bad_corner_present.log
 	@touch $@
 
-MODEL_BAD_CASES := reset_setup reset_type scan_enable setup_late corner_late corner_present
+# A functional model whose rising slew at out_tvalid is 100 ps slow at the
+# largest load alone.
+$(eval $(call model_bad_case,slew_late,func,slow,--pin out_tvalid --related clk_core --type rising_edge --late --table rise_transition --add 0.1 --last,out_tvalid max_transition rise at point p[23] ))
+
+MODEL_BAD_CASES := reset_setup reset_type scan_enable setup_late corner_late corner_present slew_late
 model-check-bad: $(foreach case,$(MODEL_BAD_CASES),$(MODEL_CHECK_DIR)/bad_$(case).ok)
 
 # OPEN TIMER

@@ -125,7 +125,7 @@ def arc_tables(path):
     if len(cells) != 1:
         raise ValueError(f"{path}: {len(cells)} cells")
     pins = cells[0].find("pin") + [pin for bus in cells[0].find("bus") for pin in bus.find("pin")]
-    tables, ports = [], {}
+    tables, transitions, ports = [], [], {}
     for pin in pins:
         port = pin.args[0]
         ports[port] = pin.attrs.get("clock") == "true"
@@ -164,8 +164,10 @@ def arc_tables(path):
                     raise ValueError(f"{path}: {port} has a non-unate arc from {related}")
                 for table in group.groups:
                     rf = {"cell_rise": "rise", "cell_fall": "fall"}.get(table.kind)
-                    if rf is None:
+                    slew_rf = {"rise_transition": "rise", "fall_transition": "fall"}.get(table.kind)
+                    if rf is None and slew_rf is None:
                         continue
+                    rf = rf or slew_rf
                     # An edge arc starts at the clock's edge. A combinational
                     # arc starts at the related input's own edge, the same as
                     # the output's or, for a negative-unate arc, the other.
@@ -178,8 +180,11 @@ def arc_tables(path):
                     sources = {"input_net_transition": ("slew", related, falling),
                                "total_output_net_capacitance": ("load", port, capacitance)}
                     for side in sides:
-                        tables.append(((port, related, f"{side}_{edge}", rf), table, sources))
-    return tables, templates, ports
+                        if slew_rf:
+                            transitions.append(((port, related, side, rf), table, sources))
+                        else:
+                            tables.append(((port, related, f"{side}_{edge}", rf), table, sources))
+    return tables, transitions, templates, ports
 
 
 def point_value(source, slews, loads):
@@ -192,7 +197,7 @@ def point_value(source, slews, loads):
 
 def model_arcs(path, slews, loads):
     """Arcs of the model at the block's port slews and loads, keyed (port, clock, arc, rf)."""
-    tables, templates, ports = arc_tables(path)
+    tables, _, templates, ports = arc_tables(path)
     arcs = {}
     for key, table, sources in tables:
         point = {variable: point_value(source, slews, loads) for variable, source in sources.items()}
@@ -223,18 +228,22 @@ def corner_times(path):
         fields = line.split()
         if len(fields) < 2:
             raise ValueError(f"{path}: cannot read line '{line.strip()}'")
-        point = points.setdefault(fields[0], {"slews": {}, "loads": {}, "sdc": {}, "underated": {}})
+        point = points.setdefault(fields[0], {"slews": {}, "loads": {}, "output_slews": {}, "sdc": {}, "underated": {}})
         if fields[1] == "slew" and len(fields) == 5:
             point["slews"][fields[2]] = (float(fields[3]), float(fields[4]))
         elif fields[1] == "load" and len(fields) == 4:
             point["loads"][fields[2]] = float(fields[3])
+        elif fields[1] == "oslew" and len(fields) == 7:
+            values = [float(field) for field in fields[3:]]
+            point["output_slews"][fields[2]] = dict(zip((("max", "rise"), ("max", "fall"), ("min", "rise"), ("min", "fall")),
+                                                        values))
         elif fields[1] in ("sdc", "underated") and len(fields) == 7:
             point[fields[1]][tuple(fields[2:6])] = float(fields[6])
         else:
             raise ValueError(f"{path}: cannot read line '{line.strip()}'")
-    if not points or any(not point["slews"] or not point["loads"] or not point["sdc"] or not point["underated"]
-                         for point in points.values()):
-        raise ValueError(f"{path}: no points, or a point without slews, loads or times")
+    if not points or any(not point["slews"] or not point["loads"] or not point["output_slews"] or not point["sdc"]
+                         or not point["underated"] for point in points.values()):
+        raise ValueError(f"{path}: no points, or a point without slews, loads, output slews or times")
     return points
 
 
@@ -291,7 +300,7 @@ def compare_corners(label, model_path, points, keys, derates, report):
     """Each table of the arcs in keys at the ends of its own index, against the
     block timed at the point that has the same slews and load. A table that
     lacks a variable is compared at every point that matches the others."""
-    tables, templates, _ = arc_tables(model_path)
+    tables, transitions, templates, _ = arc_tables(model_path)
     faults, largest, compared, corners = [], {}, 0, 0
     report.write(f"\n{label.upper()} AT THE TABLE CORNERS\n{'port':24} {'related':12} {'arc':14} {'rf':4} "
                  f"{'corner':34} {'point':5} {'model':>9} {'block':>9} {'diff':>9}  cause\n")
@@ -330,10 +339,43 @@ def compare_corners(label, model_path, points, keys, derates, report):
                     if delay and underated is not None:
                         line += f", without the derates block {underated:.3f} diff {model_value - underated:+.3f}"
                     faults.append(line)
+    # OUTPUT SLEWS
+    # The block gives each output one slew by side, the worst of its paths,
+    # so the model's worst transition over the port's arcs at the point is
+    # compared with it. Every table must stand at a corner of its index.
+    by_port = {}
+    for key, table, sources in transitions:
+        by_port.setdefault((key[0], key[2], key[3]), []).append((key, table, sources))
+    slew_comparisons = 0
+    for (port, side, rf), entries in sorted(by_port.items()):
+        for name, point in sorted(points.items()):
+            values = []
+            for key, table, sources in entries:
+                at = {variable: point_value(sources[variable], point["slews"], point["loads"])
+                      for variable, _ in table_axes(table, templates)}
+                ends = {variable: (axis[0], axis[-1]) for variable, axis in table_axes(table, templates)}
+                if any(min(abs(value - end) for end in ends[variable]) > TOLERANCE for variable, value in at.items()):
+                    faults.append(f"FAIL {label} {' '.join(key)} transition: point {name} is at no corner of the table")
+                    continue
+                values.append(lookup(table, templates, at))
+            block_value = point["output_slews"].get(port, {}).get((side, rf))
+            if not values or block_value is None:
+                faults.append(f"FAIL {label} {port} {side}_transition {rf} at point {name}: no slew in the model or the block")
+                continue
+            model_value = max(values) if side == "max" else min(values)
+            diff = model_value - block_value
+            slew_comparisons += 1
+            largest["transition"] = max(largest.get("transition", (0.0, "")), (abs(diff), f"{port} {side} {rf} at point {name}"))
+            report.write(f"{port:24} {'':12} {side + '_transition':14} {rf:4} {'':34} {name:5} "
+                         f"{model_value:9.3f} {block_value:9.3f} {diff:9.3f}\n")
+            if abs(diff) > LIMIT:
+                faults.append(f"FAIL {label} {port} {side}_transition {rf} at point {name} model {model_value:.3f} "
+                              f"block {block_value:.3f} diff {diff:+.3f}")
     summary = ", ".join(f"{kind} {size * 1000:.1f} ps" for kind, (size, _) in sorted(largest.items()))
     worst = max(largest.items(), key=lambda item: item[1][0], default=None)
     line = (f"{label} corners: {corners} table corners of {len(keys)} arcs, {compared} comparisons at "
-            f"{len(points)} points; largest difference by arc type: {summary or 'none'}; {len(faults)} faults")
+            f"{len(points)} points, {slew_comparisons} output slews; largest difference by arc type: "
+            f"{summary or 'none'}; {len(faults)} faults")
     if worst:
         line += f"; largest at {worst[1][1]}"
     return faults, [line]

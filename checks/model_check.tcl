@@ -223,6 +223,11 @@ if {[info exists ::env(CORNER_POINTS)]} {
   foreach {name choice} $points {
     set_point $choice
     write_slews "$name slew"
+    foreach port $outputs {
+      puts $out [format "%s oslew %s %.7f %.7f %.7f %.7f" $name [get_full_name $port] \
+        [get_property $port slew_max_rise] [get_property $port slew_max_fall] \
+        [get_property $port slew_min_rise] [get_property $port slew_min_fall]]
+    }
     dict for {port range} [dict get $ends load] {
       puts $out [format "%s load %s %.7f" $name $port [lindex $range [lindex $choice 2]]]
     }

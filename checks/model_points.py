@@ -9,9 +9,9 @@ from model_check import arc_tables, table_axes
 
 
 def port_ends(path):
-    tables, templates, _ = arc_tables(path)
+    tables, transitions, templates, _ = arc_tables(path)
     ends = {"slew": {}, "load": {}}
-    for key, table, sources in tables:
+    for key, table, sources in tables + transitions:
         for variable, axis in table_axes(table, templates):
             kind, port, extra = sources[variable]
             low, high = axis[0], axis[-1]
