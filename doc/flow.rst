@@ -1126,7 +1126,9 @@ An output's load is the table's capacitance less the model pin's own, so
 the low end is no load on the port. Each table corner is compared with each
 point whose slews and load match it within 0.00001 ns or pF, by the same
 10 ps rule and with the same derates. A table corner that no point matches
-fails. The figures of the release 1.3.2 build are in the integration notes
+fails. The block gives each output one late and one early slew, the worst
+of its paths, so at each point the largest late and smallest early output
+transition over the port's arcs are compared with them. The figures of the release 1.3.2 build are in the integration notes
 (Timing models) and in ``runs/model_check_tables.rst``.
 
 The layout tool warns that the models leave out path exceptions with
@@ -1155,7 +1157,7 @@ first runs on its bad input, and the target stops unless it fails there:
   empty view. It was also seen to fail on a LEF whose height was changed.
 - the abstract check on a LEF with ``tdo`` moved to Metal3 and on one
   without a ``VSS`` tap, naming only that pin.
-- the model check on five bad models, each failing on its own arc alone: a
+- the model check on six bad models, each failing on its own arc alone: a
   slow ``func`` model with a setup arc on ``rst_core_n`` copied from
   ``fill_tvalid``, a slow ``shift`` model whose recovery arc of
   ``rst_core_n`` is typed setup, a slow ``shift`` model whose late rising
@@ -1163,8 +1165,9 @@ first runs on its bad input, and the target stops unless it fails there:
   ``func`` model whose rising setup of ``apb_psel`` is 100 ps late, and a
   slow ``func`` model whose late rising clock to ``out_tvalid`` is 100 ps
   late in the last entry of its table alone, at the largest clock slew and
-  load. The last must pass the check at the constraints' point
-  (``--present-only``).
+  load, which must pass the check at the constraints' point
+  (``--present-only``), and a slow ``func`` model whose late rising
+  transition at ``out_tvalid`` is 100 ps slow at the largest load alone.
 - the model comparison on a copy of the slow ``mbist`` model with one table
   raised by 1 ps.
 - the read check on a slow ``shift`` model with one arc related to a pin

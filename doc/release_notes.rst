@@ -32,6 +32,9 @@ slews (``runs/model_check_tables.rst``):
 - The check fails on a fifth bad model, one table late by 100 ps at its
   largest clock slew and load alone, which the check at the constraints'
   point passes.
+- After the release run the check also compares the output transition
+  tables at the same points (``c3ba4e4``), and the 1.3.2 models met the
+  block's output slews within 0.1 ps.
 
 A chip that timed the block with the 1.3.1 models must time it again with
 those of 1.3.2. The GDS, abstract, netlist, parasitics, constraints and scan

@@ -56,6 +56,12 @@ point whose slews and load match it within 0.00001, so a two-variable table
 is compared once per corner and a one-variable table twice per end. The
 constraints' own point is compared as before.
 
+The output transition tables are compared at the same four points from
+``c3ba4e4`` on. The block gives each output one late and one early slew,
+the worst over its paths, so at each point the model's largest late
+transition over the port's arcs is set against the block's late slew, and
+its smallest early one against the early slew, by the same 10 ps rule.
+
 Release 1.3.1's models
 ----------------------
 
@@ -245,10 +251,16 @@ and 4.6 ps on delays without derates (``runs/release_1_3_1.rst``). The
 ``mbist`` models equal ``func``'s in every table (``make model-same``), and
 the open timer reads all twelve without a warning.
 
+``make views`` at ``c3ba4e4`` in the main build, where ``make start-check``
+passed and the models were byte for byte those of the release 1.3.2 build,
+gave the same figures and compared the output slews as well: 1,424 per
+corner in ``func``, ``capture`` and ``mbist`` and 1,552 in ``shift``, every
+one within 0.1 ps at every corner, with no fault.
+
 Bad models
 ----------
 
-Each bad model fails on its own fault alone. The new one is a slow ``func``
+Each bad model fails on its own fault alone. The first new one is a slow ``func``
 model whose late rising clock to ``out_tvalid`` is 100 ps late in the last
 entry of its table alone, at the largest clock slew and load:
 
@@ -268,7 +280,15 @@ The four earlier bad models now also fail at the table corners of their
 arc, and nowhere else: the typical ``apb_psel`` setup 100 ps late at the
 constraints' point and all four corners, the ``scan_en`` to ``scan_out[0]``
 arc 100 ps slow at the point and all four corners (without derates +0.100
-and +0.101), and the two reset models on their rules as before.
+and +0.101), and the two reset models on their rules as before. From ``c3ba4e4`` a
+seventh case, a slow ``func`` model whose late rising transition at
+``out_tvalid`` is 100 ps slow in the last entry alone, at the largest load,
+fails at the two points with that load and nowhere else:
+
+.. code-block:: text
+
+   FAIL func slow out_tvalid max_transition rise at point p2 model 1.975 block 1.875 diff +0.100
+   FAIL func slow out_tvalid max_transition rise at point p3 model 1.975 block 1.875 diff +0.100
 
 Not compared
 ------------
@@ -276,9 +296,10 @@ Not compared
 - The tables inside their indexes, other than at the constraints' point.
   Every index value of an input's slew was timed at the loads of its wire
   for the fix, but the whole arcs there were not.
-- The output transition tables (``rise_transition`` and
-  ``fall_transition``), the input pin capacitances and the clock arcs
-  (minimum period and pulse width).
+- The input pin capacitances and the clock arcs (minimum period and pulse
+  width).
+- An output transition table that is not the worst of its port's arcs at a
+  point, since the block gives each output one slew by side.
 - The derates of the delay arcs, which the models leave to the chip, as
   before.
 - A point where a data input's slew and a clock's slew are both away from

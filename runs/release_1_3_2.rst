@@ -90,13 +90,15 @@ Every mode passed at the constraints' point and at every table corner:
 The largest differences were 7.8 ps on checks and 4.6 ps on delays without
 derates at the constraints' point, as in 1.3.1, and 7.8 ps on checks and
 6.4 ps on delays at the table corners. ``runs/model_check_tables.rst`` gives
-them by mode, corner and arc type, with the five bad models' lines. The open
+them by mode, corner and arc type, with the bad models' lines. The open
 timer read all twelve models without a warning.
 
 Not checked
 -----------
 
-- The tables inside their indexes, the output transition tables and the
-  pin capacitances (``runs/model_check_tables.rst``, Not compared).
+- The tables inside their indexes and the pin capacitances
+  (``runs/model_check_tables.rst``, Not compared). The output transition
+  tables were not compared in this run. ``make views`` at ``c3ba4e4``
+  compared them on the same models within 0.1 ps (same record).
 - ``scan_en`` against ``tck`` in sign-off, as in 1.3.1.
 - A reset pulse shorter than two rising edges of its clock, as in 1.3.1.
