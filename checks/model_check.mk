@@ -75,7 +75,8 @@ model-same: $(VIEW_ALL_MODELS) $(call stamps,checks/model_same.py)
 # that keeps a setup arc on rst_core_n, a shift model whose reset check is
 # typed setup, a shift model with one scan_en to scan_out arc 100 ps slow,
 # a typical model whose rising setup of apb_psel is 100 ps late, one
-# table late at its far corner alone, and one output slew table too slow.
+# table late at its far corner alone, one output slew table too slow and
+# one input pin too heavy.
 MODEL_BAD = python3 tests/cases/model/make_bad.py
 
 # $(1) is the case, $(2) the mode, $(3) the corner, $(4) the arguments of
@@ -120,7 +121,10 @@ $(MODEL_CHECK_DIR)/bad_corner_present.ok: $(MODEL_CHECK_DIR)/bad_corner_late.ok
 # largest load alone.
 $(eval $(call model_bad_case,slew_late,func,slow,--pin out_tvalid --related clk_core --type rising_edge --late --table rise_transition --add 0.1 --last,out_tvalid max_transition rise at point p[23] ))
 
-MODEL_BAD_CASES := reset_setup reset_type scan_enable setup_late corner_late corner_present slew_late
+# A functional model whose apb_psel pin is 10 fF heavier than its net.
+$(eval $(call model_bad_case,capacitance,func,slow,--pin apb_psel --capacitance 0.01,apb_psel capacitance ))
+
+MODEL_BAD_CASES := reset_setup reset_type scan_enable setup_late corner_late corner_present slew_late capacitance
 model-check-bad: $(foreach case,$(MODEL_BAD_CASES),$(MODEL_CHECK_DIR)/bad_$(case).ok)
 
 # OPEN TIMER

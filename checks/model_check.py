@@ -6,6 +6,7 @@ import re
 import sys
 
 LIMIT = 0.010  # ns
+CAPACITANCE_LIMIT = 0.001  # pF
 CHECK_TYPES = {"setup_rising": "setup_rise", "setup_falling": "setup_fall",
                "hold_rising": "hold_rise", "hold_falling": "hold_fall",
                "recovery_rising": "recovery_rise", "recovery_falling": "recovery_fall",
@@ -187,6 +188,19 @@ def arc_tables(path):
     return tables, transitions, templates, ports
 
 
+def pin_capacitances(path):
+    """Each model pin's direction and largest capacitance."""
+    library = parse_liberty(path).groups[0]
+    cell = library.find("cell")[0]
+    pins = cell.find("pin") + [pin for bus in cell.find("bus") for pin in bus.find("pin")]
+    found = {}
+    for pin in pins:
+        values = [float(pin.attrs[name]) for name in ("capacitance", "rise_capacitance", "fall_capacitance")
+                  if name in pin.attrs]
+        found[pin.args[0]] = (pin.attrs.get("direction"), max(values) if values else None)
+    return found
+
+
 def point_value(source, slews, loads):
     """A table variable's value at the block's port slews and loads."""
     kind, port, extra = source
@@ -207,17 +221,19 @@ def model_arcs(path, slews, loads):
 
 # BLOCK
 def block_times(path):
-    slews, times = {}, {"sdc": {}, "underated": {}}
+    slews, times = {}, {"sdc": {}, "underated": {}, "capacitance": {}}
     for line in open(path):
         fields = line.split()
         if fields[0] == "slew":
             slews[fields[1]] = (float(fields[2]), float(fields[3]))
+        elif fields[0] == "cap" and len(fields) == 4:
+            times["capacitance"][fields[1]] = (float(fields[2]), float(fields[3]))
         elif fields[0] in times and len(fields) == 6:
             times[fields[0]][tuple(fields[1:5])] = float(fields[5])
         else:
             raise ValueError(f"{path}: cannot read line '{line.strip()}'")
-    if not slews or not times["sdc"]:
-        raise ValueError(f"{path}: no slews or no times")
+    if not slews or not times["sdc"] or not times["capacitance"]:
+        raise ValueError(f"{path}: no slews, no times or no capacitances")
     return slews, times
 
 
@@ -439,6 +455,19 @@ def compare(label, model_path, block_path, corners_path, sdc, rules, report):
             faults.append(f"FAIL {line}")
         elif reason:
             notes.setdefault(reason, []).append((abs(diff), line))
+    # PIN CAPACITANCES
+    largest_capacitance = 0.0
+    for port, (direction, model_value) in sorted(pin_capacitances(model_path).items()):
+        block_value = times["capacitance"].get(port)
+        if model_value is None or block_value is None:
+            faults.append(f"FAIL {label} {port} capacitance: none in the {'model' if model_value is None else 'block'}")
+            continue
+        block_value = block_value[0] if direction == "input" else block_value[1]
+        largest_capacitance = max(largest_capacitance, abs(model_value - block_value))
+        if abs(model_value - block_value) > CAPACITANCE_LIMIT:
+            faults.append(f"FAIL {label} {port} capacitance model {model_value:.4f} block {block_value:.4f} "
+                          f"diff {model_value - block_value:+.4f} pF")
+
     timed = {key[0] for key in block} | {key[1] for key in block if key[2].endswith("_comb")}
     carried = {key[0] for key in model} | {key[1] for key in model if key[2].endswith("_comb")}
     for port in sorted(timed - carried):
@@ -460,7 +489,8 @@ def compare(label, model_path, block_path, corners_path, sdc, rules, report):
                     and port not in carried and port not in timed)
     lines.append(f"{label}: {len(model)} model arcs ({', '.join(f'{count} {kind}' for kind, count in sorted(types.items()))}), "
                  f"{len(block)} block paths, largest difference {max(checks, default=0) * 1000:.1f} ps on checks and "
-                 f"{max(delays, default=0) * 1000:.1f} ps on delays, {len(faults)} faults; "
+                 f"{max(delays, default=0) * 1000:.1f} ps on delays, {largest_capacitance * 1000:.2f} fF on pin "
+                 f"capacitances, {len(faults)} faults; "
                  f"{unbounded} block paths to clocks that the mode does not give the port left out; "
                  f"no arc and no path at {len(silent)} ports: {' '.join(silent)}")
     if corners_path is not None:

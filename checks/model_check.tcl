@@ -244,7 +244,19 @@ if {[info exists ::env(CORNER_POINTS)]} {
   exit
 }
 
+# PORT CAPACITANCES
+# An input's model pin stands for its whole net, an output's for the net's
+# wire alone, without the constraints' load.
 write_slews slew
+foreach port [concat [all_inputs] $outputs] {
+  set net [get_nets -quiet -of_objects $port]
+  if {[llength $net]} {
+    puts $out [format "cap %s %.6f %.6f" [get_full_name $port] [get_property $net capacitance] \
+      [get_property $net wire_capacitance]]
+  } else {
+    puts $out [format "cap %s 0 0" [get_full_name $port]]
+  }
+}
 time_ports sdc
 
 # The same paths without the derates, which a delay arc of the model leaves

@@ -43,8 +43,9 @@ def main():
     parser = argparse.ArgumentParser(description="Copy of a timing model with one fault in one arc")
     parser.add_argument("--lib", required=True)
     parser.add_argument("--pin", required=True)
-    parser.add_argument("--related", required=True, help="related pin of the arc")
-    parser.add_argument("--type", required=True, help="timing_type of the arc")
+    parser.add_argument("--related", help="related pin of the arc")
+    parser.add_argument("--type", help="timing_type of the arc")
+    parser.add_argument("--capacitance", type=float, help="pF added to every capacitance of the pin")
     parser.add_argument("--late", action="store_true", help="the arc's late group, the one without an sdf_cond")
     parser.add_argument("--table", help="table group, such as rise_constraint")
     parser.add_argument("--add", type=float, help="ns added to every value of the table")
@@ -54,6 +55,17 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     text = Path(args.lib).read_text()
+
+    # PIN CAPACITANCE
+    if args.capacitance is not None:
+        start, end = find_pin(text, args.pin)
+        pin = re.sub(r"\b((?:rise_|fall_)?capacitance)\s*:\s*([\d.eE+-]+)\s*;",
+                     lambda found: f"{found[1]} : {float(found[2]) + args.capacitance:.6f};", text[start:end])
+        Path(args.output).write_text(text[:start] + pin + text[end:])
+        print(f"make_bad: {args.pin} capacitance raised by {args.capacitance} pF in {args.output}")
+        return
+    if not args.related or not args.type:
+        sys.exit("make_bad: name --related and --type of the arc")
 
     # EXTRA ARC
     if args.copy_from:
