@@ -1128,7 +1128,9 @@ point whose slews and load match it within 0.00001 ns or pF, by the same
 10 ps rule and with the same derates. A table corner that no point matches
 fails. The block gives each output one late and one early slew, the worst
 of its paths, so at each point the largest late and smallest early output
-transition over the port's arcs are compared with them. The figures of the release 1.3.2 build are in the integration notes
+transition over the port's arcs are compared with them. At the
+constraints' point each pin's capacitance is compared with the block's net,
+an input's whole net and an output's wire alone, within 1 fF. The figures of the release 1.3.2 build are in the integration notes
 (Timing models) and in ``runs/model_check_tables.rst``.
 
 The layout tool warns that the models leave out path exceptions with
@@ -1157,7 +1159,8 @@ first runs on its bad input, and the target stops unless it fails there:
   empty view. It was also seen to fail on a LEF whose height was changed.
 - the abstract check on a LEF with ``tdo`` moved to Metal3 and on one
   without a ``VSS`` tap, naming only that pin.
-- the model check on six bad models, each failing on its own arc alone: a
+- the model check on seven bad models, each failing on its own arc or pin
+  alone: a
   slow ``func`` model with a setup arc on ``rst_core_n`` copied from
   ``fill_tvalid``, a slow ``shift`` model whose recovery arc of
   ``rst_core_n`` is typed setup, a slow ``shift`` model whose late rising
@@ -1167,7 +1170,8 @@ first runs on its bad input, and the target stops unless it fails there:
   late in the last entry of its table alone, at the largest clock slew and
   load, which must pass the check at the constraints' point
   (``--present-only``), and a slow ``func`` model whose late rising
-  transition at ``out_tvalid`` is 100 ps slow at the largest load alone.
+  transition at ``out_tvalid`` is 100 ps slow at the largest load alone,
+  and a slow ``func`` model whose ``apb_psel`` pin is 10 fF heavier.
 - the model comparison on a copy of the slow ``mbist`` model with one table
   raised by 1 ps.
 - the read check on a slow ``shift`` model with one arc related to a pin

@@ -584,6 +584,9 @@ Each table is compared at two kinds of point:
   same points the largest and smallest output transition over a port's
   arcs are compared with the block's late and early slew at the port.
 
+Each pin's capacitance must also be within 1 fF of the block's: an input's
+that of its whole net, an output's that of the net's wire alone.
+
 Run by ``make views`` in the release 1.3.2 build, every mode passed with no
 fault at either kind of point. The largest differences, model against
 block, at the table corners were (ps; clock to output and combinational
@@ -624,7 +627,8 @@ without derates where that is the closer):
 At the constraints' point the largest differences were those of release
 1.3.1 (``runs/release_1_3_1.rst``), 7.8 ps on checks and 4.6 ps on delays
 without derates. The output slews, compared from ``c3ba4e4`` on, were
-within 0.1 ps in every mode and corner on the same models.
+within 0.1 ps in every mode and corner on the same models, and the pin
+capacitances, compared from ``5a5f290`` on, within 0.05 fF.
 ``runs/model_check_tables.rst`` gives every figure.
 
 The models of release 1.3.1 fail the table corners. Their setup tables are
@@ -637,7 +641,7 @@ holds that growth, as the block times it. A chip that timed the block with
 the 1.3.1 models must time it again with those of 1.3.2. Hold, clock slew
 and load dependence were within the rule in 1.3.1 already.
 
-Before each run the check must fail on six bad models, each on its own
+Before each run the check must fail on seven bad models, each on its own
 fault alone: a ``func`` model that keeps a setup arc on ``rst_core_n``, a
 ``shift`` model whose recovery arc of ``rst_core_n`` is typed setup, a
 ``shift`` model with the late rising arc from ``scan_en`` to ``scan_out[0]``
@@ -646,7 +650,8 @@ is 100 ps late, a slow ``func`` model whose late rising clock to
 ``out_tvalid`` is 100 ps late at the largest clock slew and load alone,
 which must pass the comparison at the constraints' point, and a slow
 ``func`` model whose rising transition at ``out_tvalid`` is 100 ps slow at
-the largest load alone. The comparison of
+the largest load alone, and a ``func`` model whose ``apb_psel`` pin is
+10 fF heavier than its net. The comparison of
 ``mbist`` with ``func`` must fail on a table raised by 1 ps, and the read
 check on a model with an arc from a pin that does not exist.
 
@@ -1208,8 +1213,8 @@ Not checked
 - Dynamic supply drop and current density at the tap pins. Sign-off computed
   the static drop alone, with ideal sources.
 - The models' tables inside their indexes, away from the constraints'
-  point and the table corners that the model check compares, and their pin
-  capacitances (see Model check).
+  point and the table corners that the model check compares, and their
+  clock arcs (see Model check).
 - The GDS against the abstract.
 - The density rules on the block's GDS, and ATPG patterns and their fault
   coverage.

@@ -33,8 +33,9 @@ slews (``runs/model_check_tables.rst``):
   largest clock slew and load alone, which the check at the constraints'
   point passes.
 - After the release run the check also compares the output transition
-  tables at the same points (``c3ba4e4``), and the 1.3.2 models met the
-  block's output slews within 0.1 ps.
+  tables at the same points (``c3ba4e4``) and the pin capacitances
+  (``5a5f290``), and the 1.3.2 models met the block within 0.1 ps and
+  0.05 fF.
 
 A chip that timed the block with the 1.3.1 models must time it again with
 those of 1.3.2. The GDS, abstract, netlist, parasitics, constraints and scan

@@ -61,6 +61,10 @@ The output transition tables are compared at the same four points from
 the worst over its paths, so at each point the model's largest late
 transition over the port's arcs is set against the block's late slew, and
 its smallest early one against the early slew, by the same 10 ps rule.
+From ``5a5f290`` on, the check also compares each model pin's capacitance,
+at the constraints' point, with the block: an input's with the whole net of
+the port, an output's with the net's wire alone (the constraints' 10 fF is
+the chip's), within 1 fF.
 
 Release 1.3.1's models
 ----------------------
@@ -255,7 +259,9 @@ the open timer reads all twelve without a warning.
 passed and the models were byte for byte those of the release 1.3.2 build,
 gave the same figures and compared the output slews as well: 1,424 per
 corner in ``func``, ``capture`` and ``mbist`` and 1,552 in ``shift``, every
-one within 0.1 ps at every corner, with no fault.
+one within 0.1 ps at every corner, with no fault. ``make views`` at
+``5a5f290`` gave the same again, and every pin capacitance within 0.05 fF of
+the block's net in every mode and corner.
 
 Bad models
 ----------
@@ -290,14 +296,20 @@ fails at the two points with that load and nowhere else:
    FAIL func slow out_tvalid max_transition rise at point p2 model 1.975 block 1.875 diff +0.100
    FAIL func slow out_tvalid max_transition rise at point p3 model 1.975 block 1.875 diff +0.100
 
+From ``5a5f290`` an eighth, a slow ``func`` model whose ``apb_psel`` pin is
+10 fF heavier, fails on that pin alone:
+
+.. code-block:: text
+
+   FAIL func slow apb_psel capacitance model 0.0184 block 0.0084 diff +0.0100 pF
+
 Not compared
 ------------
 
 - The tables inside their indexes, other than at the constraints' point.
   Every index value of an input's slew was timed at the loads of its wire
   for the fix, but the whole arcs there were not.
-- The input pin capacitances and the clock arcs (minimum period and pulse
-  width).
+- The clock arcs (minimum period and pulse width).
 - An output transition table that is not the worst of its port's arcs at a
   point, since the block gives each output one slew by side.
 - The derates of the delay arcs, which the models leave to the chip, as

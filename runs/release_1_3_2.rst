@@ -96,9 +96,10 @@ timer read all twelve models without a warning.
 Not checked
 -----------
 
-- The tables inside their indexes and the pin capacitances
-  (``runs/model_check_tables.rst``, Not compared). The output transition
-  tables were not compared in this run. ``make views`` at ``c3ba4e4``
-  compared them on the same models within 0.1 ps (same record).
+- The tables inside their indexes (``runs/model_check_tables.rst``, Not
+  compared). The output transition tables and the pin capacitances were not
+  compared in this run. ``make views`` at ``c3ba4e4`` and ``5a5f290``
+  compared them on the same models, within 0.1 ps and 0.05 fF (same
+  record).
 - ``scan_en`` against ``tck`` in sign-off, as in 1.3.1.
 - A reset pulse shorter than two rising edges of its clock, as in 1.3.1.

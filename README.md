@@ -70,7 +70,7 @@ Release 1.3.2 at `45f54e4` is signed off and released. Its release run
 - A TAP never reset can start one MBIST run, so all three resets must be asserted together at power-on. The reset check lists a core reset before any TAP reset as a miss (test structure note, Reset order).
 - Three control mutants survive (verification note, Mutants and coverage).
 - Sign-off holds `scan_en` constant, and only the shift models time it against `tck` (integration notes, Scan enable).
-- The timing models leave out the derates on their delay arcs, which the chip applies (integration notes, Derates). The model check compares each table at its index ends and one inner point, and no pin capacitance (runs/model_check_tables.rst).
+- The timing models leave out the derates on their delay arcs, which the chip applies (integration notes, Derates). The model check compares each table at its index ends and one inner point (runs/model_check_tables.rst).
 - No reset pulse under two rising edges of its clock was simulated or timed (interface specification, Clocks and resets).
 - `make chip-code` routes on Metal1 to Metal3, yet in the fifteen-bit case on 1.3 one net lost its Via3 and Metal4 wiring, so those masks change too, and on an earlier layout a short at a spare stayed until nearby held nets were released (runs/eco_chip_code_1_3.rst).
 
