@@ -96,8 +96,8 @@ apart from the stages, in sessions of their own.
 
 The figures below name the build or run that gave them. "The build of
 release 1.3" is the build of ``a90b73a`` (runs/closure_1_3.rst), whose
-final DEF the release builds of 1.3 and 1.3.1 reproduced byte for byte
-(runs/release_1_3.rst, runs/release_1_3_1.rst). Its figures are therefore
+final DEF the release builds of 1.3, 1.3.1 and 1.3.2 reproduced byte for
+byte (runs/release_1_3.rst, runs/release_1_3_1.rst, runs/release_1_3_2.rst). Its figures are therefore
 those of the layout that the flow builds now. Figures of earlier layouts
 stay where they explain a setting.
 
@@ -1336,6 +1336,6 @@ Not checked
   not simulated.
 
 The whole sign-off with the netlist simulations ran on the layout of the
-current scripts in the release builds of 1.3 and 1.3.1 (runs/release_1_3.rst,
-runs/release_1_3_1.rst), and the kit's extra DRC rules ran once on it
+current scripts in the release builds of 1.3, 1.3.1 and 1.3.2
+(runs/release_1_3.rst, runs/release_1_3_1.rst, runs/release_1_3_2.rst), and the kit's extra DRC rules ran once on it
 (runs/drc_extra_rules_1_3.rst).
