@@ -63,7 +63,7 @@ Release 1.3.2 at `45f54e4` is signed off and released. Its release run
 
 - Density rules are left to the chip, and the kit's extra DRC rules run outside sign-off (runs/drc_extra_rules_1_3.rst).
 - Bank-input launch registers were not moved or resized, and no shared delay was tried. Those inputs hold 1,035 hold cells and 0.317 mW (runs/hold_recovery_1_3.rst, Not tried).
-- Fast-corner hold is 8 ps above target (runs/release_1_3_1.rst).
+- Fast-corner hold is 8 ps above target (runs/release_1_3_2.rst).
 - Test-mode setup at the slow corner is 2.66 ns. No repair times it, and sign-off asks only for +0.60 ns (runs/release_1_3.rst).
 - Sign-off's RTL check leaves 143 of 24,956 compare points on random cycles (runs/release_1_3.rst).
 - Grid nodes over 56 source pixels apart can pin every slot and stop the engine (`NO_VICTIM`) until a core reset (interface specification, Grid packets).
@@ -79,8 +79,8 @@ Release 1.3.2 at `45f54e4` is signed off and released. Its release run
 `make ci` is the test command, and `.ci/run` calls it from a clean clone. It
 runs the twelve bench runs in Verilator and the four-state simulator, the
 two protocol models and sign-off's function group, and lays out, checks and
-proves the block through placement. From a clean clone of `350bd2e` it
-passed in 4.6 minutes on 15 cores.
+proves the block through placement. From a clean clone of `98b1cec` it
+passed in 4.5 minutes on 15 cores.
 
 `make signoff` builds the layout and runs the project's checks and sign-off.
 `make views` runs `start-check`, writes the hand-off views to
