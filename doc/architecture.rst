@@ -56,7 +56,9 @@ buffer raises its almost-full flag (registered) early enough that the pixels
 still in flight when the stall takes effect always fit.
 
 The assertion ``latency_bound`` in the top checks the bound on every bench
-run. A copy of it that claims eleven edges fails five of the twelve runs.
+run. A core reset flushes the pipe, so the assertion looks only at
+coordinates whose twelve edges all passed out of reset. A copy of it that
+claims eleven edges fails five of the twelve runs.
 
 A stalled read is a no-operation: ``B_REN`` of all sixteen banks follows
 ``pipe_enable``, so ``B_DOUT`` keeps the window that was read and the stall
@@ -697,7 +699,11 @@ machine. The functional ``MEN`` pins follow ``bist_hold`` without a register,
 while ``BIST_EN`` and ``BIST_MEN`` pass the collar stage, so each state lasts
 long enough that every ``BIST_EN`` change has three quiet edges on either
 side at the pins. The datasheet asks for one, and the assertion in
-``gce_sram_2p`` checks one before and two after.
+``gce_sram_2p`` checks one before and two after. A core reset clears
+``BIST_MEN`` at once but not ``BIST_EN``. The collar's ``BIST_EN`` register
+and the one behind it have no reset and fall two edges after ``bist_en``, so
+a reset in the middle of a March element still leaves the enables off at the
+edge before the change and at every edge after it.
 
 .. list-table::
    :header-rows: 1
@@ -876,9 +882,32 @@ qualified by a toggle that passes a ``gce_sync``.
   application of it, so the clear removes exactly the events that this
   snapshot already showed, and every later event stays set.
 
-``apb_prdata`` and ``apb_pslverr`` are registered at the end of the setup
-phase, so the 9 ns port budgets meet at flops. ``apb_pready`` is the APB reset
-synchronizer's output.
+No reset of one domain may change a held word that the other domain may be
+loading, or break the toggle pair that qualifies it:
+
+- The configuration hold registers and the W1C word have no reset and
+  change only when their handshake is idle. The APB side loads the hold
+  registers and toggles ``cfg_req`` one edge later, and only out of reset,
+  so a set loaded as an APB reset asserts is never announced. ``cfg_req``
+  and its acknowledge are reset with the core in both domains, through
+  ``u_reset_sync_core_apb`` on the APB side.
+- The status snapshot has no reset. The core takes it at one edge and
+  toggles ``status_ack`` at the next, and only out of reset. ``status_ack``
+  and its request are reset with the APB domain in both domains, through
+  ``u_reset_sync_apb_core`` on the core side.
+- An APB reset therefore only marks the configuration for sending, and a
+  core reset only marks it with ``core_fresh``. A clear in flight when the
+  APB domain is reset may be dropped, as the interface specification allows.
+- The MBIST log and ``BUSY`` are cleared by the core reset, and the TAP may
+  capture them at that instant. The interface specification states that
+  such a capture can mix the old log and 0.
+
+``apb_prdata`` and ``apb_pslverr`` are loaded in the first cycle of a
+transfer that the released logic sees, normally the setup phase, so the 9 ns
+port budgets meet at flops. ``apb_pready`` comes from the register
+``access_ready``, which is 1 in the cycle after that load. A setup phase
+sampled in reset is lost, so its access phase loads the data and waits one
+cycle.
 
 Test access port
 ----------------

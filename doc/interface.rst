@@ -396,7 +396,10 @@ APB registers
 
 The APB slave has no wait states (``apb_pready`` is 1 in the access phase)
 once the APB domain is out of reset. ``apb_pready`` is 0 while ``apb_rst_n``
-is low and until its synchronizer releases. An access to an unmapped address,
+is low and until its synchronizer releases. A transfer whose setup phase is
+sampled while the domain is still in reset, at the releasing edge or before
+it, gets one wait state, in which the slave loads its read data and error.
+It then completes like any other transfer. An access to an unmapped address,
 or a write to a read-only register, completes with ``apb_pslverr`` = 1, reads
 0 and changes nothing. Only word accesses are defined, and ``apb_paddr[1:0]``
 is ignored.
@@ -559,7 +562,10 @@ state machine in Test-Logic-Reset without ``trst_n``).
      - 0
 
 Fields 22:3 are valid when ``DONE`` and ``FAIL`` are 1 and ``BUSY`` is 0.
-While ``BUSY`` is 1 the register reads with only bit 2 set.
+While ``BUSY`` is 1 the register reads with only bit 2 set. A core reset
+clears the log at any time, so a TAP capture of ``MBIST_LOG`` that meets the
+assertion of ``rst_core_n`` can return a mix of the old log and 0. The copy
+in the APB register is always one consistent snapshot.
 
 Memory BIST
 -----------

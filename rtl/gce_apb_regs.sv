@@ -11,8 +11,11 @@ module gce_apb_regs (
   output logic        apb_pready,
   output logic        apb_pslverr,
 
+  input  logic        core_rst_apb_n,  // core reset, released by apb_clk
+
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        apb_rst_core_n,  // APB reset, released by clk
   output logic        cfg_enable,
   output logic        cfg_prefetch,
   output logic [13:0] cfg_img_samples,
@@ -50,9 +53,6 @@ module gce_apb_regs (
 
   // APB DOMAIN
 
-  // The port answers only once its reset synchronizer has released.
-  assign apb_pready = apb_rst_n;
-
   logic        ctrl_enable;
   logic        ctrl_prefetch;
   logic [13:0] img_samples;
@@ -67,14 +67,26 @@ module gce_apb_regs (
   logic [6:0]  clear_hold;      // W1C bits of the round in flight
 
   // ACCESS DECODE
-  // Read data and the error are registered at the end of the setup phase,
-  // so the access phase drives them from flops.
-  logic        setup_phase;
+  // Read data and the error are loaded in the first cycle of a transfer that
+  // the released logic sees, so the access phase drives them from flops. A
+  // setup phase sampled in reset is lost, and its access phase then waits one
+  // cycle while the data is loaded.
+  logic        access_ready;
+  logic        access_load;
   logic        mapped;
   logic        writable;
   logic [31:0] read_value;
 
-  assign setup_phase = apb_psel && !apb_penable;
+  assign access_load = apb_psel && !access_ready;
+  assign apb_pready = access_ready;
+
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      access_ready <= 1'b0;
+    end else begin
+      access_ready <= apb_psel && !(apb_penable && access_ready);
+    end
+  end
 
   always_comb begin
     mapped = 1'b1;
@@ -123,14 +135,14 @@ module gce_apb_regs (
     if (!apb_rst_n) begin
       apb_pslverr <= 1'b0;
     end else begin
-      apb_pslverr <= setup_phase && (!mapped || (apb_pwrite && !writable));
+      apb_pslverr <= access_load && (!mapped || (apb_pwrite && !writable));
     end
   end
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_prdata <= 32'd0;
-    end else if (setup_phase) begin
+    end else if (access_load) begin
       if (apb_pwrite || !mapped) begin
         apb_prdata <= 32'd0;
       end else begin
@@ -146,7 +158,7 @@ module gce_apb_regs (
   logic [13:0] samples_value;
   logic [23:0] lines_value;
 
-  assign write_strobe = apb_psel && apb_penable && apb_pwrite && !apb_pslverr;
+  assign write_strobe = apb_psel && apb_penable && access_ready && apb_pwrite && !apb_pslverr;
   assign config_write = write_strobe
                       && (apb_paddr == ADDR_CTRL || apb_paddr == ADDR_SAMPLES
                           || apb_paddr == ADDR_LINES || apb_paddr == ADDR_OVERDUE);
@@ -184,12 +196,17 @@ module gce_apb_regs (
 
   // CONFIGURATION SEND
   // The set is sent after every write, after an APB reset, and whenever the
-  // core reports that its reset has discarded the set it held.
+  // core reports that its reset has discarded the set it held. The hold
+  // registers have no reset and the request toggle is reset only with the
+  // core, so an APB reset never changes a set that the core may be taking.
+  // The toggle follows the load by one edge and only out of reset, so a set
+  // loaded as an APB reset asserts is never announced.
   logic        cfg_req;
   logic        cfg_ack_seen;
   logic        core_fresh_seen;
   logic        cfg_dirty;
   logic        cfg_send;
+  logic        cfg_loaded;
   logic        hold_enable;
   logic        hold_prefetch;
   logic [13:0] hold_samples;
@@ -200,7 +217,7 @@ module gce_apb_regs (
 
   gce_sync u_sync_cfg_ack (
     .clk      (apb_clk),
-    .rst_n    (apb_rst_n),
+    .rst_n    (core_rst_apb_n),
     .async_in (cfg_ack),
     .sync_out (cfg_ack_seen)
   );
@@ -212,35 +229,46 @@ module gce_apb_regs (
     .sync_out (core_fresh_seen)
   );
 
-  assign cfg_send = cfg_req == cfg_ack_seen && (cfg_dirty || core_fresh_seen);
+  assign cfg_send = cfg_req == cfg_ack_seen && !cfg_loaded && (cfg_dirty || core_fresh_seen);
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      cfg_req <= 1'b0;
       cfg_dirty <= 1'b1;
-      hold_enable <= 1'b1;
-      hold_prefetch <= 1'b1;
-      hold_samples <= SAMPLES_RESET;
-      hold_lines <= LINES_RESET;
-      hold_overdue <= OVERDUE_RESET;
+      cfg_loaded <= 1'b0;
     end else begin
+      cfg_loaded <= cfg_send;
       if (cfg_send) begin
-        cfg_req <= !cfg_req;
         cfg_dirty <= config_write;
-        hold_enable <= ctrl_enable;
-        hold_prefetch <= ctrl_prefetch;
-        hold_samples <= img_samples;
-        hold_lines <= img_lines;
-        hold_overdue <= overdue_limit;
       end else if (config_write) begin
         cfg_dirty <= 1'b1;
       end
     end
   end
 
+  always_ff @(posedge apb_clk) begin
+    if (cfg_send) begin
+      hold_enable <= ctrl_enable;
+      hold_prefetch <= ctrl_prefetch;
+      hold_samples <= img_samples;
+      hold_lines <= img_lines;
+      hold_overdue <= overdue_limit;
+    end
+  end
+
+  always_ff @(posedge apb_clk or negedge core_rst_apb_n) begin
+    if (!core_rst_apb_n) begin
+      cfg_req <= 1'b0;
+    end else if (cfg_loaded) begin
+      cfg_req <= !cfg_req;
+    end
+  end
+
   // STATUS ROUNDS
   // A round runs all the time: it carries the pending W1C bits to the core
-  // and brings back a snapshot of every status register.
+  // and brings back a snapshot of every status register. Mirroring the
+  // configuration send, the snapshot has no reset, the acknowledge toggle is
+  // reset only with the APB domain, and the core acknowledges one edge after
+  // the snapshot and only out of reset.
   logic        status_req;
   logic        status_ack_seen;
   logic        status_returned;
@@ -266,7 +294,6 @@ module gce_apb_regs (
       status_req <= 1'b0;
       status_returned <= 1'b0;
       clear_pending <= 7'd0;
-      clear_hold <= 7'd0;
       seen_sticky <= 7'd0;
       seen_live <= 2'd0;
       seen_slots <= 16'd0;
@@ -276,7 +303,6 @@ module gce_apb_regs (
       if (status_idle) begin
         status_req <= !status_req;
         status_returned <= 1'b1;
-        clear_hold <= clear_pending | status_clear;
         clear_pending <= 7'd0;
       end else begin
         clear_pending <= clear_pending | status_clear;
@@ -288,6 +314,12 @@ module gce_apb_regs (
         seen_log <= snap_log;
         seen_tiles <= snap_tiles;
       end
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (status_idle) begin
+      clear_hold <= clear_pending | status_clear;
     end
   end
 
@@ -333,6 +365,7 @@ module gce_apb_regs (
   // events that the snapshot read before the write could not show.
   logic        status_req_seen;
   logic        status_round;
+  logic        status_taken;
   logic [6:0]  events;
   logic [6:0]  sticky;
   logic [6:0]  sticky_next;
@@ -342,12 +375,12 @@ module gce_apb_regs (
 
   gce_sync u_sync_status_req (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (apb_rst_core_n),
     .async_in (status_req),
     .sync_out (status_req_seen)
   );
 
-  assign status_round = status_req_seen != status_ack;
+  assign status_round = status_req_seen != status_ack && !status_taken;
   assign events = {ev_grid_error, ev_no_victim, ev_store_cleared, ev_overdue,
                    ev_fill_unexpected, ev_fill_long, ev_fill_short};
 
@@ -381,14 +414,22 @@ module gce_apb_regs (
   // SNAPSHOT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      status_taken <= 1'b0;
+    end else begin
+      status_taken <= status_round;
+    end
+  end
+
+  always_ff @(posedge clk or negedge apb_rst_core_n) begin
+    if (!apb_rst_core_n) begin
       status_ack <= 1'b0;
-      snap_sticky <= 7'd0;
-      snap_live <= 2'd0;
-      snap_slots <= 16'd0;
-      snap_log <= 32'd0;
-      snap_tiles <= 16'd0;
-    end else if (status_round) begin
-      status_ack <= status_req_seen;
+    end else if (status_taken) begin
+      status_ack <= !status_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_round) begin
       snap_sticky <= sticky_next;
       snap_live <= {mbist_log[2], core_busy};
       snap_slots <= slot_state;

@@ -47,6 +47,7 @@ module gce_bank_row #(
   // BIST COLLAR, OUTBOUND
 
   logic       collar_en_q;
+  logic       collar_en_last_q;
   logic       collar_men_q;
   logic       collar_wen_q;
   logic       collar_ren_a_q;
@@ -57,9 +58,16 @@ module gce_bank_row #(
   logic       collar_wdata_q;
   logic       collar_expect_q;
 
+  // A core reset clears the BIST enables at once, but BIST_EN falls only two
+  // edges later, so the banks see every port off on both sides of the change.
+  // These two registers have no reset for that reason.
+  always_ff @(posedge clk) begin
+    collar_en_last_q <= bist_en;
+    collar_en_q      <= bist_en || collar_en_last_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      collar_en_q    <= 1'b0;
       collar_men_q   <= 1'b0;
       collar_wen_q   <= 1'b0;
       collar_ren_a_q <= 1'b0;
@@ -67,7 +75,6 @@ module gce_bank_row #(
       collar_sel_a_q <= 1'b0;
       collar_check_q <= 1'b0;
     end else begin
-      collar_en_q    <= bist_en;
       collar_men_q   <= bist_men;
       collar_wen_q   <= bist_wen;
       collar_ren_a_q <= bist_ren_a;

@@ -68,6 +68,8 @@ module icefish_gce #(
   logic apb_rst_sync_n;
   logic tap_rst_n;
   logic start_rst_n;
+  logic core_rst_apb_n;
+  logic apb_rst_core_n;
 
   gce_clk_mux u_clk_mux_core (
     .clk_func  (clk_core),
@@ -111,6 +113,23 @@ module icefish_gce #(
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
     .rst_n_out (start_rst_n)
+  );
+
+  // The configuration handshake is reset with the core and the status
+  // handshake with the APB domain, on both sides, so each side takes the
+  // other domain's reset through a synchronizer of its own clock.
+  gce_reset_sync u_reset_sync_core_apb (
+    .clk       (apb_clk_mux),
+    .rst_n_in  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_apb_n)
+  );
+
+  gce_reset_sync u_reset_sync_apb_core (
+    .clk       (core_clk),
+    .rst_n_in  (apb_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (apb_rst_core_n)
   );
 
   // INTERNAL SIGNALS
@@ -552,8 +571,10 @@ module icefish_gce #(
     .apb_prdata         (apb_prdata),
     .apb_pready         (apb_pready),
     .apb_pslverr        (apb_pslverr),
+    .core_rst_apb_n     (core_rst_apb_n),
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .apb_rst_core_n     (apb_rst_core_n),
     .cfg_enable         (cfg_enable),
     .cfg_prefetch       (cfg_prefetch),
     .cfg_img_samples    (cfg_img_samples),
@@ -612,22 +633,24 @@ module icefish_gce #(
   // ASSERTIONS
 
   // An accepted coordinate shows on the output port twelve edges later when
-  // the pipe does not stall. The look-back starts once the reset has been
-  // released for twelve edges, so no unknown from before it is sampled.
+  // the pipe does not stall. A reset anywhere in the look-back flushes the
+  // coordinate, so the core reset must have been high at every edge of it,
+  // and no unknown from before a reset is sampled.
   latency_bound: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
     !($past(core_rst_n, 12) === 1'b1
       && $past(coord_valid && pipe_enable, 12)
-      && $past(pipe_enable, 11)
-      && $past(pipe_enable, 10)
-      && $past(pipe_enable, 9)
-      && $past(pipe_enable, 8)
-      && $past(pipe_enable, 7)
-      && $past(pipe_enable, 6)
-      && $past(pipe_enable, 5)
-      && $past(pipe_enable, 4)
-      && $past(pipe_enable, 3)
-      && $past(pipe_enable, 2))
+      && $past(pipe_enable && core_rst_n, 11)
+      && $past(pipe_enable && core_rst_n, 10)
+      && $past(pipe_enable && core_rst_n, 9)
+      && $past(pipe_enable && core_rst_n, 8)
+      && $past(pipe_enable && core_rst_n, 7)
+      && $past(pipe_enable && core_rst_n, 6)
+      && $past(pipe_enable && core_rst_n, 5)
+      && $past(pipe_enable && core_rst_n, 4)
+      && $past(pipe_enable && core_rst_n, 3)
+      && $past(pipe_enable && core_rst_n, 2)
+      && $past(core_rst_n, 1))
     || out_tvalid
   );
 

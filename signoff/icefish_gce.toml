@@ -82,18 +82,18 @@ reason = "request and acknowledge toggles of the register file, the MBIST start 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.hold_enable", "u_apb_regs.hold_prefetch", "u_apb_regs.hold_samples", "u_apb_regs.hold_lines", "u_apb_regs.hold_overdue", "u_apb_regs.clear_hold"]
-reason = "configuration and W1C words held in the APB domain until the core has taken them at the synchronized request toggle"
+reason = "configuration and W1C words held in the APB domain until the core has taken them at the synchronized request toggle; they have no reset and change only while the toggle pair is idle, and the pair is reset only with the core, in both domains"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.snap_sticky", "u_apb_regs.snap_live", "u_apb_regs.snap_slots", "u_apb_regs.snap_log", "u_apb_regs.snap_tiles"]
-reason = "status snapshot held in the core domain until the APB side has loaded it at the synchronized acknowledge toggle"
+reason = "status snapshot held in the core domain until the APB side has loaded it at the synchronized acknowledge toggle; it has no reset and changes only while the toggle pair is busy, and the pair is reset only with the APB domain, in both domains"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.busy_q", "u_mbist.log_*"]
 to = ["u_tap.dr_shift"]
-reason = "the MBIST log changes only while BUSY is 1 and the TAP captures it only while its synchronized copy of BUSY is 0; a capture that meets the rise of BUSY takes either the old log or the busy word"
+reason = "the MBIST log changes only while BUSY is 1 or at a core reset, and the TAP captures it only while its synchronized copy of BUSY is 0; a capture that meets the rise of BUSY takes either the old log or the busy word, and one that meets a core reset can mix the old log and 0, as the interface specification states"
 
 # POWER GOAL
 # Release 1.1 drew 86.16 mW at the workload, 0.80 mW of it in its hold cells
