@@ -99,7 +99,8 @@ Models and checks
 - Port rules: valid and data held until ready on the request and output
   ports; ``grid_tready``, ``fill_tready``, ``req_valid`` and ``out_tvalid``
   0 while the core domain is in reset and never unknown outside it;
-  ``apb_pready`` 0 in APB reset and no wait states after it;
+  ``apb_pready`` 0 in APB reset, exactly one wait state for an access
+  whose setup phase is sampled in APB reset and none for any other;
   ``scan_out`` 0; ``tdo`` 0 outside Shift-IR and Shift-DR and changing only
   on a falling edge of ``tck``.
 - MBIST hold: ``fill_tready`` falling out of reset is taken as the store
@@ -262,22 +263,32 @@ varies by about a third with the load on the machine.
        on, the log is kept, the first scan after release reads
        ``IDCODE``); ``apb_rst_n`` alone during a tile (pixels and
        ``TILE_COUNT`` unaffected, the first access after release reads the
-       reset ``IMG_SAMPLES``); ``rst_core_n`` alone with requests
+       reset ``IMG_SAMPLES``); four accesses whose setup phase is sampled
+       at the edge that releases ``apb_rst_n`` (a write to
+       ``OVERDUE_LIMIT`` that is read back, a read of ``ID``, a read of an
+       unmapped address and a write to ``ID``), each with one wait state and
+       the normal response; ``rst_core_n`` alone with requests
        outstanding, a grid word waiting at the port and a stale packet
-       offered across the release (discarded as unexpected).
+       offered across the release (discarded as unexpected); last,
+       ``rst_core_n`` for two edges at pixel 100 of a tile, with
+       ``latency_bound`` quiet and the next two tiles right.
      - resets, R4
      - pass
-     - 0.29
+     - 0.18
    * - ``mbist_pass``
      - ``IDCODE`` from Test-Logic-Reset and by instruction, a 1-bit bypass
        for ``EXTEST``, ``SAMPLE/PRELOAD``, ``BYPASS`` and two unused
        opcodes, IR and DR scans split by Pause-IR and Pause-DR, IR and DR
-       scans that leave Capture without a shift, a clean run with the busy
-       log and ``MBIST_BUSY`` during it, a second start ignored, and traffic
-       after the run.
-     - TAP, MBIST
+       scans that leave Capture without a shift, four runs cut by
+       ``rst_core_n`` for two edges (a write of element 0, a read of
+       element 1, a write of element 3 and a port A read of element 6),
+       each with the macro model's rules quiet and followed by a log of 0
+       over APB and the TAP, idle registers and a tile, then a clean run with
+       the busy log and ``MBIST_BUSY`` during it, a second start ignored,
+       and traffic after the run.
+     - TAP, MBIST, resets
      - pass
-     - 0.23
+     - 0.24
    * - ``mbist_fault``
      - Five runs with faults from the bench's fault list: one stuck-at-1
        bit (macro 9, address 300, bit 5, element 1), one stuck-at-0 bit
@@ -308,6 +319,18 @@ varies by about a third with the load on the machine.
      - 0.21
 
 All runs together take 6.1 s of CPU time.
+
+The reset checks lengthen ``resets`` from 156 to 191 us and
+``mbist_pass`` from 106 to 296 us of simulated time. Both runs fail on the
+RTL of ``3341788``, before the reset repairs (see "Seen to fail"). Their CPU
+times are from ``make bench`` on the repaired RTL of ``b35373f``.
+
+In ``mbist_pass`` the reset is placed by its distance from the edge at
+which ``fill_tready`` is seen low, counted in core cycles. At the macro pins of
+``3341788`` element 0 writes from cycle 8, elements 1 to 4 start at 524,
+1552, 2580 and 3608 with the read on even cycles, element 5 starts at 4636
+and element 6 at 5152. The resets cut the accesses at 100, 1000, 3185 and
+5400.
 
 Readings of the specification
 -----------------------------
@@ -488,6 +511,23 @@ show that the testbench's own checks catch the fault too.
    * - no edit, latency bound lowered to 20 in a copy of the testbench
      - ``resident``
      - ``out_tvalid: first pixel 21 cycles after the last grid word``
+   * - no edit, RTL of ``3341788``: accesses set up at the release of
+       ``apb_rst_n``
+     - ``resets``
+     - ``apb_pready: 0 wait states on the access to 0x014 set up in APB
+       reset, expected 1``, then ``ID`` read as 0, and ``apb_pslverr`` 0 on
+       the unmapped read and on the write to ``ID``
+   * - no edit, RTL of ``3341788``: ``rst_core_n`` inside the March
+       elements
+     - ``mbist_pass``
+     - macro model ``bist_en_rule_a`` and ``bist_en_rule_b`` on all sixteen
+       macros at the first edge after ``rst_core_n`` falls, at each of the
+       four points in a copy of the testbench that runs it alone
+   * - no edit, RTL of ``3341788``: ``rst_core_n`` for two edges at pixel
+       100
+     - ``resets``
+     - RTL ``latency_bound`` at the first edge after the synchronizer
+       releases
 
 ``make cases-check`` was seen to fail on an edited ``expect.hex`` and with
 ``--coef-w 9``.

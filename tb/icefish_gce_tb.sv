@@ -1125,9 +1125,12 @@ module icefish_gce_tb;
   logic [31:0] apb_wdata_command = '0;
   logic [31:0] apb_rdata_result = '0;
   logic        apb_error_result = 1'b0;
+  bit          apb_setup_in_reset = 1'b0;  // setup phase of the last access sampled in APB reset
   int          apb_posted = 0;
   int          apb_served = 0;
 
+  // A setup phase sampled while the APB domain is in reset is answered after exactly one wait state. Every
+  // other access has none.
   initial begin : apb_server
     forever begin
       int waits;
@@ -1138,6 +1141,8 @@ module icefish_gce_tb;
       apb_pwdata = apb_wdata_command;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
+      @(posedge apb_clk);
+      apb_setup_in_reset = apb_in_reset;
       @(negedge apb_clk);
       apb_penable = 1'b1;
       waits = 0;
@@ -1148,7 +1153,10 @@ module icefish_gce_tb;
       apb_rdata_result = apb_prdata;
       apb_error_result = apb_pslverr;
       if (waits >= 1000) fail($sformatf("apb_pready: access to 0x%03x never completed", apb_addr_command));
-      else if (waits > 1)
+      else if (apb_setup_in_reset && waits != 2)
+        fail($sformatf("apb_pready: %0d wait states on the access to 0x%03x set up in APB reset, expected 1", waits - 1,
+                       apb_addr_command));
+      else if (!apb_setup_in_reset && waits > 1)
         fail($sformatf("apb_pready: %0d wait states on the access to 0x%03x", waits - 1, apb_addr_command));
       if ($isunknown({apb_pslverr, apb_write_command ? 32'd0 : apb_prdata}))
         fail($sformatf("apb_prdata: unknown bits on the access to 0x%03x", apb_addr_command));
@@ -1662,6 +1670,19 @@ module icefish_gce_tb;
     check_idle_registers("after traffic resumed");
   endtask
 
+  // Pulse apb_rst_n so that the setup phase of the access is sampled at the edge that releases the domain.
+  task automatic apb_access_at_release(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
+                                       output logic error);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    repeat (2) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    @(posedge apb_clk);
+    apb_access(write, addr, wdata, rdata, error);
+    if (!apb_setup_in_reset)
+      fail($sformatf("scenario: setup phase of the access to 0x%03x missed the release of apb_rst_n", addr));
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     logic        error;
@@ -1715,6 +1736,24 @@ module icefish_gce_tb;
     settle();
     reg_expect(REG_TILE_COUNT, 32'(tiles_done), "TILE_COUNT across apb_rst_n", 32'h0000_FFFF);
     check_status("after apb_rst_n");
+
+    // accesses with the setup phase at the release of apb_rst_n
+    apb_access_at_release(1'b1, REG_OVERDUE_LIMIT, 32'h0000_0123, value, error);
+    if (error !== 1'b0) fail("apb_pslverr: write to OVERDUE_LIMIT at the release of apb_rst_n");
+    reg_expect(REG_OVERDUE_LIMIT, 32'h123, "OVERDUE_LIMIT written at the release of apb_rst_n");
+    apb_access_at_release(1'b0, REG_ID, 32'd0, value, error);
+    if (error !== 1'b0 || value !== ID_VALUE)
+      fail($sformatf("apb_prdata: ID 0x%08x (pslverr %b) read at the release of apb_rst_n, expected 0x%08x", value,
+                     error, ID_VALUE));
+    apb_access_at_release(1'b0, 12'h024, 32'd0, value, error);
+    if (error !== 1'b1 || value !== 32'd0)
+      fail($sformatf("apb_pslverr: %b with prdata 0x%08x on a read of unmapped 0x024 at the release of apb_rst_n",
+                     error, value));
+    apb_access_at_release(1'b1, REG_ID, 32'h1234_5678, value, error);
+    if (error !== 1'b1) fail("apb_pslverr: 0 on a write to ID at the release of apb_rst_n");
+    reg_expect(REG_ID, ID_VALUE, "ID after a write at the release of apb_rst_n");
+    reg_expect(REG_OVERDUE_LIMIT, 32'hFFFF, "OVERDUE_LIMIT after apb_rst_n");
+    reg_expect(REG_CTRL, 32'h3, "CTRL after a write to ID");
     configure(tile_samples(0), tile_lines(0));
 
     // rst_core_n alone with requests outstanding; a grid word waits at the port through the reset
@@ -1749,6 +1788,16 @@ module icefish_gce_tb;
     wait_idle();
     check_status("after rst_core_n");
     check_idle_registers("after rst_core_n");
+
+    // rst_core_n for two edges while a tile is output
+    play(0);
+    wait_pixel(0, 100);
+    core_reset_pulse(2);
+    play(0);
+    play(2);
+    wait_idle();
+    check_status("after rst_core_n in mid-tile");
+    check_idle_registers("after rst_core_n in mid-tile");
   endtask
 
   // Scans through the pause states, and scans that leave Capture without a shift
@@ -1797,6 +1846,28 @@ module icefish_gce_tb;
     tap_expect_id("after a DR scan without a shift");
   endtask
 
+  // Start a run from idle and pull rst_core_n low for two edges in the cycle that presents access `offset` of the
+  // run to the macros, counted in core edges from the edge at which fill_tready is seen low.
+  task automatic core_reset_in_march(int offset, string where);
+    logic [31:0] value;
+    mbist_start();
+    for (int i = 0; i < 1000 && !bist_hold; i++) @(posedge clk_core);
+    if (!bist_hold) fail($sformatf("scenario: MBIST never took the store for a core reset %s", where));
+    while (cycle < bist_hold_start + offset - 1) @(posedge clk_core);
+    if (!bist_hold) fail($sformatf("scenario: MBIST gave the store back before the core reset %s", where));
+    core_reset_pulse(2);
+
+    tap_read_log(value);
+    if (value !== 32'd0) fail($sformatf("tdo: MBIST_LOG 0x%08x after a core reset %s", value, where));
+    reg_expect(REG_MBIST_LOG, 32'd0, {"MBIST_LOG after a core reset ", where});
+    check_idle_registers({"after a core reset ", where});
+    check_status({"after a core reset ", where});
+
+    play(0);
+    wait_idle();
+    check_status({"after traffic that followed a core reset ", where});
+  endtask
+
   task automatic run_mbist_pass();
     logic [63:0] data;
     logic [31:0] value;
@@ -1818,6 +1889,15 @@ module icefish_gce_tb;
     if (value !== 32'd0) fail($sformatf("tdo: MBIST_LOG 0x%08x before any run", value));
     reg_expect(REG_MBIST_LOG, 32'd0, "MBIST_LOG before any run");
 
+    // Core resets inside the March elements. Seen at the macro pins, element 0 writes from access 8, elements 1
+    // to 4 start at 524, 1552, 2580 and 3608 with reads on even accesses, element 5 starts at 4636 and element 6
+    // at 5152.
+    load_case("mbist");
+    core_reset_in_march(100, "on a write of element 0");
+    core_reset_in_march(1000, "on a read of element 1");
+    core_reset_in_march(3185, "on a write of element 3");
+    core_reset_in_march(5400, "on a port A read of element 6");
+
     // a clean run; a second start during it is ignored
     mbist_start();
     tap_read_log(value);
@@ -1836,7 +1916,6 @@ module icefish_gce_tb;
     check_status("after a clean MBIST run");
 
     // traffic after the run
-    load_case("mbist");
     play(0);
     play(1);
     wait_idle();
