@@ -532,6 +532,9 @@ between releases.
    * - 1.3
      - new layout of the same logic
      - 0x31CEF1E3
+   * - 1.4
+     - new layout with the reset repairs
+     - 0x41CEF1E3
 
 After ``trst_n`` rises, the TAP stays in Test-Logic-Reset for the first two
 rising edges of ``tck`` whatever ``tms`` is, because its reset synchronizer

@@ -528,6 +528,11 @@ show that the testbench's own checks catch the fault too.
      - ``resets``
      - RTL ``latency_bound`` at the first edge after the synchronizer
        releases
+   * - ``gce_out`` (``b35373f``): one more register stage, enabled by
+       ``pipe_enable``, in front of the output buffer
+     - ``resident``, ``fillerr``, ``resets``, ``apb``
+     - RTL ``latency_bound``, which still catches a pipe one edge too long
+       after its look-back was limited to coordinates that saw no reset
 
 ``make cases-check`` was seen to fail on an edited ``expect.hex`` and with
 ``--coef-w 9``.

@@ -14,7 +14,7 @@ module gce_tap (
   localparam logic [3:0]  OP_IDCODE = 4'h1;
   localparam logic [3:0]  OP_MBIST_START = 4'h8;
   localparam logic [3:0]  OP_MBIST_LOG = 4'h9;
-  localparam logic [31:0] IDCODE = 32'h31CE_F1E3;
+  localparam logic [31:0] IDCODE = 32'h41CE_F1E3;
   localparam logic [31:0] LOG_BUSY = 32'h0000_0004;
 
   typedef enum logic [3:0] {
