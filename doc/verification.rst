@@ -111,8 +111,9 @@ Models and checks
   completed at the port 32 cycles before the read is issued and those
   completed when it returns.
 - Rates and latency: ``FIGURE sustained_mpixel_s`` must reach 67.2 and
-  ``FIGURE resident_mpixel_s`` 117. With every tile resident the pixels must
-  follow each other in consecutive cycles, and ``FIGURE first_pixel_cycles``
+  ``FIGURE resident_mpixel_s`` 117.6, one pixel per 8.5 ns cycle. With
+  every tile resident the pixels must follow each other in consecutive
+  cycles, and ``FIGURE first_pixel_cycles``
   (last grid word to first pixel) must not exceed 21.
 - Node spacing: ``NO_VICTIM`` must stay 0 for every grid within the
   guaranteed spacing. A tile beyond it must either give its pixels correctly

@@ -81,7 +81,7 @@ min = 67.2
 
 [[goal]]
 figure = "bench_resident_mpixel_s"
-min = 117.0
+min = 117.6
 
 [[goal]]
 figure = "die_area_um2"

@@ -1359,7 +1359,7 @@ module icefish_gce_tb;
                      LATENCY_BOUND));
     rate = pixel_rate(first, first + 7);
     $display("FIGURE resident_mpixel_s %0.2f", rate);
-    if (rate < 117.0) fail($sformatf("out_tvalid: resident rate %0.2f Mpixel/s is below 117", rate));
+    if (rate < 117.6) fail($sformatf("out_tvalid: resident rate %0.2f Mpixel/s is below 117.6", rate));
     if (requests_seen != requests_before)
       fail($sformatf("req_valid: %0d requests with every tile resident", requests_seen - requests_before));
     check_status("after the resident passes");

@@ -21,7 +21,7 @@ banks and an IEEE 1149.1 TAP. It is hardened as one flat block,
 | Sign-off, four modes | PASS with the release bars | PASS, record 18 of 18 | sign-off |
 | Die | at most 4,181,300 um2 in 1.1's outline | 4,181,259 um2 (2,496.96 x 1,674.54 um), pins as in 1.1 | sign-off, `floorplan-check` |
 | Sustained resampling | at least 67.2 Mpixel/s | 117.01 Mpixel/s | sign-off, `workload` |
-| Resampling, tiles resident | at least 117 Mpixel/s | 117.65 Mpixel/s | sign-off, `resident` |
+| Resampling, tiles resident | one pixel per cycle, 117.6 Mpixel/s | 117.65 Mpixel/s | sign-off, `resident` |
 | Latency | 12 cycles | 12 cycles, `latency_bound` in every run | `bench` |
 | `clk_core` | 8.5 ns, setup +0.60 ns, hold +0.10 ns, all modes and corners | setup +0.689 ns, hold +0.108 ns | sign-off |
 | Cells | about 32,000 (limit 64,000) | 31,145 from synthesis | sign-off, runs/coef_trials.rst |
