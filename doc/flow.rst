@@ -549,7 +549,7 @@ budgets count from the mean clock arrival at the registers. Setup is then
 repaired without a margin and hold with 0.1 ns in hand. Global route repairs
 slew, load, fanout, setup and hold again on the global routes, with the same
 margins. After detailed routing the 5_3 eco stage repairs setup to 0.6 ns
-and hold to 0.11 ns on the routed parasitics (see Routed repair). The
+and hold to 0.13 ns on the routed parasitics (see Routed repair). The
 margins are ``hold_margin``, ``eco_setup_margin`` and ``eco_hold_margin`` in
 ``backend_settings.tcl``. The constraints carry 0.25 ns of setup and
 0.05 ns of hold uncertainty and the 5% derates, so every slack below is
@@ -793,9 +793,14 @@ the three fast scenes, and repairs setup and then hold:
   cells, 1,378 of them by more than 5 um, the tree and the repairs then
   took other choices, and at 0.37 ns a logic path of ``u_grid_in`` ended at
   0.493 ns (0.909 ns in release 1.0, runs/closure_1_1.rst).
-- The hold margin of 0.11 ns keeps the 0.104 ns of release 1.0 in the test
-  modes. It was 0.06 ns, which left 0.068 ns in every mode on the layout
-  with spares.
+- The hold margin of 0.13 ns keeps the 0.10 ns target once the nets that
+  the stage routes again have lost what its estimate missed. On the first
+  layout of release 1.4 a margin of 0.11 ns ended at 0.0925 ns at the fast
+  corner (``u_row3.collar_ren_b_q`` to ``B_BIST_REN``, 17.5 ps below the
+  repair's own figure), and 0.13 ns ended at 0.116 ns in ``func`` and
+  0.104 ns in the test modes, where an input port's net lost 26 ps
+  (runs/closure_1_4.rst). The margin was 0.06 ns before release 1.1 and
+  0.11 ns until release 1.3.2.
 - Cells that the repair left as they were are locked during detailed
   placement, so that only new, resized and moved cells are legalized.
 - Every net whose pins changed, or whose cells changed or moved, loses its

@@ -14,7 +14,7 @@ set clock_leaf_slew 0.15
 set setup_margin 0.0
 set hold_margin 0.1                  ;# placement and global-route estimates
 set eco_setup_margin 0.6             ;# routed, with sign-off's parasitics
-set eco_hold_margin 0.11
+set eco_hold_margin 0.13
 
 # HOLD CELLS
 # Hold repair alone may use the kit's delay cells. At the fast corner, which
