@@ -791,8 +791,7 @@ free, so the next packet can enter while the last eight rows are walked.
   free and ``bist_drain`` is 0.
 
 A buffer thus counts as busy from its packet's first word until its walk
-has passed row 23, which holds grid packets back longer than the interface
-specification's wording (until the walk starts).
+has passed row 23.
 
 ``gce_grid_interp`` computes the bilinear sum exactly and incrementally. For
 pixel row y in cell row r, column value v[c] is the node column c

@@ -315,6 +315,15 @@ block's sake. The block was signed off at the specified periods with
 0.25 ns of setup and 0.05 ns of hold uncertainty. A clock may run slower,
 but none was timed faster.
 
+A slower ``clk_core`` has one bound: its period must not exceed four
+``tck`` periods (interface specification, Clocks and resets). Two MBIST
+start requests can come five ``tck`` periods apart, and the core's
+two-stage synchronizer must take the start level between them. That needs
+one ``clk_core`` period plus the flops' setup and hold, so four ``tck``
+periods leave one ``tck`` period of margin. The configuration and status
+crossings hold each level until the other side has acknowledged it, so
+``apb_clk`` sets no bound.
+
 ``clk_core`` enters at the southwest corner, where its tree starts at the
 core test clock mux (layout flow note, Clock tree). ``apb_clk`` enters on
 the west edge at y = 136.08 um and ``tck`` on the south edge
@@ -1206,6 +1215,13 @@ Left to the chip
 - The reset of the fetch DMA with ``rst_core_n``, and the grid node spacing
   limit of the interface specification (Grid packets) in the software that
   writes the grid.
+- The order of the output tiles. The sustained rate of 67.2 Mpixel/s needs
+  the tiles of one band in order along a tile row, and bands interleaved
+  tile by tile over the same ground can fall below it (interface
+  specification, Output stream and pixel value).
+- The ``clk_core`` period bound of four ``tck`` periods (see Clocks), and
+  the line-tile range of the grids between store flushes (interface
+  specification, Source tiles and the tile request).
 
 Not checked
 -----------

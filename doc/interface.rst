@@ -19,7 +19,7 @@ Clocks and resets
      - Reset (active low, asynchronous assert)
      - Logic
    * - ``clk_core``
-     - 8.5 ns (118 MHz)
+     - 8.5 ns (118 MHz), at most four ``tck`` periods when slowed
      - ``rst_core_n``
      - grid, tracker, fill, banks, filters, output, MBIST
    * - ``apb_clk``
@@ -39,6 +39,17 @@ free of glitches, since any low pulse resets the domain. While
 ``test_mode`` is 1 the synchronizers are bypassed and ``tck`` clocks every
 register. The reset pins then reach the registers directly, so a tester must
 change them only while ``tck`` is held low.
+
+A clock may run slower than its period in the table, with one bound. The
+``clk_core`` period must not exceed four ``tck`` periods, because two MBIST
+start requests can be five ``tck`` periods apart and the core must sample
+the start level between them. The APB crossings hold every level until the
+other side has acknowledged it, so they set no bound.
+
+``tck`` may be held still in function. The TAP then changes no state and
+issues no start request, and a TAP whose ``tck`` is held still from
+power-on stays in reset with its start toggle, since their synchronizers
+release only on ``tck`` edges.
 
 At power-on all three resets must be asserted together, and they may then be
 released in any order. The TAP has no power-on reset of its
@@ -251,10 +262,20 @@ reset, which is the only recovery.
 A packet that breaks the length rule sets ``GRID_ERROR``. A word with
 ``grid_tlast`` before word 50 ends the packet, and the packet is dropped
 without output. Words after word 50 are discarded until a word with
-``grid_tlast`` arrives. ``grid_tready`` is 0 while both node buffers hold
-tiles that have not started their walk, while ``CTRL.ENABLE`` is 0, while an
-MBIST run is pending or active (at an output tile boundary, see MBIST), and
-while the core domain is in reset.
+``grid_tlast`` arrives, and the tile of words 0 to 50 is resampled.
+
+``grid_tready`` is 0 in these cases:
+
+- while both node buffers are busy. A buffer is busy from the first word of
+  its packet until the walk of its tile has passed output row 23.
+- while ``CTRL.ENABLE`` is 0, also in the middle of a packet, which goes on
+  when ``ENABLE`` is 1 again.
+- while an MBIST run is pending or active (see Memory BIST), except that a
+  packet already in progress is taken to its end. Its tile is walked after
+  the run.
+- while the core domain is in reset, and after a core reset until the
+  configuration has arrived from the APB domain (within 8 ``apb_clk`` plus
+  8 ``clk_core`` cycles).
 
 Source position of each output pixel
 ------------------------------------
@@ -290,6 +311,14 @@ T is line div 32 modulo 2^16 (the line tile index wraps, and the DMA counts
 line tiles modulo 2^16) and U is sample div 32. A window touches one, two or
 four tiles.
 
+Line tiles 2^16 apart (2,097,152 lines) share one tile ID, so a RESIDENT
+tile serves a window 2^16 line tiles away without a new request. A tile
+stays in the store until its slot is taken as a victim, so the control
+processor must not send a grid 2^16 line tiles or more from the tiles that
+can still be resident without a core reset or an MBIST run in between, both
+of which free every slot. The DMA must resolve each T to the line tile
+that the current grids mean.
+
 .. list-table:: Request word (``req_data``)
    :header-rows: 1
 
@@ -308,6 +337,13 @@ four tiles.
 
 ``req_valid`` stays 1 with the same word until ``req_ready`` is 1. The engine
 never requests a tile that is already resident or pending in another slot.
+
+While ``CTRL.PREFETCH`` is 1 the engine also requests the absent tiles of
+the next output tile's footprint before its walk. The footprint of an
+output tile is the range of source tiles that 4x4 windows span at the
+clamped minimum and maximum line and sample over all 25 nodes, node row 4
+and column 4 included. A prefetch can therefore fetch a tile that no pixel
+of the tile reads.
 
 Fill packets
 ------------
@@ -349,9 +385,9 @@ only while it is pending.
        stays PENDING, and recovery is a core reset
 
 A slot freed by an error is requested again by the next miss on its tile, into
-whichever slot the victim rule then picks. ``fill_tready`` is 1 whenever the
-core domain is out of reset and no MBIST run holds the store, so the fill port
-never stalls the DMA in normal operation.
+whichever slot the victim rule then picks. ``fill_tready`` rises one cycle
+after the core domain leaves reset and is then 1 whenever no MBIST run holds
+the store, so the fill port never stalls the DMA in normal operation.
 
 Output stream and pixel value
 -----------------------------
@@ -390,6 +426,12 @@ With every tile resident and ``out_tready`` held at 1, the engine writes one
 pixel per ``clk_core`` cycle. From the cycle in which a coordinate enters the
 pipe to the cycle in which its pixel is valid on ``out_tdata``, at most 12
 cycles pass when nothing stalls.
+
+The sustained rate of 67.2 Mpixel/s needs the output tiles of one band in
+order along a tile row, so that consecutive tiles share most of their
+source tiles. With the four bands interleaved tile by tile over the same
+ground, the eight slots cannot hold four footprints and the rate can fall
+below 67.2 Mpixel/s. The control processor chooses the order.
 
 APB registers
 -------------
@@ -465,10 +507,12 @@ A write to ``IMG_SAMPLES`` or ``IMG_LINES`` below 4 stores 4. Writing 1 to a
 sticky ``STATUS`` bit clears it; an event in the same window as the clear sets
 it again, so no event is lost.
 
-Configuration reaches the core domain through a handshake. A value written at
-the end of an APB transfer takes effect at the first output tile that starts
-its walk at least 8 ``apb_clk`` plus 8 ``clk_core`` cycles later, and a tile
-always uses one consistent set of values. Core-domain status reaches
+Configuration reaches the core domain through a handshake, as one set,
+within 8 ``apb_clk`` plus 8 ``clk_core`` cycles of the end of the APB
+transfer that wrote it. ``ENABLE``, ``PREFETCH`` and ``OVERDUE_LIMIT`` apply
+as soon as the set arrives. ``IMG_SAMPLES`` and ``IMG_LINES`` are latched
+when an output tile starts its walk, so a tile always uses one consistent
+pair. Core-domain status reaches
 ``STATUS``, ``SLOT_STATE``, ``MBIST_LOG`` and ``TILE_COUNT`` within 8
 ``apb_clk`` plus 8 ``clk_core`` cycles, each register as one consistent
 snapshot.
@@ -479,7 +523,8 @@ Test access port
 The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
 register. It captures 0b0001 in Capture-IR, loads ``IDCODE`` in
 Test-Logic-Reset, and changes ``tdo`` on the falling edge of ``tck``. ``tdo``
-is 0 outside the Shift-IR and Shift-DR states. The block has no boundary-scan
+is 0 outside the Shift-IR and Shift-DR states, and ``trst_n`` low sets it to
+0 at once, without waiting for a falling edge. The block has no boundary-scan
 register, so ``EXTEST`` and ``SAMPLE/PRELOAD`` select the bypass register, and
 chip integration must treat the block as having none.
 
@@ -500,7 +545,7 @@ chip integration must treat the block as having none.
      - bypass
    * - 0x8
      - ``MBIST_START``
-     - 1 bit; Update-DR with 1 issues a start request
+     - 1 bit, captures 0; Update-DR with 1 issues a start request
    * - 0x9
      - ``MBIST_LOG``
      - 32 bits, captured in Capture-DR, read only
@@ -578,9 +623,10 @@ a new instruction does not cancel it. The engine then runs this sequence:
 
 1. It stops accepting grid packets at the next output tile boundary and stops
    prefetching. It keeps resolving misses and accepting fill packets.
-2. When the interpolator has finished its tile, the pipe is empty, and no slot
-   is PENDING or BARRED, ``fill_tready`` falls and the store is handed to
-   BIST.
+2. When the interpolator has finished its tile, no window is left before
+   the filters, and no slot is PENDING or BARRED, ``fill_tready`` falls and
+   the store is handed to BIST. The last pixels of that tile may leave the
+   output stream during the run.
 3. March C- runs on all sixteen macros at once through their BIST ports,
    with solid all-0 and all-1 data. Writes use port A and reads port B. A
    seventh element reads the final zeros through port A.
@@ -613,7 +659,11 @@ several macros logs the lowest macro number. A run takes under 8,000
 is ignored. A miss that waits for a tile that never arrives holds step 2
 until a core reset, and ``OVERDUE`` shows it. A BARRED slot also holds step 2 until
 its packet ends with ``fill_tlast`` or a beat with another tag, and
-``OVERDUE`` does not count that time.
+``OVERDUE`` does not count that time. Tiles already accepted into the node
+buffers start their walk after the run and fetch their source tiles again.
+A start request whose Update-DR comes while ``rst_core_n`` is low, or
+before the second rising edge of ``tck`` after it rises, is lost, because
+the start toggle is held cleared until then.
 
 Resets of one domain
 --------------------
@@ -634,8 +684,10 @@ Resets of one domain
        must be reset with ``rst_core_n`` and drop its queued requests.
    * - ``apb_rst_n`` alone
      - The APB registers return to their reset values, and the core takes the
-       reset configuration at its next output tile. ``apb_pready`` is 0 until
-       the release. The core's traffic, status and slots are not disturbed.
+       reset configuration as one set (see APB registers). ``apb_pready`` is 0
+       until the release. The core's traffic, status and slots are not
+       disturbed. A ``STATUS`` clear written within 8 ``apb_clk`` plus 8
+       ``clk_core`` cycles before the reset may be lost.
    * - ``trst_n`` alone
      - The TAP enters Test-Logic-Reset with ``IDCODE`` selected. A start
        request already issued, and a run in progress, go on, and the log is
@@ -666,8 +718,10 @@ Ordering where requests meet
    * - MBIST start request while one is pending or running
      - ignored
    * - APB write and core use of a configuration value
-     - the value applies from an output tile boundary; a tile never mixes old
-       and new values
+     - ``ENABLE``, ``PREFETCH`` and ``OVERDUE_LIMIT`` apply when the set
+       arrives; ``IMG_SAMPLES`` and ``IMG_LINES`` apply from the next tile
+       that starts its walk, so a tile never mixes old and new values of
+       them
    * - APB clear of a status bit and a new event
      - the event wins; the bit reads 1
    * - two packets with the same tag back to back

@@ -339,11 +339,8 @@ Readings of the specification
 Where the specification leaves a detail open, the testbench takes the
 reading below.
 
-- ``fill_tready`` comes from a register, so it can rise no earlier than the
-  first edge at which the released core registers load. The testbench
-  requires it from the second edge after the core domain leaves reset.
-- ``OVERDUE`` may come one unit early, as the specification now states,
-  and the testbench gives it no unit of slack at the late end. The 40
+- ``OVERDUE`` may come one unit early by the specification, and the
+  testbench gives it no unit of slack at the late end. The 40
   cycles beyond the limit are the event register and the status crossing
   (8 APB and 8 core cycles).
 - A request outside the footprint of the tile being walked is taken as a
@@ -357,8 +354,6 @@ reading below.
   taken from the design as measured, so this check guards against a longer
   path but does not prove the specification's bound. The RTL's own
   assertion does.
-- A grid packet with words after word 50 sets ``GRID_ERROR``, and its tile
-  (words 0 to 50) is still expected at the output.
 - MBIST may take the store while a discarded packet is open, because such a
   packet holds no slot.
 
