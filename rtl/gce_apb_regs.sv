@@ -207,6 +207,7 @@ module gce_apb_regs (
   logic        cfg_dirty;
   logic        cfg_send;
   logic        cfg_loaded;
+  logic        send_rst_n;
   logic        hold_enable;
   logic        hold_prefetch;
   logic [13:0] hold_samples;
@@ -231,8 +232,12 @@ module gce_apb_regs (
 
   assign cfg_send = cfg_req == cfg_ack_seen && !cfg_loaded && (cfg_dirty || core_fresh_seen);
 
-  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
+  // Either reset clears the send, so that it starts again from a known state
+  // once both domains have been reset in any order.
+  assign send_rst_n = apb_rst_n && core_rst_apb_n;
+
+  always_ff @(posedge apb_clk or negedge send_rst_n) begin
+    if (!send_rst_n) begin
       cfg_dirty <= 1'b1;
       cfg_loaded <= 1'b0;
     end else begin
@@ -366,6 +371,7 @@ module gce_apb_regs (
   logic        status_req_seen;
   logic        status_round;
   logic        status_taken;
+  logic        round_rst_n;
   logic [6:0]  events;
   logic [6:0]  sticky;
   logic [6:0]  sticky_next;
@@ -412,8 +418,10 @@ module gce_apb_regs (
   end
 
   // SNAPSHOT
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  assign round_rst_n = rst_n && apb_rst_core_n;
+
+  always_ff @(posedge clk or negedge round_rst_n) begin
+    if (!round_rst_n) begin
       status_taken <= 1'b0;
     end else begin
       status_taken <= status_round;
