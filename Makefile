@@ -232,10 +232,9 @@ $(EQUIV_DIR)/proved: $(HASH_DIR)/synthesis.settings $(call stamps,$(RTL_FILES) $
 
 # The final netlist against the RTL, in functional mode, for the hand-off.
 # The proof must first find a difference in a copy with a fault in the
-# buffers that take the synchronized APB reset out to apb_pready. A NAND made
-# into a NOR ahead of a register left the checker with no answer on release
-# 1.3, so the fault now sits where a port shows it at once. No answer on the
-# copy fails the rule.
+# last cell that drives apb_pready alone, where the port shows it at once.
+# A NAND made into a NOR ahead of a register left the checker with no answer
+# on release 1.3. No answer on the copy fails the rule.
 EQUIV_FINAL_DIR := $(FLOW_DIR)/equivalence_final
 FINAL_CONSTANTS := scan_en: 0, test_mode: 0
 

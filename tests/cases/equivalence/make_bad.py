@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Changes the function of the first cell back from an output port, through delay cells that drive it alone:
-a buffer turns into an inverter, a NAND into a NOR, an AND into an OR, or the reverse."""
+a buffer turns into an inverter, a NAND into a NOR, an AND into an OR, or the reverse. Where the path meets a
+net with other loads first, the last delay cell turns into an inverter."""
 
 import argparse
 import re
@@ -58,10 +59,13 @@ def main():
             break
         if not PASSING.fullmatch(cell):
             sys.exit(f"make_bad: {name} ({cell}) on the path from {args.port} has no swap")
-        net = dict(PIN.findall(instance[3]))["A"]
+        source = dict(PIN.findall(instance[3]))["A"]
+        if loads.get(source, 0) != 1:
+            break
+        net = source
 
     # SWAP
-    swap, pins = SWAPS[kind[1]]
+    swap, pins = ("inv", {"X": "Y"}) if PASSING.fullmatch(cell) else SWAPS[kind[1]]
     new_cell = f"sg13g2_{swap}_{kind[2]}"
     body = instance[3]
     for old_pin, new_pin in pins.items():
