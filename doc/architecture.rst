@@ -897,6 +897,10 @@ loading, or break the toggle pair that qualifies it:
 - An APB reset therefore only marks the configuration for sending, and a
   core reset only marks it with ``core_fresh``. A clear in flight when the
   APB domain is reset may be dropped, as the interface specification allows.
+- The send's own flags (``cfg_dirty``, ``cfg_loaded``) and the core's
+  ``status_taken`` are cleared by either domain's reset, so both handshakes
+  start from a known state once both domains have been reset, in any
+  order.
 - The MBIST log and ``BUSY`` are cleared by the core reset, and the TAP may
   capture them at that instant. The interface specification states that
   such a capture can mix the old log and 0.

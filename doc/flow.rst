@@ -807,13 +807,13 @@ the three fast scenes, and repairs setup and then hold:
   wires. The stage routes these nets again, globally and then in detail.
 - The hold cells are listed in ``5_3_eco.hold_cells`` for the hold check.
 
-In the build of release 1.3 the stage found 40 setup endpoints below its
-margin and 557 hold endpoints. Setup repair put in 200 buffers and resized
-280 cells, and stopped at 0.549 ns on the scan enable of a register of
+In the build of release 1.4 the stage found 18 setup endpoints below its
+margin and 1,431 hold endpoints. Setup repair put in 70 buffers and resized
+124 cells, and stopped at 0.607 ns on the scan enable of a register of
 ``u_apb_regs``, a path that the flow's constraints time and sign-off's
-modes hold constant. Hold repair put in 407 cells and resized 151. In all
-1,881 cells were new, resized or moved, and 2,623 nets were routed again.
-The first pass of the detailed router left 681 violations, which the next
+modes hold constant. Hold repair put in 1,198 cells and resized 221. In all
+3,556 cells were new, resized or moved, and 4,379 nets were routed again.
+The first pass of the detailed router left 925 violations, which the next
 pass cleared.
 
 Fill and final views
@@ -976,10 +976,10 @@ The chip takes the routed block as a hard macro. ``make views`` writes its
 views into ``views/`` beside the final stage (``flow/views.mk``), with the
 same content stamps as the stages, and reads ``6_final.odb`` and the three
 SPEF files of the final extraction without rebuilding them. It first holds
-the final DEF, GDS content and netlist to release 1.3's sums
-(``make start-check``, ``eco/start_1_3.sha256``), since the views of 1.3.1
-and 1.3.2 are those of 1.3's layout. The make file is included by the Makefile with
-``include flow/views.mk``.
+the final DEF, GDS content and netlist to the release's sums
+(``make start-check``, ``eco/start_1_4.sha256``), so that the views are
+those of the released layout. The make file is included by the Makefile
+with ``include flow/views.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -987,27 +987,27 @@ and 1.3.2 are those of 1.3's layout. The make file is included by the Makefile w
    * - View
      - File
      - Made by
-     - Size in the release 1.3.2 build
+     - Size in the release 1.4 build
    * - layout
      - ``icefish_gce.gds``
      - copy of ``6_final.gds``
-     - 61.4 MB
+     - 61.7 MB
    * - abstract
      - ``icefish_gce.lef``
      - ``write_abstract_lef -bloat_occupied_layers``, slow corner session
-     - 130 kB
+     - 132 kB
    * - timing models
      - ``icefish_gce_MODE_CORNER.lib`` for ``func``, ``shift`` and
        ``capture`` at ``slow``, ``typ`` and ``fast``
      - ``write_timing_model``, a session of its own for each mode and
        corner, then ``flow/model_slews.tcl`` and ``.py`` (input wires),
        then ``flow/retype_resets.py`` in the test modes
-     - 840 to 894 kB
+     - 836 to 891 kB
    * - constraints
      - ``icefish_gce_MODE.sdc`` for ``func``, ``shift``, ``capture`` and
        ``mbist``
      - ``write_sdc`` after ``constraints/MODE.sdc``, slow corner session
-     - 116 to 122 kB
+     - 122 to 124 kB
    * - netlist
      - ``icefish_gce.v``
      - copy of ``6_final.v`` (no fillers, no supply pins)
@@ -1015,11 +1015,11 @@ and 1.3.2 are those of 1.3's layout. The make file is included by the Makefile w
    * - parasitics
      - ``icefish_gce.spef``
      - copy of ``6_final.spef`` (typical)
-     - 47.9 MB
+     - 48.4 MB
    * - scan chains
      - ``icefish_gce_scan_chains.csv``
      - copy of ``scan_chains.csv`` (``make scan-map``)
-     - 575 kB
+     - 576 kB
 
 Every session of ``flow/views.tcl`` reads the final database, the SPEF of
 one corner and the Liberty of that corner alone, the cells' and the bank's.

@@ -1,17 +1,48 @@
 Release notes
 =============
 
-Icefish-GCE has had six releases of ``icefish_gce``. Release 1.0 was the
+Icefish-GCE has had seven releases of ``icefish_gce``. Release 1.0 was the
 first released layout, 1.1 laid out the same RTL again with decap and
 spare cells, 1.2 changed the ``IDCODE`` in metal alone, 1.3 laid out 1.1's
 logic again with fewer hold cells and less power, 1.3.1 adds hand-off
-views for every mode to 1.3's layout, and 1.3.2 corrects those views'
-timing models.
+views for every mode to 1.3's layout, 1.3.2 corrects those views' timing
+models, and 1.4 lays out RTL with repairs around the reset of one domain.
 
-The RTL was frozen at ``8910bac``. Its one change since is the ``IDCODE``
-version of release 1.3 (``b884c55``), which the interface specification
-asks of every new layout. A later RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was frozen at ``8910bac``. Its changes since are the ``IDCODE``
+version of release 1.3 (``b884c55``) and the reset repairs and version 4 of
+release 1.4, each from a failing test or the crossing structure. A later
+RTL change needs a reason from a report, a review or a failing test.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout in release 1.1's outline and pins. Its RTL
+mends four faults, each around the reset of one domain
+(``runs/reset_repairs.rst``):
+
+- An APB transfer whose setup phase was sampled at the edge that releases
+  ``apb_rst_n`` completed at once with 0 and no error. It now gets one wait
+  state and the right data and error.
+- A core reset inside a March element changed ``BIST_EN`` of every bank
+  with its BIST port enabled. ``BIST_EN`` now falls two edges after
+  ``BIST_MEN``.
+- The held configuration, W1C and snapshot words were cleared by the
+  sending domain's reset while the other domain might be loading them. They
+  now have no reset, and each toggle pair is reset by one domain on both
+  sides. A TAP capture of ``MBIST_LOG`` that meets a core reset can mix the
+  old log and 0, as the interface specification now states.
+- ``latency_bound`` fired after a legal core reset in mid-tile. It now
+  looks only at coordinates whose twelve edges passed out of reset.
+
+The ``IDCODE`` reads 0x41CEF1E3 (version 4). The ``resets`` and
+``mbist_pass`` runs gained the checks that failed before the repairs. The
+routed repair now pads hold to 0.13 ns, since 0.11 ns ended 7.5 ps under the
+hold target on the first layout (``runs/closure_1_4.rst``). Against release
+1.3, setup is +0.722 ns (+0.689), hold +0.105 ns (+0.108), power 83.96 mW
+(83.74), and hold cells take 3.3% of the cell area (2.4%). The interface
+specification, the integration notes and the views describe the new
+layout, and ``make chip-code`` starts from it (``eco/start_1_4.sha256``).
+A chip must take every view of release 1.4 anew.
 
 Release 1.3.2
 -------------

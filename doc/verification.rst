@@ -620,7 +620,7 @@ answered by a check at the ports where one exists.
        first clock edge in reset clears the flag, and the only register it
        enables, the band of a node buffer, is written again by the header of
        every packet before it is read.
-   * - ``gce_apb_regs.sv:227``, ``cfg_send`` stuck at 1 for
+   * - ``gce_apb_regs.sv:254``, ``cfg_send`` stuck at 1 for
        ``hold_overdue``
      - Not reachable at the ports. The hold register then follows
        ``OVERDUE_LIMIT`` in every APB cycle, so a value written while a
@@ -628,8 +628,18 @@ answered by a check at the ports where one exists.
        write marks the set for sending, so the next hand-over carries the
        same value, and the specification bounds only the latest time at
        which a value takes effect.
+   * - ``gce_sync.sv:13``, the second stage of ``u_sync_core_fresh``
+       inverted (drawn at ``f570811``, all modules)
+     - Not reachable at the ports. Since ``f570811`` a core reset also marks
+       the set for sending, so ``core_fresh`` repeats that mark. Inverted,
+       it makes the APB side send the same set again whenever the handshake
+       is idle, and the core loads values it already holds.
 
 Coverage over all twelve runs is now 100% of lines and 99.8% of branches.
+The recorded sign-off run of release 1.4 (RTL of ``f570811``) caught 29 of
+30 mutants over all modules and 18 of 20 in control logic, with 100% of
+lines (1041) and 99.8% of branches (452 of 453) covered. Its survivors are
+the last three rows above.
 The one branch left is ``test_mode ? capture_value`` in ``gce_bank_row``
 (line 157), the scan capture of a bank's read data. ``test_mode`` is an
 input, so it needs no exclusion. It is left to the scan simulation,

@@ -21,7 +21,7 @@ CHIP_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(CHIP_FLOW_DIR) SYNTH_DIR=$(C
 # CHIP_MANUFACTURER is the 11-bit manufacturer identity of IDCODE bits 11
 # to 1. CHIP_VERSION counts layouts, so the head's layout keeps its own
 # unless another is asked for.
-CHIP_VERSION ?= 3
+CHIP_VERSION ?= 4
 CHIP_MANUFACTURER ?=
 
 # Fields of the codes that earlier releases read, as release=version:code.
@@ -29,7 +29,7 @@ CHIP_MANUFACTURER ?=
 # that reads the start's own code needs no change, so both are refused
 # before any work.
 PART_NUMBER := 0x1CEF
-EARLIER_RELEASES := 1.0=1:0x0F1 1.1=1:0x0F1 1.2=2:0x0F1
+EARLIER_RELEASES := 1.0=1:0x0F1 1.1=1:0x0F1 1.2=2:0x0F1 1.3=3:0x0F1
 CHIP_TARGET = python3 eco/idcode_target.py --version $(CHIP_VERSION) --manufacturer $(CHIP_MANUFACTURER) \
   --part $(PART_NUMBER) --earlier $(EARLIER_RELEASES) --start-rtl rtl/gce_tap.sv
 
@@ -43,7 +43,7 @@ $(CHIP_DIR)/target.settings: FORCE
 # DEF, its netlist and its GDS but for the writing dates. The check must
 # first fail on a DEF with one wire moved and on a netlist with one cell
 # renamed.
-CHIP_SUMS := eco/start_1_3.sha256
+CHIP_SUMS := eco/start_1_4.sha256
 CHIP_START_CHECK = python3 eco/start_check.py --sums $(CHIP_SUMS) --gds $(CHIP_START).gds
 
 $(CHIP_DIR)/start.ok: $(call stamps,eco/start_check.py $(CHIP_SUMS) $(CHIP_START).def $(CHIP_START).gds $(CHIP_START).v)
@@ -73,7 +73,7 @@ chip-code-start-bad: $(CHIP_START).def $(CHIP_START).gds $(CHIP_START).v
 	@echo "start check fails the changed netlist as it should"
 
 # The committed sums come from the release build, which writes them here.
-CHIP_SUMS_TITLE ?= Final layout of release 1.3 at $$(git describe --always --dirty --abbrev=7)
+CHIP_SUMS_TITLE ?= Final layout of release 1.4 at $$(git describe --always --dirty --abbrev=7)
 chip-code-sums: $(CHIP_START).def $(CHIP_START).gds $(CHIP_START).v
 	python3 eco/start_check.py --write --sums $(CHIP_SUMS) --def $(CHIP_START).def --gds $(CHIP_START).gds \
 	  --netlist $(CHIP_START).v --title "$(CHIP_SUMS_TITLE), written by make chip-code-sums"
@@ -168,11 +168,11 @@ chip-code-run: $(CHIP_FLOW_DIR)/6_1_fill.odb $(CHIP_DIR)/code/gce_tap.sv chip-co
 	$(CHIP_CLOSEUP) > $(CHIP_FLOW_DIR)/logs/closeup.log 2>&1 || (tail -20 $(CHIP_FLOW_DIR)/logs/closeup.log; exit 1)
 	@cat $(CHIP_PATCH_DIR)/patch.log $(CHIP_PATCH_DIR)/route.csv
 
-# The route must refuse the code of release 1.2 and the start's own code,
+# The route must refuse the code of release 1.3 and the start's own code,
 # and write nothing. Its start here does not exist, so a route that went on
 # would stop at once.
 CHIP_REFUSE_DIR := build/eco-chip-refuse
-CHIP_REFUSE_CASES := 2:0x0F1:"is the IDCODE of release 1.2" 3:0x0F1:"the start already reads"
+CHIP_REFUSE_CASES := 3:0x0F1:"is the IDCODE of release 1.3" 4:0x0F1:"the start already reads"
 
 chip-code-refuse-bad:
 	@rm -rf $(CHIP_REFUSE_DIR) $(CHIP_REFUSE_DIR).log
@@ -186,6 +186,6 @@ chip-code-refuse-bad:
 	  if [ -e $(CHIP_REFUSE_DIR) ]; then echo "chip-code wrote $(CHIP_REFUSE_DIR) before it refused"; exit 1; fi; \
 	done
 	@rm -f $(CHIP_REFUSE_DIR).log
-	@echo "chip-code refuses release 1.2's code and the start's own as it should"
+	@echo "chip-code refuses release 1.3's code and the start's own as it should"
 
 .PHONY: chip-code chip-code-run chip-code-sums start-check chip-code-start-bad chip-code-patch-bad chip-code-refuse-bad

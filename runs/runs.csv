@@ -34,3 +34,6 @@ release_1_3,2026-12-21,e7d9b74,sign-off PASS with the release bars and views,0.6
 release_1_3_1,2026-12-21,75978ca,sign-off PASS with the release bars and views by mode,0.689,0.000,0.108,0,0,828776,42286,release_1_3_1.rst
 model_check_tables,2026-12-21,45f54e4,timing model check at each table's corners (release 1.3.1's models failed 156 per mode),,,,,,,,model_check_tables.rst
 release_1_3_2,2026-12-21,45f54e4,sign-off PASS with the release bars and corrected timing models,0.689,0.000,0.108,0,0,828776,42286,release_1_3_2.rst
+trial_1_4_margin_011,2026-12-22,2f4d7ad,6 final (routed hold margin 0.11 ns; fast hold below the 0.10 ns target),0.759,0.000,0.0925,0,0,818721,41123,closure_1_4.rst
+trial_1_4_margin_013,2026-12-22,18810ba,6 final (routed hold margin 0.13 ns),0.761,0.000,0.104,0,0,824251,41761,closure_1_4.rst
+record_1_4,2026-12-22,30d90b4,sign-off PASS recorded (RTL of f570811),0.722,0.000,0.105,0,0,834575,42287,closure_1_4.rst

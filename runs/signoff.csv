@@ -2,19 +2,19 @@ name,figure,value
 icefish_gce,bench_first_pixel_cycles,21
 icefish_gce,bench_resident_mpixel_s,117.65
 icefish_gce,bench_sustained_mpixel_s,117.01
-icefish_gce,cell_area_um2,828776
+icefish_gce,cell_area_um2,834575
 icefish_gce,core_area_um2,4.05524e+06
 icefish_gce,die_area_um2,4.18126e+06
-icefish_gce,excepted_endpoints,788
+icefish_gce,excepted_endpoints,832
 icefish_gce,exceptions,24
-icefish_gce,hold_slack_ns,0.108037
+icefish_gce,hold_slack_ns,0.10454
 icefish_gce,max_delays_ns,28.5
 icefish_gce,period_ns,8.5
-icefish_gce,power_mw,83.7401
-icefish_gce,setup_slack_ns,0.689164
-icefish_gce,synth_cells,31145
-icefish_gce,timed_endpoints,65888
-icefish_gce,wire_length_um,2.59721e+06
+icefish_gce,power_mw,83.961
+icefish_gce,setup_slack_ns,0.721859
+icefish_gce,synth_cells,31213
+icefish_gce,timed_endpoints,65444
+icefish_gce,wire_length_um,2.62488e+06
 icefish_gce_rev2,bench_first_pixel_cycles,21
 icefish_gce_rev2,bench_resident_mpixel_s,117.65
 icefish_gce_rev2,bench_sustained_mpixel_s,117.01

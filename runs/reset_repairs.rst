@@ -1,0 +1,137 @@
+Reset repairs
+=============
+
+Four faults of the RTL of ``3341788`` (release 1.3.2) sat around a reset of
+one domain. The repairs are in ``b35373f`` and ``f570811``, the checks in
+``04410d9``, and ``IDCODE`` version 4 in ``2f4d7ad``. Every figure below is from ``make
+bench`` (Verilator) and ``make bench-4state`` on the named RTL, in a build
+folder of their own.
+
+APB access at the release of ``apb_rst_n``
+------------------------------------------
+
+``apb_pready`` was the output of the APB reset synchronizer, while
+``apb_prdata`` and ``apb_pslverr`` were loaded at the end of the setup phase
+by registers that the same synchronizer still held in reset. A setup phase
+sampled at the releasing edge was lost, and the access completed at once on
+reset values. The register ``access_ready`` now drives ``apb_pready``. It is
+1 in the cycle after the first cycle of a transfer that the released logic
+sees, where the data and error are loaded, so such an access gets one wait
+state and the right response. Writes take effect only in a completing
+access phase.
+
+The ``resets`` run now makes four accesses with their setup phase at the
+releasing edge. On ``3341788`` it failed::
+
+   BENCH FAIL 112853.1 ns: apb_pready: 0 wait states on the access to 0x014 set up in APB reset, expected 1
+   BENCH FAIL 113043.1 ns: apb_prdata: ID 0x00000000 (pslverr 0) read at the release of apb_rst_n, expected 0x47434531
+   BENCH FAIL 113163.1 ns: apb_pslverr: 0 with prdata 0x00000000 on a read of unmapped 0x024 at the release of apb_rst_n
+   BENCH FAIL 113283.1 ns: apb_pslverr: 0 on a write to ID at the release of apb_rst_n
+
+Only the setup phase at the releasing edge is exercised. A setup phase held
+deeper in reset would get the same single wait state, but no run drives one.
+
+``BIST_EN`` at a core reset in a March element
+----------------------------------------------
+
+``gce_mbist`` and the collar registers in ``gce_bank_row`` cleared
+``bist_en`` and ``bist_men`` together, so a core reset in a March element
+changed ``BIST_EN`` with the port enabled. The collar's ``BIST_EN`` register
+and the register behind it now have no reset, and the pin falls two edges
+after ``bist_en``, while ``BIST_MEN`` still falls at once. The ``mbist_pass``
+run now cuts four runs with a core reset of two edges (a write of element 0,
+a read of element 1, a write of element 3 and a port A read of element 6).
+On ``3341788`` it failed at the first edge after the fall, on both rules of
+all sixteen banks::
+
+   [23619000] %Error: RM_IHPSG13_2P_512x16_c2_bm_bist.sv:105: Assertion failed in
+     icefish_gce_tb.dut.u_row0.u_bank0.u_macro.bist_en_rule_a: ... A_BIST_EN changed with port A enabled in this or the last cycle
+
+Each of the four points failed on its own in a copy of the testbench that
+ran it alone. The check rests on the macro model's rule assertions, since
+the ports show nothing wrong.
+
+Held words cleared by the sending side's reset
+----------------------------------------------
+
+The configuration hold registers and the W1C word were cleared by
+``apb_rst_n``, and the status snapshot by ``rst_core_n``, at any time, while
+the other domain might be loading them. The repair in ``gce_apb_regs``:
+
+- The hold registers, the W1C word and the snapshot have no reset and
+  change only while their handshake is idle (configuration, W1C) or busy
+  (snapshot).
+- Each toggle pair is reset by one domain on both sides: the configuration
+  pair with the core, through ``u_reset_sync_core_apb`` in ``apb_clk``, and
+  the status pair with the APB domain, through ``u_reset_sync_apb_core`` in
+  ``clk_core``. A reset of the other domain leaves the pair as it is.
+- The configuration toggle follows the load of the hold registers by one
+  edge, and the status acknowledge follows the snapshot by one edge, each
+  only out of the sender's reset, so a word loaded while a reset asserts is
+  never announced.
+- The send's flags and the core's ``status_taken`` are cleared by either
+  domain's reset (``f570811``). Without that, the project's four-state
+  reset check (``make gls``, resets one at a time from an unknown state)
+  failed on the synthesized netlist of ``b35373f``, because the send's
+  flags took the unknown toggle pair after an APB reset and kept it after
+  the core reset::
+
+     resets from an unknown state, in the order tap,apb,core,core,apb,tap
+     GLS FAIL 6708.2 ns: grid_tready is unknown
+     grid_tready    1450 samples, 1423 unknown
+
+  With the change every order passes again, and the listed order (core
+  before any TAP reset) still fails as listed.
+
+The MBIST log and ``BUSY`` keep their clear by the core reset, and the
+interface specification now states that a TAP capture of ``MBIST_LOG`` that
+meets a core reset can mix the old log and 0. The three qualified-crossing
+reasons in the sign-off configuration say the same. A zero-delay simulation
+cannot show this fault, so no run was failing before the repair. The
+structure stands in the RTL, and the crossing check of the recorded run
+passes with the new reasons (runs/release_1_4.rst).
+
+``latency_bound`` after a core reset in mid-tile
+------------------------------------------------
+
+The assertion checked that the core reset was high twelve edges back, not
+at the edges between, so a coordinate flushed by a core reset in mid-tile
+fired it. It now requires the reset at every edge of its look-back. The
+``resets`` run ends with a core reset of two edges at pixel 100 of a tile.
+On ``3341788`` it failed::
+
+   [164625000] %Error: icefish_gce.sv:617: Assertion failed in icefish_gce_tb.dut.latency_bound: 'assert' failed.
+
+A copy of the repaired RTL with one more register stage, enabled by
+``pipe_enable``, in front of the output buffer fails ``latency_bound`` in
+``resident``, ``fillerr``, ``resets`` and ``apb``, so the assertion still
+catches a pipe one edge too long.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Testbench
+     - Verilator
+     - Four-state
+   * - ``3341788``
+     - ``04410d9``
+     - ``resets`` and ``mbist_pass`` fail, ten pass
+     - ``resets`` and ``mbist_pass`` fail, ten pass
+   * - ``b35373f``
+     - ``3341788``
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - ``b35373f``
+     - ``04410d9``
+     - 12 of 12 pass, 3.5 s of CPU
+     - 12 of 12 pass
+   * - ``f570811``
+     - ``04c3e00``
+     - 12 of 12 pass, 4.0 s of CPU
+     - 12 of 12 pass
+
+Synthesis of ``b35373f`` gave 31,217 cells against 31,145 of ``3341788``.
