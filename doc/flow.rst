@@ -1341,6 +1341,6 @@ Not checked
   not simulated.
 
 The whole sign-off with the netlist simulations ran on the layout of the
-current scripts in the release builds of 1.3, 1.3.1 and 1.3.2
-(runs/release_1_3.rst, runs/release_1_3_1.rst, runs/release_1_3_2.rst), and the kit's extra DRC rules ran once on it
-(runs/drc_extra_rules_1_3.rst).
+current scripts in the recorded and the release build of 1.4
+(runs/closure_1_4.rst, runs/release_1_4.rst), and the kit's extra DRC rules
+ran once on it (runs/drc_extra_rules_1_4.rst).

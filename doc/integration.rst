@@ -8,32 +8,32 @@ runs on one supply (``VDD``, ``VSS``) and three mutually asynchronous clocks,
 holds sixteen two-port SRAM banks, and carries its own production test: eight
 scan chains, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-The block as released is release 1.3.2 (``45f54e4``,
-``runs/release_1_3_2.rst``). It is the layout of release 1.3 (``e7d9b74``,
-``runs/release_1_3.rst``), unchanged, with timing models and flat
-constraints for each test mode as well as for function, and its ``IDCODE``
-reads 0x31CEF1E3. Its views are those of release 1.3.1 but for the timing
-models, whose tables now hold each input wire's delay at every slew (see
-Model check). Release 1.3 laid out release 1.1's logic anew in release
-1.1's outline. Its pins and supply taps lie exactly where releases 1.1 and
-1.2 have them, so the chip's routes to the block stay as they are. Every
-cell and wire inside is new, so the timing and power views must be taken
-from release 1.3.2.
+The block as released is release 1.4 (``35f47d7``,
+``runs/release_1_4.rst``), and its ``IDCODE`` reads 0x41CEF1E3. It is a new
+layout of RTL that mends four faults around the reset of one domain (release
+notes, Release 1.4), in the outline of releases 1.1 to 1.3. Its views are of
+the same kinds as those of release 1.3.2, with timing models and flat
+constraints for each mode. Its pins and supply taps lie exactly where
+releases 1.1 to 1.3 have them, so the chip's routes to the block stay as
+they are. Every cell and wire inside is new, so every view must be taken
+from release 1.4.
 
 Unless another source is named, the figures were read from the build of the
-recorded run at ``a90b73a`` (``runs/closure_1_3.rst``), from its sign-off
+recorded run at ``30d90b4`` (``runs/closure_1_4.rst``), from its sign-off
 report, the project's checks and the views that ``make views`` wrote there.
-Its final DEF (``d777a1dc...``) is the one that the release builds of 1.3,
-1.3.1 and 1.3.2 reproduce. The figures of the views by mode (Views, Timing
-models) come from the release 1.3.1 build, and those of the model check
-from the release 1.3.2 build.
+The run's RTL and flow are those of the release, and its final DEF
+(``9ef17923...``), GDS and netlist are release 1.4's, whose sums
+``eco/start_1_4.sha256`` holds. The test clock arrivals, the breakdown of
+power and hold cells and the decap's capacitance come from
+``make test-clocks``, ``make breakdown`` and ``make decap-capacitance`` on
+the same build.
 
 Views
 -----
 
 ``make views`` writes the views below from the final database and its
 parasitics without rebuilding them. It first holds the final DEF, GDS and
-netlist to release 1.3's sums (``make start-check``). Before it lists the
+netlist to release 1.4's sums (``make start-check``). Before it lists the
 views it runs the abstract check, which compares the abstract's pins with
 the final DEF, and the timing model checks (see Timing models). It ends with
 a check that each view holds data, that the abstract's size is the final die
@@ -173,7 +173,7 @@ block's own margin between its pins and its rows, for these reasons:
 - The block's signal wires come to within 0.9 um of the die edge on
   Metal1 to Metal3 at all four edges and on Metal4 and Metal5 at the west,
   north and south edges (final DEF). Only the east edge keeps clear on
-  Metal4 and Metal5, by 142 um. The abstract shows them only as the full
+  Metal4 and Metal5, by 141 um. The abstract shows them only as the full
   obstruction.
 - The pins can be reached only from outside the die, on their own layer. The
   ring gives the chip's routes the room to fan out that the block's routes
@@ -233,20 +233,22 @@ shows:
    * - Figure
      - mW
    * - power at the workload (``power_mw``)
-     - 83.74
+     - 83.96
    * - clock network (``clock_power_mw``)
-     - 8.673
+     - 8.678
    * - banks (``macro_power_mw``)
-     - 41.909
-   * - leakage, of it decap
+     - 41.905
+   * - leakage, of it decap (``make breakdown``)
      - 0.035, 0.022
    * - netlist comparison, workload against all-macro BIST
-     - 79.5, 61.3
+     - 79.7, 61.4
 
-Against release 1.1, whose layout release 1.2 kept, only the banks' figure of
-sign-off reads higher, by 2 uW (``runs/release_1_3.rst`` sets the two
-releases side by side), so a supply budget set from either release still
-covers the block.
+Release 1.4 draws 0.22 mW more than release 1.3 (83.74 mW), most of it in
+the registers and logic, so a supply budget set from 1.3 must be raised to
+this figure. Every sign-off power figure of 1.4 stays below that of release
+1.1 (86.16 mW), whose layout release 1.2 kept, so a budget set from either
+of those still covers the block (``runs/release_1_3.rst`` gives the figures
+of 1.1 and 1.3).
 
 IR drop
 ~~~~~~~
@@ -263,14 +265,14 @@ we scale each rail's sign-off figure from the recorded run by 1.25:
 
    * - Rail
      - Sign-off, at the workload
-     - 1.25 times, 104.7 mW
+     - 1.25 times, 105.0 mW
      - Left to the chip of 2% (24 mV)
    * - ``VDD``
-     - 0.4623% (5.55 mV)
-     - 0.578% (6.94 mV)
-     - 1.422% (17.1 mV)
+     - 0.4765% (5.72 mV)
+     - 0.596% (7.15 mV)
+     - 1.404% (16.9 mV)
    * - ``VSS``
-     - 0.4101% (4.92 mV)
+     - 0.4100% (4.92 mV)
      - 0.513% (6.15 mV)
      - 1.487% (17.8 mV)
 
@@ -284,17 +286,18 @@ Decoupling
 ~~~~~~~~~~
 
 The block holds its own decap, 1.0 nF at the typical corner (0.95 nF slow,
-1.04 nF fast) in 26,706 ``sg13g2_decap_8`` and 2,942 ``sg13g2_decap_4``
-cells, 29,648 cells and 360,539 um2 in all (final DEF and
+1.04 nF fast) in 26,643 ``sg13g2_decap_8`` and 3,061 ``sg13g2_decap_4``
+cells, 29,704 cells and 360,603 um2 in all (final DEF and
 ``make hold-check``). They stand in the standard-cell rows where the static
 drop of ``VDD`` is highest, 59% of them in the west strip, and were placed
 before detailed routing, so that the router kept its wires clear of them.
-At the workload the block draws about 593 pC a ``clk_core`` cycle (the
+At the workload the block draws about 595 pC a ``clk_core`` cycle (the
 workload's power times 8.5 ns over 1.2 V). If the decap alone supplied a
-tenth of that charge, the local droop would be 59 mV (4.9% of the supply).
-The capacitance per cell is an estimate from the kit's transistor netlist
-and models (layout flow note, Decap). The decap's leakage at the typical
-corner is given under Power, and at the fast corner it is 83 uW.
+tenth of that charge, the local droop would be 59.5 mV (5.0% of the
+supply). The capacitance per cell is an estimate from the kit's transistor
+netlist and models (``make decap-capacitance``, layout flow note, Decap),
+taken here times the cells of the final DEF. The decap's leakage at the
+typical corner is given under Power, and at the fast corner it is 83 uW.
 
 The chip has no sites inside the block and needs to add no decap over it.
 The chip's own decap stays out of the keep-out ring, for the reason given
@@ -311,9 +314,12 @@ They are mutually asynchronous, and the chip must assume no phase or
 frequency relation between them. Every crossing is synchronized inside the
 block, by a two-stage synchronizer or as a held word qualified by a
 synchronized toggle, so the chip needs no synchronizer of its own for the
-block's sake. The block was signed off at the specified periods with
-0.25 ns of setup and 0.05 ns of hold uncertainty. A clock may run slower,
-but none was timed faster.
+block's sake. Each toggle pair of the register file is reset by one domain
+on both sides, through two reset synchronizers that carry ``rst_core_n``
+into ``apb_clk`` and ``apb_rst_n`` into ``clk_core``, so a reset of one
+domain never changes a word that the other may be loading. The block was
+signed off at the specified periods with 0.25 ns of setup and 0.05 ns of
+hold uncertainty. A clock may run slower, but none was timed faster.
 
 A slower ``clk_core`` has one bound: its period must not exceed four
 ``tck`` periods (interface specification, Clocks and resets). Two MBIST
@@ -341,24 +347,24 @@ insertion delay to balance:
      - Fast (ns)
      - Source
    * - ``clk_core``, mean arrival
-     - 2.20
-     - 1.41
-     - 0.96
+     - 2.27
+     - 1.45
+     - 0.98
      - sign-off, recorded run
    * - ``clk_core``, earliest to latest register
-     - 2.108 to 2.387
+     - 2.142 to 2.473
      -
-     - 0.871 to 1.052
+     - 0.899 to 1.077
      - ``make clock-check``, recorded run
    * - ``clk_core``, skew
-     - 0.278
+     - 0.331
      -
-     - 0.181
+     - 0.178
      - ``make clock-check``, recorded run
    * - ``clk_core``, bank clock pins
-     - 2.141 to 2.289
+     - 2.171 to 2.372
      -
-     - 0.947 to 0.983
+     - 0.941 to 1.024
      - ``make clock-check``, recorded run
    * - ``apb_clk``, mean arrival
      - 0.85
@@ -366,30 +372,34 @@ insertion delay to balance:
      - 0.38
      - sign-off, recorded run
    * - ``tck`` in function and memory test, mean arrival
-     - 2.20
-     - 1.39
-     - 0.94
+     - 2.29
+     - 1.46
+     - 0.99
      - sign-off, recorded run
    * - ``tck`` in shift and capture, mean arrival
-     - 2.35
-     - 1.49
-     - 1.01
+     - 2.42
+     - 1.54
+     - 1.04
      - sign-off, recorded run
    * - ``tck`` in shift and capture, mean arrival at the TAP, core and APB
        registers
-     - 2.308, 2.472, 2.322
+     - 2.410, 2.542, 2.525
      -
-     - 0.988, 1.061, 1.003
-     - ``make test-clocks`` on the release 1.3 layout
+     - 1.044, 1.090, 1.090
+     - ``make test-clocks`` on the release 1.4 layout
 
-The clock check reads each corner's own parasitics. Release 1.3's clock
+The clock check reads each corner's own parasitics. Release 1.4's clock
 trees were built anew, so a chip tree balanced to the insertion of release
-1.1 or 1.2 must be checked again against these figures
-(``runs/release_1_3.rst`` sets the two releases side by side).
+1.3 or 1.3.2 must be checked again against these figures. Release 1.3's
+mean ``clk_core`` arrival was 2.20, 1.41 and 0.96 ns at slow, typical and
+fast, so it is now 0.07 ns later at the slow corner and 0.03 ns later at
+the fast one. The mean ``tck`` arrival in shift and capture is 0.07 ns
+later at slow (2.35 ns in 1.3). ``runs/release_1_3.rst`` gives the figures
+of 1.3.
 
 The registers on port paths lie close to the mean. At the slow corner of the
-recorded run the widest spread from it was 0.085 ns for ``clk_core`` (178
-port registers), 0.018 ns for ``tck`` in function (13) and 0.004 ns for
+recorded run the widest spread from it was 0.098 ns for ``clk_core`` (178
+port registers), 0.012 ns for ``tck`` in function (12) and 0.008 ns for
 ``apb_clk`` (105), by sign-off's clock checks. The ``clk_core`` insertion
 falls to less than half from the slow to the fast corner, so a chip tree
 that matches it at one corner must be checked at the other, or the
@@ -399,13 +409,14 @@ In shift and capture ``tck`` reaches every register through the two test
 clock muxes. These are plain multiplexers (``sg13g2_mux2_2``, architecture
 note, Units), so ``test_mode`` must change only while all three clocks are
 held low. Each test clock tree is padded at its own input (layout flow note,
-Clock tree). Routed, the three trees lie within 0.164 ns of each other at
-the slow corner and 0.073 ns at the fast one, the core tree last
-(``make test-clocks`` on the release 1.3 layout). Every chain link from one
-tree to the next passes through a lockup latch and keeps over 25 ns of
-hold. The worst hold on the other paths between trees in shift and capture
-is 0.110 ns, from the APB to the core registers at the fast corner, and no
-hold path of shift and capture has less than 0.108 ns (see Port timing).
+Clock tree). Routed, the three trees lie within 0.132 ns of each other at
+the slow corner, the core tree last, and within 0.046 ns at the fast one,
+where the core and APB trees are level (``make test-clocks`` on the release
+1.4 layout). Every chain link from one tree to the next passes through a
+lockup latch and keeps over 25 ns of hold. The worst hold on the other
+paths between trees in shift and capture is 0.128 ns, from the core to the
+APB registers at the fast corner, and the worst hold path of shift and
+capture keeps 0.1045 ns (see Port timing).
 
 Port timing
 -----------
@@ -469,29 +480,33 @@ and 5% derates on cells and nets (early 0.95, late 1.05).
 
 ``tdo`` is launched on the falling edge of ``tck`` and still meets its budget
 to the next rising edge. Sign-off's worst slacks in the recorded run are
-0.6892 ns of setup in function at the slow corner, and 0.1080 ns of hold at
-the fast corner both in function and in shift and capture. Hold margins at
-the inputs are small. The worst hold slack at an input is 0.122 ns at the
-fast corner, on ``fill_tdata[63]`` against ``clk_core`` in function, and
-0.114 ns on the same input against ``tck`` in shift and capture, the worst
-of the test modes. The chip logic that drives the block's inputs in test
-should therefore be clocked by ``tck`` and balanced to the shift-mode
-arrival (see Clocks).
+0.7219 ns of setup in function at the slow corner, and 0.1102 ns of hold in
+function and 0.1045 ns in shift and capture, both at the fast corner. Hold
+margins at the inputs are the smallest of the block. Both worst hold paths
+run from an input, ``fill_tid[2]``, to its register, against ``clk_core`` in
+function and against ``tck`` in shift and capture. The chip logic that
+drives the block's inputs in test should therefore be clocked by ``tck``
+and balanced to the shift-mode arrival (see Clocks).
 
 Hold cells
 ~~~~~~~~~~
 
-Most hold cells sit on the banks' inputs, whose address hold at the fast
-corner is longer than a flop's clock to output (layout flow note, Hold
-cells). Hold repair may use the kit's delay cells ``sg13g2_dlygate4sd1_1``,
-``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1`` beside buffers. The
-count of hold cells by step and master is given in ``runs/release_1_3.rst``.
+The routed repair of release 1.4 pads hold to 0.13 ns
+(``runs/closure_1_4.rst``), and the block holds 2,732 hold cells, 27,147 um2
+or 3.3% of the cell area (``make hold-check``). The bank inputs, whose
+address hold at the fast corner is longer than a flop's clock to output
+(layout flow note, Hold cells), take 1,210 of them and 0.337 mW of their
+0.388 mW. Test-mode paths take 1,443, of which 1,196 are ``sg13g2_buf_1``.
+Hold repair may use the kit's delay cells ``sg13g2_dlygate4sd1_1``,
+``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1`` beside buffers.
+``make breakdown`` on the release 1.4 layout counts the hold cells by step,
+master and endpoint class.
 
 The delay cells are plain cells of the kit's standard-cell library, with
 their Liberty, LEF, GDS, CDL and Verilog views in the kit, and the kit's
 Liberty files do not mark them ``dont_use``. The netlist view instantiates
-839 of them (601 ``sd3_1``, 131 ``sd2_1`` and 107 ``sd1_1``): 770 of the
-1,808 hold cells, two pads of the APB test clock tree, and 67 port buffers
+897 of them (585 ``sd3_1``, 196 ``sd2_1`` and 116 ``sd1_1``): 820 of the
+2,732 hold cells, two pads of the APB test clock tree, and 75 port buffers
 and other repair cells that the repairs changed into delay cells. Our flow
 keeps them ``dont_use`` outside hold repair (``DONT_USE_CELLS`` in the
 Makefile), and a chip flow may do the same for its own logic, because
@@ -529,13 +544,12 @@ sessions read after them and sign-off never reads:
    * - ``shift``
      - ``icefish_gce_shift_*``
      - ``scan_en`` free, at its port budget against ``tck``
-     - 308 setup, 308 hold, 4 recovery, 4 removal, 384 clock to output,
-       36 combinational
+     - 308 setup, 308 hold, 4 recovery, 4 removal, 388 clock to output,
+       32 combinational
    * - ``capture``
      - ``icefish_gce_capture_*``
      - none
-     - 304 setup, 304 hold, 4 recovery, 4 removal, 352 clock to output,
-       4 combinational
+     - 304 setup, 304 hold, 4 recovery, 4 removal, 356 clock to output
 
 In ``func`` the synchronous inputs have setup and hold to their own clock
 (the grid, fill and output ports and ``req_ready`` to ``clk_core``, the APB
@@ -596,7 +610,7 @@ Each table is compared at two kinds of point:
 Each pin's capacitance must also be within 1 fF of the block's: an input's
 that of its whole net, an output's that of the net's wire alone.
 
-Run by ``make views`` in the release 1.3.2 build, every mode passed with no
+Run by ``make views`` on the release 1.4 layout, every mode passed with no
 fault at either kind of point. The largest differences, model against
 block, at the table corners were (ps; clock to output and combinational
 without derates where that is the closer):
@@ -613,42 +627,39 @@ without derates where that is the closer):
      - Combinational
    * - ``func``
      - slow, typ, fast
-     - 7.8, 6.8, 7.2
-     - 5.8, 6.2, 4.7
+     - 5.9, 5.3, 4.1
+     - 5.6, 4.9, 3.5
      - none
-     - 5.6, 2.1, 1.6
+     - 5.3, 1.9, 1.7
      - none
    * - ``shift``
      - slow, typ, fast
-     - 7.8, 6.9, 7.2
-     - 5.8, 6.2, 4.7
-     - 0.0 at each
-     - 6.4, 3.4, 2.4
-     - 3.6, 1.0, 1.0
+     - 5.9, 5.3, 4.1
+     - 5.6, 4.9, 3.5
+     - 0.0, 0.0, 0.1
+     - 6.8, 3.7, 2.5
+     - 1.3, 1.1, 1.0
    * - ``capture``
      - slow, typ, fast
-     - 7.8, 6.9, 7.2
-     - 5.8, 6.2, 4.7
-     - 0.0 at each
-     - 5.8, 3.4, 2.4
-     - 0.9, 0.5, 0.6
+     - 5.9, 5.3, 4.1
+     - 5.6, 4.9, 3.5
+     - 0.0, 0.0, 0.1
+     - 5.8, 3.5, 2.4
+     - none
 
-At the constraints' point the largest differences were those of release
-1.3.1 (``runs/release_1_3_1.rst``), 7.8 ps on checks and 4.6 ps on delays
-without derates. The output slews, compared from ``c3ba4e4`` on, were
-within 0.1 ps in every mode and corner on the same models, and the pin
-capacitances, compared from ``5a5f290`` on, within 0.05 fF.
-``runs/model_check_tables.rst`` gives every figure.
+At the constraints' point the largest differences were 5.9 ps on checks
+and 4.8 ps on delays without derates. The output slews were within 0.1 ps
+in every mode and corner (1,424 to 1,552 per corner), and the pin
+capacitances within 0.05 fF. The log of ``make views`` gives every figure
+by mode and corner.
 
-The models of release 1.3.1 fail the table corners. Their setup tables are
-up to 40.0 ps optimistic at the largest slew of the constrained pin (slow
-corner, ``scan_in[0]``), 156 comparisons in each mode, because the writer
-keeps an input's own wire delay at its zero-slew value at every slew, while
-the block's late wire delay grows with the slew (layout flow note, Hand-off
-views). Since release 1.3.2 every table whose variable is an input's slew
-holds that growth, as the block times it. A chip that timed the block with
-the 1.3.1 models must time it again with those of 1.3.2. Hold, clock slew
-and load dependence were within the rule in 1.3.1 already.
+The model writer keeps an input's own wire delay at its zero-slew value at
+every slew, while the block's late wire delay grows with the slew (layout
+flow note, Hand-off views). Every table whose variable is an input's slew
+therefore holds that growth, as the block times it. In release 1.4 the
+correction reaches 24.2 ps at the slow corner (setup of ``scan_in[2]``).
+Without it the setup tables would be optimistic by that much at the
+largest slew.
 
 Before each run the check must fail on seven bad models, each on its own
 fault alone: a ``func`` model that keeps a setup arc on ``rst_core_n``, a
@@ -668,25 +679,28 @@ Resets in function
 ~~~~~~~~~~~~~~~~~~
 
 In ``func`` and ``mbist`` each reset is asserted asynchronously and released
-through its domain's two-stage synchronizer, so the chip times nothing to
-the pin, and the models carry no arc on ``rst_core_n``, ``apb_rst_n`` or
-``trst_n``. Timing from the pins is cut in the model and check sessions
-alone, by a false path, since the model writer ignores
-``set_disable_timing`` on a port. Sign-off keeps its bounds. The chip must
-provide the following:
+through a two-stage synchronizer in each clock domain that it resets, so the
+chip times nothing to the pin, and the models carry no arc on
+``rst_core_n``, ``apb_rst_n`` or ``trst_n``. Timing from the pins is cut in
+the model and check sessions alone, by a false path, since the model writer
+ignores ``set_disable_timing`` on a port. Sign-off keeps its bounds. The
+chip must provide the following:
 
 - A source free of glitches for each reset pin, since any low pulse resets
   the domain.
 - The assertion length of the interface specification (Clocks and resets).
-- Nothing for the paths inside. Sign-off bounds each pin to its synchronizer
+- Nothing for the paths inside. Sign-off bounds each pin to its synchronizers
   with ``set_max_delay -ignore_clock_latency`` and no hold check (see
   Exceptions and case settings), and times the synchronizers' outputs to
   every register as ordinary paths of their clocks.
 
-``apb_pready`` falls as soon as ``apb_rst_n`` is asserted, through the
-synchronizer's asynchronous clear. The ``func`` model has no arc for this
-either, and the chip's APB fabric must not sample ``apb_pready`` while
-``apb_rst_n`` is low.
+``apb_pready`` is the output of the register ``access_ready``, which the
+synchronized APB reset clears at once, so ``apb_pready`` falls as soon as
+``apb_rst_n`` is asserted. The ``func`` model has no arc for this either,
+and the chip's APB fabric must not sample ``apb_pready`` while ``apb_rst_n``
+is low. A transfer whose setup phase the block samples while its APB domain
+is still in reset gets one wait state (interface specification, APB
+registers).
 
 Resets in test
 ~~~~~~~~~~~~~~
@@ -706,42 +720,45 @@ removal. The arcs are equal in the two modes:
      - Typical
      - Fast
    * - ``rst_core_n`` recovery, rising edge
-     - 3.650
-     - 2.134
-     - 1.306
+     - 5.244
+     - 3.085
+     - 1.920
    * - ``rst_core_n`` removal, rising edge
-     - 1.478
-     - 0.942
-     - 0.674
+     - 1.248
+     - 0.811
+     - 0.565
    * - ``apb_rst_n`` recovery, rising edge
-     - 1.154
-     - 0.617
-     - 0.332
+     - 0.189
+     - 0.026
+     - -0.069
    * - ``apb_rst_n`` removal, rising edge
-     - 1.618
-     - 1.055
-     - 0.743
+     - 1.772
+     - 1.124
+     - 0.760
    * - ``trst_n`` recovery, rising edge
-     - -0.232
-     - -0.171
-     - -0.119
+     - -0.426
+     - -0.319
+     - -0.250
    * - ``trst_n`` removal, rising edge
-     - 1.079
-     - 0.701
-     - 0.482
+     - 1.174
+     - 0.786
+     - 0.565
    * - ``trst_n`` recovery, falling edge
-     - -0.297
-     - -0.235
-     - -0.158
+     - -0.480
+     - -0.367
+     - -0.276
    * - ``trst_n`` removal, falling edge
-     - 0.675
-     - 0.477
-     - 0.323
+     - 0.857
+     - 0.608
+     - 0.437
 
-``apb_rst_n`` also reaches ``apb_pready`` through the bypass, as a
-combinational arc of 2.78 ns at slow (1.08 ns at fast). A tester changes
-the resets only while ``tck`` is held low, as the interface specification
-asks, which meets these arcs with a wide margin at the ``tck`` period.
+Through the bypass ``apb_rst_n`` clears ``access_ready`` and so
+``apb_pready``. The block's timing does not pass through a register's clear,
+so the test models carry no arc from ``apb_rst_n`` to ``apb_pready``, where
+release 1.3's carried a combinational one, and ``apb_pready`` has clock to
+output arcs from ``tck`` instead. A tester changes the resets only while
+``tck`` is held low, as the interface specification asks, which meets these
+arcs with a wide margin at the ``tck`` period.
 
 Scan enable
 ~~~~~~~~~~~
@@ -759,25 +776,25 @@ output is the chain's last bit gated with ``scan_en``:
      - Typical
      - Fast
    * - setup to ``tck`` rising, worse edge of the data
-     - 0.940
-     - 0.570
-     - 0.351
+     - 0.838
+     - 0.489
+     - 0.296
    * - hold to ``tck`` rising, worse edge of the data
-     - 1.518
-     - 1.019
-     - 0.733
+     - 1.541
+     - 0.989
+     - 0.680
    * - setup to ``tck`` falling (the ``tdo`` register)
-     - -0.788
-     - -0.490
-     - -0.313
+     - -0.869
+     - -0.550
+     - -0.360
    * - hold to ``tck`` falling
-     - 1.212
-     - 0.766
-     - 0.494
+     - 1.302
+     - 0.833
+     - 0.544
    * - to ``scan_out[7:0]``, shortest and longest
-     - 1.081 to 3.604
-     - 0.623 to 2.089
-     - 0.389 to 1.230
+     - 1.049 to 2.488
+     - 0.598 to 1.462
+     - 0.370 to 0.880
 
 The chip takes ``scan_en``'s transitions between shift and capture from the
 ``shift`` models. The ``capture`` models hold it at 0, as sign-off does.
@@ -794,7 +811,7 @@ The check arcs carry the derates that the block's own sign-off applies (see
 Port timing) and match the block within the figures of Model check. The
 clock to output and combinational arcs leave them out, so each reads below
 the block's late delay and above its early one by the derate (for example
-``apb_pready`` rising at slow, 3.560 ns in the model against 3.734 ns in
+``apb_pready`` rising at slow, 1.708 ns in the model against 1.793 ns in
 the block). The chip's timer must apply the same early and late derates to
 these arcs.
 
@@ -882,6 +899,9 @@ to the following:
 - After power-on each reset may be applied alone. The fetch DMA must be
   reset with ``rst_core_n``, and a started MBIST run goes on through a
   ``trst_n``.
+- The APB fabric must follow ``apb_pready`` also right after ``apb_rst_n``
+  rises, since a transfer whose setup phase the block samples in reset gets
+  one wait state (see Resets in function).
 - After ``trst_n`` rises, the host holds ``tms`` at 1 for the ``tck`` edges
   that the specification asks (Test access port).
 - While ``test_mode`` is 1 the synchronizers are bypassed and the reset pins
@@ -898,7 +918,7 @@ Production test
 Scan
 ~~~~
 
-Each of the 7,307 flip-flops is a scan flop in one of eight chains. A tester
+Each of the 7,318 flip-flops is a scan flop in one of eight chains. A tester
 or ATPG sets the test ports as follows:
 
 .. list-table::
@@ -947,26 +967,23 @@ ignored and may keep running. The test enable of each clock gate is
    * - Chains
      - Flops
      - Lockup latches
-   * - 0, 1
-     - 913 each
-     - 2 each
-   * - 2
-     - 914
-     - 1
-   * - 3, 6
-     - 913 each
-     - 1 each
-   * - 4
-     - 913
-     - 2
-   * - 5, 7
+   * - 0, 2, 4
      - 914 each
+     - 2 each
+   * - 1
+     - 915
+     - 2
+   * - 3
+     - 916
+     - 1
+   * - 5, 6, 7
+     - 915 each
      - 1 each
 
-The lengths and the 11 lockup latches are those of the chain check in the
+The lengths and the 12 lockup latches are those of the chain check in the
 recorded run, and its chain map gives the latches of each chain. Each chain
 begins at a rising-edge TAP register and runs through the TAP tree, then the
-core tree and, in chains 0 and 1, last the APB tree. Chain 4 holds the
+core tree and, in chains 0 to 2, last the APB tree. Chain 4 holds the
 falling-edge ``tdo`` register as its second bit. The lockup latches
 (``sg13g2_dllrq_1``) stand where a chain changes tree and after the
 falling-edge ``tdo`` register (test structure note, Scan chains).
@@ -985,11 +1002,10 @@ take the bank's own address and data inputs, so the logic in front of the
 banks is observed and no unknown value is captured. ATPG treats the banks as
 black boxes, and the memory BIST alone tests them.
 
-Release 1.3 was placed and stitched anew, so its chains and its chain map
-come from its own netlist and differ from those of releases 1.1 and 1.2.
-Patterns made from the 1.1 or the 1.2 netlist do not apply to it, and ATPG
-must take the netlist view and chain map of release 1.3.2, which equal
-those of 1.3.1.
+Release 1.4 was placed and stitched anew, so its chains and its chain map
+come from its own netlist and differ from those of every earlier release.
+Patterns made from an earlier netlist do not apply to it, and ATPG must take
+the netlist view and chain map of release 1.4.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1017,6 +1033,14 @@ registers). The architecture note (Memory BIST) derives a run's length in
 ``DONE`` already 1, so the host should see ``BUSY`` at 1 before it takes a
 log as final. A run leaves every slot FREE and ``STORE_CLEARED`` set.
 
+A core reset ends a run at any point. The banks' ``BIST_MEN`` falls at
+once and their ``BIST_EN`` two ``clk_core`` edges later, so a reset in the
+middle of a March element never changes ``BIST_EN`` while a port is
+enabled. The reset also clears the log, and a TAP capture of
+``MBIST_LOG`` that meets its assertion can return a mix of the old log and
+0. The copy read over APB is always one consistent snapshot (interface
+specification, Test access port).
+
 Spare cells
 -----------
 
@@ -1035,7 +1059,7 @@ its output in metal, and leaves the base layers as they are.
 The clusters cover these boxes in the final DEF (um). Cluster names start
 with ``w`` in the west strip, ``n`` in the north channel between bank rows 0
 and 1 and ``s`` in the south channel between bank rows 2 and 3. No register
-is more than 226 um from a cluster's centre (``make spare-check``).
+is more than 243 um from a cluster's centre (``make spare-check``).
 
 .. list-table::
    :header-rows: 1
@@ -1044,72 +1068,73 @@ is more than 226 um from a cluster's centre (``make spare-check``).
      - x (um)
      - y (um)
    * - ``w00``
-     - 158.9 to 212.6
-     - 211.7 to 238.1
+     - 157.9 to 217.4
+     - 223.0 to 245.7
    * - ``w01``
-     - 133.0 to 181.9
-     - 521.6 to 540.5
+     - 134.9 to 188.6
+     - 533.0 to 555.7
    * - ``w02``
-     - 133.4 to 183.8
-     - 869.4 to 888.3
+     - 137.8 to 186.2
+     - 869.4 to 892.1
    * - ``w03``
-     - 178.6 to 235.2
-     - 1,171.8 to 1,198.3
+     - 163.2 to 211.7
+     - 1,164.2 to 1,179.4
    * - ``w10``
-     - 429.1 to 475.2
-     - 200.3 to 223.0
+     - 421.9 to 478.1
+     - 204.1 to 230.6
    * - ``w11``
-     - 449.8 to 500.2
-     - 521.6 to 548.1
+     - 441.6 to 497.3
+     - 533.0 to 555.7
    * - ``w12``
-     - 412.8 to 464.2
-     - 850.5 to 873.2
+     - 406.6 to 458.4
+     - 873.2 to 895.9
    * - ``w13``
-     - 444.0 to 493.0
-     - 1,190.7 to 1,213.4
+     - 445.9 to 497.3
+     - 1,183.1 to 1,205.8
    * - ``n00``
-     - 731.5 to 784.3
-     - 1,205.8 to 1,220.9
+     - 728.6 to 772.8
+     - 1,205.8 to 1,228.5
    * - ``n10``
-     - 990.2 to 1,041.6
-     - 1,255.0 to 1,270.1
+     - 1,026.2 to 1,070.4
+     - 1,243.6 to 1,258.7
    * - ``n20``
-     - 1,294.1 to 1,337.8
-     - 1,220.9 to 1,236.1
+     - 1,328.6 to 1,372.8
+     - 1,224.7 to 1,239.8
    * - ``n30``
-     - 1,549.0 to 1,602.2
-     - 1,243.6 to 1,266.3
+     - 1,586.4 to 1,636.8
+     - 1,251.2 to 1,270.1
    * - ``n40``
-     - 1,831.2 to 1,884.0
-     - 1,236.1 to 1,262.5
+     - 1,852.3 to 1,905.1
+     - 1,236.1 to 1,258.7
    * - ``n50``
-     - 2,112.0 to 2,172.5
-     - 1,202.0 to 1,220.9
+     - 2,139.8 to 2,193.1
+     - 1,194.5 to 1,217.2
    * - ``s00``
-     - 734.9 to 787.7
+     - 736.8 to 787.7
      - 442.3 to 464.9
    * - ``s10``
-     - 990.2 to 1,041.6
-     - 453.6 to 472.5
+     - 1,004.6 to 1,060.8
+     - 446.0 to 468.7
    * - ``s20``
-     - 1,309.9 to 1,354.1
-     - 491.4 to 510.3
+     - 1,291.7 to 1,336.3
+     - 472.5 to 491.4
    * - ``s30``
-     - 1,544.2 to 1,591.7
-     - 468.7 to 487.6
+     - 1,551.4 to 1,601.3
+     - 468.7 to 491.4
    * - ``s40``
-     - 1,805.8 to 1,852.8
-     - 457.4 to 480.1
+     - 1,814.4 to 1,865.8
+     - 461.2 to 480.1
    * - ``s50``
-     - 2,151.8 to 2,196.0
-     - 446.0 to 461.2
+     - 2,166.7 to 2,210.9
+     - 480.1 to 495.2
 
 ``build/flow/reports/spare_clusters.csv`` gives the same boxes for a build.
 
-Release 1.3 uses no spare cell, so every cluster is complete. Nine tie nets
-were routed with a Metal4 jog (Via3 and Metal4 wiring in the final DEF), so
-a spare on one of them can be used only with a change on Via3 and Metal4.
-The metal-only patch of ``make chip-code`` leaves these spares alone:
+Release 1.4 uses no spare cell (``make spare-check``), so every cluster is
+complete. Fifteen tie nets were routed with a Metal4 jog (Via3 and Metal4
+wiring in the final DEF), so a spare on one of them can be used only with a
+change on Via3 and Metal4. The metal-only patch of ``make chip-code`` leaves
+these spares alone:
 
 .. list-table::
    :header-rows: 1
@@ -1118,26 +1143,36 @@ The metal-only patch of ``make chip-code`` leaves these spares alone:
      - Spares on it
    * - ``spare_n30_low_1``
      - the nor2 cells of ``n30``
-   * - ``spare_n30_low_4``
-     - the o21ai cells of ``n30`` and ``spare_n30_a22oi_1_1``
-   * - ``spare_n40_low_1``, ``_2``
-     - the nor2, inverter and a21oi cells of ``n40``
-   * - ``spare_w02_low_6``
-     - ``spare_w02_dfrbp_1_0`` to ``_2``
-   * - ``spare_w10_low_6``
-     - ``spare_w10_dfrbp_1_0`` to ``_2``
-   * - ``spare_w12_low_0``, ``_1``
-     - the nand2 and nor2 cells of ``w12``
-   * - ``spare_w12_low_3``
-     - the a22oi cells of ``w12`` and ``spare_w12_a21oi_1_1``
+   * - ``spare_n30_low_2``, ``_3``
+     - the inverter, a21oi and a22oi cells of ``n30``
+   * - ``spare_n30_low_5``
+     - the mux2 and buf_4 cells of ``n30``
+   * - ``spare_n40_low_2``, ``_3``
+     - the inverter, a21oi and a22oi cells of ``n40``
+   * - ``spare_s00_low_6``
+     - ``spare_s00_dfrbp_1_0`` to ``_2``
+   * - ``spare_s30_low_3``
+     - the a22oi cells of ``s30`` and ``spare_s30_a21oi_1_1``
+   * - ``spare_w02_low_3``
+     - the a22oi cells of ``w02`` and ``spare_w02_a21oi_1_1``
+   * - ``spare_w11_low_0``
+     - the nand2 cells of ``w11``
+   * - ``spare_w11_low_2``, ``_3``
+     - the inverter, a21oi and a22oi cells of ``w11``
+   * - ``spare_w12_low_0``
+     - the nand2 cells of ``w12``
+   * - ``spare_w12_low_5``
+     - the mux2 and buf_4 cells of ``w12``
+   * - ``spare_w13_low_3``
+     - the a22oi cells of ``w13`` and ``spare_w13_a21oi_1_1``
 
 Metal-only changes
 ------------------
 
-Release 1.3 is not a metal-only revision. Its ``IDCODE`` constant is set in
+Release 1.4 is not a metal-only revision. Its ``IDCODE`` constant is set in
 the RTL, and every mask of the block is new. Release 1.2 was the metal-only
 revision of release 1.1, which connected four spares of ``w12`` to raise the
-``IDCODE`` version. The chip receives the layout of release 1.3, which
+``IDCODE`` version. The chip receives the layout of release 1.4, which
 contains none of 1.2's metal changes. The ``IDCODE`` of each release is
 listed in the interface specification (Test access port).
 
@@ -1156,42 +1191,48 @@ listed in the interface specification (Test access port).
    * - 1.3, 1.3.1, 1.3.2
      - ``e7d9b74``, ``75978ca``, ``45f54e4``
      - new layout of 1.1's logic in 1.1's outline and pins
+   * - 1.4
+     - ``35f47d7``
+     - new layout of the RTL with the reset repairs in 1.1's outline and
+       pins
 
 The chip's own code
 ~~~~~~~~~~~~~~~~~~~
 
 The chip gives its own manufacturer code in metal, on the build of the
-head, whose final DEF and GDS are release 1.3's, with
+head, whose final DEF, GDS and netlist are release 1.4's, with
 
     make chip-code CHIP_MANUFACTURER=0xNNN
 
 where ``CHIP_MANUFACTURER`` is the 11-bit manufacturer identity of
 ``IDCODE`` bits 11 to 1, in place of the placeholder of the interface
 specification (Test access port). The version counts the layout revision
-and stays 3 unless ``CHIP_VERSION`` asks for another. The command refuses a
-code that release 1.0, 1.1 or 1.2 reads, or that the start already reads,
-and it starts only from release 1.3's final DEF and GDS, which must match
-the sums in ``eco/start_1_3.sha256``. It patches spare cells of the nearest
-clusters, routes the changed nets on Metal1 to Metal3 with every other wire
-held, and runs the flow's final timing and a proof against a copy of the
-RTL that carries the new value, in ``build/eco-chip`` (layout flow note,
-Metal-only revision). The masks that change are Metal1, Via1, Metal2, Via2
-and Metal3, and Via3 and Metal4 where a rerouted net had wiring there, since
-it loses that wiring. The patch log and the route table name each such net,
-and ``CHIP_HOLD=--hold-upper-layers`` refuses such a patch instead.
+and stays 4 unless ``CHIP_VERSION`` asks for another. The command refuses a
+code that release 1.0, 1.1, 1.2 or 1.3 reads (0x31CEF1E3 for 1.3), or that
+the start already reads, and it starts only from release 1.4's final DEF,
+GDS content and netlist, which must match the sums in
+``eco/start_1_4.sha256`` (``9ef17923...``, ``8622a749...`` and
+``5b80e26a...``). It patches spare cells of the nearest clusters, routes the
+changed nets on Metal1 to Metal3 with every other wire held, and runs the
+flow's final timing and a proof against a copy of the RTL that carries the
+new value, in ``build/eco-chip`` (layout flow note, Metal-only revision).
+The masks that change are Metal1, Via1, Metal2, Via2 and Metal3, and Via3
+and Metal4 where a rerouted net had wiring there, since it loses that
+wiring. The patch log and the route table name each such net, and
+``CHIP_HOLD=--hold-upper-layers`` refuses such a patch instead.
 
 The worst case, all fifteen version and code bits changed
-(``CHIP_VERSION=0xC CHIP_MANUFACTURER=0x70E``, to 0xC1CEFE1D), was run once
-on release 1.3's layout (``runs/eco_chip_code_1_3.rst``). It took 23 spares
-in clusters ``w13``, ``n00``, ``w12`` and ``w03``. It routed 49 nets on
-Metal1 to Metal3 alone, the 47 that the patch touched and two held nets that
-the first route's violations named, and the second route ended with no
-violation and no antenna fault. One rerouted net, the D input ``_25361_``,
-lost its Via3 and Metal4 wiring, so such a code changes the Via3 and Metal4
-masks too. Every slack stayed within 1 ps of 1.3's, and the final netlist
-was proved equivalent to the changed RTL copy. The result is a new layout
-revision, which needs its own sign-off configuration and run, and scan
-patterns generated again from its netlist.
+(``CHIP_VERSION=0xB CHIP_MANUFACTURER=0x70E``, to 0xB1CEFE1D), was run once
+on release 1.4's layout (``runs/eco_chip_code_1_4.rst``). It took 26
+spares in clusters ``w13``, ``n00`` and ``w12`` and routed 55 nets on Metal1
+to Metal3 alone, with five held nets released near the first route's one
+violation, and the last route ended with no violation and no antenna fault.
+The capture term ``net3683`` lost its Via3 and Metal4 wiring, so such a
+code changes the Via3 and Metal4 masks too. Every slack stayed within
+0.3 ps of 1.4's, and the final netlist was proved
+equivalent to the changed RTL copy. The result is a new layout revision,
+which needs its own sign-off configuration and run, and scan patterns
+generated again from its netlist.
 
 Left to the chip
 ----------------
@@ -1235,5 +1276,5 @@ Not checked
 - The density rules on the block's GDS, and ATPG patterns and their fault
   coverage.
 - The kit's extra DRC rules within the release run. They ran on their own
-  on the release 1.3 GDS, 862 rules with no marker
-  (``runs/drc_extra_rules_1_3.rst``).
+  on the release 1.4 GDS, 862 rules with no marker
+  (``runs/drc_extra_rules_1_4.rst``).

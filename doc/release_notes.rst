@@ -44,6 +44,19 @@ specification, the integration notes and the views describe the new
 layout, and ``make chip-code`` starts from it (``eco/start_1_4.sha256``).
 A chip must take every view of release 1.4 anew.
 
+From a clean checkout and an empty build folder,
+``make signoff SIGNOFF_ARGS="--release -j 8"`` ended
+``SIGNOFF PASS icefish_gce: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`` with the record group at 18 of 18 against the recorded run
+of ``30d90b4`` in 22.5 minutes, and ``make views`` then wrote and checked
+every view in the same build (``runs/release_1_4.rst``). It builds at the
+head:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS="--release -j 8"
+   make views
+
 Release 1.3.2
 -------------
 
@@ -78,13 +91,8 @@ From a clean checkout and an empty build folder,
 ``SIGNOFF PASS icefish_gce: 30 passed; not applicable: frozen, rebuilt,
 levels, faults`` with the record group at 18 of 18 against 1.3's figures
 in 22 minutes, and ``make views`` then wrote and checked every view in the
-same build in 15 minutes (``runs/release_1_3_2.rst``). It builds at the
-head:
-
-.. code-block:: text
-
-   make signoff SIGNOFF_ARGS="--release -j 8"
-   make views
+same build in 15 minutes (``runs/release_1_3_2.rst``). It builds at
+``45f54e4`` with the same two commands.
 
 Release 1.3.1
 -------------

@@ -30,7 +30,7 @@ the functional constraints bound.
   the flop in front of it, and its ``RESET_B`` is tied high.
 - The first stage of a synchronizer is placed in the chain right before its
   second stage, so that it feeds that stage and nothing else. This holds for
-  all 11 synchronizers of the block, whichever chain the pair lands in.
+  all 13 synchronizers of the block, whichever chain the pair lands in.
 - Each ``scan_in[k]`` drives an ``sg13g2_buf_2`` placed beside the head of
   chain k.
 - Each ``scan_out[k]`` is the last bit of chain k gated with ``scan_en``, so
