@@ -81,8 +81,8 @@ Release 1.4 at `35f47d7` is signed off and released. Its release run
 `make ci` is the test command, and `.ci/run` calls it from a clean clone. It
 runs the twelve bench runs in Verilator and the four-state simulator, the
 two protocol models and sign-off's function group, and lays out, checks and
-proves the block through placement. From a clean clone of `98b1cec` it
-passed in 4.5 minutes on 15 cores.
+proves the block through placement. From a clean clone of `7d55da5` it
+passed in 3.7 minutes on 15 cores.
 
 `make signoff` builds the layout and runs the project's checks and sign-off.
 `make views` runs `start-check`, writes the hand-off views to
