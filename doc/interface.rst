@@ -439,9 +439,10 @@ APB registers
 The APB slave has no wait states (``apb_pready`` is 1 in the access phase)
 once the APB domain is out of reset. ``apb_pready`` is 0 while ``apb_rst_n``
 is low and until its synchronizer releases. A transfer whose setup phase is
-sampled while the domain is still in reset, at the releasing edge or before
-it, gets one wait state, in which the slave loads its read data and error.
-It then completes like any other transfer. An access to an unmapped address,
+sampled at the releasing edge gets one wait state, in which the slave loads
+its read data and error, and then completes like any other transfer. A
+transfer begun earlier in reset completes in the same way, at the second
+rising edge after the releasing edge. An access to an unmapped address,
 or a write to a read-only register, completes with ``apb_pslverr`` = 1, reads
 0 and changes nothing. Only word accesses are defined, and ``apb_paddr[1:0]``
 is ignored.
