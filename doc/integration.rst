@@ -698,9 +698,10 @@ chip must provide the following:
 synchronized APB reset clears at once, so ``apb_pready`` falls as soon as
 ``apb_rst_n`` is asserted. The ``func`` model has no arc for this either,
 and the chip's APB fabric must not sample ``apb_pready`` while ``apb_rst_n``
-is low. A transfer whose setup phase the block samples while its APB domain
-is still in reset gets one wait state (interface specification, APB
-registers).
+is low. A transfer whose setup phase the block samples at the edge that
+releases its APB domain gets one wait state, and one begun earlier in reset
+completes at the second rising edge after that edge (interface
+specification, APB registers).
 
 Resets in test
 ~~~~~~~~~~~~~~
@@ -900,8 +901,8 @@ to the following:
   reset with ``rst_core_n``, and a started MBIST run goes on through a
   ``trst_n``.
 - The APB fabric must follow ``apb_pready`` also right after ``apb_rst_n``
-  rises, since a transfer whose setup phase the block samples in reset gets
-  one wait state (see Resets in function).
+  rises, since a transfer that meets the release waits for it (see Resets
+  in function).
 - After ``trst_n`` rises, the host holds ``tms`` at 1 for the ``tck`` edges
   that the specification asks (Test access port).
 - While ``test_mode`` is 1 the synchronizers are bypassed and the reset pins
