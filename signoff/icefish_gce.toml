@@ -77,23 +77,28 @@ reason = "outside reset pins, each released through a two-stage synchronizer of 
 scheme = "synchroniser"
 from = ["u_apb_regs.cfg_req", "u_apb_regs.cfg_ack", "u_apb_regs.core_fresh", "u_apb_regs.status_req", "u_apb_regs.status_ack", "u_tap.bist_start_toggle", "u_mbist.busy_q"]
 to = ["u_apb_regs.u_sync_*", "u_mbist.u_start_sync.*", "u_tap.u_sync_log_busy.*"]
-reason = "request and acknowledge toggles of the register file, the MBIST start toggle and the MBIST busy level, each through a two-stage gce_sync"
+reason = "request and acknowledge toggles of the register file, the core_fresh level that the core sets at its reset to ask for the configuration again, the MBIST start toggle and the MBIST busy level, each through a two-stage gce_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.hold_enable", "u_apb_regs.hold_prefetch", "u_apb_regs.hold_samples", "u_apb_regs.hold_lines", "u_apb_regs.hold_overdue", "u_apb_regs.clear_hold"]
-reason = "configuration and W1C words held in the APB domain until the core has taken them at the synchronized request toggle; they have no reset and change only while the toggle pair is idle, and the pair is reset only with the core, in both domains"
+from = ["u_apb_regs.hold_enable", "u_apb_regs.hold_prefetch", "u_apb_regs.hold_samples", "u_apb_regs.hold_lines", "u_apb_regs.hold_overdue"]
+reason = "configuration words held in the APB domain until the core has taken them at the synchronized configuration request toggle; they have no reset and change only while the configuration pair (cfg_req, cfg_ack) is idle, and that pair is reset only with the core, in both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.clear_hold"]
+reason = "the W1C word held in the APB domain until the core has taken it in a status round; it has no reset and changes only while the status pair (status_req, status_ack) is idle, at the edge that toggles the request, and that pair is reset only with the APB domain, in both domains"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.snap_sticky", "u_apb_regs.snap_live", "u_apb_regs.snap_slots", "u_apb_regs.snap_log", "u_apb_regs.snap_tiles"]
-reason = "status snapshot held in the core domain until the APB side has loaded it at the synchronized acknowledge toggle; it has no reset and changes only while the toggle pair is busy, and the pair is reset only with the APB domain, in both domains"
+reason = "status snapshot held in the core domain until the APB side has loaded it at the synchronized acknowledge toggle; it has no reset and changes only while the status pair (status_req, status_ack) is busy, and that pair is reset only with the APB domain, in both domains"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.busy_q", "u_mbist.log_*"]
 to = ["u_tap.dr_shift"]
-reason = "the MBIST log changes only while BUSY is 1 or at a core reset, and the TAP captures it only while its synchronized copy of BUSY is 0; a capture that meets the rise of BUSY takes either the old log or the busy word, and one that meets a core reset can mix the old log and 0, as the interface specification states"
+reason = "the MBIST log words (log_*_q; the log_*_pipe_q registers reach only the core domain) change only at a core reset or at the end of a run, at the edge where BUSY falls, and the TAP captures the log only while its synchronized copy of BUSY is 0; a capture that meets the rise of BUSY takes the old log with bit 2 as 0 or 1, and one that meets a core reset can mix the old log and 0, as the interface specification states for the core reset"
 
 # POWER GOAL
 # Release 1.1 drew 86.16 mW at the workload, 0.80 mW of it in its hold cells
