@@ -135,3 +135,63 @@ Results
      - 12 of 12 pass
 
 Synthesis of ``b35373f`` gave 31,217 cells against 31,145 of ``3341788``.
+
+Crossing reasons after release 1.4
+-----------------------------------
+
+The sign-off configuration of release 1.4 gave the W1C word ``clear_hold``
+the entry of the configuration hold registers, whose reason says that the
+qualifying pair is reset only with the core. That holds for ``cfg_req`` and
+``cfg_ack``. ``clear_hold`` is loaded while ``status_req`` equals the
+synchronized ``status_ack``, and the core reads it only in a status round.
+That pair is reset only with the APB domain, on both sides, so the reason was
+false for ``clear_hold``. The RTL was not wrong, only the text.
+
+``c7874ca`` gives ``clear_hold`` an entry of its own. All the other entries
+were read against ``gce_apb_regs``, ``gce_mbist``, ``gce_tap`` and
+``icefish_gce``, and three more were changed:
+
+- The synchronizer entry now names ``core_fresh``. It is a level, not a
+  toggle: the core sets it at its reset to ask for the configuration again.
+- The snapshot entry now names its pair (``status_req``, ``status_ack``).
+- The MBIST log entry said that a capture meeting the rise of ``BUSY``
+  returns either the old log or the busy word. In fact the TAP captures the
+  raw log while its synchronized ``BUSY`` is still 0, so it returns the old
+  log with bit 2 read as 0 or 1. The entry also says now that the log words
+  change only at a core reset or at the edge where ``BUSY`` falls, and that
+  the ``log_*_pipe_q`` registers, which its wildcard also matches, reach
+  only the core domain.
+
+The ``reset`` and ``other`` entries were found true as written. No RTL,
+constraint or layout changed.
+
+Runs on the release 1.4 layout in the main build (final DEF ``9ef17923...``,
+as in the release's start sums):
+
+- ``signoff run --only crossings``: ``PASS crossings 13 of 13 items passed``
+  (12 of 12 before the change). In func, ``clear_hold`` has 14 crossings,
+  into ``sticky`` and ``snap_sticky``. The configuration words have 56 and
+  the MBIST entry 23, all into ``u_tap.dr_shift``.
+- ``make signoff`` with ``-j 8``, not a release run, 17.9 minutes::
+
+     PASS  crossings    13 of 13 items passed, 108 s
+     PASS  record       18 of 18 items passed, 0 s
+     SIGNOFF PASS icefish_gce: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  The figures equal the release run's: setup +0.722 ns, hold +0.105 ns and
+  83.96 mW.
+
+Reading the RTL for the MBIST entry turned up a window that the interface
+specification (Test access port) does not describe. ``BUSY`` there covers a
+pending start request, and a busy register reads only bit 2. The TAP,
+however, reads the raw log until its two-stage copy of ``busy_q`` is 1.
+Between a start request and the rise of ``busy_q``, a capture therefore
+returns the old log with ``BUSY`` 0, and within two ``tck`` edges of that
+rise it returns the old log with bit 2 as 0 or 1. The request takes three
+or four ``clk_core`` edges to raise ``busy_q``. Through the TAP's own
+instruction scan (four-bit IR), the first ``MBIST_LOG`` capture after
+``MBIST_START`` comes eleven ``tck`` edges after the request and sees
+``busy_q`` as it was two edges earlier. So it falls in the window only when
+the ``clk_core`` period exceeds about two to three ``tck`` periods. The
+specification allows up to four. No run tried this. It is listed in the
+README's open points.

@@ -38,3 +38,4 @@ trial_1_4_margin_011,2026-12-22,2f4d7ad,6 final (routed hold margin 0.11 ns; fas
 trial_1_4_margin_013,2026-12-22,18810ba,6 final (routed hold margin 0.13 ns),0.761,0.000,0.104,0,0,824251,41761,closure_1_4.rst
 record_1_4,2026-12-22,30d90b4,sign-off PASS recorded (RTL of f570811),0.722,0.000,0.105,0,0,834575,42287,closure_1_4.rst
 release_1_4,2026-12-22,35f47d7,sign-off PASS with the release bars and views,0.722,0.000,0.105,0,0,834575,42287,release_1_4.rst
+signoff_c7874ca,2026-12-22,c7874ca,sign-off PASS on the release 1.4 layout (crossing reasons corrected; not a release run),0.722,0.000,0.105,0,0,834575,42287,reset_repairs.rst
