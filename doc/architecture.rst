@@ -296,12 +296,20 @@ interpolator latches the set at each tile start.
      - bits 4(4i + j) + 3 to 4(4i + j): lowest failing bit of bank (i, j)
 
 The TAP's start request crosses into the core as a toggle (``bist_start_toggle``,
-``tck`` domain) through a ``gce_sync``. The log crosses back as a held word
-qualified by its synchronized ``BUSY`` bit: bits 22:3, 1 and 0 of
-``mbist_log`` change only in the last cycle of a run, while ``BUSY`` is still
-1, and hold until the end of the next run. A reader therefore shows 0x4
-whenever its own copy of ``BUSY`` is 1, as the interface specification asks
-of both ``MBIST_LOG`` registers.
+``tck`` domain) through a ``gce_sync``. ``busy_q`` (``BUSY``) rises at the
+third ``clk_core`` edge after the toggle changes, through ``u_start_sync``
+and ``start_request``, or at the fourth where the synchronizer settles late.
+The log crosses back as a held word qualified by its synchronized ``BUSY``
+bit: bits 22:3, 1 and 0 of ``mbist_log`` change only in the last cycle of a
+run, while ``BUSY`` is still 1, and hold until the end of the next run. A
+reader shows 0x4 whenever its own copy of ``BUSY`` is 1. The TAP's copy
+(``u_sync_log_busy``) serves a capture from the third ``tck`` edge after
+``busy_q`` rises, or the fourth, and a capture before then takes the raw
+log, whose bit 2 is ``busy_q``. The APB file masks the log by ``busy_q`` in
+the core domain before its status round. This gives the bounds that the
+interface specification (Test access port) states for a start request: four
+``clk_core`` plus four ``tck`` periods at the TAP, four ``clk_core`` periods
+plus the status delay over APB.
 
 Residency tracker
 -----------------

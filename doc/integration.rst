@@ -1021,7 +1021,14 @@ and read through the TAP:
 2. Shift ``MBIST_START`` into the instruction register, then 1 into its
    one-bit data register. Update-DR issues the start request.
 3. Shift ``MBIST_LOG`` into the instruction register and read the 32-bit log
-   by Capture-DR and Shift-DR until ``BUSY`` is 0 and ``DONE`` is 1.
+   by Capture-DR and Shift-DR until ``BUSY`` is 0 and ``DONE`` is 1. The
+   first Capture-DR must come at least four ``clk_core`` periods plus four
+   ``tck`` periods after the rising edge that leaves the Update-DR of step 2.
+   Going from that Update-DR straight through the instruction scan takes
+   eleven ``tck`` periods, enough while the ``clk_core`` period is at most
+   1.75 ``tck`` periods. With a slower ``clk_core``, stay in Run-Test/Idle
+   after the Update-DR; nine ``tck`` cycles there cover the slowest
+   ``clk_core`` allowed, four ``tck`` periods.
 4. ``FAIL`` at 0 is a pass, so a passing log reads 0x00000001. A failing log
    gives the first failing macro, address, bit and march element.
 

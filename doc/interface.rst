@@ -598,7 +598,8 @@ state machine in Test-Logic-Reset without ``trst_n``).
    * - 1
      - ``FAIL``, the last run found a miscompare
    * - 2
-     - ``BUSY``, a start request is pending or a run is active
+     - ``BUSY``, a start request is pending or a run is active (a request
+       shows within the bound given below)
    * - 6:3
      - first failing macro, 4i + j for bank (i, j)
    * - 15:7
@@ -611,7 +612,13 @@ state machine in Test-Logic-Reset without ``trst_n``).
      - 0
 
 Fields 22:3 are valid when ``DONE`` and ``FAIL`` are 1 and ``BUSY`` is 0.
-While ``BUSY`` is 1 the register reads with only bit 2 set. A core reset
+A start request shows as ``BUSY`` at most four ``clk_core`` periods plus
+four ``tck`` periods after the rising ``tck`` edge that leaves its
+Update-DR. A capture before then can return the old log, with bit 2 as 0
+or 1. From then until the run ends the register reads with only bit 2 set.
+The ``MBIST_LOG`` register of the APB file shows the request at most four
+``clk_core`` periods after that edge plus the status delay of section APB
+registers, and before then reads the old log with ``BUSY`` 0. A core reset
 clears the log at any time, so a TAP capture of ``MBIST_LOG`` that meets the
 assertion of ``rst_core_n`` can return a mix of the old log and 0. The copy
 in the APB register is always one consistent snapshot.

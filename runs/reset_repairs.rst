@@ -195,3 +195,47 @@ instruction scan (four-bit IR), the first ``MBIST_LOG`` capture after
 the ``clk_core`` period exceeds about two to three ``tck`` periods. The
 specification allows up to four. No run tried this. It is listed in the
 README's open points.
+
+Start request in ``MBIST_LOG`` after release 1.4
+------------------------------------------------
+
+The window found above is now a stated limit, in text only; no RTL,
+constraint, layout or test changed, and no run was made for it. The
+interface specification (Test access port) says that a start request shows
+as ``BUSY`` at most four ``clk_core`` periods plus four ``tck`` periods
+after the rising ``tck`` edge that leaves its Update-DR, and that a capture
+before then can return the old log with bit 2 as 0 or 1. The APB copy shows
+the request at most four ``clk_core`` periods after that edge plus the
+status delay. The integration notes (Memory BIST, step 3) place the first
+capture after that bound: the eleven ``tck`` periods of the instruction scan
+suffice up to a ``clk_core`` period of 1.75 ``tck`` periods, and nine cycles
+in Run-Test/Idle cover the slowest ``clk_core`` allowed, four ``tck``
+periods. The architecture note (Memory BIST) now derives the bound.
+
+The figures come from reading ``gce_tap`` and ``gce_mbist``:
+
+- ``bist_start_toggle`` changes at the rising ``tck`` edge that leaves
+  Update-DR.
+- ``u_start_sync`` takes the new level at the first ``clk_core`` edge after
+  it, or the second where the first meets the change.
+  ``start_request`` is 1 after the next edge, and ``busy_q`` rises at the
+  edge after that: the third or fourth ``clk_core`` edge, at most four
+  periods.
+- ``u_sync_log_busy`` takes ``busy_q`` at the first or second ``tck`` edge
+  after its rise, so ``log_busy`` is 1 from the edge after that. A
+  Capture-DR sees it from the third or fourth ``tck`` edge after the rise of
+  ``busy_q``, at most four ``tck`` periods. Before then the TAP captures the
+  raw ``mbist_log``, whose bit 2 is ``busy_q`` itself.
+- ``gce_apb_regs`` replaces the log by 0x4 in the core domain whenever
+  ``mbist_log[2]`` is 1, so its copy needs only the core's part of the bound
+  and the status delay.
+- The path from Update-DR through Select-DR, the four-bit instruction scan,
+  Update-IR, Select-DR and Capture-DR puts the capture at the eleventh
+  ``tck`` edge after the one that leaves Update-DR, and each cycle in
+  Run-Test/Idle adds one edge; 11 + 9 = 20 edges reach 4 x 4 + 4 ``tck``
+  periods.
+
+The bench runs only at the rated ``clk_core`` period of 8.5 ns. There the
+bound is 234 ns, under five ``tck`` periods, and any capture that follows an
+instruction scan comes at least eleven ``tck`` periods after the Update-DR.
+No run checks the bound at a slower ``clk_core``.

@@ -69,7 +69,7 @@ After the release, `c7874ca` corrected the reasons of the sign-off configuration
 - Fast-corner hold is 5 ps above target, on an input port in the test modes, and hold cells take 3.3% of the cell area against the project's 3.5% (runs/closure_1_4.rst).
 - Sign-off's RTL check leaves 143 of 24,989 compare points on random cycles (runs/release_1_4.rst).
 - A TAP capture of `MBIST_LOG` that meets a core reset can mix the old log and 0 (interface specification, Test access port).
-- Between an MBIST start request and two `tck` edges after `BUSY` rises, a TAP capture of `MBIST_LOG` returns the old log with `BUSY` 0, or at the rise with bit 2 as 0 or 1. The interface specification (Test access port) says that `BUSY` covers a pending request and that a busy log reads only bit 2. The first capture after `MBIST_START` falls in this window only when the `clk_core` period exceeds about two to three `tck` periods. This comes from reading the RTL and no run tried it (runs/reset_repairs.rst, Crossing reasons after release 1.4).
+- The bound on when a start request shows as `BUSY` in `MBIST_LOG` comes from reading the RTL; the bench runs only at the rated `clk_core` period (runs/reset_repairs.rst, Start request in `MBIST_LOG` after release 1.4).
 - The one APB wait state is simulated only for a setup phase at the releasing edge of `apb_rst_n`, and the `BIST_EN` check at a core reset rests on the macro model's rule assertions (runs/reset_repairs.rst).
 - Grid nodes over 56 source pixels apart can pin every slot and stop the engine (`NO_VICTIM`) until a core reset (interface specification, Grid packets).
 - A TAP never reset can start one MBIST run, so all three resets must be asserted together at power-on. The reset check lists a core reset before any TAP reset as a miss (test structure note, Reset order).
